@@ -79,7 +79,7 @@ PORT_CLOCK_TARGETS := clk_mac100@u_clkmux.u_mux.u_root/Y:350:80 clk_mac50@u_clkm
 
 cts-port: place-port
 	$(STAGE) -s $(call stamp,rsync_port,cts) -k "TIMING CORNERS,CLOCK TREE" \
-	  -i "$(call stamp,rsync_port,place) $(PORT_CONFIG) flow/scripts/port_cts_pre.tcl flow/scripts/port_cts_post.tcl" \
+	  -i "$(call stamp,rsync_port,place) $(PORT_CONFIG) $(SCAN_SCRIPTS) flow/scripts/port_cts_pre.tcl flow/scripts/port_cts_post.tcl" \
 	  -o $(call results,rsync_port)/4_cts.odb \
 	  -- "$(call orfs,rsync_port) clean_cts do-cts"
 
@@ -163,7 +163,7 @@ TOP_CTS_SCRIPTS := flow/scripts/top_lib.tcl flow/scripts/top_trunk.tcl flow/scri
 
 cts-top: place-top
 	$(STAGE) -s $(call stamp,rsync,cts) -k "TIMING CORNERS,CLOCK TREE" \
-	  -i "$(call stamp,rsync,place) $(TOP_CONFIG) $(TOP_CTS_SCRIPTS)" \
+	  -i "$(call stamp,rsync,place) $(TOP_CONFIG) $(SCAN_SCRIPTS) $(TOP_CTS_SCRIPTS)" \
 	  -o $(call results,rsync)/4_cts.odb \
 	  -- "$(call orfs,rsync) clean_cts do-cts"
 

@@ -1,3 +1,8 @@
+# SCAN CHAINS BY CLOCK LEAF
+set ::scan_stitch_by_leaf 1
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+set ::scan_stitch_by_leaf 0
+
 # SCAN ENABLE AND TEST MODE
 # Both are held by case analysis in every mode, so the port buffers and
 # repair_design have left them alone, and scan_en drives every scan flop

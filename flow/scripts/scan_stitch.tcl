@@ -48,30 +48,114 @@ while {$given < $chain_count} {
 # ORDER BY LOCATION
 # Each root's flops are cut into equal vertical slabs, one a chain, and each
 # slab is walked row band by row band, turning at the end of every band.
+proc serpentine {items band} {
+  set rows [dict create]
+  foreach item $items {
+    dict lappend rows [expr {[lindex $item 2] / $band}] $item
+  }
+  set order {}
+  set turn 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    set line [lsort -integer -index 1 [dict get $rows $row]]
+    if {$turn} {
+      set line [lreverse $line]
+    }
+    lappend order {*}$line
+    set turn [expr {!$turn}]
+  }
+  return $order
+}
+
+# ORDER BY CLOCK LEAF
+# Once the tree is built the chains are stitched again. A hop between two
+# leaf nets meets their skew and the derates of their separate branches at
+# the fast corner, and four of five such hops had taken a hold cell, against
+# one in eighty inside one leaf. Whole leaves go to a chain, and each chain
+# is walked from flop to nearest flop, a change of leaf counting as
+# leaf_penalty of extra distance.
+proc nearest_walk {items penalty} {
+  if {![llength $items]} {
+    return {}
+  }
+  set rest [lsort -integer -index 1 $items]
+  set current [lindex $rest 0]
+  set rest [lrange $rest 1 end]
+  set order [list $current]
+  while {[llength $rest]} {
+    lassign $current - x y - leaf
+    set best 0
+    set best_cost inf
+    set index 0
+    foreach item $rest {
+      set cost [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {[lindex $item 4] ne $leaf} {
+        set cost [expr {$cost + $penalty}]
+      }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $index
+      }
+      incr index
+    }
+    set current [lindex $rest $best]
+    set rest [lreplace $rest $best $best]
+    lappend order $current
+  }
+  return $order
+}
+
+set by_leaf [expr {[info exists ::scan_stitch_by_leaf] && $::scan_stitch_by_leaf}]
+set leaf_penalty [$block micronsToDbu 10.0]
 set chains {}
 dict for {root flops} $roots {
   set share [dict get $shares $root]
-  set flops [lsort -integer -index 1 $flops]
-  set size [expr {int(ceil(double([llength $flops]) / $share))}]
-  for {set first 0} {$first < [llength $flops]} {incr first $size} {
-    set slab [lrange $flops $first [expr {$first + $size - 1}]]
-    set rows [dict create]
-    foreach flop $slab {
-      dict lappend rows [expr {[lindex $flop 2] / $band}] $flop
+  set size [expr {double([llength $flops]) / $share}]
+  set slabs {}
+  if {$by_leaf} {
+    set leaves [dict create]
+    foreach flop $flops {
+      set leaf [[[[lindex $flop 0] findITerm CLK] getNet] getName]
+      dict lappend leaves $leaf [linsert $flop end $leaf]
     }
-    set order {}
-    set turn 0
-    foreach row [lsort -integer [dict keys $rows]] {
-      set line [lsort -integer -index 1 [dict get $rows $row]]
-      if {$turn} {
-        set line [lreverse $line]
+    set centres {}
+    dict for {leaf members} $leaves {
+      set sum 0
+      foreach flop $members {
+        incr sum [lindex $flop 1]
       }
-      lappend order {*}$line
-      set turn [expr {!$turn}]
+      lappend centres [list $leaf [expr {$sum / [llength $members]}]]
     }
-    set negative [lsearch -all -inline -index 3 $order 1]
-    set positive [lsearch -all -inline -index 3 $order 0]
-    lappend chains [concat $negative $positive]
+    set slab {}
+    set count 0
+    set boundary 1
+    foreach centre [lsort -integer -index 1 $centres] {
+      set members [dict get $leaves [lindex $centre 0]]
+      if {[llength $slab] && $count + [llength $members] / 2.0 > $boundary * $size} {
+        lappend slabs $slab
+        set slab {}
+        incr boundary
+      }
+      lappend slab {*}$members
+      incr count [llength $members]
+    }
+    lappend slabs $slab
+  } else {
+    set flops [lsort -integer -index 1 $flops]
+    set step [expr {int(ceil($size))}]
+    for {set first 0} {$first < [llength $flops]} {incr first $step} {
+      lappend slabs [lrange $flops $first [expr {$first + $step - 1}]]
+    }
+  }
+
+  # Negative-edge flops lead
+  foreach slab $slabs {
+    set negative [lsearch -all -inline -index 3 $slab 1]
+    set positive [lsearch -all -inline -index 3 $slab 0]
+    if {$by_leaf} {
+      lappend chains [concat [nearest_walk $negative $leaf_penalty] [nearest_walk $positive $leaf_penalty]]
+    } else {
+      lappend chains [concat [serpentine $negative $band] [serpentine $positive $band]]
+    }
   }
 }
 
@@ -144,8 +228,33 @@ foreach pin $pins entry $centred {
   lappend report [list $index [llength $chain] [lindex [clock_root [[lindex $chain 0 0] findITerm CLK]] 0]]
 }
 
+# DANGLING BUFFERS
+# A second stitch leaves the buffers that repair had put on the old hops
+# without loads.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+
 # REPORT
-puts "Scan stitch: $total flops in $chain_count chains"
+puts "Scan stitch: $total flops in $chain_count chains, $removed buffers without loads removed"
 foreach line [lsort -integer -index 0 $report] {
   puts [format "  chain %2d  %5d flops  %s" {*}$line]
 }

@@ -49,6 +49,12 @@ source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCAN CHAINS BY CLOCK LEAF
+set ::scan_stitch_by_leaf 1
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+set ::scan_stitch_by_leaf 0
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing_helper
 
