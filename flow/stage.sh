@@ -41,7 +41,7 @@ hash=$(
         echo "stage: missing input $input" >&2
         exit 1
       fi
-      echo "== $input"
+      echo "== ${input#$PWD/}"
       case $input in
         *.mk) section_lines "$input" ;;
         *) cat "$input" ;;
@@ -51,7 +51,7 @@ hash=$(
     openroad -version 2>/dev/null | head -1
     yosys -V
     echo "== command"
-    echo "$command" | sed -E 's/NUM_CORES=[0-9]+//g'
+    echo "$command" | sed -E -e 's/NUM_CORES=[0-9]+//g' -e "s|$PWD|.|g"
   } | sha256sum | cut -d' ' -f1
 )
 
