@@ -230,7 +230,8 @@ foreach pin $pins entry $centred {
 
 # DANGLING BUFFERS
 # A second stitch leaves the buffers that repair had put on the old hops
-# without loads.
+# without loads. They are deleted through the timer, which keeps its graph
+# in step; odb::dbInst_destroy left a stale pin that crashed repair_design.
 set removed 0
 set found 1
 while {$found} {
@@ -244,9 +245,9 @@ while {$found} {
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
       continue
     }
-    odb::dbInst_destroy $inst
+    delete_instance [sta::find_instance [$inst getName]]
     if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
+      delete_net [sta::find_net [$net getName]]
     }
     incr removed
     set found 1
