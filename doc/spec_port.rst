@@ -62,8 +62,8 @@ reaches a flip-flop or a clock gate through at most two gates.
      - input register behind a clock gate, loaded when a word is taken
    * - ``txq_valid``
      - ANDed with ``txq_ready``, it enables that clock gate, sets the input
-       register's valid flag and selects between two prepared values of
-       ``txq_ready``
+       register's valid flag and, with ``txq_last``, the frame-taken flag, and
+       selects between two prepared values of ``txq_ready``
    * - ``txq_ready``, ``txq_drop``, ``txq_sent``, ``txq_cut``
      - registers
    * - ``desc_ready``
@@ -426,12 +426,16 @@ word it took, so that a frame is counted as sent only once it has left on
   synchronizer. The core side raises ``txq_sent`` once for each step of the
   count, one a cycle.
 - The core side counts the frames whose last word it has taken and that are
-  not yet reported (``frames_held``).
+  not yet reported (``frames_held``). A last word sets a flag register when
+  it is taken and is counted from that flag a cycle later, so the ``txq_``
+  inputs reach only registers.
 - In a MAC flush the core side waits three cycles after its acknowledge rises
   and until every step of the count has been reported. Frames sent before the
   MAC reset are then all in, because the count moves at least one MAC cycle
   before the MAC side's request, which crosses with one stage more. It then
-  raises ``txq_cut`` once a cycle for each frame still held. The acknowledge
+  raises ``txq_cut`` once a cycle for each frame still held. A word can be
+  taken only in the first of the three cycles, so its frame is counted one
+  cycle before the first cut. The acknowledge
   stays high for the rest of the MAC reset, far longer than it takes to
   report the at most ``TX_FIFO_DEPTH`` + 2 frames that the partition holds.
 
@@ -569,7 +573,9 @@ output goes to ``build/port``, or to the folder that ``PORT_BUILD`` names.
        later traffic whole, with MAC backpressure; one ``txq_sent`` for every
        frame sent whole outside a core reset, and after each MAC reset alone
        exactly one ``txq_cut`` for every frame whose last word was taken and
-       that did not leave
+       that did not leave; then 16 MAC resets alone over one-word frames, in
+       which at least one last word must be taken in the first cycle of a
+       flush
    * - port_xcheck_tb
      - 6 (Icarus)
      - no control output unknown after minimum-length resets from an unknown
@@ -591,7 +597,10 @@ buffer that drops the transfer taken while the output is held, overwrites a
 full spare, leaves the spare behind a new transfer or never splits a
 two-transfer entry (receive entries lost or out of order). The frame events
 were seen to fail on a keep register left loaded on idle cycles, a
-``txq_sent`` never raised and a ``txq_cut`` never raised.
+``txq_sent`` never raised, a ``txq_cut`` never raised, and a held-frame count
+taken from the input register's valid flag, which misses a last word taken in
+the first cycle of a flush (one ``txq_cut`` short, in the one-word resets
+only).
 
 Size
 ----

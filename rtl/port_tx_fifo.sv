@@ -121,14 +121,16 @@ module port_tx_fifo #(
   logic [1:0] drain_wait;
   logic sent_event;
   logic cut_event;
+  logic frame_taken;
   logic [HELD_W-1:0] frames_held;
 
   // WRITE SIDE (CORE CLOCK)
-  // txq_valid reaches only the input register's valid flag, its clock gate
-  // and the choice between two prepared values of txq_ready, each through
-  // two gates. txq_ready is low in a flush but for the first cycle of one
-  // that the MAC side starts, and core_zero is high in that cycle, so the
-  // word taken then is dropped without a flush term here.
+  // txq_valid reaches only the input register's valid flag, its clock gate,
+  // the frame_taken flag and the choice between two prepared values of
+  // txq_ready, each through two gates. txq_ready is low in a flush but for
+  // the first cycle of one that the MAC side starts, and core_zero is high
+  // in that cycle, so the word taken then is dropped without a flush term
+  // here.
   assign accept = txq_valid & txq_ready;
 
   // Input register
@@ -293,13 +295,26 @@ module port_tx_fifo #(
 
   assign cut_event = core_mac_down && drain_wait == 2'd3 && sent_seen == sent_taken && frames_held != '0;
 
+  // A frame's last word is counted a cycle after it is taken, so that txq_
+  // inputs reach only this register. Cuts start three cycles after the
+  // acknowledge and no word is taken after its first cycle, so every frame
+  // taken is counted before the first cut.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      frame_taken <= 1'b0;
+    end
+    else begin
+      frame_taken <= accept && txq_last;
+    end
+  end
+
   // A frame sent from the output register after a core reset is not held
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       frames_held <= '0;
     end
     else begin
-      frames_held <= frames_held + HELD_W'(accept && txq_last)
+      frames_held <= frames_held + HELD_W'(frame_taken)
                      - HELD_W'(sent_event && frames_held != '0) - HELD_W'(cut_event);
     end
   end

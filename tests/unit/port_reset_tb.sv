@@ -205,6 +205,7 @@ module port_reset_tb;
 
   tx_frame_t tx_sent[$];
   int tx_next_id = 1;
+  bit short_frames = 1'b0;
   int tx_whole = 0;
   int tx_aborted = 0;
 
@@ -228,7 +229,7 @@ module port_reset_tb;
         int words;
         bit dropped;
         frame.id = tx_next_id++;
-        frame.bytes = 1 + $urandom % 400;
+        frame.bytes = short_frames ? 1 + $urandom % 16 : 1 + $urandom % 400;
         frame.started = $realtime;
         words = (frame.bytes + 15) / 16;
         dropped = 1'b0;
@@ -252,7 +253,7 @@ module port_reset_tb;
         end
         txq_valid <= 1'b0;
         // Idle now and then, so that some resets find txq_ready high
-        if ($urandom % 4 == 0) repeat ($urandom % 40) @(negedge clk_core);
+        if (!short_frames && $urandom % 4 == 0) repeat ($urandom % 40) @(negedge clk_core);
       end
     end
   end
@@ -366,6 +367,15 @@ module port_reset_tb;
   int cuts_seen = 0;
   int sent_total = 0;
   int cut_total = 0;
+  bit mac_down_before = 1'b0;
+  int edge_frames = 0;   // last words taken in the first cycle of a MAC flush
+
+  always @(posedge clk_core) begin
+    if (mac_alone_window && dut.core_mac_down && !mac_down_before && txq_valid && txq_ready && txq_last) begin
+      edge_frames++;
+    end
+    mac_down_before <= dut.core_mac_down;
+  end
 
   always @(posedge clk_core) begin
     if (rst_core_n && txq_valid && txq_ready && txq_last) begin
@@ -559,6 +569,15 @@ module port_reset_tb;
             default: apply_reset(1'b1, 1'b1);
           endcase
         end
+
+        // MAC resets alone over one-word frames, so that last words are
+        // taken in the cycles around the start of each flush
+        short_frames = 1'b1;
+        for (int n = 0; n < 16; n++) begin
+          #(100.0 + 0.01 * real'($urandom % 20000));
+          apply_reset(1'b0, 1'b1);
+        end
+        short_frames = 1'b0;
         #2000;
       end
     join_any
@@ -566,7 +585,8 @@ module port_reset_tb;
 
     $display("transmit frames whole %0d, ended by a core reset %0d", tx_whole, tx_aborted);
     $display("frame events sent %0d, cut %0d", sent_total, cut_total);
-    if (tx_aborted == 0 || tx_whole < 100 || cut_total == 0) begin
+    $display("last words taken in the first cycle of a MAC flush %0d", edge_frames);
+    if (tx_aborted == 0 || tx_whole < 100 || cut_total == 0 || edge_frames == 0) begin
       errors++;
       $display("ERROR reset cases not exercised");
     end
