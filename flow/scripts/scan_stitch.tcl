@@ -230,28 +230,28 @@ foreach pin $pins entry $centred {
 
 # DANGLING BUFFERS
 # A second stitch leaves the buffers that repair had put on the old hops
-# without loads. They are deleted through the timer, which keeps its graph
-# in step; odb::dbInst_destroy left a stale pin that crashed repair_design.
+# without loads. They are taken out by the resizer, which keeps its own
+# state in step; deleting them through odb or the timer crashed the
+# repair_design that follows. remove_buffers with no names would strip every
+# buffer, the clock tree's too, so it is only called with a list.
 set removed 0
-set found 1
-while {$found} {
-  set found 0
+while {1} {
+  set dangling {}
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       continue
     }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-      continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+      lappend dangling [get_cells [$inst getName]]
     }
-    delete_instance [sta::find_instance [$inst getName]]
-    if {$net ne "NULL"} {
-      delete_net [sta::find_net [$net getName]]
-    }
-    incr removed
-    set found 1
   }
+  if {![llength $dangling]} {
+    break
+  }
+  estimate_parasitics -placement
+  remove_buffers {*}$dangling
+  incr removed [llength $dangling]
 }
 
 # REPORT
