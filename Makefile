@@ -24,7 +24,7 @@ PORT_VIEWS := $(BUILD)/rsync_port/views
 .PHONY: all synth-port floorplan-port gplace-port place-port views-port \
         cts-port grt-port route-port final-port views-final-port check-clocks-port check-vt-port \
         synth-top floorplan-top gplace-top place-top cts-top check-clocks-top \
-        ci ci-flow check-floorplan model bench signoff clean-flow
+        ci ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
 all: place-top
 
@@ -177,6 +177,20 @@ check-clocks-top: cts-top
 	$(call run_script,rsync,scripts/clock_report_top.tcl,clock_shift) CLOCK_DB=4_cts.odb CLOCK_MODE=shift PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY)
 
 # CHECKS
+# The top through global placement for CI, in a flow variant of its own. Its
+# global placement is routability-driven only, since the timing-driven one
+# takes over an hour at the top; make place-top runs that one.
+TOP_CI := $(BUILD)/rsync/results/asap7/rsync/ci
+
+ci-flow-top: floorplan-top
+	$(STAGE) -s $(call stamp,rsync,ci_gplace) -k "TIMING CORNERS,PLACEMENT" \
+	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place.tcl" \
+	  -o $(TOP_CI)/3_3_place_gp.odb \
+	  -- "mkdir -p $(TOP_CI) && \
+	      cp $(call results,rsync)/1_synth.odb $(call results,rsync)/2_floorplan.odb $(call results,rsync)/2_floorplan.sdc $(TOP_CI)/ && \
+	      $(call orfs,rsync) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
+	$(call run_script,rsync,flow/scripts/ci_checks.tcl,ci_checks) FLOW_VARIANT=ci CHECK_DB=3_3_place_gp.odb
+
 # The partition through global placement, held to its constraints and supply.
 ci-flow: gplace-port
 	$(call run_script,rsync_port,flow/scripts/ci_checks.tcl,ci_checks) CHECK_DB=3_3_place_gp.odb
@@ -190,13 +204,14 @@ check-floorplan: place-port place-top
 # sign-off checks, and the top's early sign-off checks on its synthesized
 # netlist. The mutant checks stay out: they take 15 min (partition) and 31 min
 # (top) on three threads.
-ci: ci-flow synth-top
+ci: ci-flow ci-flow-top
 	signoff run signoff/rsync_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_port_bench
 	signoff run signoff/rsync.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench
 	tests/xcheck/run.sh
 	$(call run_script,rsync_port,scripts/check_floorplan.tcl,check_floorplan_ci) CHECK_DB=3_3_place_gp.odb
 	signoff run signoff/rsync_port.toml --early $(call results,rsync_port)/3_3_place_gp.odb
-	signoff run signoff/rsync.toml --early $(call results,rsync)/1_2_yosys.v
+	$(call run_script,rsync,scripts/check_floorplan.tcl,check_floorplan_ci) FLOW_VARIANT=ci CHECK_DB=3_3_place_gp.odb
+	signoff run signoff/rsync.toml --early $(TOP_CI)/3_3_place_gp.odb
 
 # OTHER WORK
 model:

@@ -36,7 +36,10 @@ export PARTITION_CHANNEL = 10
 export PARTITION_END_GAP = 6
 export KEEPOUT_SIZE = 45
 export CLKGEN_FENCE = 12 30
-export SRAM_WEST_GAP = 14
+# The cell-link SRAMs are 8.9 um wide, less than the 10.8 um pitch of the M7
+# straps. At 14 um from the core edge no strap crossed them and their grid was
+# left floating; at 12.5 um the straps at 12.8 and 13.5 um cross them.
+export SRAM_WEST_GAP = 12.5
 export SRAM_CHANNEL = 12
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
