@@ -26,3 +26,6 @@ T2,rsync,72bc256,placed,rate100,-12.0,-23.3,-3.3,,,16627.3,122115,t2_top_placed.
 T2,rsync,72bc256,placed,rate50,-164.6,-955.8,-3.3,,,16627.3,122115,t2_top_placed.rst,,
 T2,rsync,72bc256,placed (views of f530bb7),rate50,-12.0,-22.7,,,,16627.3,122115,t2_top_placed.rst,,
 T3,rsync,a3838b2,setup repair after detailed placement (stopped),rate100,-113.2,,,,,,117060,t3_top_stopped.rst,,
+T4,rsync,a63ec8f,placed,rate100,-49.4,-8328.4,-10.1,,,17197.0,123307,t4_top_placed_head.rst,,
+T4,rsync,a63ec8f,placed,rate50,-34.4,-41.8,-10.1,,,17197.0,123307,t4_top_placed_head.rst,,
+T5,rsync,a63ec8f,clock tree with setup and hold repair (stage by hand),rate100,-181.2,-220524.7,-139.8,,,,,t4_top_placed_head.rst,563.2,79.9
