@@ -1,0 +1,196 @@
+Scan, flat timing and IR checks
+===============================
+
+The design is hardened in two levels: the port partition, placed four times
+(``u_port0`` to ``u_port3``), and the top, which reads the partition through
+its abstract. The sign-off command judges each level on its own. We cover
+three properties with checks of our own, because they span the levels or
+need a simulation that the command does not make:
+
+- every scan chain shifts, end to end, on the gate-level netlist
+- setup and hold are met across the partition boundary with both levels'
+  real netlists and parasitics (flat timing)
+- the static IR drops of the two levels together stay within the
+  specification's 3% of the supply, since they add
+
+Each check fails when it cannot run (a missing database, SPEF or report, a
+tool that stops), and each has been seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - writes
+   * - ``check-scan-port``
+     - ``scripts/scan_flush.py``
+     - ``SCAN_PORT_DB`` (default: the partition's ``6_final.odb``)
+     - ``build/checks/scan_port/``
+   * - ``check-scan-top``
+     - ``scripts/scan_flush.py``
+     - ``SCAN_TOP_DB`` (default: the top's ``6_final.odb``)
+     - ``build/checks/scan_top/``
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing.sh``, ``scripts/flat_timing.tcl``
+     - ``FLAT_TOP_DB``, ``FLAT_PORT_DB`` and the sign-off parasitics
+       folders ``FLAT_TOP_PARASITICS``, ``FLAT_PORT_PARASITICS``
+     - ``build/checks/flat/``
+   * - ``check-ir``
+     - ``scripts/ir_sum.py``
+     - ``IR_TOP_SIGNOFF``, ``IR_PORT_SIGNOFF`` (sign-off output folders)
+     - standard output
+
+The targets are defined in ``flow/checks.mk`` and run no flow stage first.
+``check-scan-faults`` and ``check-ir-faults`` run the bad inputs below and
+pass only when the checks reject them.
+
+Scan shift
+----------
+
+Scan insertion gives the partition 8 chains and the top 20 chains of its
+own (``scan_in[0]`` to ``scan_in[19]``). The top's other 32 chain ports pass
+to the partitions, whose chains are flushed at their own level.
+
+``scripts/scan_flush.tcl`` writes the level's netlist from its database with
+``write_verilog``, and an empty module for each macro and hardened partition
+with its outputs held low. ``scripts/scan_flush.py`` then traces each chain
+from ``scan_in[i]`` through SI pins and QN outputs, following buffers and
+inverters on the hops, since hold repair places delay cells there. The trace
+fails when a chain breaks, forks, loops, or ends anywhere but
+``scan_out[i]``, and when a scan flop is left on no chain. From the trace it
+takes each chain's length and parity. Every SDFH or SDFL flop inverts, and so
+does each inverter on a hop. A hop takes one cycle, except from a
+negative-edge flop to a positive-edge one, which both capture in the same
+cycle.
+
+The testbench (``tests/scan/scan_flush_tb.sv``) holds ``test_mode`` and
+``scan_en`` high, drives the scan clock on ``scan_clk`` (and on the
+partition's ``clk_core``, which the top drives from ``scan_clk`` in test
+mode), and ties every other input low. It shifts a pseudo-random stream of
+its own into each chain at once, at a 40-unit period, with scan_in changed
+and scan_out sampled a quarter period after the rising edge. Every scan_out
+bit from the first that can hold stream data is compared with the stream,
+delayed by the chain's latency and inverted by its parity, over the longest
+chain plus 257 cycles. An unknown bit counts as wrong.
+
+Cell models come from the kit's Liberty (typical corner, three threshold
+flavors), which Yosys turns into Verilog in ``build/checks/models/``. The
+kit's own Verilog models are built from UDPs and cover one flavor only.
+Yosys leaves out the clock gates, which take the latch-and-AND model in
+``tests/scan/clock_gate.v`` under each ICG cell name found. Icarus
+simulates the result. It needs about 1 minute for the partition, and
+15 minutes for the top, 11 of which go to compiling the netlist.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` writes both netlists from their databases and
+runs one OpenSTA session for each mode (rate100, rate50, shift) and corner
+(slow, fast), two at a time. Each session reads the kit's Liberty for its
+corner and the SRAM views, links the top with the partition's netlist in
+place of all four abstracts, and reads the top's SPEF and one copy of the
+partition's SPEF for each instance (``read_spef -path u_portN``). It fails
+when a loaded net is left without parasitics. Sign-off writes both SPEFs
+(``parasitics/SS.spef`` and ``FF.spef`` of each level's run), extracted from
+the same databases as the netlists.
+
+The top's SDC of the mode (``constraints/rsync_MODE.sdc``) is read as it
+stands, with two changes that flattening needs:
+
+- its ``set_disable_timing`` on each partition's idle MAC clock pin is
+  dropped, and the partition's own case analysis on its MAC root mux gates
+  holds that mux instead
+- its bounds ``-to`` the partitions' reset and configuration pins find no
+  endpoint on hierarchical pins, so the same bounds are given
+  ``-through`` them
+
+The partition's crossings are added in the top's clock names: the MAC clock
+pair of each copy (``clk_mac100_N`` and ``clk_mac50_N``), and in the rate
+modes its FIFO crossings between the MAC clock and the core root
+(``clk_core`` in rate100, ``clk_core_div2`` in rate50). Each keeps the
+partition's reason and its 833 ps bound.
+
+Each session reports the worst setup and hold slack of the design, and for
+each partition the worst setup and hold path through its pins. The reset and
+configuration pins are left out of that boundary report, because their
+bounded paths would hide the clocked ones. They still count among the
+design's worst. The check fails on any negative slack.
+
+Without SPEF the script stops with the missing file's name. A run without
+parasitics must be asked for with ``FLAT_NO_PARASITICS=1``. Its clocks are
+ideal and its wires have no load, so its figures are no sign-off figures.
+
+IR sum
+------
+
+``scripts/ir_sum.py`` reads ``report.json`` of the top's and the partition's
+sign-off runs and takes ``ir_drop_pct`` of each ir check, the worst drop
+over that level's supply nets. It fails when a report is missing, when the
+run left the ir check out, or when the check gave no figure, and otherwise
+when the sum is above 3%. The levels' own limits are 2.3% and 0.7%. Adding
+each level's worst net is conservative where VDD binds at one level and VSS
+at the other.
+
+Results
+-------
+
+The partition's databases are those in ``build/flow``. The top's placed
+database was built from commit ``a63ec8f`` and read from a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan, partition
+     - ``rsync_port`` ``4_cts.odb`` and ``6_final.odb`` (not yet routed)
+     - pass: 8 chains, 3,859 flops (456 to 525 a chain), no inverter on a
+       hop, 781 cycles, 256 to 325 bits checked a chain
+   * - scan, top
+     - ``rsync`` ``3_place.odb``
+     - pass: 20 chains, 17,705 flops (chain 0 has 133, the others 922 to
+       925), 1,181 cycles
+   * - scan, SI moved
+     - partition netlist, flop 100's SI on its own D net
+     - fail as expected: chain 1 breaks after the flop before it
+   * - scan, SE low
+     - partition netlist, flop 100's SE tied low
+     - fail as expected: chain 1, 256 of 256 bits wrong
+   * - flat timing
+     - no SPEF at either level
+     - fail as expected: ``SS.spef`` of the top's sign-off run is missing
+   * - flat timing, no parasitics
+     - placed top and placed partition, ideal clocks
+     - worst setup 50.8 ps (rate100, slow), worst hold -12.7 ps (rate100
+       and rate50, fast, into an SRAM's ``wd_in``) and -10.5 ps (shift,
+       slow, from ``scan_in[14]``); across a partition boundary the worst
+       setup is 300.2 ps and the worst hold 8.5 ps (fast, ``mac0_rx_tuser``
+       to ``u_rx_parse.word_bad``)
+   * - IR sum
+     - ``build/signoff/port_full`` and no top run
+     - fail: the top has no sign-off run, and the partition's ir check
+       stopped in extraction with no routed net
+   * - IR sum, made-up reports
+     - 2.1% and 1.2%, then 2.2% and 0.6%
+     - fail at 3.30%, then pass at 2.80%
+
+The negative hold slacks without parasitics come from ideal clocks on a top
+that has no clock tree yet, so we read nothing into them for the routed
+design.
+
+What was not run
+----------------
+
+- Scan on either routed database: the partition's ``6_final.odb`` has no
+  routing yet and the top has none.
+- Flat timing with parasitics: no level has a routed database with SPEF.
+  The SPEF path was exercised in rate100 at the slow corner with OpenROAD's
+  placement estimates of both placed databases. Every loaded net was
+  annotated (the 81 bare drivers are unread inputs and SRAM outputs), and
+  the session took 25 minutes. With the top's SPEF given to the partition's
+  copies it failed as expected (65,040 loaded nets without parasitics).
+  Neither run gives a timing figure, since the top has no clock tree and
+  its clock nets were timed as single wires.
+- IR sum on real figures: no sign-off run of either level has an IR figure.
