@@ -213,6 +213,8 @@ ci: ci-flow ci-flow-top
 	$(call run_script,rsync,scripts/check_floorplan.tcl,check_floorplan_ci) FLOW_VARIANT=ci CHECK_DB=3_3_place_gp.odb
 	signoff run signoff/rsync.toml --early $(TOP_CI)/3_3_place_gp.odb
 
+include flow/checks.mk
+
 # OTHER WORK
 model:
 	model/run.sh

@@ -8,3 +8,5 @@ Mudbank-RSYNC documents
   testbench.
 - `Design review <design_review.rst>`_: the faults found in the plan, their
   fixes and the tests that cover them.
+- `Own checks <checks.rst>`_: scan flush, flat timing across the hierarchy
+  and the shared IR-drop budget, beside the sign-off command.
