@@ -31,13 +31,16 @@ set out [open $stem.summary w]
 puts $out "mode $mode"
 foreach scene $::env(CORNERS) {
   foreach side {max min} {
+    # A search frees the path ends of the one before, so the worst slack is
+    # read before the second search.
     set worst [lindex [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    set worst_slack [get_property $worst slack]
     set tns 0.0
     foreach path_end [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 -slack_max 0] {
       set tns [expr {$tns + [get_property $path_end slack]}]
     }
     set check [expr {$side eq "max" ? "setup" : "hold"}]
-    puts $out "${check}_wns_$scene [format %.1f [get_property $worst slack]]"
+    puts $out "${check}_wns_$scene [format %.1f $worst_slack]"
     puts $out "${check}_tns_$scene [format %.1f $tns]"
   }
 }
