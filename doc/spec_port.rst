@@ -423,8 +423,11 @@ word it took, so that a frame is counted as sent only once it has left on
 
 - The MAC side counts frames whose last word leaves without ``tuser`` in a
   3-bit Gray count, which crosses to the core through a two-stage
-  synchronizer. The core side raises ``txq_sent`` once for each step of the
-  count, one a cycle.
+  synchronizer. The count is held only as that Gray register, and its
+  increment works on the binary value decoded from it. A binary register
+  beside it would have the same next state in its top bit, and synthesis
+  would merge the two. The core side raises ``txq_sent`` once for each step
+  of the count, one a cycle.
 - The core side counts the frames whose last word it has taken and that are
   not yet reported (``frames_held``). A last word sets a flag register when
   it is taken and is counted from that flag a cycle later, so the ``txq_``

@@ -113,6 +113,7 @@ module port_tx_fifo #(
   logic [ENTRY_W-1:0] head;
 
   logic [2:0] sent_count;
+  logic [2:0] sent_count_next;
   logic [2:0] sent_gray;
   logic [2:0] sent_gray_seen;
   logic [2:0] sent_seen;
@@ -245,14 +246,18 @@ module port_tx_fifo #(
   // The core follows it without events until 15 cycles after its own flush,
   // so that clear is never taken for sent frames. A MAC reset alone leaves
   // the count running, because the core is then still taking its events.
+
+  // Only the Gray count is a register, because a binary copy beside it has
+  // the same next state in its top bit and synthesis merges the two.
+  assign sent_count = {sent_gray[2], ^sent_gray[2:1], ^sent_gray};
+  assign sent_count_next = sent_count + 3'd1;
+
   always_ff @(posedge mac_clk) begin
     if (mac_core_down) begin
-      sent_count <= 3'd0;
       sent_gray <= 3'd0;
     end
     else if (frame_sent) begin
-      sent_count <= sent_count + 3'd1;
-      sent_gray <= (sent_count + 3'd1) ^ ((sent_count + 3'd1) >> 1);
+      sent_gray <= sent_count_next ^ (sent_count_next >> 1);
     end
   end
 
