@@ -465,29 +465,43 @@ Clock distribution
 ------------------
 
 clk_core enters on the north edge just west of the keep-out and leaves
-rsync_clkgen at the northeast corner. From there it must reach the clk_core
-pins of four partitions along the south edge, the top's registers and 22 SRAM
-clock pins. We build the upper part of this tree ourselves as a buffered
-H-tree (Lecture 14: Clock Synthesis, sections Buffered H-tree and H-tree
-Algorithm):
+rsync_clkgen at the northeast corner, at about (398, 219) um. From there it
+must reach the clk_core pins of four partitions along the south edge, the
+top's registers and 22 SRAM clock pins. We build the upper part of this tree
+ourselves as two buffered H-trees on the root mux output, one for the
+partitions and one for the top's registers, each with its own head buffer
+just south of the clock generator's fence (Lecture 14: Clock Synthesis,
+sections Buffered H-tree and H-tree Algorithm):
 
-- A trunk runs from rsync_clkgen to the root point at the middle of the
-  centre band, about (225, 78) um. It is about 260 um long, on M7 for its
-  vertical runs and M6 for its horizontal ones, since M7 is a vertical layer.
-- The first level branches 112 um east and west to x = 113 and 337 um.
-- The second level branches 56 um each way to x = 57, 169, 281 and 393 um,
-  the centres of the four partitions, and drops about 27 um to each
-  partition's clk_core pin on its north edge.
-- The same second-level points are the taps for the top's register and SRAM
-  groups above each partition. The stock tree builder builds only the leaves
-  below the taps, and the SRAM clock pins hang on the register tree through
-  the wrappers' clock gates.
+- The partition branch runs south from rsync_clkgen to a bar 3 um above the
+  partitions (y = 56 um) and west to its root point at x = 195 um, midway
+  between the outer clk_core pins, about 365 um in all. It branches 112 um
+  east and west to x = 83 and 307 um, and 56 um each way to the clk_core pins
+  at x = 27.5, 139.4, 251.2 and 363.1 um on the partitions' north edges. A
+  BUFx24 beside each pin drives the pin's 83 fF alone.
+- The register branch runs south and west to its root point at the middle
+  height of the register taps, about (226, 151) um, 240 um in all. It
+  branches to x = 113 and 337 um and then to the column points at x = 57,
+  169, 281 and 393 um, the centres of the partitions below.
+- The top's registers are grouped by column and by four rows between the
+  partitions and the north edge. Each column point drives a tap buffer at the
+  centre of each group of its column, and the stock tree builder builds only
+  the trees below the taps.
+- Each SRAM's clock gate (the wrapper's ICG, taken to ICGx4 in SLVT) hangs on
+  an inner net of the register tree rather than on a leaf. Of the inner nets
+  within 100 um, it takes the one whose arrival plus the gate's own delay
+  comes nearest to the arrival at the nearest leaf.
 
-Buffers sit at every branch point and along the trunk. Equal wire lengths
-from the root to every tap would give zero skew if delay followed wire
-length, but the sinks below the taps are not uniform, which is why the tree
-below the taps is balanced by the tool (same reference, section H-tree
-Algorithm).
+The trunk has a BUFx16f at every branch point and every 100 um. With clock
+wires estimated on M5, as every clock figure here is, 100 um is close to the
+stage length of least delay per um (about 0.5 ps). The trunk and the tree's
+inner nets are routed on M6 and M7, whose lower resistance makes the routed
+trunk somewhat faster than the estimate.
+
+Equal wire lengths from the root to every tap would give zero skew if delay
+followed wire length, but the sinks below the taps are not uniform, which is
+why the tree below the taps is balanced by the tool (same reference, section
+H-tree Algorithm).
 
 .. list-table::
    :header-rows: 1
@@ -499,29 +513,30 @@ Algorithm).
    * - clk_core insertion, top sinks
      - 420
      - about 380 (est.)
-     - 
+     - 470 to 541
    * - clk_core insertion, partition sinks
      - 700
      - about 420 (est.)
-     - 
+     - 675 (pins at 446 to 447, plus 228)
    * - skew within each domain
      - 80
      - 
-     - 
+     - 72
    * - clk_core skew across partitions
      - 100
      - 
-     - 
+     - 1
    * - MAC roots, insertion through the mux
      - 350
      - 
      - 
 
-The measured column is filled from the clock-tree runs of each level, and each
-mode's insertion at the top's clock pins goes with the hand-off.
+The measured column gives rate100 at the slow corner after the top's tree
+stage, with the partition's own insertion of 228 ps. Each mode's insertion at
+the top's clock pins goes with the hand-off.
 
-Every core sink, in the top and in the partitions, is balanced to one
-arrival, and the 700 ps allowance for partition sinks is not spent:
+Every core sink, in the top and in the partitions, should be balanced to one
+arrival, and the 700 ps allowance for partition sinks should not be spent:
 
 - The ``desc_`` and ``txq_`` paths launch in one level and capture in the
   other every cycle. Any difference in arrival is skew on these paths, and
@@ -536,8 +551,12 @@ arrival, and the 700 ps allowance for partition sinks is not spent:
   Insertion Delay).
 
 The partition's own insertion from its clk_core pin to its sinks is fixed
-when it is hardened. The top then sets its tap delays so that the partition
-pins are reached early by exactly that amount.
+when it is hardened, and the partition pins should be reached early by that
+amount. They are not, because the farthest pin lies about 540 um of wire from
+rsync_clkgen and the root mux output is reached at about 125 ps. The pins are
+reached about 70 ps before the top's registers instead of 228, so the
+partition's sinks are clocked about 160 ps after the top's, and that offset
+is repaired as hold at the partition inputs.
 
 The MAC roots are built inside each partition. port_clkmux is placed beside
 the MAC clock pins on the south edge, and the MAC tree below it must stay

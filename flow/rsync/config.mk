@@ -71,10 +71,17 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export TOP_SDC_FILE = $(PROJECT_DIR)/flow/rsync/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # Clock buffers are SLVT, which shortens each stage by about a fifth for
-# under 1,000 cells.
+# under 1,000 cells. The trunk is routed on M6 and M7 with the tree's other
+# inner nets.
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TAP_BUFFER = BUFx16f_ASAP7_75t_SL
+export DROP_BUFFER = BUFx24_ASAP7_75t_SL
 export TRUNK_SEGMENT = 100
+export TAP_ROWS = 4
+export PARTITION_BAR_GAP = 3
+export MIN_CLK_ROUTING_LAYER = M6
+export SRAM_GATE_CELL = ICGx4_ASAP7_75t_SL
+export SRAM_HANG_DISTANCE = 100
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 60

@@ -1,14 +1,14 @@
 set block [ord::get_db_block]
 
-# LEAVES OF THE REGISTER TREE
-# Down from each tap through the tree's buffers to the nets that reach
-# registers.
+# LEVELS OF THE REGISTER TREE
+# Down from each tap through the tree's buffers, with each net's depth below
+# its tap. A net that reaches a register is a leaf.
 set buffer_masters [concat $::env(CTS_BUF_LIST) $::env(TAP_BUFFER)]
-set leaves {}
+set levels {}
 foreach tap $::tap_nets {
-  set pending [list [$block findNet $tap]]
+  set pending [list [list [$block findNet $tap] 0]]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net depth
     set pending [lrange $pending 1 end]
     set is_leaf 0
     foreach load [$net getITerms] {
@@ -18,28 +18,16 @@ foreach tap $::tap_nets {
       if {[[[$load getInst] getMaster] getName] in $buffer_masters} {
         set output [[$load getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+          lappend pending [list [$output getNet] [expr {$depth + 1}]]
         }
       } else {
         set is_leaf 1
       }
     }
-    if {$is_leaf} {
-      lappend leaves [list $net {*}[[[$net getFirstOutput] getInst] getLocation]]
-    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lappend levels [list $net $depth $is_leaf $x $y]
   }
 }
-
-# SRAM CLOCKS
-# Each pin taken off before the tree goes on the nearest leaf.
-foreach pin $::taken_off {
-  lassign [[$pin getInst] getLocation] x y
-  set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
-    list [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}] [lindex $leaf 0]
-  }]] 0]
-  $pin connect [lindex $nearest 1]
-}
-utl::info FLW 928 "[llength $::taken_off] SRAM clock paths hung on [llength $leaves] register tree leaves"
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets now count from the mean arrival at the registers, so the SDC
@@ -47,7 +35,95 @@ utl::info FLW 928 "[llength $::taken_off] SRAM clock paths hung on [llength $lea
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# SRAM CLOCKS
+# Each SRAM's clock gate (or the SRAM, where it has none) goes on an inner
+# net of the register tree, not on a leaf: the gate adds its own delay, and
+# on a leaf the SRAMs were clocked up to 180 ps after the registers. The
+# gates are taken to SRAM_GATE_CELL first. Each path starts on the nearest
+# net one level below its tap, and then moves to the inner net within
+# SRAM_HANG_DISTANCE um whose arrival plus the path's own delay comes
+# nearest to the arrival at the nearest leaf.
+proc rise_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {$arrival eq "" || [string is double -strict $arrival] == 0 ? 0.0 : $arrival}]
+}
+
+set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+foreach pin $::taken_off {
+  set inst [$pin getInst]
+  if {[[$inst getMaster] getType] ne "BLOCK" && [[$inst getMaster] getName] ne $::env(SRAM_GATE_CELL)} {
+    $inst swapMaster $gate_master
+  }
+}
+
+proc nearest_net {x y candidates} {
+  set best ""
+  set best_distance 1e30
+  foreach candidate $candidates {
+    lassign $candidate net depth is_leaf net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set inner [lsearch -all -inline -index 2 -exact $levels 0]
+set first [lsearch -all -inline -index 1 -exact $inner 1]
+set leaves [lsearch -all -inline -index 2 -exact $levels 1]
+foreach pin $::taken_off {
+  lassign [[$pin getInst] getLocation] x y
+  $pin connect [nearest_net $x $y $first]
+}
 estimate_parasitics -placement
+
+set limit [[ord::get_db_block] micronsToDbu $::env(SRAM_HANG_DISTANCE)]
+set moved 0
+foreach pin $::taken_off {
+  set inst [$pin getInst]
+  lassign [$inst getLocation] x y
+  set sram_pin $pin
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    set sram_pin [lindex [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]] 0]
+  }
+  set own_delay [expr {[rise_arrival $sram_pin] - [rise_arrival $pin]}]
+  set leaf [nearest_net $x $y $leaves]
+  set target [rise_arrival [$leaf getFirstOutput]]
+  set best [$pin getNet]
+  set best_error [expr {abs([rise_arrival [$best getFirstOutput]] + $own_delay - $target)}]
+  foreach candidate $inner {
+    lassign $candidate net depth is_leaf net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > $limit} {
+      continue
+    }
+    set error [expr {abs([rise_arrival [$net getFirstOutput]] + $own_delay - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne [$pin getNet]} {
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set arrivals {}
+foreach pin $::taken_off {
+  set inst [$pin getInst]
+  set sram_pin $pin
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    set sram_pin [lindex [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]] 0]
+  }
+  lappend arrivals [rise_arrival $sram_pin]
+}
+utl::info FLW 928 [format "%d SRAM clock paths hung on inner nets of the register tree (%d moved from the first level), SRAM clocks at %.1f to %.1f ps" \
+  [llength $::taken_off] $moved [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # SCAN CHAINS BY CLOCK LEAF
 set ::scan_stitch_by_leaf 1
@@ -56,6 +132,10 @@ set ::scan_stitch_by_leaf 0
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# TOP_CTS_SKIP_REPAIR = 1 stops after the tree, to judge the trunk alone.
+if {[info exists ::env(TOP_CTS_SKIP_REPAIR)] && $::env(TOP_CTS_SKIP_REPAIR)} {
+  return
+}
 repair_timing_helper
 
 # LEGALIZE

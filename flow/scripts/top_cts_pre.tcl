@@ -2,8 +2,12 @@ set block [ord::get_db_block]
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, far above the layers that
-# the tree is routed on.
+# the tree is routed on. The trunk and the tree's inner nets are routed on
+# M6 and M7, but the estimate stays on M5 for every clock net, since one
+# model serves all of them and leaves are routed lower.
 set_wire_rc -clock -layer M5
+set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$top_layer
 
 # CORE ROOT MUX
 # The core clock passes four gates of the root mux ahead of the trunk, which
