@@ -29,3 +29,5 @@ T3,rsync,a3838b2,setup repair after detailed placement (stopped),rate100,-113.2,
 T4,rsync,a63ec8f,placed,rate100,-49.4,-8328.4,-10.1,,,17197.0,123307,t4_top_placed_head.rst,,
 T4,rsync,a63ec8f,placed,rate50,-34.4,-41.8,-10.1,,,17197.0,123307,t4_top_placed_head.rst,,
 T5,rsync,a63ec8f,clock tree with setup and hold repair (stage by hand),rate100,-181.2,-220524.7,-139.8,,,,,t4_top_placed_head.rst,563.2,79.9
+T6,rsync,a63ec8f,clock tree before repair (trunk of d896d2f),rate100,-373.2,,,,,,,t6_top_trunk.rst,541.3,71.7
+T6,rsync,a63ec8f,clock tree with setup repair (stopped),rate100,-67.6,,,,,,,t6_top_trunk.rst,541.3,71.7
