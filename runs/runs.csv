@@ -31,3 +31,6 @@ T4,rsync,a63ec8f,placed,rate50,-34.4,-41.8,-10.1,,,17197.0,123307,t4_top_placed_
 T5,rsync,a63ec8f,clock tree with setup and hold repair (stage by hand),rate100,-181.2,-220524.7,-139.8,,,,,t4_top_placed_head.rst,563.2,79.9
 T6,rsync,a63ec8f,clock tree before repair (trunk of d896d2f),rate100,-373.2,,,,,,,t6_top_trunk.rst,541.3,71.7
 T6,rsync,a63ec8f,clock tree with setup repair (stopped),rate100,-67.6,,,,,,,t6_top_trunk.rst,541.3,71.7
+P8,rsync_port,f525131,global route,rate100,-1.1,,8.0,0,,,19243,p8_partition_routed.rst,,
+P8,rsync_port,f525131,routed and extracted (sign-off),rate100,11.0,0.0,5.9,0,0,3162.4,19243,p8_partition_routed.rst,336,254
+P8,rsync_port,f525131,routed and extracted (sign-off),shift,87.6,,-83.3,0,0,3162.4,19243,p8_partition_routed.rst,,
