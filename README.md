@@ -14,27 +14,29 @@ SRAMs, the registers and the clock generator. The port partition `rsync_port`
 (header parser, CRC-32C signature, descriptor and transmit crossings, pacing)
 is hardened once and placed four times.
 
-![Placed top](doc/images/rsync_placed.png)
+**Status: not signed off.** The partition is routed to GDS (run P8, commit
+f525131) with no router violation, and its complete sign-off run is
+SIGNOFF FAIL: routing, DRC, LVS, extraction, crossings, bench, coverage and
+mutants pass, setup holds in every mode and corner, and the misses (an
+equivalence fault in four transmit data registers introduced by the layout
+flow, shift-mode hold, slew, the scan ports after the restitch) stand in
+`signoff/pending`. The top is placed at commit a63ec8f (run T4) 7 ps outside
+the plan's setup margin, and its reworked clk_core trunk (run T6) reaches
+the partitions in time but misses its register insertion target. The top
+has no routed database yet.
 
-The placed top of run T2 (RTL 72bc256, `runs/t2_top_placed.rst`): the SRAM
-band along the north edge, the northeast keep-out with the clock generator's
-fence beside it, the four partition abstracts along the south edge, and the
-source and AHB-Lite pins on the west edge.
+![Routed partition](doc/images/rsync_port_routed.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their floorplans. The partition has its clock trees and reached
-global routing; its detailed routing did not converge yet. The top is placed
-with setup nearly met in both rate modes; its own clk_core trunk was built on
-a copy of an earlier placement and misses its targets. Neither level has a
-routed database yet. The one complete sign-off run, on the partition without
-signal wires (run P7), is SIGNOFF FAIL with every miss in `signoff/pending`.
+The routed partition of run P8 (commit f525131), 102 x 52 um, with the MAC
+pins on the south edge and the core pins on the north edge. The placed top
+of run T2 is `doc/images/rsync_placed.png`.
 
 ## Targets and results
 
 Bench figures come from `signoff run signoff/rsync.toml --only
 lock,design,bench` and the same for `signoff/rsync_port.toml` at commit
 f530bb7 (SIGNOFF PARTIAL: lock, design and bench pass, 25 of 25 and 18 of 18
-items). Layout figures name their run in `runs/runs.csv`. Figures at the top
+items); the partition's complete run P8 at f525131 repeats them. Layout figures name their run in `runs/runs.csv`. Figures at the top
 that rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | measured | source | state |
@@ -46,13 +48,14 @@ that rest on the SRAMs' typical-only views are estimates.
 | coverage, lines and branches | 90% | top 98.8% and 98.4%, partition 100% and 100% | signoff `--only coverage` (`doc/verification.rst`) | met on RTL |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (CI at 36a37e3); top 22 and 17 at 6872986 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh`, 701fc69 and a609153 | met on RTL (see open items) |
-| partition setup, clk_core, SS | -42 ps at placement, 0 at sign-off | -5.4 ps placed, -1.4 ps at global route (rate100) | runs P6 | met at placement |
+| partition setup, clk_core, SS | -42 ps at placement, 0 at sign-off | +11.0 ps rate100, +87.6 ps rate50, extracted | sign-off run P8, f525131 | met |
+| partition hold, FF | 0 at sign-off | +5.9 ps rate100 and rate50, -51.8 ps shift (-83.3 ps at SS) | sign-off run P8, f525131 | open in shift |
 | partition MAC clock insertion, skew | 350 ps, 80 ps | 342.5 ps, 34 ps (clk_core 228 ps) | run P5 | met after the tree |
-| partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,674 synthesized, 21,115 after tree and hold repair | run P6 | within |
-| top setup, placed, SS | -42 ps at placement | -12.0 ps rate100 (clk_core -0.5 ps), -12.0 ps rate50 on views of both MAC clocks | run T2, 72bc256 | met at placement |
-| top clk_core insertion and skew | 420 ps, 80 ps | 432 to 569 ps, 136 ps (partition pins 631 to 648 ps) | run T1, on an earlier placement | open |
-| top cells (synthesized) | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 120,202 | synthesis of 72bc256 | open |
-| routing, GDS, DRC, LVS, IR, SLVT share | see `doc/spec.rst` | partition: detailed routing stopped with 7,129 markers; top: not started | runs P6, P7 | open |
+| partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,880 synthesized, 19,243 routed, 64.1% of the core | run P8 | within |
+| top setup, placed, SS | -42 ps at placement | -49.4 ps rate100 (match intake queue to table SRAM addresses), -34.4 ps rate50 (hash-mask wire to port 3) | run T4, a63ec8f (T2 at 72bc256: -12.0 ps) | open |
+| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 470 to 541 ps (72 ps skew), partition pins 446 to 447 ps (675 ps into partitions), SRAMs 483 to 555 ps, tree only | run T6 on the T4 placement, d896d2f | skew and partitions met, insertion open |
+| top cells (synthesized) | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 119,676 | synthesis of a63ec8f | open |
+| routing, GDS, DRC, LVS, IR, SLVT share | see `doc/spec.rst` | partition: routed, 0 router violations, DRC and LVS pass, equivalence fails on 4 registers, no IR figure, 10.7% SLVT; top: not routed | run P8 | open |
 | protocol models | pass | pass | `make model` | met |
 
 ## What is closed and what is open
@@ -66,52 +69,60 @@ Closed:
 - The whole RTL at full size. Every run of the sign-off bench passes at both
   levels, the partition tested where it stands in the top's bench, and the
   long-TIMEOUT run releases no packet before its timeout.
-- Constraints for both levels in all three modes. The early sign-off checks
-  (sdc, constrained, exceptions) pass on the synthesized top and the placed
-  partition.
-- Both levels placed on their designed floorplans, with placed setup within
-  the plan's 5% of the period in rate100 and rate50.
+- Constraints for both levels in all three modes. Early sign-off passes on
+  the placed partition and on the top's CI placement.
+- Both levels are placed on their designed floorplans in CI: the partition
+  through global placement with its flow, and the top through a
+  routability-driven global placement (`make ci-flow-top`), each held to the
+  flow checks, the floorplan check and early sign-off.
+- The partition is routed to GDS (P8). Its scan chains are stitched again
+  after the tree by clock leaf, which cut its hold cells from 2,727 to 729
+  and let detailed routing converge to no violation.
+- Own check scripts, each seen to fail on a bad input (`doc/checks.rst`):
+  the scan flush through every chain passes on the partition's tree
+  database and on the top's T4 placement. Flat timing has run only without
+  parasitics and the IR sum fails for want of an IR figure, so neither is
+  closed.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- Line rate is 98.8% in the workload run. Each table bank now has its own
-  intake ring; the rest is lost to bank cycles taken by write-backs and
-  scrubs.
+- The routed partition's final netlist differs from the synthesized one in
+  four transmit data registers (u_tx_pace.mac_tx_tdata[38], [76], [104],
+  [116]), so every bench run on the final netlist fails. The layout flow
+  changed their logic; the scan restitch after the tree is the first
+  suspect and the cause is not found yet. The restitch also left three
+  scan_out nets with two drivers and the scan_in ports without a buffer.
+- Partition hold in shift mode misses by 83.3 ps (SS), and 37 to 44 pins
+  exceed the slew limit in every mode. No ECO stage has run.
+- Top setup at placement is -49.4 ps (T4) against the plan's -42 ps, on the
+  match's intake queue into the table SRAM addresses. The RTL that registers
+  these paths is being worked on and has not been placed.
+- The top's trunk (T6) reaches the partitions in time and balances its
+  registers to 72 ps, but the registers' insertion is 541 ps against 420 ps.
+  Setup and hold repair after the new tree did not finish. The top has no
+  routed database, GDS or hand-off views, and flat timing has run only
+  without parasitics.
+- Line rate is 98.8% in the workload run; the rest is lost to bank cycles
+  taken by write-backs and scrubs.
 - The expected-table compare and way select take two bank cycles, with
   bypasses so that the next lookup to a bank still sees every hit. The
   requirements put the read, compare and way select in one core cycle
   (review row D1).
-- The top synthesizes to about 120,000 cells, more than twice the 54,000 that
-  the size check allows. The flip-flop arrays (table valid and flag bits,
-  overflow entries, release prefetch, write queues, per-cell ages) and their
-  select logic are most of it.
-- The top's clk_core trunk misses its insertion and skew targets (run T1),
-  and partition pins are reached at about 640 ps, so the 700 ps into
-  partitions is missed once the partition's own 228 ps is added.
-- Partition detailed routing did not converge after 2,727 hold cells took
-  the core to 68.1% (run P6), so its sign-off run (P7) stops at extraction
-  for every timing, power and IR check. The same run also found the sent-frame
-  counter's bits merged by synthesis (rtl check), gate-level reset_alone
-  failing from the all-ones start (still so on the partition netlist of
-  a3838b2) and an unread txq_keep[0] (`signoff/pending`). Its crossing
-  misses are closed: the crossings check passes 15 of 15 on the current
-  partition netlist.
-- The clock generator's divider gets a known phase in the four-state check
-  only because Icarus takes the else branch of an unknown condition. A
-  gate-level four-state run would show it unknown at power-up.
-- Top clock trees after placement, routing of the top, GDS, hand-off views
-  of both levels and flat timing have not run. The commits after 72bc256
-  (the intake rings, registered batch occupancy, the scan-enable buffering
-  and the partition's frame counter fix) have not been placed at the top.
+- The top synthesizes to about 120,000 cells, more than twice the 54,000
+  that the size check allows. The flip-flop arrays (table valid and flag
+  bits, overflow entries, release prefetch, write queues, per-cell ages)
+  and their select logic are most of it. No reduction has been tried yet.
 - The top's mutant check catches 22 of 30 mutants against the bar of 26.
   Five survivors need runs longer than the bench allows, and three still
   need a better test (`doc/verification.rst`). The top's mutants are not in
   CI.
-- `make ci` passed at commit 36a37e3 in a clone of the repository, whose
-  partition synthesis, floorplan and global placement had been built from
-  a clean checkout at 42ffc5a (that first run took 55 minutes at four
-  threads and failed only the top's early constrained check, fixed in
-  36a37e3; the rest took 33 minutes at eight threads). From a clean
-  checkout the recipe takes about an hour, against an aim of 20 minutes.
+- gatesim reset_alone fails on the partition's synthesized netlist from one
+  start state, and txq_keep[0] is unread.
+- The clock generator's divider gets a known phase in the four-state check
+  only because Icarus takes the else branch of an unknown condition.
+- `make ci` last passed at commit 36a37e3; the top's CI placement was
+  added since and run on its own (flow checks, floorplan check and early
+  sign-off pass), not yet in a whole CI run. From a clean checkout the
+  recipe takes about an hour, against an aim of 20 minutes.
 
 ## Tools
 
@@ -124,7 +135,8 @@ command, which is the project's sign-off: only SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: the partition through global placement with its flow checks, sign-off lock, design, bench and coverage at both levels and mutants at the partition, the four-state check, the floorplan check, early sign-off at both levels |
+| `make ci` | the CI checks: both levels through global placement with their flow checks, sign-off lock, design, bench and coverage at both levels and mutants at the partition, the four-state check, the floorplan checks, early sign-off at both levels |
+| `make check-scan-port`, `make check-scan-top`, `make check-flat-timing`, `make check-ir` | the own checks of `doc/checks.rst` |
 | `make place-port`, `make place-top` | the flow through placement of each level |
 | `make cts-port`, `make grt-port`, `make route-port`, `make final-port`, `make views-final-port` | the partition's clock trees, global and detailed routing, final stage and hand-off views |
 | `make check-clocks-port`, `make check-vt-port` | insertion and skew per domain and mode, and the SLVT share, of the routed partition |
