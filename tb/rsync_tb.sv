@@ -1942,6 +1942,12 @@ module rsync_tb;
 
     // the same window for an intake that goes to an overflow entry, behind
     // four waiting entries of its key
+    // Every intake writes its key into the lowest free overflow entry, so an
+    // intake of another key, released later by a return of its own, is taken
+    // between the fourth and the fifth. The fifth then lands in an entry that
+    // held another key. A return reaches the bank several ns after an intake
+    // taken with its header word, so the sweep takes the fifth in 0.2 ns steps
+    // from about 3 ns before to 21 ns after the header word.
     race_items = {};
     race_frames = {};
     base = $realtime + 50.0;
@@ -1949,12 +1955,16 @@ module rsync_tb;
       int port;
       real offset;
       rx_item frame;
+      rx_item spacer;
       port = trial % 4;
-      offset = -24.0 + 0.4 * trial;
+      offset = -24.0 + 0.2 * trial;
       frame = make_return(port);
       frame.not_before = base + 40.0 * trial;
+      spacer = make_return(port ^ 2);
+      spacer.not_before = base + 40.0 * trial + 30.0;
       for (int index = 0; index < 5; index++) begin
         source_item item;
+        if (index == 4) send(successor(port ^ 3, spacer, port ^ 2, 800 + trial));
         item = successor(port ^ 1, frame, port, 400 + (5 * trial + index) % 280);
         if (index == 4) begin
           item.not_before = base + 40.0 * trial + 24.0 + offset;
@@ -1964,6 +1974,7 @@ module rsync_tb;
       end
       race_frames.push_back(frame);
       send_rx(port, frame);
+      send_rx(port ^ 2, spacer);
     end
     wait_released_out();
     close = 0;
