@@ -281,8 +281,10 @@ Transmit path
 Transmit FIFO
 ~~~~~~~~~~~~~
 
-An entry is 152 bits: data, keep as its highest byte index (4 bits, since keep
-is contiguous from byte 0), last, capture time and late flag. A word is taken
+An entry is 153 bits: data, keep as bit 0 and the highest byte index (5 bits,
+since keep is contiguous from byte 0), last, capture time and late flag. Every
+keep that is contiguous from byte 0 is carried exactly, the empty one
+included, so every bit of ``txq_keep`` reaches ``mac_tx_tkeep``. A word is taken
 when ``txq_valid`` and ``txq_ready`` are high. It goes first into the input
 register, with keep as it came, and in the next cycle into its slot, with
 keep encoded. The core can send one word a cycle while ``txq_ready`` is high.
@@ -561,7 +563,8 @@ output goes to ``build/port``, or to the folder that ``PORT_BUILD`` names.
        "123456789"
    * - port_tx_tb
      - depths 8, 12, 13, each in both modes
-     - word contents, keep all zero on idle cycles, one ``txq_sent`` for every
+     - word contents, empty last words (keep all zero), keep all zero on idle
+       cycles, one ``txq_sent`` for every
        frame sent whole and no ``txq_cut``, gap-free frames, 100% of MAC
        cycles carrying a word at 60
        to 1,518 bytes, frame start after a supply pause, pacing start times
@@ -603,7 +606,8 @@ were seen to fail on a keep register left loaded on idle cycles, a
 ``txq_sent`` never raised, a ``txq_cut`` never raised, and a held-frame count
 taken from the input register's valid flag, which misses a last word taken in
 the first cycle of a flush (one ``txq_cut`` short, in the one-word resets
-only).
+only). The keep path was seen to fail on keep bit 0 tied high (0001 on an
+empty last word).
 
 Size
 ----
@@ -661,5 +665,5 @@ is a little above the flat count, which optimizes across the unit boundaries.
 
 The plan's 23,000 cells is about twice the count. We did not add logic to
 reach it. The signature alone takes 3,279 XOR and XNOR cells, and the
-transmit FIFO is mostly its 12 x 152 storage bits, so each step of
+transmit FIFO is mostly its 12 x 153 storage bits, so each step of
 ``TX_FIFO_DEPTH`` moves the count by about 300 cells.

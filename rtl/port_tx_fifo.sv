@@ -46,7 +46,7 @@ module port_tx_fifo #(
   localparam int POINTER_W = $clog2(2 * DEPTH);
   localparam int OFFSET = 2 ** (POINTER_W - 1) - DEPTH;
   localparam int SLOT_W = $clog2(DEPTH);
-  localparam int ENTRY_W = 152;
+  localparam int ENTRY_W = 153;
 
   // Frames held: every slot, the input and output registers and a few sent
   // frames not yet seen by the core
@@ -159,7 +159,8 @@ module port_tx_fifo #(
     end
   end
 
-  // keep is contiguous from byte 0, so it is stored as its highest byte index
+  // keep is contiguous from byte 0, so it is stored as bit 0 and its highest
+  // byte index
   always_comb begin
     keep_code = 4'd0;
     for (int b = 1; b < 16; b++) begin
@@ -182,7 +183,7 @@ module port_tx_fifo #(
     );
 
     always_ff @(posedge slot_clock) begin
-      slot_entry <= {input_late, input_time, input_last, keep_code, input_data};
+      slot_entry <= {input_keep[0], input_late, input_time, input_last, keep_code, input_data};
     end
 
     assign storage[slot] = slot_entry;
@@ -365,7 +366,8 @@ module port_tx_fifo #(
   assign head_late = head[151];
 
   always_comb begin
-    for (int b = 0; b < 16; b++) begin
+    head_keep[0] = head[152];
+    for (int b = 1; b < 16; b++) begin
       head_keep[b] = 4'(b) <= head[131:128];
     end
   end

@@ -94,6 +94,7 @@ module port_tx_tb #(
   // FRAMES
   typedef struct {
     int bytes;
+    bit empty_tail;   // one more last word with no byte
     bit [17:0] capture;
     bit late;
     int seed;
@@ -125,7 +126,12 @@ module port_tx_tb #(
   function automatic logic [15:0] word_keep(input frame_t frame, input int index);
     int left;
     left = frame.bytes - 16 * index;
+    if (left <= 0) return 16'd0;
     return left >= 16 ? 16'hFFFF : 16'((1 << left) - 1);
+  endfunction
+
+  function automatic int frame_words(input frame_t frame);
+    return (frame.bytes + 15) / 16 + int'(frame.empty_tail);
   endfunction
 
   // CORE SIDE DRIVER
@@ -139,7 +145,7 @@ module port_tx_tb #(
         int words;
         frame = to_send.pop_front();
         to_check.push_back(frame);
-        words = (frame.bytes + 15) / 16;
+        words = frame_words(frame);
         for (int w = 0; w < words; w++) begin
           // A core cycle is skipped at most once in three when the supply
           // has to keep up with the line
@@ -187,6 +193,7 @@ module port_tx_tb #(
   // Keep is all zeros while tvalid is low.
   int frames_whole = 0;
   int sent_events = 0;
+  int empty_words = 0;
 
   always @(posedge clk_core) begin
     if (rst_core_n && txq_sent) sent_events++;
@@ -205,6 +212,7 @@ module port_tx_tb #(
       end
     end
     if (mac_tx_tvalid && mac_tx_tready && mac_tx_tlast) frames_whole++;
+    if (mac_tx_tvalid && mac_tx_tready && mac_tx_tkeep == 16'd0) empty_words++;
   end
 
   task automatic check_sent_events();
@@ -245,7 +253,7 @@ module port_tx_tb #(
       checks++;
       if (mac_tx_tdata !== word_data(current, word_index)
           || mac_tx_tkeep !== word_keep(current, word_index)
-          || mac_tx_tlast !== (word_index == (current.bytes + 15) / 16 - 1)
+          || mac_tx_tlast !== (word_index == frame_words(current) - 1)
           || mac_tx_tuser !== 1'b0) begin
         errors++;
         $display("ERROR frame of %0d bytes word %0d: data %h keep %h last %b user %b", current.bytes, word_index,
@@ -325,6 +333,7 @@ module port_tx_tb #(
   function automatic frame_t make_frame(input int low, input int high);
     frame_t frame;
     frame.bytes = low + $urandom % (high - low + 1);
+    frame.empty_tail = 1'b0;
     frame.capture = 18'($urandom);
     frame.late = 1'b0;
     frame.seed = $urandom;
@@ -439,15 +448,27 @@ module port_tx_tb #(
     repeat (20) @(posedge mac_clk);
 
     // RANDOM SUPPLY AND BACKPRESSURE
-    // A supply below the line rate may leave gaps, so only the words are checked
+    // A supply below the line rate may leave gaps, so only the words are
+    // checked. Some frames end with an empty word, which must keep all its
+    // keep bits low, bit 0 among them.
     check_gaps = 1'b0;
     for (int phase = 0; phase < 4; phase++) begin
       supply_percent = 20 + $urandom % 81;
       ready_percent = 30 + $urandom % 71;
-      for (int n = 0; n < 60; n++) to_send.push_back(make_frame(1, 300));
+      for (int n = 0; n < 60; n++) begin
+        frame_t frame;
+        frame = make_frame(1, 300);
+        frame.empty_tail = $urandom % 8 == 0;
+        to_send.push_back(frame);
+      end
       wait_sent();
     end
     check_gaps = 1'b1;
+    checks++;
+    if (empty_words == 0) begin
+      errors++;
+      $display("ERROR no empty last word sent");
+    end
 
     // SUPPLY AT THE LINE RATE, RANDOM BACKPRESSURE
     supply_line_rate = 1'b1;
