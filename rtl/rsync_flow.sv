@@ -10,12 +10,14 @@ module rsync_flow (
   input  logic [14:0] dead_high,
   input  logic        dead_wrap,
 
-  // intake check, hit in the cycle after the request
-  input  logic        lookup_valid,
-  input  logic [9:0]  lookup_flow,
-  input  logic [31:0] lookup_sig,
-  input  logic [1:0]  lookup_port,
-  output logic        lookup_hit,
+  // read for an accepted intake, result three cycles after the accept
+  input  logic        read_valid,
+  input  logic [9:0]  read_flow,
+  input  logic [31:0] read_sig,
+  input  logic [1:0]  read_port,
+  output logic        result_valid,
+  output logic        result_match,     // the word names the intake's key
+  output logic [14:0] result_stamp,
 
   // writes of hit releases
   input  logic        write_valid,
@@ -24,20 +26,33 @@ module rsync_flow (
   input  logic [31:0] write_sig,
   input  logic [1:0]  write_port,
 
-  output logic [3:0]  bank_blocked,
+  // each accepted write, one cycle later
+  output logic        notice_valid,
+  output logic [9:0]  notice_flow,
+  output logic [31:0] notice_sig,
+  output logic [1:0]  notice_port,
+  output logic [14:0] notice_stamp,
+
+  output logic        hold,             // a write or a scrub waits for a bank, take no intake
   input  logic        clear_start,
   output logic        busy
 );
 
   localparam logic [1:0] SCRUB_READ = 2'd0;
   localparam logic [1:0] SCRUB_CHECK = 2'd1;
-  localparam logic [1:0] SCRUB_WRITE = 2'd2;
+  localparam logic [1:0] SCRUB_JUDGE = 2'd2;
+  localparam logic [1:0] SCRUB_WRITE = 2'd3;
 
-  // LOOKUP IN COMPARE
-  logic        lookup_held;
-  logic [9:0]  lookup_held_flow;
-  logic [31:0] lookup_held_sig;
-  logic [1:0]  lookup_held_port;
+  // READ AND CHECK STAGES
+  logic        read_held;
+  logic [9:0]  read_held_flow;
+  logic [31:0] read_held_sig;
+  logic [1:0]  read_held_port;
+  logic        check_valid;
+  logic        check_cleared;
+  logic [9:0]  check_flow;
+  logic [31:0] check_sig;
+  logic [1:0]  check_port;
 
   // WRITE QUEUE
   logic [1:0]       queue_valid;
@@ -46,6 +61,7 @@ module rsync_flow (
   logic [1:0][1:0]  queue_port;
   logic [1:0][14:0] queue_stamp;
   logic [1:0]       queue_go;
+  logic             write_taken;
 
   // SWEEP
   logic       sweep;
@@ -56,6 +72,8 @@ module rsync_flow (
   logic [3:0][1:0] scrub_state;
   logic [3:0][5:0] scrub_wait;
   logic [3:0]      scrub_urgent;
+  logic [3:0]      scrub_found;
+  logic [3:0]      scrub_crossed;    // a queued write reached the row since the read
   logic [3:0]      held_back;
   logic [3:0]      scrub_due;
 
@@ -83,13 +101,38 @@ module rsync_flow (
     return wrap ? (above_low || below_high) : (above_low && below_high);
   endfunction
 
+  // READ REGISTER
+  // The accepted intake is registered here, beside the SRAMs, and reads its
+  // word in the next cycle ahead of every queued write and scrub.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held <= 1'b0;
+      check_valid <= 1'b0;
+      check_cleared <= 1'b0;
+    end else begin
+      read_held <= read_valid;
+      check_valid <= read_held;
+      check_cleared <= clear_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_held_flow <= read_flow;
+    read_held_sig <= read_sig;
+    read_held_port <= read_port;
+    check_flow <= read_held_flow;
+    check_sig <= read_held_sig;
+    check_port <= read_held_port;
+  end
+
   // PORT ARBITRATION
-  // An intake read goes first. A queued write that was held back blocks
-  // intake to its bank in the next cycle, and so does a scrubber that has
-  // waited 64 cycles. Two queued writes to one bank go in order.
+  // The intake read goes first. A queued write that a read held back, or a
+  // scrubber that has waited 62 cycles, holds off intake in the next cycle,
+  // so that its bank is free of reads one cycle later. Two queued writes to
+  // one bank go in order.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      lookup_use[bank] = lookup_valid && (lookup_flow[1:0] == 2'(bank));
+      lookup_use[bank] = read_held && (read_held_flow[1:0] == 2'(bank));
     end
     queue_go[0] = queue_valid[0] && !sweep && !lookup_use[queue_flow[0][1:0]]
                 && !scrub_urgent[queue_flow[0][1:0]];
@@ -106,6 +149,8 @@ module rsync_flow (
   end
 
   assign write_ready = !queue_valid[1] && !sweep;
+  assign write_taken = write_valid && write_ready;
+  assign hold = (|held_back) || (|scrub_urgent);
 
   // SRAM PORTS
   always_comb begin
@@ -124,7 +169,7 @@ module rsync_flow (
         bank_address[bank] = sweep_row;
       end else if (lookup_use[bank]) begin
         bank_enable[bank] = 1'b1;
-        bank_address[bank] = lookup_flow[9:2];
+        bank_address[bank] = read_held_flow[9:2];
       end else if (queue_use[bank]) begin
         bank_enable[bank] = 1'b1;
         bank_write[bank] = 1'b1;
@@ -180,37 +225,48 @@ module rsync_flow (
     .read_data  (bank_read_data[3])
   );
 
-  // INTAKE CHECK
+  // CHECK
   // Queued writes are newer than the SRAM word, and the second entry is newer
-  // than the first.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_held <= 1'b0;
-    end else begin
-      lookup_held <= lookup_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      lookup_held_flow <= lookup_flow;
-      lookup_held_sig <= lookup_sig;
-      lookup_held_port <= lookup_port;
-    end
-  end
-
+  // than the first. A read that met CLEAR.TABLES finds nothing, since the
+  // sweep invalidates the word.
   always_comb begin
-    word = 50'(bank_read_data[lookup_held_flow[1:0]]);
-    if (queue_valid[1] && queue_flow[1] == lookup_held_flow) begin
+    word = 50'(bank_read_data[check_flow[1:0]]);
+    if (queue_valid[1] && queue_flow[1] == check_flow) begin
       word = {1'b1, queue_sig[1], queue_port[1], queue_stamp[1]};
-    end else if (queue_valid[0] && queue_flow[0] == lookup_held_flow) begin
+    end else if (queue_valid[0] && queue_flow[0] == check_flow) begin
       word = {1'b1, queue_sig[0], queue_port[0], queue_stamp[0]};
     end
   end
 
-  assign lookup_hit = lookup_held && word[49] && (word[48:17] == lookup_held_sig)
-                    && (word[16:15] == lookup_held_port)
-                    && !word_dead(word[14:0], time_low, dead_high, dead_wrap);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_match <= word[49] && (word[48:17] == check_sig) && (word[16:15] == check_port)
+                  && !check_cleared && !clear_start;
+    result_stamp <= word[14:0];
+  end
+
+  // NOTICES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_valid <= 1'b0;
+    end else begin
+      notice_valid <= write_taken && !clear_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    notice_flow <= write_flow;
+    notice_sig <= write_sig;
+    notice_port <= write_port;
+    notice_stamp <= time_now;
+  end
 
   // WRITE QUEUE
   always_ff @(posedge clk) begin
@@ -228,7 +284,7 @@ module rsync_flow (
         queue_port[0] <= queue_port[1];
         queue_stamp[0] <= queue_stamp[1];
         queue_valid[1] <= 1'b0;
-        if (write_valid && write_ready) begin
+        if (write_taken) begin
           if (keep[1]) begin
             queue_valid[1] <= 1'b1;
             queue_flow[1] <= write_flow;
@@ -245,7 +301,7 @@ module rsync_flow (
         end
       end else begin
         queue_valid[1] <= 1'b0;
-        if (write_valid && write_ready) begin
+        if (write_taken) begin
           queue_valid[1] <= 1'b1;
           queue_flow[1] <= write_flow;
           queue_sig[1] <= write_sig;
@@ -277,7 +333,8 @@ module rsync_flow (
   assign busy = sweep;
 
   // SCRUBBERS
-  // Each bank checks one row every 32 cycles at the earliest. A word found
+  // Each bank checks one row every 32 cycles at the earliest. The word read
+  // is judged from a register in the cycle after its check, and a word found
   // dead is cleared in a later slot, unless a queued write reaches its row
   // first. A scrubber that has waited 62 cycles for a row takes the next slot.
   always_comb begin
@@ -292,28 +349,39 @@ module rsync_flow (
   end
 
   always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      scrub_found[bank] <= scrub_dead[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       scrub_row <= '0;
       scrub_state <= '0;
       scrub_wait <= '0;
       scrub_urgent <= '0;
+      scrub_crossed <= '0;
       held_back <= '0;
     end else if (sweep || clear_start) begin
       scrub_row <= '0;
       scrub_state <= '0;
       scrub_wait <= '0;
       scrub_urgent <= '0;
+      scrub_crossed <= '0;
       held_back <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        held_back[bank] <= (queue_valid[0] && !queue_go[0] && queue_flow[0][1:0] == 2'(bank))
-                         || (queue_valid[1] && !queue_go[1] && queue_flow[1][1:0] == 2'(bank));
+        held_back[bank] <= lookup_use[bank] && ((queue_valid[0] && queue_flow[0][1:0] == 2'(bank))
+                                             || (queue_valid[1] && queue_flow[1][1:0] == 2'(bank)));
         scrub_urgent[bank] <= 1'b0;
+        scrub_crossed[bank] <= queue_hits_row[bank];
         if (scrub_wait[bank] != 6'd63) begin
           scrub_wait[bank] <= scrub_wait[bank] + 6'd1;
         end
         if (scrub_state[bank] == SCRUB_CHECK) begin
-          if (scrub_dead[bank] && !queue_hits_row[bank]) begin
+          scrub_state[bank] <= SCRUB_JUDGE;
+        end else if (scrub_state[bank] == SCRUB_JUDGE) begin
+          if (scrub_found[bank] && !scrub_crossed[bank] && !queue_hits_row[bank]) begin
             scrub_state[bank] <= SCRUB_WRITE;
           end else begin
             scrub_state[bank] <= SCRUB_READ;
@@ -338,7 +406,5 @@ module rsync_flow (
       end
     end
   end
-
-  assign bank_blocked = held_back | scrub_urgent | {4{sweep}};
 
 endmodule

@@ -26,17 +26,24 @@ module rsync_match (
   output logic             release_timeout,
 
   // flow-state unit
-  output logic             flow_lookup_valid,
-  output logic [9:0]       flow_lookup_flow,
-  output logic [31:0]      flow_lookup_sig,
-  output logic [1:0]       flow_lookup_port,
-  input  logic             flow_lookup_hit,
+  output logic             flow_read_valid,
+  output logic [9:0]       flow_read_flow,
+  output logic [31:0]      flow_read_sig,
+  output logic [1:0]       flow_read_port,
+  input  logic             flow_result_valid,
+  input  logic             flow_result_match,
+  input  logic [14:0]      flow_result_stamp,
   output logic             flow_write_valid,
   input  logic             flow_write_ready,
   output logic [9:0]       flow_write_flow,
   output logic [31:0]      flow_write_sig,
   output logic [1:0]       flow_write_port,
-  input  logic [3:0]       flow_bank_blocked,
+  input  logic             flow_notice_valid,
+  input  logic [9:0]       flow_notice_flow,
+  input  logic [31:0]      flow_notice_sig,
+  input  logic [1:0]       flow_notice_port,
+  input  logic [14:0]      flow_notice_stamp,
+  input  logic             flow_hold,
   output logic             flow_clear,
   input  logic             flow_busy,
   output logic [14:0]      flow_time_now,
@@ -75,9 +82,11 @@ module rsync_match (
 
   // INTAKE QUEUES, ONE A BANK
   logic [3:0]       arrival;            // order stamp of the next intake
+  logic             intake_accept;
   logic [1:0]       queue_full;
   logic [1:0]       queue_blocking;     // head stalled for an overflow entry, holding younger intakes
-  logic [1:0][3:0]  queue_head_order;
+  logic [1:0][3:0]  queue_blocked_order;
+  logic [1:0][1:0]  queue_tail;
   logic [1:0]       queue_stall_event;
   logic [1:0]       raw_request;
   logic [1:0][3:0]  candidate_order;
@@ -87,9 +96,14 @@ module rsync_match (
   logic [1:0][9:0]  candidate_flow;
   logic [1:0][1:0]  candidate_egress;
   logic [1:0][8:0]  candidate_head;
+  logic [1:0]       candidate_flow_match;
+  logic [1:0][14:0] candidate_flow_stamp;
   logic [1:0]       squash;
   logic             pick_upper;
   logic [1:0]       intake_request;
+
+  // FLOW-STATE READS IN FLIGHT
+  logic [2:0]       read_tag [3];       // bank and slot of each read, by cycles since the accept
 
   // CLEAR
   logic clear_pending;
@@ -177,6 +191,14 @@ module rsync_match (
   assign flow_dead_high = dead_high;
   assign flow_dead_wrap = dead_wrap;
 
+  function automatic logic dead_word(input logic [14:0] stamp);
+    logic above_low;
+    logic below_high;
+    above_low = (stamp >= time_low);
+    below_high = (stamp <= dead_high);
+    return dead_wrap ? (above_low || below_high) : (above_low && below_high);
+  endfunction
+
   // RETURN REGISTERS
   // The bank requests are registered from the next state, so that the
   // round-robin pick in each bank starts from flip-flops.
@@ -253,14 +275,34 @@ module rsync_match (
   // cancelled for want of one also holds every younger intake of the other
   // bank until it commits, and squashes one already issued. The arrival stamp
   // orders the two queues, at most eight intakes apart.
-  assign intake_ready = !queue_full[0] && !queue_full[1] && !clear_busy;
+  //
+  // Each slot also keeps what the flow state says about its intake: whether
+  // the word of its flow names its key, and the stamp of that word. The word
+  // is read once, three cycles after the accept, and every later write of a
+  // hit release is applied to the slots as a notice, so a slot always holds
+  // what a read of the word would return. An intake issues only once its
+  // slot knows its word.
+  assign intake_ready = !queue_full[0] && !queue_full[1] && !clear_busy && !flow_hold;
+  assign intake_accept = intake_valid && intake_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival <= '0;
-    end else if (intake_valid && intake_ready) begin
+    end else if (intake_accept) begin
       arrival <= arrival + 4'd1;
     end
+  end
+
+  // FLOW-STATE READ OF EACH ACCEPTED INTAKE
+  assign flow_read_valid = intake_accept;
+  assign flow_read_flow = intake_flow;
+  assign flow_read_sig = intake_sig;
+  assign flow_read_port = intake_port;
+
+  always_ff @(posedge clk) begin
+    read_tag[0] <= {intake_sig[0], queue_tail[intake_sig[0]]};
+    read_tag[1] <= read_tag[0];
+    read_tag[2] <= read_tag[1];
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_queue
@@ -272,18 +314,27 @@ module rsync_match (
     logic [1:0]  slot_egress [4];
     logic [8:0]  slot_head [4];
     logic [3:0]  slot_order [4];
+    logic [3:0]  slot_known;              // the flow word of the slot's intake has been read
+    logic [3:0]  slot_flow_match;         // that word names the intake's key
+    logic [3:0][14:0] slot_flow_stamp;
+    logic [3:0]  known_next;
+    logic [3:0]  match_next;
+    logic [3:0][14:0] stamp_next;
+    logic [1:0]  recheck;                 // slot whose word age is checked in this cycle
     logic [2:0]  head_slot;               // oldest intake, the only one that may commit
     logic [2:0]  issue_slot;              // next intake to issue
     logic [2:0]  tail_slot;               // next free slot
+    logic [2:0]  issue_next;
     logic        slots_full;
     logic        head_stalled;
     logic        head_blocking;
     logic        head_counted;
     logic        stall_event;
-    logic [31:0] head_sig;
-    logic [3:0]  head_order;
+    logic [7:0]  stalled_set;             // set of the head waiting for an overflow entry
+    logic [3:0]  blocked_order;           // arrival stamp of that head
     logic        pending;
     logic        at_head;
+    logic        known;
     logic [31:0] sig;
     logic [1:0]  port;
     logic [9:0]  flow;
@@ -296,7 +347,6 @@ module rsync_match (
     logic        decide_issued;
     logic [2:0]  decide_slot;
     logic [3:0]  decide_order;
-    logic [3:0]  blocker_order;
     logic [3:0]  candidate_distance;
     logic [3:0]  decide_distance;
     logic        cross_block;
@@ -304,30 +354,29 @@ module rsync_match (
     logic        local_squash;
     logic        accepted;
     logic        committed;
+    logic        stalled;
     logic        rewind;
 
-    assign accepted = intake_valid && intake_ready && (intake_sig[0] == 1'(bank));
+    assign accepted = intake_accept && (intake_sig[0] == 1'(bank));
     assign committed = done_intake[bank] && done_commit[bank];
-    assign head_sig = slot_sig[head_slot[1:0]];
-    assign head_order = slot_order[head_slot[1:0]];
+    assign stalled = done_intake[bank] && done_stall[bank];
 
     // younger than the other bank's blocking head
-    assign blocker_order = queue_head_order[OTHER];
-    assign candidate_distance = order - blocker_order;
-    assign decide_distance = decide_order - blocker_order;
-    assign cross_block = queue_blocking[OTHER] && (candidate_distance != 4'd0) && !candidate_distance[3];
+    assign candidate_distance = order - queue_blocked_order[OTHER];
+    assign decide_distance = decide_order - queue_blocked_order[OTHER];
     assign cross_squash = decide_issued && queue_blocking[OTHER] && (decide_distance != 4'd0) && !decide_distance[3];
 
     assign local_squash = decide_issued && (decide_slot != head_slot);
     assign rewind = decide_issued && !local_squash && !committed;
+    assign issue_next = rewind ? head_slot : issue_slot + 3'(intake_issue[bank]);
 
     assign squash[bank] = local_squash || cross_squash;
-    assign candidate_valid[bank] = pending && !(head_stalled && at_head) && !cross_block;
-    assign raw_request[bank] = candidate_valid[bank] && !intake_closed[bank] && !flow_busy
-                             && !flow_bank_blocked[flow[1:0]] && !clear_pending;
+    assign candidate_valid[bank] = pending && known && !(head_stalled && at_head) && !cross_block;
+    assign raw_request[bank] = candidate_valid[bank] && !intake_closed[bank] && !clear_pending;
     assign queue_full[bank] = slots_full;
     assign queue_blocking[bank] = head_blocking;
-    assign queue_head_order[bank] = head_order;
+    assign queue_blocked_order[bank] = blocked_order;
+    assign queue_tail[bank] = tail_slot[1:0];
     assign queue_stall_event[bank] = stall_event;
     assign candidate_sig[bank] = sig;
     assign candidate_port[bank] = port;
@@ -335,11 +384,11 @@ module rsync_match (
     assign candidate_egress[bank] = egress;
     assign candidate_head[bank] = head;
     assign candidate_order[bank] = order;
+    assign candidate_flow_match[bank] = match_next[issue_slot[1:0]];
+    assign candidate_flow_stamp[bank] = stamp_next[issue_slot[1:0]];
 
     always_ff @(posedge clk) begin
-      logic stalled;
       logic [2:0] head_next;
-      logic [2:0] issue_next;
       logic [2:0] tail_next;
       if (!rst_n) begin
         head_slot <= '0;
@@ -354,12 +403,10 @@ module rsync_match (
         head_blocking <= 1'b0;
         head_counted <= 1'b0;
         stall_event <= 1'b0;
+        cross_block <= 1'b0;
       end else begin
-        stalled = done_intake[bank] && done_stall[bank];
-
         head_next = head_slot + 3'(committed);
         tail_next = tail_slot + 3'(accepted);
-        issue_next = rewind ? head_slot : issue_slot + 3'(intake_issue[bank]);
         head_slot <= head_next;
         tail_slot <= tail_next;
         issue_slot <= issue_next;
@@ -371,6 +418,10 @@ module rsync_match (
         compare_slot <= issue_slot;
         decide_issued <= compare_issued;
         decide_slot <= compare_slot;
+
+        // One cycle late: an intake issued in the first cycle of a block is
+        // squashed in decide.
+        cross_block <= queue_blocking[OTHER] && (candidate_distance != 4'd0) && !candidate_distance[3];
 
         stall_event <= 1'b0;
         if (committed) begin
@@ -384,10 +435,69 @@ module rsync_match (
             head_counted <= 1'b1;
             stall_event <= 1'b1;
           end
-        end else if (overflow_freed || (done_commit[bank] && done_set[bank] == head_sig[8:1])) begin
+        end else if (overflow_freed || (done_commit[bank] && done_set[bank] == stalled_set)) begin
           head_stalled <= 1'b0;
         end
       end
+    end
+
+    // Only the head stalls, so the stalled intake in decide gives its order
+    // and set.
+    always_ff @(posedge clk) begin
+      if (stalled) begin
+        blocked_order <= decide_order;
+        stalled_set <= done_set[bank];
+      end
+    end
+
+    // FLOW WORD OF EACH SLOT
+    // A notice of a write to the slot's flow replaces what the slot knows, a
+    // read result arrives for the slot that its tag names, and CLEAR.TABLES
+    // leaves no word that names a key. One slot a cycle is checked for a
+    // dead word, so that no stamp kept through a long stall can age past
+    // the wrap of the time base.
+    always_comb begin
+      for (int slot = 0; slot < 4; slot++) begin
+        logic notice_hit;
+        logic notice_same;
+        logic result_here;
+        logic aged;
+        notice_hit = flow_notice_valid && (flow_notice_flow == slot_flow[slot]);
+        notice_same = (flow_notice_sig == slot_sig[slot]) && (flow_notice_port == slot_port[slot]);
+        result_here = flow_result_valid && (read_tag[2] == {1'(bank), 2'(slot)});
+        aged = (recheck == 2'(slot)) && dead_word(slot_flow_stamp[slot]);
+        known_next[slot] = (slot_known[slot] || result_here) && !(accepted && tail_slot[1:0] == 2'(slot));
+        if (notice_hit) begin
+          match_next[slot] = notice_same;
+          stamp_next[slot] = flow_notice_stamp;
+        end else if (result_here) begin
+          match_next[slot] = flow_result_match;
+          stamp_next[slot] = flow_result_stamp;
+        end else begin
+          match_next[slot] = slot_flow_match[slot] && !aged;
+          stamp_next[slot] = slot_flow_stamp[slot];
+        end
+        if (clear_apply) begin
+          match_next[slot] = 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_known <= '0;
+        known <= 1'b0;
+        recheck <= '0;
+      end else begin
+        slot_known <= known_next;
+        known <= known_next[issue_next[1:0]];
+        recheck <= recheck + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      slot_flow_match <= match_next;
+      slot_flow_stamp <= stamp_next;
     end
 
     // SLOT AND CANDIDATE FIELDS
@@ -441,13 +551,9 @@ module rsync_match (
     end
   end
 
-  // FLOW-STATE READ
-  // One intake a cycle reads its flow word, the older candidate when both
-  // banks are open. The word is read for every request, so that its port
-  // does not wait for the bank's arbitration. A request is made only while
-  // the bank is open to intake by its registered state, so that reads for an
-  // intake that then loses the bank, which hold back queued flow writes, stay
-  // rare.
+  // INTAKE PICK
+  // One intake issues a cycle, the older candidate when both banks are open,
+  // because the overflow entries take at most one intake a cycle.
   always_comb begin
     logic [3:0] distance;
     distance = candidate_order[0] - candidate_order[1];
@@ -456,11 +562,6 @@ module rsync_match (
 
   assign intake_request[0] = raw_request[0] && !pick_upper;
   assign intake_request[1] = pick_upper;
-
-  assign flow_lookup_valid = |intake_request;
-  assign flow_lookup_flow = pick_upper ? candidate_flow[1] : candidate_flow[0];
-  assign flow_lookup_sig = pick_upper ? candidate_sig[1] : candidate_sig[0];
-  assign flow_lookup_port = pick_upper ? candidate_port[1] : candidate_port[0];
 
   assign event_overflow_stall = |queue_stall_event;
 
@@ -504,6 +605,8 @@ module rsync_match (
     .intake_flow        (candidate_flow[0]),
     .intake_egress      (candidate_egress[0]),
     .intake_head        (candidate_head[0]),
+    .intake_flow_match  (candidate_flow_match[0]),
+    .intake_flow_stamp  (candidate_flow_stamp[0]),
     .intake_issue       (intake_issue[0]),
     .intake_closed      (intake_closed[0]),
     .intake_squash      (squash[0]),
@@ -513,7 +616,10 @@ module rsync_match (
     .done_stall         (done_stall[0]),
     .done_port          (done_port[0]),
     .done_set           (done_set[0]),
-    .flow_hit           (flow_lookup_hit),
+    .notice_valid       (flow_notice_valid),
+    .notice_flow        (flow_notice_flow),
+    .notice_sig         (flow_notice_sig),
+    .notice_port        (flow_notice_port),
     .key_valid          (key_valid[0]),
     .key_sig            (key_sig[0]),
     .key_port           (key_port[0]),
@@ -573,6 +679,8 @@ module rsync_match (
     .intake_flow        (candidate_flow[1]),
     .intake_egress      (candidate_egress[1]),
     .intake_head        (candidate_head[1]),
+    .intake_flow_match  (candidate_flow_match[1]),
+    .intake_flow_stamp  (candidate_flow_stamp[1]),
     .intake_issue       (intake_issue[1]),
     .intake_closed      (intake_closed[1]),
     .intake_squash      (squash[1]),
@@ -582,7 +690,10 @@ module rsync_match (
     .done_stall         (done_stall[1]),
     .done_port          (done_port[1]),
     .done_set           (done_set[1]),
-    .flow_hit           (flow_lookup_hit),
+    .notice_valid       (flow_notice_valid),
+    .notice_flow        (flow_notice_flow),
+    .notice_sig         (flow_notice_sig),
+    .notice_port        (flow_notice_port),
     .key_valid          (key_valid[1]),
     .key_sig            (key_sig[1]),
     .key_port           (key_port[1]),

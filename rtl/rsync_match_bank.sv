@@ -27,6 +27,8 @@ module rsync_match_bank #(
   input  logic [9:0]       intake_flow,
   input  logic [1:0]       intake_egress,
   input  logic [8:0]       intake_head,
+  input  logic             intake_flow_match,  // the flow word names the key, as a read now would find it
+  input  logic [14:0]      intake_flow_stamp,
   output logic             intake_issue,
   output logic             intake_closed,     // the bank takes no intake in this cycle, from registers
   input  logic             intake_squash,
@@ -39,7 +41,11 @@ module rsync_match_bank #(
   output logic [1:0]       done_port,
   output logic [7:0]       done_set,
 
-  input  logic             flow_hit,
+  // writes of the flow state accepted one cycle ago
+  input  logic             notice_valid,
+  input  logic [9:0]       notice_flow,
+  input  logic [31:0]      notice_sig,
+  input  logic [1:0]       notice_port,
 
   // overflow entries
   output logic             key_valid,
@@ -140,6 +146,9 @@ module rsync_match_bank #(
   logic [9:0]  c_flow;
   logic [1:0]  c_egress;
   logic [1:0]  c_return_port;
+  logic        c_flow_match;
+  logic [14:0] c_flow_stamp;
+  logic        c_flow_hit;
   logic        c_same_set_1;   // same set as the operation issued one cycle earlier
   logic        c_same_set_2;   // same set as the one issued two cycles earlier
   logic [63:0] read_data [4];
@@ -403,6 +412,8 @@ module rsync_match_bank #(
       c_port <= '0;
       c_head <= '0;
       c_flow <= '0;
+      c_flow_match <= 1'b0;
+      c_flow_stamp <= '0;
       c_egress <= '0;
       c_return_port <= '0;
       c_same_set_1 <= 1'b0;
@@ -426,6 +437,8 @@ module rsync_match_bank #(
         c_head <= intake_head;
         c_flow <= intake_flow;
         c_egress <= intake_egress;
+        c_flow_match <= intake_flow_match;
+        c_flow_stamp <= intake_flow_stamp;
       end
     end
   end
@@ -508,6 +521,21 @@ module rsync_match_bank #(
     end
   end
 
+  // FLOW-STATE EVIDENCE
+  // The intake brings its flow word as of its issue. A write accepted in the
+  // issue cycle arrives here as a notice, the last write that the word can
+  // have taken before this compare.
+  always_comb begin
+    logic notice_hit;
+    logic notice_same;
+    logic stamp_low;
+    notice_hit = notice_valid && (notice_flow == c_flow);
+    notice_same = (notice_sig == {c_sig, BANK}) && (notice_port == c_port);
+    stamp_low = (c_flow_stamp >= time_low);
+    c_flow_hit = notice_hit ? notice_same
+               : (c_flow_match && !in_range(c_flow_stamp, stamp_low, dead_high, dead_wrap));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
@@ -530,7 +558,7 @@ module rsync_match_bank #(
     d_same_set_2 <= c_same_set_2;
     d_same_key_1 <= (c_sig[31:9] == d_sig[31:9]) && (c_port == d_port);
     d_same_key_2 <= (c_sig[31:9] == w_data[63:41]) && (c_port == w_data[40:39]);
-    d_flow_hit <= flow_hit;
+    d_flow_hit <= c_flow_hit;
     d_flag_valid <= entry_valid[c_set];
     d_flag_returned <= entry_returned[c_set];
     d_match <= c_match;
