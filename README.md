@@ -34,17 +34,17 @@ of run T2 is `doc/images/rsync_placed.png`.
 ## Targets and results
 
 Bench figures come from `signoff run signoff/rsync.toml --only
-lock,design,bench` and the same for `signoff/rsync_port.toml` at commit
-f530bb7 (SIGNOFF PARTIAL: lock, design and bench pass, 25 of 25 and 18 of 18
-items); the partition's complete run P8 at f525131 repeats them. Layout figures name their run in `runs/runs.csv`. Figures at the top
+lock,design,bench` at commit e453f4e (SIGNOFF PARTIAL: lock, design and
+bench pass, 25 of 25 items); the partition's complete run P8 at f525131
+passed its 18 bench items. Layout figures name their run in `runs/runs.csv`. Figures at the top
 that rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| line rate, four ports of 60-byte frames | 100.0% | 98.8% | bench `+test=workload`, f530bb7 | open |
-| latency at 100G | 30 ns | 24.4 ns | bench `+test=latency`, f530bb7 | met on RTL |
-| latency at 50G | 60 ns | 49.6 ns | bench `+test=latency`, f530bb7 | met on RTL |
-| bench runs passing | 12 of 12 | 12 of 12, and the 673 us `late_hold` run | signoff `--only bench`, f530bb7 | met on RTL |
+| line rate, four ports of 60-byte frames | 100.0% | 98.9% | bench `+test=workload`, e453f4e | open |
+| latency at 100G | 30 ns | 24.4 ns | bench `+test=latency`, e453f4e | met on RTL |
+| latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, e453f4e | met on RTL |
+| bench runs passing | 12 of 12 | 12 of 12, and the 673 us `late_hold` run | signoff `--only bench`, e453f4e (25 of 25 items) | met on RTL |
 | coverage, lines and branches | 90% | top 98.8% and 98.4%, partition 100% and 100% | signoff `--only coverage` (`doc/verification.rst`) | met on RTL |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (CI at 36a37e3); top 22 and 17 at 6872986 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh`, 701fc69 and a609153 | met on RTL (see open items) |
@@ -94,14 +94,16 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 - Partition hold in shift mode misses by 83.3 ps (SS), and 37 to 44 pins
   exceed the slew limit in every mode. No ECO stage has run.
 - Top setup at placement is -49.4 ps (T4) against the plan's -42 ps, on the
-  match's intake queue into the table SRAM addresses. The RTL that registers
-  these paths is being worked on and has not been placed.
+  match's intake queue into the table SRAM addresses. Commit e453f4e reads
+  each intake's flow word once at its accept, so that no flow-state SRAM
+  port depends on the intake issue of the same cycle; it passes the bench
+  but has not been placed.
 - The top's trunk (T6) reaches the partitions in time and balances its
   registers to 72 ps, but the registers' insertion is 541 ps against 420 ps.
   Setup and hold repair after the new tree did not finish. The top has no
   routed database, GDS or hand-off views, and flat timing has run only
   without parasitics.
-- Line rate is 98.8% in the workload run; the rest is lost to bank cycles
+- Line rate is 98.9% in the workload run; the rest is lost to bank cycles
   taken by write-backs and scrubs.
 - The expected-table compare and way select take two bank cycles, with
   bypasses so that the next lookup to a bank still sees every hit. The
