@@ -118,7 +118,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   need a better test (`doc/verification.rst`). The top's mutants are not in
   CI.
 - gatesim reset_alone fails on the partition's synthesized netlist from one
-  start state, and txq_keep[0] is unread.
+  start state (P8). Since P8 the partition RTL carries txq_keep[0] to the
+  MAC (b8242ea), so its pending row is removed, and keeps the sent-frame
+  count only as its Gray register (8d54974); neither change has been
+  through the layout flow.
 - The clock generator's divider gets a known phase in the four-state check
   only because Icarus takes the else branch of an unknown condition.
 - `make ci` last passed at commit 36a37e3; the top's CI placement was
