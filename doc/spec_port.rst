@@ -614,7 +614,7 @@ Size
 
 At ``TX_FIFO_DEPTH`` 12, Yosys ``synth -flatten`` mapped to the ASAP7 RVT
 cells gives the figures below. ``run_port.sh cells`` runs the same synthesis
-at the default depth of 13, which gives 13,011 cells. The figures are before
+at the default depth of 13, which gives 13,155 cells. The figures are before
 placement buffering, clock tree and scan, so the placed partition will be
 larger. The core boundary registers (input register, spare register and
 their flags) account for about 200 flip-flops and 260 cells.
