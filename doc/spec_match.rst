@@ -106,7 +106,9 @@ No age can wrap into a wrong decision. The largest age ever compared is below
 - A dead record is freed by the slow scrubber within one of its sweeps, at
   most 16,900 cycles (28 us in rate50) after it died.
 - A dead flow word is cleared by the flow scrubber within one sweep, at most
-  17,920 cycles (30 us in rate50).
+  18,176 cycles (30.3 us in rate50).
+- A flow-word stamp kept in an intake slot is checked again every four
+  cycles, and the slot forgets the word once it is dead.
 
 Bank pipeline
 -------------
@@ -124,15 +126,16 @@ cycles after its read, so at most three write-backs come in a row.
      - work
    * - R (issue)
      - n
-     - arbitration, address and enable to all four way SRAMs, flow-state read
-       for an intake, same-set flags against the two operations ahead
+     - arbitration, address and enable to all four way SRAMs, same-set flags
+       against the two operations ahead
    * - C (compare)
      - n + 1
      - compares of the raw read data only: tag and port against the key, the
        three age ranges of each way, the age order of each pair of ways, and
        for each pair whether they hold one key with the first ranked earlier.
        Flags of the set read from the flip-flops, key of this operation
-       against the keys of the two ahead, flow-state hit. All registered.
+       against the keys of the two ahead, flow-state evidence of an intake.
+       All registered.
    * - D (decide)
      - n + 2
      - bypass from W and H, way select, release batch load, overflow
@@ -163,12 +166,14 @@ all taken from registers:
   compared in C and registered. An entry whose key was written in that same
   cycle can only hold the key of the operation just ahead in the same bank,
   so its compare is taken from the same-key flag of the W bypass.
-- The flow-state check of an intake (hit in C) sees the write queue of
-  ``rsync_flow``. An intake is not issued while a lookup of its set is in C
-  or D, nor while its bank's batch holds a flow-writing release of its set.
-  Every earlier hit of its key has then reached the queue or the SRAM. A hit
-  in another set cannot write a flow word that names the intake's key, so it
-  does not hold the intake back.
+- The flow-state check of an intake (evidence in C) sees every write that
+  ``rsync_flow`` accepted up to the issue cycle: the intake's slot holds the
+  word as of its issue (see Flow state), and the write accepted in the issue
+  cycle reaches C as a notice. An intake is not issued while a lookup of its
+  set is in C or D, nor while its bank's batch holds a flow-writing release
+  of its set. Every earlier hit of its key has then been accepted by the flow
+  state. A hit in another set cannot write a flow word that names the
+  intake's key, so it does not hold the intake back.
 
 Bank arbitration takes, in this order: the write-back, a scrub asked for by an
 expired overflow entry, the fast scrubber when due, the slow scrubber when due,
@@ -190,67 +195,66 @@ and the fields of a free overflow entry load whenever they may be used.
 Timing estimate
 ---------------
 
-We map ``rsync_match`` and ``rsync_flow`` together with Yosys (read_slang,
-synth -flatten) and abc with the flow's speed script onto the ASAP7 SS cells
-of all three thresholds, with fanout buffering inside abc, and time the
-netlist with OpenSTA at 833 ps with 25 ps of uncertainty, an ideal clock, no
-wires and the typical-only SRAM view. These figures are estimates. The placed
-top timed the same paths about 350 ps slower, from wires and placement, and
-abc moves a single path by up to about 70 ps from one mapping to the
-next, so the logic levels are the better guide.
+We synthesize the whole top with the flow's own synthesis step (Yosys with
+read_slang, abc with the speed script, ASAP7 SS cells of all three
+thresholds, the partition as its placed abstract) and time the netlist with
+OpenROAD at 833 ps with 25 ps of uncertainty, an ideal clock, no wires and the
+typical-only SRAM view. These figures are estimates. abc maps each cone only
+as fast as its own target needs, so a path from an SRAM output, whose 240 ps
+abc does not see, reads long here. The placed top at RTL abe3d9a, after its
+setup repair, timed the same paths 80 to 180 ps slower than this table, most
+on paths between the match logic and the flow-state SRAMs at the east end of
+the SRAM band. It kept -49.4 ps on the intake candidate's flow bank through
+the intake pick to the way SRAM address (808 ps, 18 cells), and -40.1 ps on
+the same start to the flow-state SRAM address (798 ps, 20 cells). The placed
+figures of the current RTL are not yet measured.
 
 .. list-table::
    :header-rows: 1
 
    * - endpoint
-     - arrival, cells before
-     - arrival, cells now
-   * - flow SRAM address
-     - 592 ps, 15
-     - 606 ps, 21
-   * - flow SRAM clock gate enable
-     - 488 ps, 11
-     - 542 ps, 17
+     - RTL abe3d9a
+     - now
    * - way SRAM address
-     - 543 ps, 14
-     - 592 ps, 16
+     - 631 ps, 14 cells
+     - 587 ps, 12 cells
+   * - flow SRAM address
+     - 661 ps, 14 cells, from the intake rings
+     - 528 ps, 11 cells, from its own read register
+   * - flow write queue
+     - 653 ps, 16 cells
+     - 606 ps, 14 cells
+   * - flow scrubber row
+     - 765 ps, 15 cells, from the SRAM
+     - 583 ps, 13 cells
+   * - flow evidence (d_flow_hit)
+     - 732 ps, 13 cells, from the SRAM
+     - 593 ps, 15 cells, from registers
+   * - flow read result (local to the flow SRAMs)
+     - 
+     - 674 ps, 10 cells, from the SRAM
    * - compare-stage key (c_sig)
-     - 548 ps, 16
-     - 583 ps, 16
+     - 649 ps, 18 cells
+     - 559 ps, 15 cells
    * - overflow states
-     - 649 ps, 17
-     - 648 ps, 20
-   * - overflow ages
-     - 588 ps, 17
-     - 572 ps, 17
-   * - release port registers
-     - 595 ps, 20
-     - 593 ps, 18
-   * - intake head stall flags
-     - 578 ps, 20
-     - 559 ps, 17
-   * - release batch registers
-     - 573 ps, 16
-     - 556 ps, 14
+     - 691 ps, 16 cells
+     - 646 ps, 16 cells
+   * - compare stage (d_older, from the SRAM)
+     - 812 ps, 15 cells
+     - 765 ps, 14 cells
 
-"Before" is the single intake ring with batch_free from a population count,
-"now" the two rings with the occupancy registers, both mapped the same way.
-Cells are counted along the worst path, buffers included.
+The issue paths start from registers and stay inside the match. The intake
+candidates are register copies of their slots, the slot's flow word and the
+block by the other ring are registers, the bank's return requests are
+registered from the next state, the round-robin grant is one-hot and the
+issue set is an AND-OR of one-hot selects. No path from the rings or the bank
+arbitration reaches the flow-state SRAMs: the flow state reads from a register
+beside its SRAMs, and its result, its notices and flow_hold go back to the
+match from registers.
 
-The issue paths start from registers. The intake candidates are register
-copies of their slots, the bank's return requests are registered from the
-next state, the round-robin grant is one-hot, the issue set is an AND-OR of
-one-hot selects, and the flow-state read follows the intake's request rather
-than the bank's arbitration.
-
-No commit path starts at the batch flags any more. The deepest commit cone now
-starts at the W bypass of the decide stage and ends in the overflow states
-(648 ps, 20 cells). The two intake rings add about six cells ahead of the flow
-and way SRAM addresses: the 4:1 select of the other ring's head stamp, its
-compare against the candidate, and the pick of the older candidate for the
-flow-state read. Keeping the head stamp in a register loaded with the head
-pointer, and taking the pick from a compare registered a cycle early, would
-remove most of them.
+The compare stage and the decide stage stay local to each bank's SRAM
+cluster. The deepest decide cones start at the W bypass and end in the W
+registers, the overflow states and the batch occupancy registers.
 
 The read, tag compare and way select take two cycles (C and D) with the
 bypass from W and H, rather than one. The SRAM's clock to data is 240 ps of
@@ -261,8 +265,9 @@ lookup of a bank every hit all the same.
 A return accepted in cycle 0 (return_valid and return_ready) is issued in
 cycle 1 at the earliest, decides in cycle 3 and leaves as release_valid in
 cycle 5 when the release port is free: five core cycles of the latency budget.
-An intake released at once takes the same five cycles from intake_valid and
-intake_ready, plus any cycles its bank spends on other operations.
+An intake released at once takes eight cycles from intake_valid and
+intake_ready, three of them for its flow word, plus any cycles its bank spends
+on other operations.
 
 Operations
 ----------
@@ -368,9 +373,12 @@ intake finds. The overflow stall is the exception, since the source is
 stalled as a whole. A 4-bit arrival stamp orders the heads of the two rings
 (at most eight intakes are held). While a head waits for an overflow entry,
 every younger intake of the other ring waits until that head commits, and one
-already issued is squashed in D. At most one intake is issued a cycle, the
-older candidate when both banks are open, because the flow state serves one
-read a cycle.
+already issued is squashed in D. The candidate's block is a register, so a
+candidate can issue in the first cycle of a block and is then squashed in D.
+At most one intake is issued a cycle, the older candidate when both banks are
+open, because the overflow entries take at most one intake a cycle. An intake
+is issued only once its slot holds its flow word, three cycles after the
+accept at the earliest.
 
 Scrubbers
 ---------
@@ -415,8 +423,7 @@ light load and would cost a second 256-way flag multiplexer a bank. For the
 same reason there is no per-set flag of returned entries: the per-entry flags
 give it.
 
-The flip-flops and cells of the two units, from the Yosys mapping above
-(estimates; the mapping builds each 2:1 multiplexer from about three cells):
+The flip-flops of the two units, counted in the synthesized top above:
 
 .. list-table::
    :header-rows: 1
@@ -431,39 +438,65 @@ The flip-flops and cells of the two units, from the Yosys mapping above
      - about 1,290
    * - release batches and release port
      - about 385
-   * - return registers, intake rings, clear, events
-     - about 620
+   * - return registers, intake rings with their flow words, clear, events
+     - about 790
    * - time base
      - about 130
    * - rsync_match total
-     - about 7,380 flip-flops, 42,900 cells
+     - about 7,570
    * - rsync_flow
-     - 246 flip-flops, 2,500 cells
-
-The entry flags, their update multiplexers and the two 256-way flag
-multiplexers a bank account for about half of the cells.
+     - 376
 
 Flow state
 ----------
 
-``rsync_flow`` serves one intake read a cycle. The read is made in every
-cycle in which a candidate intake requests its bank, before the bank's
-arbitration, and its result is used only when the intake was issued. A
-candidate requests only while its bank is open to intake by registered state
-(no write-back, no due scrub, no return waiting), so that few reads are
-wasted on an intake that then loses the bank. It
-writes from a queue of two entries that hit releases fill as they leave.
-An intake read goes ahead of a write to the same bank. A write that was held
-back blocks intake to its bank in the next cycle. The flow scrubber of each
-bank reads a row at most every 32 cycles in an idle slot, or in the next slot
-after waiting 62 cycles. It clears a dead word unless a queued write reached
-that row after its read.
+``rsync_flow`` reads the flow word of every intake once, when the intake is
+accepted, and the intake's slot keeps what it found. The flow state sits at
+the east end of the SRAM band, away from the rings and the bank arbitration,
+so nothing in the read depends on the issue of the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - a
+     - intake accepted into its ring, its flow and key registered beside the
+       flow SRAMs
+   * - a + 1
+     - SRAM read of the word, ahead of any queued write or scrub of that bank
+   * - a + 2
+     - word overlaid by the write queue, compared with the key, registered
+       with its stamp
+   * - a + 3
+     - result written into the slot named by the accept's tag
+
+Every write that the queue accepts is sent back one cycle later as a notice
+of flow, key and stamp. A slot whose flow the notice names takes the notice
+as its word, and a notice in the cycle of the result overrides the result.
+A slot therefore holds, in every cycle, what a read of its word with the
+queue overlay would return, and the intake is issued with that word. The
+age of the word is checked in C, as for a record, and again in the slot every
+four cycles. The scrubber and the sweep do not send notices. The scrubber
+clears only dead words, which the age check already rejects, and
+CLEAR.TABLES clears the word of every slot and every read in flight.
+
+The flow state writes from a queue of two entries that hit releases fill as
+they leave. An intake read goes ahead of a write to the same bank. A write
+that a read held back, or a scrubber that has waited 62 cycles, holds off
+intake acceptance in the next cycle (flow_hold), so the bank is free of reads
+one cycle later. The flow scrubber of each bank reads a row at most every 32
+cycles in an idle slot, or in the next slot after waiting 62 cycles. The word
+is judged from a register in the cycle after its read, and a dead word is
+cleared in a later slot unless a queued write reached that row after the
+read.
 
 CLEAR.TABLES waits until both bank pipelines are empty. It then clears every
 returned flag in one cycle and starts a sweep that writes every flow word
 invalid (256 cycles, four banks at once). The same sweep runs after reset.
 While it runs, clear_busy is high, intake_ready and return_ready are low, and
-no flow word is written.
+no flow word is written. Intakes already in a ring may issue during the sweep,
+with no flow word.
 
 Unit bench
 ----------

@@ -269,46 +269,37 @@ module rsync_flow (
   end
 
   // WRITE QUEUE
+  // The entry fields load in every cycle from selects that depend on the
+  // queue's own registers, so the late write_valid of the batch reaches only
+  // the valid flags. Entry 1 is kept when both entries are held back in one
+  // cycle.
   always_ff @(posedge clk) begin
     logic [1:0] keep;
+    keep = queue_valid & ~queue_go;
     if (!rst_n) begin
       queue_valid <= '0;
     end else if (clear_start) begin
       queue_valid <= '0;
     end else begin
-      keep = queue_valid & ~queue_go;
-      if (!keep[0]) begin
-        queue_valid[0] <= keep[1];
-        queue_flow[0] <= queue_flow[1];
-        queue_sig[0] <= queue_sig[1];
-        queue_port[0] <= queue_port[1];
-        queue_stamp[0] <= queue_stamp[1];
-        queue_valid[1] <= 1'b0;
-        if (write_taken) begin
-          if (keep[1]) begin
-            queue_valid[1] <= 1'b1;
-            queue_flow[1] <= write_flow;
-            queue_sig[1] <= write_sig;
-            queue_port[1] <= write_port;
-            queue_stamp[1] <= time_now;
-          end else begin
-            queue_valid[0] <= 1'b1;
-            queue_flow[0] <= write_flow;
-            queue_sig[0] <= write_sig;
-            queue_port[0] <= write_port;
-            queue_stamp[0] <= time_now;
-          end
-        end
-      end else begin
-        queue_valid[1] <= 1'b0;
-        if (write_taken) begin
-          queue_valid[1] <= 1'b1;
-          queue_flow[1] <= write_flow;
-          queue_sig[1] <= write_sig;
-          queue_port[1] <= write_port;
-          queue_stamp[1] <= time_now;
-        end
-      end
+      queue_valid[0] <= keep[0] || keep[1] || write_taken;
+      queue_valid[1] <= keep[0] && (keep[1] || write_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] keep;
+    keep = queue_valid & ~queue_go;
+    if (!keep[0]) begin
+      queue_flow[0] <= keep[1] ? queue_flow[1] : write_flow;
+      queue_sig[0] <= keep[1] ? queue_sig[1] : write_sig;
+      queue_port[0] <= keep[1] ? queue_port[1] : write_port;
+      queue_stamp[0] <= keep[1] ? queue_stamp[1] : time_now;
+    end
+    if (!keep[1]) begin
+      queue_flow[1] <= write_flow;
+      queue_sig[1] <= write_sig;
+      queue_port[1] <= write_port;
+      queue_stamp[1] <= time_now;
     end
   end
 
