@@ -118,7 +118,9 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   need a better test (`doc/verification.rst`). The top's mutants are not in
   CI.
 - gatesim reset_alone fails on the partition's synthesized netlist from one
-  start state (P8). Since P8 the partition RTL carries txq_keep[0] to the
+  start state (P8), and the RTL fails identically from the same starts: the
+  bench's reference model matches an aborted frame to a packet flushed by an
+  earlier reset. The model fix is not committed yet. Since P8 the partition RTL carries txq_keep[0] to the
   MAC (b8242ea), so its pending row is removed, and keeps the sent-frame
   count only as its Gray register (8d54974); neither change has been
   through the layout flow.
