@@ -416,6 +416,21 @@ hitting, or every intake finding its record, a bank is busy 0.74 of its
 cycles. The scrubbers add a read a sweep for each set with waiting entries and
 one read in 16 idle cycles.
 
+In the bench's line-rate workload (four ports of 60-byte frames, the source
+offering 5% above line rate) the slowest port reaches 98.9% of line rate. Over
+the measured window a bank spends 24% of its cycles on lookups, 20% on
+intakes, 23% on write-backs and 13% on scrubs. The intake rings are full half
+of the time, so the source waits behind them. An intake that is ready to issue
+loses 37% of its waiting cycles to a write-back, 40% to returns, which go
+first, 15% to a scrub that has become due and 8% to the other bank's intake.
+The cycles that write-backs take are the cause. With writes that take no read
+cycle (an ideal second write port, tried in a bench build only) every port
+reaches 100.0%, and without due fast scrubs 99.3%. A write buffer that drains
+in the cycles that no read wants did not recover them (97.0% with two
+entries, 98.5% with four): the denser issue found the release batches busy
+more often, and about twice as many operations were cancelled in D and issued
+again.
+
 We do not skip the read of an intake to a set without records. Under load
 every set holds records, because records live for RET_LIFE (100 us at reset)
 while a bank sees a new one every few cycles. The skip would save reads only at
