@@ -33,17 +33,24 @@ module match_tb;
   logic [1:0]  release_egress;
   logic        release_timeout;
 
-  logic        flow_lookup_valid;
-  logic [9:0]  flow_lookup_flow;
-  logic [31:0] flow_lookup_sig;
-  logic [1:0]  flow_lookup_port;
-  logic        flow_lookup_hit;
+  logic        flow_read_valid;
+  logic [9:0]  flow_read_flow;
+  logic [31:0] flow_read_sig;
+  logic [1:0]  flow_read_port;
+  logic        flow_result_valid;
+  logic        flow_result_match;
+  logic [14:0] flow_result_stamp;
+  logic        flow_notice_valid;
+  logic [9:0]  flow_notice_flow;
+  logic [31:0] flow_notice_sig;
+  logic [1:0]  flow_notice_port;
+  logic [14:0] flow_notice_stamp;
   logic        flow_write_valid;
   logic        flow_write_ready;
   logic [9:0]  flow_write_flow;
   logic [31:0] flow_write_sig;
   logic [1:0]  flow_write_port;
-  logic [3:0]  flow_bank_blocked;
+  logic        flow_hold;
   logic        flow_clear;
   logic        flow_busy;
   logic [14:0] flow_time_now;
@@ -80,17 +87,24 @@ module match_tb;
     .release_head         (release_head),
     .release_egress       (release_egress),
     .release_timeout      (release_timeout),
-    .flow_lookup_valid    (flow_lookup_valid),
-    .flow_lookup_flow     (flow_lookup_flow),
-    .flow_lookup_sig      (flow_lookup_sig),
-    .flow_lookup_port     (flow_lookup_port),
-    .flow_lookup_hit      (flow_lookup_hit),
+    .flow_read_valid      (flow_read_valid),
+    .flow_read_flow       (flow_read_flow),
+    .flow_read_sig        (flow_read_sig),
+    .flow_read_port       (flow_read_port),
+    .flow_result_valid    (flow_result_valid),
+    .flow_result_match    (flow_result_match),
+    .flow_result_stamp    (flow_result_stamp),
+    .flow_notice_valid    (flow_notice_valid),
+    .flow_notice_flow     (flow_notice_flow),
+    .flow_notice_sig      (flow_notice_sig),
+    .flow_notice_port     (flow_notice_port),
+    .flow_notice_stamp    (flow_notice_stamp),
     .flow_write_valid     (flow_write_valid),
     .flow_write_ready     (flow_write_ready),
     .flow_write_flow      (flow_write_flow),
     .flow_write_sig       (flow_write_sig),
     .flow_write_port      (flow_write_port),
-    .flow_bank_blocked    (flow_bank_blocked),
+    .flow_hold            (flow_hold),
     .flow_clear           (flow_clear),
     .flow_busy            (flow_busy),
     .flow_time_now        (flow_time_now),
@@ -114,17 +128,24 @@ module match_tb;
     .time_low     (flow_time_low),
     .dead_high    (flow_dead_high),
     .dead_wrap    (flow_dead_wrap),
-    .lookup_valid (flow_lookup_valid),
-    .lookup_flow  (flow_lookup_flow),
-    .lookup_sig   (flow_lookup_sig),
-    .lookup_port  (flow_lookup_port),
-    .lookup_hit   (flow_lookup_hit),
+    .read_valid   (flow_read_valid),
+    .read_flow    (flow_read_flow),
+    .read_sig     (flow_read_sig),
+    .read_port    (flow_read_port),
+    .result_valid (flow_result_valid),
+    .result_match (flow_result_match),
+    .result_stamp (flow_result_stamp),
+    .notice_valid (flow_notice_valid),
+    .notice_flow  (flow_notice_flow),
+    .notice_sig   (flow_notice_sig),
+    .notice_port  (flow_notice_port),
+    .notice_stamp (flow_notice_stamp),
     .write_valid  (flow_write_valid),
     .write_ready  (flow_write_ready),
     .write_flow   (flow_write_flow),
     .write_sig    (flow_write_sig),
     .write_port   (flow_write_port),
-    .bank_blocked (flow_bank_blocked),
+    .hold         (flow_hold),
     .clear_start  (flow_clear),
     .busy         (flow_busy)
   );

@@ -103,8 +103,12 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   Setup and hold repair after the new tree did not finish. The top has no
   routed database, GDS or hand-off views, and flat timing has run only
   without parasitics.
-- Line rate is 98.9% in the workload run; the rest is lost to bank cycles
-  taken by write-backs and scrubs.
+- Line rate is 98.9% in the workload run. In that run a bank spends 24% of
+  its cycles on lookups, 20% on intakes, 23% on write-backs and 13% on
+  scrubs; with an ideal second write port (bench build only) every port
+  reaches 100.0%, so write-backs are the cause. A write buffer of two or
+  four entries gave 97.0% and 98.5%, worse, and was not kept
+  (`doc/spec_match.rst`, load).
 - The expected-table compare and way select take two bank cycles, with
   bypasses so that the next lookup to a bank still sees every hit. The
   requirements put the read, compare and way select in one core cycle
