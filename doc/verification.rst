@@ -226,8 +226,10 @@ Runs
      - ``+test=hold``
      - Timeouts (TIMEOUT 2 us), eight successors of one return in intake
        order, 160 returns against their successors' intake from 24 ns before
-       to 24 ns after (at least three within 1 ns), RET_LIFE expiry, and a
-       second hit in one flow followed by late successors of the first.
+       to 24 ns after (at least three within 1 ns), 120 returns against a
+       fifth successor that goes to an overflow entry last written with
+       another key (0.2 ns steps), RET_LIFE expiry, and a second hit in one
+       flow followed by late successors of the first.
      - R1, R2, S2
    * - sets
      - ``+test=sets``
@@ -457,10 +459,20 @@ Survivors at the top, and what answers them:
    * - 3
      - ``rsync_match_bank``: fast scrub no longer held off by a fast scrub in
        stage d
-     - no test. Two fast scrubs then run two cycles apart instead of three.
-       That stays within the half of a bank's cycles that the specification
-       allows the fast scrubber, so it shows only as latency within the
-       bench's allowances.
+     - no test. The second scrub is issued only in an idle cycle, two cycles
+       after the first and on the same set, because the target moves on at
+       the first one's commit. That takes no cycle from a return or an
+       intake, and the scrubber still uses at most half of the bank's cycles,
+       so latency and throughput do not change. When the cycle after the
+       duplicate is busy, its commit moves the target on a second time and
+       one set with waiting entries is skipped for a sweep. A timeout can
+       then leave up to one more sweep late. With a sweep of about 256 x 2.5
+       cycles under mixed load (0.53 us in rate100, an estimate) that stays
+       within the specification's TIMEOUT + 1.1 us and the interface's
+       TIMEOUT + 2 us. Only sweeps near their 1,024-cycle bound, with waiting
+       entries in nearly every set of a busy bank, could show it, and the
+       skip needs an idle cycle followed by a busy one. No such test was
+       written.
    * - 4
      - ``rsync_flow``: the scrubber never clears a dead word
      - none in a short run. A dead word is ignored by its time stamp, and
@@ -469,15 +481,19 @@ Survivors at the top, and what answers them:
    * - 6
      - ``port_tx_fifo``: bit 0 of a wrapped slot's distance inverted in the
        readable mask
-     - open. A lone frame of five words whose last word wraps past the end
-       of the FIFO is not seen as complete at a level of 5, below the start
-       level, so it should never start. The sizes run now sends twelve rounds
-       of lone five-word frames, one per port at a time, each to leave
-       within 2 us (ba0e9a6), and the mutant still survived. With 13 entries
-       and a step of five slots, twelve rounds leave one start slot out,
-       which may be the one that hangs, and the other wrapped slots can
-       start early on a stale last flag. Thirteen rounds are the next step
-       (not yet run).
+     - equivalent on every reachable state, so no test can catch it. The
+       mutated subtraction is slot 5's (18 - read_slot), used while
+       read_slot is 6 to 12. Its inverted bit 0 changes slot 5's readable
+       flag only at a level of 7, 9, 11 or 13, where the level alone
+       (START_LEVEL = 7) already lets the frame start, so start_ready never
+       changes. The lone-frame rounds of the sizes run (ba0e9a6) stay in as
+       a test of their own. A SAT proof on ``port_tx_fifo`` (DEPTH 13), with
+       every flip-flop cut to a free input (Yosys ``dffunmap; expose
+       -evert-dff``, ``miter -equiv``, ``sat -prove-asserts`` for each value
+       of read_slot), finds every output and next state equal for read_slot
+       0 to 13 and 15, and a difference only at 14, which the slot counter
+       never reaches (it is cleared to 0 and wraps from 12). The sign-off
+       proof of the whole design did not finish within its time.
    * - 7
      - clock gate test enable stuck at 0
      - none in a functional run: test_mode stays low and the RTL has no scan
@@ -494,19 +510,26 @@ Survivors at the top, and what answers them:
    * - 11
      - ``rsync_match_overflow``: the written flag of an overflow entry set in
        idle cycles instead of intake cycles
-     - open. It changes a compare only for an operation of the same key one
-       cycle after the insert. A return in that cycle misses the new overflow
-       entry, which then waits for its timeout, while either order should
-       release it at once. The hold run now sweeps such a return against an
-       intake that goes to an overflow entry behind four waiting entries of
-       its key (120 trials in steps of 0.4 ns, 1e15d9e), and the mutant still
-       survived. The bank cycle of each side is not seen at the ports, so
-       the sweep may miss the one-cycle window, or the model may accept the
-       late release. This was not looked into further.
+     - caught by the hold run since 41d2fea, shown by hand. It changes a
+       compare only for an operation of the same key in the cycle after the
+       insert, and only if the entry held another key before it, because
+       every intake writes its key into the lowest free overflow entry. The
+       sweep of 1e15d9e met the window twice but always with the fifth's own
+       key left there by the four before it. Now an intake of another key
+       goes between the fourth and the fifth, and the sweep is 0.2 ns steps
+       from 3 ns before to 21 ns after the header word. Four trials meet
+       the window, two of them with another key in the entry. The missed
+       entry waits for its timeout, and the model flags the packets of its
+       port that leave ahead of it and the overdue packet, since either
+       order of rule 7 releases it at once. The model's rule for this race
+       accepts no late release.
    * - 14
      - ``rsync_release_age``: one cell's age steps 0 to 3
-     - none in a short run. The first age step comes 223 us after reset;
-       only the 673 us hold behind ``+late_hold`` reaches it.
+     - none in a short run. The first age step comes 223 us after reset,
+       and only the 673 us hold behind ``+late_hold`` reaches it. That run is
+       not among the twelve runs of the sign-off checks, and 223 us of core
+       cycles take 15 to 20 s to simulate, beyond the 40 s budget. Even
+       there, the held frame would have to take head cell 363.
    * - 19
      - ``port_clkmux``: the core side ends its flush without the MAC side's
        acknowledge
@@ -545,6 +568,10 @@ checks:
 The tests added for the top's mutant survivors (6ca80f4) add 8.5 us of
 simulation, mostly the overflow race of the hold run, and the twelve runs
 take 29.5 s in the sign-off bench check (build/signoff/verif3_mut_top).
+The overflow race of 41d2fea adds an intake and a return a trial and moves
+the sweep, with no change in simulated time. Its twelve runs take 25.0 s in
+the sign-off bench check on RTL b8242ea (build/signoff/verif4_bench), where
+the machine was less loaded than in the runs before.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +588,9 @@ take 29.5 s in the sign-off bench check (build/signoff/verif3_mut_top).
    * - 6ca80f4
      - 134.1 us
      - 29.5 s
+   * - 41d2fea
+     - 134.0 us
+     - 25.0 s
 
 Checks that failed or were not run
 ----------------------------------

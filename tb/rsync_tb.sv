@@ -1888,6 +1888,9 @@ module rsync_tb;
     source_item waiter;
     source_item race_items [$];
     rx_item race_frames [$];
+    rx_item holder;
+    bit [8:0] holder_set;
+    source_item last_held;
     realtime base;
     int close;
     watchdog_ns = 80000.0;
@@ -1942,12 +1945,22 @@ module rsync_tb;
 
     // the same window for an intake that goes to an overflow entry, behind
     // four waiting entries of its key
+    // Nineteen successors of one predecessor hold four ways and 15 overflow
+    // entries for the whole sweep, so that every fifth takes the last entry.
     // Every intake writes its key into the lowest free overflow entry, so an
     // intake of another key, released later by a return of its own, is taken
     // between the fourth and the fifth. The fifth then lands in an entry that
     // held another key. A return reaches the bank several ns after an intake
     // taken with its header word, so the sweep takes the fifth in 0.2 ns steps
     // from about 3 ns before to 21 ns after the header word.
+    set_timeout(8);
+    holder = make_return(2);
+    holder_set = key_of(2, holder) & 32'h1FF;
+    for (int index = 0; index < 19; index++) begin
+      last_held = successor(3, holder, 2, 300 + index);
+      send(last_held);
+    end
+    wait_taken(last_held);
     race_items = {};
     race_frames = {};
     base = $realtime + 50.0;
@@ -1958,9 +1971,9 @@ module rsync_tb;
       rx_item spacer;
       port = trial % 4;
       offset = -24.0 + 0.2 * trial;
-      frame = make_return(port);
+      do frame = make_return(port); while ((key_of(port, frame) & 32'h1FF) == holder_set);
       frame.not_before = base + 40.0 * trial;
-      spacer = make_return(port ^ 2);
+      do spacer = make_return(port ^ 2); while ((key_of(port ^ 2, spacer) & 32'h1FF) == holder_set);
       spacer.not_before = base + 40.0 * trial + 30.0;
       for (int index = 0; index < 5; index++) begin
         source_item item;
@@ -1985,6 +1998,8 @@ module rsync_tb;
     end
     $display("overflow race: %0d of 120 trials took the intake within 1 ns of the header word", close);
     if (close < 2) scoreboard.fail("overflow race trials missed the same-cycle window");
+    send_rx(2, holder);
+    wait_quiet();
 
     // a record lives for RET_LIFE
     set_timeout(1);
