@@ -117,10 +117,12 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   that the size check allows. The flip-flop arrays (table valid and flag
   bits, overflow entries, release prefetch, write queues, per-cell ages)
   and their select logic are most of it. No reduction has been tried yet.
-- The top's mutant check catches 22 of 30 mutants against the bar of 26.
-  Five survivors need runs longer than the bench allows, and three still
-  need a better test (`doc/verification.rst`). The top's mutants are not in
-  CI.
+- The top's mutant check catches 22 of 30 mutants against the bar of 26
+  (last run at 6872986). Since then a hold-run test catches survivor 11 by
+  hand, and survivor 6 is shown equivalent on every reachable state by a
+  SAT miter of `port_tx_fifo`; no mutant check has run on the current bench.
+  Survivors 3, 4, 7, 14, 19 and 22 have no test (`doc/verification.rst`).
+  The top's mutants are not in CI.
 - gatesim reset_alone fails on the partition's synthesized netlist from one
   start state (P8), and the RTL fails identically from the same starts: the
   bench's reference model matches an aborted frame to a packet flushed by an
