@@ -15,7 +15,9 @@ stamp = $(BUILD)/$(1)/stamps/$(2)
 rtl = $(filter-out VERILOG_FILES:,$(shell $(call orfs,$(1)) print-VERILOG_FILES))
 run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
-SCAN_SCRIPTS := flow/scripts/scan_lib.tcl flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl
+# Synthesis swaps in the scan flops; stitching starts at global placement.
+SYNTH_SCAN_SCRIPTS := flow/scripts/scan_lib.tcl flow/scripts/scan_replace.tcl
+SCAN_SCRIPTS := $(SYNTH_SCAN_SCRIPTS) flow/scripts/scan_stitch.tcl
 PLACE_SCRIPTS := flow/scripts/place_repair.tcl flow/scripts/report_place.tcl flow/scripts/report_route.tcl flow/scripts/save_layout.tcl
 PORT_CONFIG := flow/common.mk flow/rsync_port/config.mk flow/rsync_port/flow.sdc
 TOP_CONFIG := flow/common.mk flow/rsync/config.mk flow/rsync/flow.sdc
@@ -31,7 +33,7 @@ all: place-top
 # PARTITION
 synth-port:
 	$(STAGE) -s $(call stamp,rsync_port,synth) -k SYNTHESIS \
-	  -i "$(call rtl,rsync_port) $(PORT_CONFIG) constraints/rsync_port.sdc constraints/rsync_port_rate100.sdc $(SCAN_SCRIPTS)" \
+	  -i "$(call rtl,rsync_port) $(PORT_CONFIG) constraints/rsync_port.sdc constraints/rsync_port_rate100.sdc $(SYNTH_SCAN_SCRIPTS)" \
 	  -o $(call results,rsync_port)/1_synth.odb \
 	  -- "$(call orfs,rsync_port) clean_synth do-yosys-canonicalize do-yosys do-1_synth"
 
@@ -131,7 +133,7 @@ check-vt-port: final-port
 # TOP
 synth-top: views-port
 	$(STAGE) -s $(call stamp,rsync,synth) -k SYNTHESIS \
-	  -i "$(call rtl,rsync) $(TOP_CONFIG) constraints/rsync.sdc constraints/rsync_rate100.sdc $(SCAN_SCRIPTS) $(call stamp,rsync_port,views)" \
+	  -i "$(call rtl,rsync) $(TOP_CONFIG) constraints/rsync.sdc constraints/rsync_rate100.sdc $(SYNTH_SCAN_SCRIPTS) $(call stamp,rsync_port,views)" \
 	  -o $(call results,rsync)/1_synth.odb \
 	  -- "$(call orfs,rsync) clean_synth do-yosys-canonicalize do-yosys do-1_synth"
 

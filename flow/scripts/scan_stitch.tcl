@@ -182,6 +182,37 @@ foreach chain $chains {
 }
 set centred [lsort -integer -index 1 $centred]
 
+# PORT BUFFERS
+# After placement every port has a buffer (buffer_ports). A chain then starts
+# on the input buffer's output, and the output buffer's input takes the last
+# flop, so that both port buffers stay in place.
+proc port_input_net {bterm} {
+  set net [$bterm getNet]
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}
+  }] ""]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc port_output_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # STITCH
 set report {}
 foreach pin $pins entry $centred {
@@ -205,7 +236,7 @@ foreach pin $pins entry $centred {
     lappend chain $moved
   }
 
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous [port_input_net [$block findBTerm "scan_in\[$index\]"]]
   foreach flop $chain {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
@@ -213,18 +244,28 @@ foreach pin $pins entry $centred {
   }
 
   # scan_out comes tied low from the RTL: drop the tie cell, then take the
-  # last flop's output.
+  # last flop's output. Once the ports are buffered, the port keeps its net
+  # and its output buffer, and only the buffer's input moves to the new
+  # last flop. Moving the port itself would leave the old port net, under
+  # the port's own name, on the buffer: the netlist then reads it as a
+  # second driver of the port, and removing that buffer as loadless merges
+  # the name into the old last flop's functional net.
   set out [$block findBTerm "scan_out\[$index\]"]
   set tied [$out getNet]
-  $out disconnect
-  if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
-    set tie [[lindex [$tied getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tied
+  set port_buffer [port_output_buffer $out]
+  if {$port_buffer ne ""} {
+    [$port_buffer findITerm A] connect $previous
+  } else {
+    $out disconnect
+    if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+      set tie [[lindex [$tied getITerms] 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tied
+      }
     }
+    $out connect $previous
   }
-  $out connect $previous
   lappend report [list $index [llength $chain] [lindex [clock_root [[lindex $chain 0 0] findITerm CLK]] 0]]
 }
 
