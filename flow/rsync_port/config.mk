@@ -35,6 +35,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/port_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/port_cts_post.tcl
 export PORT_SDC_FILE = $(PROJECT_DIR)/flow/rsync_port/flow.sdc
 export HOLD_SLACK_MARGIN = 8
+# Repair aims 10% under the 320 ps slew limit, since routed wires come out
+# longer than the placement estimate (P8 had 37 to 44 pins over it).
+export SLEW_MARGIN = 10
 
 # ROUTING
 # Global routing stops on any overflow, since GLOBAL_ROUTE_ARGS has no
