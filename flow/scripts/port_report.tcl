@@ -4,13 +4,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
 set mode $::env(REPORT_MODE)
-set ::clock_tree_built 1
-set ::constraints_dir $::env(PROJECT_DIR)/constraints
-read_sdc $::constraints_dir/$::env(DESIGN_NAME)_$mode.sdc
-set_propagated_clock [all_clocks]
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, read once for each corner.
+# ASAP7 has one set of extraction rules, read once for each corner. The
+# parasitics come before the constraints, because the port budgets take the
+# registers' mean clock arrival when the constraints are read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/report_$mode.spef
@@ -18,6 +16,12 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+set ::constraints_dir $::env(PROJECT_DIR)/constraints
+read_sdc $::constraints_dir/$::env(DESIGN_NAME)_$mode.sdc
+set_propagated_clock [all_clocks]
 
 set stem $::env(REPORTS_DIR)/[file rootname $::env(REPORT_DB)]_$mode
 

@@ -11,11 +11,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the functional constraints never raise. The flow repairs with rate100
 # alone, so hold is repaired here once more with the shift constraints,
 # in a session of their own, after the functional repair of the tree stage.
+# Parasitics come first, because the port budgets take the registers' mean
+# clock arrival when the constraints are read.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::constraints_dir $::env(PROJECT_DIR)/constraints
 read_sdc $::constraints_dir/$::env(DESIGN_NAME)_shift.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
