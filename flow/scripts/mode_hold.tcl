@@ -1,23 +1,26 @@
 # LOAD
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set database $::env(RESULTS_DIR)/[expr {[info exists ::env(SHIFT_HOLD_DB)] ? $::env(SHIFT_HOLD_DB) : "4_cts.odb"}]
+set database $::env(RESULTS_DIR)/$::env(HOLD_DB)
 read_db $database
 set_dont_use $::env(DONT_USE_CELLS)
 
-# SHIFT CONSTRAINTS
-# In shift mode scan_clk drives every root, so paths between the core and
-# MAC trees and from the scan_in ports become same-clock hold checks that
-# the functional constraints never raise. The flow repairs with rate100
-# alone, so hold is repaired here once more with the shift constraints,
-# in a session of their own, after the functional repair of the tree stage.
-# Parasitics come first, because the port budgets take the registers' mean
-# clock arrival when the constraints are read.
+# ONE MODE
+# The tree stage repairs hold against constraints read before its own clock
+# buffers went in, so the port budgets it uses are not the ones that a fresh
+# reading of the same SDC gives. In shift mode scan_clk drives every root,
+# so paths between the core and MAC trees and from the scan_in ports become
+# hold checks that the functional constraints never raise. Hold is repaired
+# again in a session of its own for each mode, with the constraints read as
+# sign-off reads them. Parasitics come first, because the port budgets take
+# the registers' mean clock arrival when the constraints are read.
+set mode $::env(HOLD_MODE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::constraints_dir $::env(PROJECT_DIR)/constraints
-read_sdc $::constraints_dir/$::env(DESIGN_NAME)_shift.sdc
+read_sdc $::constraints_dir/$::env(DESIGN_NAME)_$mode.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
