@@ -79,16 +79,17 @@ PORT_ROUTE_CONFIG := $(PORT_CONFIG) constraints/rsync_port_rate50.sdc constraint
 PORT_CLOCK_TARGETS := clk_mac100@u_clkmux.u_mux.u_root/Y:350:80 clk_mac50@u_clkmux.u_mux.u_root/Y:350:80 \
   scan_clk@u_clkmux.u_mux.u_root/Y:350:80 clk_core@clk_core:700:100 clk_core_div2@clk_core:700:100 scan_clk@clk_core:700:100
 
-# Hold is repaired again after the tree stage, in rate100, rate50 and
-# shift, each in a session that reads that mode's constraints alone.
+# Hold is repaired again after the tree stage, in rate100 and then in
+# shift, each in a session that reads that mode's constraints alone. A
+# rate50 session is left out: its hold cells on the core ports took 150 ps
+# of rate100 setup, since rate50 repairs against its own longer period.
 cts-port: place-port
 	$(STAGE) -s $(call stamp,rsync_port,cts) -k "TIMING CORNERS,CLOCK TREE" \
-	  -i "$(call stamp,rsync_port,place) $(PORT_CONFIG) $(SCAN_SCRIPTS) flow/scripts/port_cts_pre.tcl flow/scripts/port_cts_post.tcl flow/scripts/mode_hold.tcl constraints/rsync_port_rate50.sdc constraints/rsync_port_shift.sdc" \
+	  -i "$(call stamp,rsync_port,place) $(PORT_CONFIG) $(SCAN_SCRIPTS) flow/scripts/port_cts_pre.tcl flow/scripts/port_cts_post.tcl flow/scripts/mode_hold.tcl constraints/rsync_port_shift.sdc" \
 	  -o $(call results,rsync_port)/4_cts.odb \
 	  -- "$(call orfs,rsync_port) clean_cts do-cts && \
 	      $(call run_script,rsync_port,flow/scripts/mode_hold.tcl,4_2_hold_rate100) HOLD_DB=4_cts.odb HOLD_MODE=rate100 && \
-	      $(call run_script,rsync_port,flow/scripts/mode_hold.tcl,4_3_hold_rate50) HOLD_DB=4_cts.odb HOLD_MODE=rate50 && \
-	      $(call run_script,rsync_port,flow/scripts/mode_hold.tcl,4_4_hold_shift) HOLD_DB=4_cts.odb HOLD_MODE=shift"
+	      $(call run_script,rsync_port,flow/scripts/mode_hold.tcl,4_3_hold_shift) HOLD_DB=4_cts.odb HOLD_MODE=shift"
 
 # Global routing stops on overflow or on setup slack below GRT_SETUP_FLOOR,
 # before any detailed routing.
