@@ -45,32 +45,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 905 "Clock gates: $swapped taken to SLVT, $delayed buffers ahead of their clock pins."
 
-# REGISTERS ON CORE INPUTS
-# A register that captures straight from a core input sees the same loss
-# when it sits early in the tree, since the input budget counts from the
-# latest register near the mean and the capture uses the early latency.
-# Such a register gets up to three buffers ahead of its clock pin, about
-# 10 ps each, while the paths from its output keep 50 ps of slack. That
-# moves it to the mean arrival at most, which the port skew rule allows.
-set moved {}
-foreach path_end [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  if {![get_property [get_property $path_end startpoint] is_port]} continue
-  set cell [get_cells -of_objects [get_property $path_end endpoint]]
-  if {![llength [get_pins -quiet [get_full_name $cell]/CLK]] || [string match ICG* [get_property $cell ref_name]]} continue
-  lappend moved [get_full_name $cell]
-}
-foreach name [lsort -unique $moved] {
-  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  set data [get_pins $name/D]
-  for {set count 0} {$count < 3 && [get_property $data slack_max] < 0 && [get_property $output slack_max] > 50} {incr count} {
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $name/CLK] \
-      -buffer_name skew_$delayed -net_name skew_$delayed
-    incr delayed
-    estimate_parasitics -placement
-  }
-}
-utl::info FLW 906 "Registers on core inputs: [llength [lsort -unique $moved]] found, $delayed clock buffers in all."
-
 # SETUP AND HOLD REPAIR
 # Every port input needs about 40 ps of hold delay against its mean-arrival
 # budget, and every scan hop a little. The platform bars the HB delay cells
