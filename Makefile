@@ -107,7 +107,8 @@ route-port: grt-port
 
 # The last hold and slew misses of the routed partition are repaired on
 # the routed database, once with the rate100 and once with the shift
-# constraints, each in a session of its own. The result goes on in a flow
+# constraints, each from extracted parasitics in a session of its own, and
+# the second session routes the block again. The result goes on in a flow
 # variant of its own, so that the routed database stays as routing left it.
 PORT_ECO := $(BUILD)/rsync_port/results/asap7/rsync_port/eco
 
@@ -116,9 +117,9 @@ eco-port: route-port
 	  -i "$(call stamp,rsync_port,route) $(PORT_ROUTE_CONFIG) flow/scripts/eco_repair.tcl" \
 	  -o $(PORT_ECO)/5_route.odb -o $(PORT_ECO)/5_route.sdc \
 	  -- "mkdir -p $(PORT_ECO) $(BUILD)/rsync_port/logs/asap7/rsync_port/eco $(BUILD)/rsync_port/reports/asap7/rsync_port/eco $(BUILD)/rsync_port/objects/asap7/rsync_port/eco && \
-	      $(call run_script,rsync_port,flow/scripts/eco_repair.tcl,eco_rate100) FLOW_VARIANT=eco ECO_MODE=rate100 \
+	      $(call run_script,rsync_port,flow/scripts/eco_repair.tcl,eco_rate100) FLOW_VARIANT=eco ECO_MODE=rate100 ECO_ROUTE=0 \
 	        ECO_IN=$(CURDIR)/$(call results,rsync_port)/5_route.odb ECO_OUT=$(CURDIR)/$(PORT_ECO)/5_4_eco_rate100.odb && \
-	      $(call run_script,rsync_port,flow/scripts/eco_repair.tcl,eco_shift) FLOW_VARIANT=eco ECO_MODE=shift \
+	      $(call run_script,rsync_port,flow/scripts/eco_repair.tcl,eco_shift) FLOW_VARIANT=eco ECO_MODE=shift ECO_ROUTE=1 \
 	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_4_eco_rate100.odb ECO_OUT=$(CURDIR)/$(PORT_ECO)/5_route.odb && \
 	      cp $(call results,rsync_port)/5_route.sdc $(PORT_ECO)/5_route.sdc"
 

@@ -28,70 +28,44 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
 
-# SNAPSHOT
-set before [dict create]
-foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets [$net getName]
-    }
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-}
-
 # REPAIR
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
-# NETS TO ROUTE AGAIN
-# Every net on a new, resized, moved or removed cell loses its wires, so
-# that the router connects it afresh.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      dict unset before $name
-      continue
-    }
-    dict unset before $name
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-dict for {name entry} $before {
-  foreach net_name [lindex $entry 2] {
-    dict set touched $net_name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::info FLW 907 "ECO in $mode: [dict size $touched] nets touched, wires of $destroyed taken up."
-
 # ROUTE
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 1
-check_antennas
+# The session that routes takes up every signal wire and routes the whole
+# block again from a fresh global route. A detailed route over the old
+# wires, with only the touched nets taken up, rerouted every net on top of
+# its old wires and ended its first pass with over half a million markers.
+if {$::env(ECO_ROUTE)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 908 "ECO: the block has unrouted nets."
+  }
+}
 
 # FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
+if {$::env(ECO_ROUTE)} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
 global_connect
 write_db $::env(ECO_OUT)
