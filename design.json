@@ -27,7 +27,6 @@
     "rtl/rsync_match_overflow.sv",
     "rtl/rsync_match.sv",
     "rtl/rsync_flow.sv",
-    "rtl/rsync_release_age.sv",
     "rtl/rsync_release_port.sv",
     "rtl/rsync_release.sv",
     "rtl/rsync_regs_core.sv",

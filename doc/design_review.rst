@@ -169,9 +169,9 @@ covering test names its bench run and its state at commit f530bb7.
      - A frame more than half the capture window late compares as early
        (modulo 2^18) and blocks its port for up to the rest of the window.
      - serious
-     - The core's age counters set the late flag, which overrides the
-       comparison, on every frame held more than 2^16 ticks (671 us), and
-       possibly on one held more than 446 us. With 10.24 ns ticks the window
+     - The match sets the late flag, which overrides the comparison, from the
+       intake stamp of the packet's table entry, on every frame held more
+       than 2^16 ticks (671 us) and on no other. With 10.24 ns ticks the window
        is 2.68 ms, so the flag is set long before a frame can be half a window
        (1.34 ms) late.
      - Bench: pacing on, packets held 672 us (``tests/bench/run.sh late_hold``, passes; it failed while the bench's core clock ran 400 ppm fast, and expiry now has a margin of five ticks).

@@ -341,7 +341,10 @@ cycles). It is loaded with the capture time of the first frame that reaches the
 partition after pacing is enabled or after the port's MAC reset. A frame is due
 when (replay clock - capture time) mod 2^18 is below 2^17. A frame that the core
 has held for more than 2^16 ticks (671 us) is sent with the late flag, which
-overrides the comparison. Gaps longer than the window are the source's to pace.
+overrides the comparison. The hold counts from the packet's entry into the
+expected table to its release. Every frame held 671.17 us or more is late, and
+no frame held 671.09 us or less. Gaps longer than the window are the source's
+to pace.
 
 Once started, a frame is sent without a gap: ``tvalid`` stays high to ``tlast``
 while ``tready`` is high.

@@ -83,6 +83,9 @@ SRAM read.
    * - kept record needs a write
      - at least 47
      - the kept entry's intake stamp no longer stands in for the return time
+   * - released packet late
+     - at least 16,108
+     - real hold above 16,107 ticks (671.125 us), over 2^16 replay ticks
 
 The five ticks (0.21 us) beyond TIMEOUT cover a core clock that runs fast.
 A stamp is taken anywhere within its tick, so an entry times out after a real
@@ -336,6 +339,14 @@ Batches of the two banks leave in the order they were loaded. An intake that
 finds its predecessor returned is therefore released after every packet
 released by that return.
 
+Each release carries the late flag of the Top-level datapath chapter (section
+Late flag). For a way, the compare stage checks the read stamp against the
+late range with the other age ranges, and a way that W or H wrote is never
+late. An overflow entry keeps a late flag of its own. It is set in the tick in
+which the upper end of the late range equals the entry's stamp, since that end
+steps by one tick at a time, and cleared when the entry is written. An intake
+released at once is never late.
+
 Stall and replay
 ----------------
 
@@ -448,17 +459,17 @@ The flip-flops of the two units, counted in the synthesized top above:
    * - entry flags, valid and returned
      - 4,096
    * - bank pipelines and scrubbers (two banks)
-     - about 930
-   * - overflow entries, age matrix and scan
-     - about 1,290
+     - about 940
+   * - overflow entries, late flags, age matrix and scan
+     - about 1,305
    * - release batches and release port
-     - about 385
+     - about 395
    * - return registers, intake rings with their flow words, clear, events
      - about 790
    * - time base
-     - about 130
+     - about 145
    * - rsync_match total
-     - about 7,570
+     - about 7,620
    * - rsync_flow
      - 376
 
@@ -521,7 +532,10 @@ the hold-and-release rules. Every release is checked to be of a held packet,
 on its egress port, not ahead of an older packet naming the same predecessor,
 and of the expected kind. A timeout must fall between TIMEOUT and TIMEOUT + 2
 us after the intake, and no earlier than TIMEOUT by a clock 200 ppm fast. A
-packet with its predecessor back must leave within 64 cycles. In every cycle
+packet with its predecessor back must leave within 64 cycles. A release may
+be late only after 671.089 us from its intake and must be late from 671.417
+us, which leaves a quarter of a microsecond for the stages around the table.
+In every cycle
 the occupancy registers of the release batches must agree with the batch
 contents. Near an event that the model cannot order exactly, both outcomes are
 accepted. ``tests/unit/run_match.sh`` runs three cases.
@@ -537,7 +551,9 @@ accepted. ``tests/unit/run_match.sh`` runs three cases.
        intake in one cycle on a set full of waiting packets; full set,
        overflow, stall and resume, with the younger intakes of the
        other bank held behind the stalled one until a ring fills; dropped record; timeouts in ways and overflow, of an overflow
-       entry alone in its set and at TIMEOUT = 1,023 us; a timeout in a bank
+       entry alone in its set and at TIMEOUT = 1,023 us; late flags of
+       packets in ways and overflow entries returned after 672 us or timed
+       out at 700 us, and none after 670.5 us; a timeout in a bank
        filled by missing returns;
        record life after a miss, a short wait and a 3 us wait; the flow word
        as only evidence, its expiry and CLEAR.TABLES; the second hit in a

@@ -106,8 +106,7 @@ records a beat taken in the last cycle before a core reset.
 A packet with ``pred_valid`` low goes to ``rsync_release`` directly, any
 other becomes an intake operation of ``rsync_match``. The two kinds wait in
 separate queues, each in packet order, so that an intake operation that the
-match holds off never delays a packet that is released at once. Stored
-packets also clear their head cell's age for the late flag.
+match holds off never delays a packet that is released at once.
 
 Discards
 --------
@@ -282,20 +281,21 @@ release queue's own drops above and ``txq_cut``.
 Late flag
 ---------
 
-Every cell has a two-bit age in flip-flops, cleared when a packet with that
-head cell is stored and stepped, saturating at 3, every 223 us (a step counter
-of 1,200 core cycles a microsecond in rate100, 600 in rate50). A packet whose
-head has age 3 when its reader starts is sent with ``txq_late``. The steps run
-from reset, not from the packet, so three steps take a hold of more than 446
-us and at most 669 us. Every packet held more than 2^16 ticks of 10.24 ns
-(671.09 us) is therefore late. A packet held between 446 and 669 us may be
-flagged as well, and then leaves without waiting for its capture time, which
-matters only if the source ran that far ahead of the replay clock.
+The match decides the late flag when it releases a packet, from the intake
+stamp of the packet's table entry or overflow entry, and passes it with the
+release. A packet is late when its stamp is at least 16,108 ticks of 1/24 us
+old. The release queue keeps the flag beside the head cell, and the reader
+loads it into the port's late register when it starts the packet, which is
+then sent with ``txq_late``. A packet released at once, or without a
+predecessor, is never late.
 
-An exact flag needs the intake time of each packet. The match keeps it in
-each waiting entry, so a release stamp from the match, with the queue entries
-aging by a stamp comparison, would make the flag exact and replace the age
-array.
+A stamp is taken anywhere within its tick, so a late packet has been held more
+than 16,107 ticks (671.125 us), which is over 2^16 ticks of 10.24 ns (671.089
+us), and every packet held 671.167 us or more is late. The hold counts from
+the intake's decision in its table bank to the release. The few cycles in the
+intake and release queues around it are not counted. Neither is the wait of an
+intake stalled for a free overflow entry, since the entry is written only once
+the stall ends.
 
 Release latency
 ---------------
@@ -444,8 +444,10 @@ behavioral kit models:
      - every byte, keep, last and capture time of every frame in release
        order, discards and their DROPPED events, TX_DROPPED events, all 512
        cells free after draining, line rate, release latency, and the late
-       flag (set after a hold of more than 671.09 us, never under 446 us); the
-       match is a stand-in in the bench file that releases after a delay
+       flag carried to the frame that it belongs to (set after a hold of
+       more than 671.09 us and never before); the match is a stand-in in the
+       bench file that releases after a delay and flags holds of 805,400
+       cycles
    * - top_regs_tb
      - access, resets
      - register map, ignored byte writes, counters and wait states, clear

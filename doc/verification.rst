@@ -529,7 +529,8 @@ Survivors at the top, and what answers them:
        and only the 673 us hold behind ``+late_hold`` reaches it. That run is
        not among the twelve runs of the sign-off checks, and 223 us of core
        cycles take 15 to 20 s to simulate, beyond the 40 s budget. Even
-       there, the held frame would have to take head cell 363.
+       there, the held frame would have to take head cell 363. The age
+       array has since been removed, and the match sets the late flag.
    * - 19
      - ``port_clkmux``: the core side ends its flush without the MAC side's
        acknowledge

@@ -164,13 +164,12 @@ module rsync
   logic [8:0]  direct_head;
   logic [1:0]  direct_egress;
   logic        direct_discard;
-  logic        stored_valid;
-  logic [8:0]  stored_head;
   logic        release_valid;
   logic        release_ready;
   logic [8:0]  release_head;
   logic [1:0]  release_egress;
   logic        release_timeout;
+  logic        release_late;
 
   // FLOW STATE
   logic        flow_read_valid;
@@ -323,8 +322,6 @@ module rsync
     .direct_head      (direct_head),
     .direct_egress    (direct_egress),
     .direct_discard   (direct_discard),
-    .stored_valid     (stored_valid),
-    .stored_head      (stored_head),
     .event_dropped    (event_dropped)
   );
 
@@ -374,6 +371,7 @@ module rsync
     .release_head         (release_head),
     .release_egress       (release_egress),
     .release_timeout      (release_timeout),
+    .release_late         (release_late),
     .flow_read_valid      (flow_read_valid),
     .flow_read_flow       (flow_read_flow),
     .flow_read_sig        (flow_read_sig),
@@ -441,19 +439,17 @@ module rsync
   rsync_release u_release (
     .clk              (clk),
     .rst_n            (rst_n),
-    .cfg_rate50       (rate50_core),
     .release_valid    (release_valid),
     .release_ready    (release_ready),
     .release_head     (release_head),
     .release_egress   (release_egress),
     .release_timeout  (release_timeout),
+    .release_late     (release_late),
     .direct_valid     (direct_valid),
     .direct_ready     (direct_ready),
     .direct_head      (direct_head),
     .direct_egress    (direct_egress),
     .direct_discard   (direct_discard),
-    .stored_valid     (stored_valid),
-    .stored_head      (stored_head),
     .read_valid       (read_valid),
     .read_bank        (read_bank),
     .read_row         (read_row),

@@ -48,8 +48,6 @@ module rsync_ingress
   output logic                   direct_discard,
 
   // PACKET STORED
-  output logic                   stored_valid,
-  output logic [8:0]             stored_head,
 
   output logic                   event_dropped
 );
@@ -271,8 +269,6 @@ module rsync_ingress
                          capture_user[TU_EGRESS_LSB +: 2],
                          packet_head};
 
-  assign stored_valid = decision_push && !overlong_end;
-  assign stored_head = packet_head;
   assign event_dropped = capture_valid && capture_last && (cut || runt || overlong_end);
 
   rsync_ingress_queue #(.WIDTH(INTAKE_W), .DEPTH(DECISION_DEPTH)) u_intake_queue (

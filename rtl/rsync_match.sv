@@ -24,6 +24,7 @@ module rsync_match (
   output logic [8:0]       release_head,
   output logic [1:0]       release_egress,
   output logic             release_timeout,
+  output logic             release_late,      // held long enough for the late flag
 
   // flow-state unit
   output logic             flow_read_valid,
@@ -72,6 +73,8 @@ module rsync_match (
   logic        dead_wrap;
   logic [14:0] keep_high;
   logic        keep_wrap;
+  logic [14:0] late_high;
+  logic        late_wrap;
 
   // RETURN REGISTERS
   logic [3:0]       return_held;
@@ -140,6 +143,7 @@ module rsync_match (
   logic [1:0]           batch_load;
   logic [1:0][3:0]      batch_way;
   logic [1:0][3:0]      batch_way_timeout;
+  logic [1:0][3:0]      batch_way_late;
   logic [1:0][3:0][2:0] batch_way_rank;
   logic [1:0][3:0][3:0] batch_way_after;
   logic [1:0][3:0][8:0] batch_way_head;
@@ -158,6 +162,7 @@ module rsync_match (
   logic [8:0]       read_head;
   logic [1:0]       read_egress;
   logic [9:0]       read_flow;
+  logic             read_late;
   logic             free_valid;
   logic [15:0]      free_select;
   logic             expire_valid;
@@ -183,7 +188,9 @@ module rsync_match (
     .dead_high       (dead_high),
     .dead_wrap       (dead_wrap),
     .keep_high       (keep_high),
-    .keep_wrap       (keep_wrap)
+    .keep_wrap       (keep_wrap),
+    .late_high       (late_high),
+    .late_wrap       (late_wrap)
   );
 
   assign flow_time_now = time_now;
@@ -595,6 +602,8 @@ module rsync_match (
     .dead_wrap          (dead_wrap),
     .keep_high          (keep_high),
     .keep_wrap          (keep_wrap),
+    .late_high          (late_high),
+    .late_wrap          (late_wrap),
     .issue_hold         (clear_pending),
     .return_request     (return_request[0]),
     .return_sig         (return_upper),
@@ -643,6 +652,7 @@ module rsync_match (
     .batch_load         (batch_load[0]),
     .batch_way          (batch_way[0]),
     .batch_way_timeout  (batch_way_timeout[0]),
+    .batch_way_late     (batch_way_late[0]),
     .batch_way_rank     (batch_way_rank[0]),
     .batch_way_after    (batch_way_after[0]),
     .batch_way_head     (batch_way_head[0]),
@@ -669,6 +679,8 @@ module rsync_match (
     .dead_wrap          (dead_wrap),
     .keep_high          (keep_high),
     .keep_wrap          (keep_wrap),
+    .late_high          (late_high),
+    .late_wrap          (late_wrap),
     .issue_hold         (clear_pending),
     .return_request     (return_request[1]),
     .return_sig         (return_upper),
@@ -717,6 +729,7 @@ module rsync_match (
     .batch_load         (batch_load[1]),
     .batch_way          (batch_way[1]),
     .batch_way_timeout  (batch_way_timeout[1]),
+    .batch_way_late     (batch_way_late[1]),
     .batch_way_rank     (batch_way_rank[1]),
     .batch_way_after    (batch_way_after[1]),
     .batch_way_head     (batch_way_head[1]),
@@ -739,6 +752,7 @@ module rsync_match (
     .time_low      (time_low),
     .timeout_high  (timeout_high),
     .timeout_wrap  (timeout_wrap),
+    .late_high     (late_high),
     .key_valid     (key_valid),
     .intake_compare (done_intake),
     .key_sig       (key_sig),
@@ -760,6 +774,7 @@ module rsync_match (
     .read_head     (read_head),
     .read_egress   (read_egress),
     .read_flow     (read_flow),
+    .read_late     (read_late),
     .free_valid    (free_valid),
     .free_select   (free_select),
     .expire_valid  (expire_valid),
@@ -775,6 +790,7 @@ module rsync_match (
     .load               (batch_load),
     .load_way           (batch_way),
     .load_way_timeout   (batch_way_timeout),
+    .load_way_late      (batch_way_late),
     .load_way_rank      (batch_way_rank),
     .load_way_after     (batch_way_after),
     .load_way_head      (batch_way_head),
@@ -798,6 +814,7 @@ module rsync_match (
     .read_head          (read_head),
     .read_egress        (read_egress),
     .read_flow          (read_flow),
+    .read_late          (read_late),
     .free_valid         (free_valid),
     .free_select        (free_select),
     .release_valid      (release_valid),
@@ -805,6 +822,7 @@ module rsync_match (
     .release_head       (release_head),
     .release_egress     (release_egress),
     .release_timeout    (release_timeout),
+    .release_late       (release_late),
     .flow_write_valid   (flow_write_valid),
     .flow_write_ready   (flow_write_ready),
     .flow_write_flow    (flow_write_flow),

@@ -15,6 +15,8 @@ module rsync_match_bank #(
   input  logic             dead_wrap,
   input  logic [14:0]      keep_high,
   input  logic             keep_wrap,
+  input  logic [14:0]      late_high,
+  input  logic             late_wrap,
 
   // issue
   input  logic             issue_hold,
@@ -75,6 +77,7 @@ module rsync_match_bank #(
   output logic             batch_load,
   output logic [3:0]       batch_way,
   output logic [3:0]       batch_way_timeout,
+  output logic [3:0]       batch_way_late,     // held long enough for the late flag
   output logic [3:0][2:0]  batch_way_rank,
   output logic [3:0][3:0]  batch_way_after,    // ways of the same key with an earlier rank
   output logic [3:0][8:0]  batch_way_head,
@@ -157,6 +160,7 @@ module rsync_match_bank #(
   logic [3:0]  c_expired;
   logic [3:0]  c_dead;
   logic [3:0]  c_stale;
+  logic [3:0]  c_late;
   logic [3:0]  c_older [4];
   logic [3:0]  c_after [4];
 
@@ -182,6 +186,7 @@ module rsync_match_bank #(
   logic [3:0]  d_expired;
   logic [3:0]  d_dead;
   logic [3:0]  d_stale;
+  logic [3:0]  d_late;
   logic [3:0]  d_older [4];
   logic [3:0]  d_after [4];
   logic [23:0] d_fields [4];   // head, flow, egress, rank of each way
@@ -217,6 +222,7 @@ module rsync_match_bank #(
   logic [3:0]  expired;
   logic [3:0]  dead;
   logic [3:0]  stale;
+  logic [3:0]  late;
   logic [3:0]  older [4];
   logic [3:0]  after [4];
   logic [23:0] fields [4];
@@ -494,7 +500,7 @@ module rsync_match_bank #(
 
   // COMPARE
   // Only compares of the raw read data are made after the SRAM, and they are
-  // registered: tag and port against the key, the three age ranges, the age
+  // registered: tag and port against the key, the four age ranges, the age
   // order of each pair of ways, and for each pair whether they hold one key
   // with the first ranked earlier.
   always_comb begin
@@ -506,6 +512,7 @@ module rsync_match_bank #(
       c_expired[way] = in_range(entry[way][14:0], c_previous_lap[way], timeout_high, timeout_wrap);
       c_dead[way] = in_range(entry[way][14:0], c_previous_lap[way], dead_high, dead_wrap);
       c_stale[way] = in_range(entry[way][14:0], c_previous_lap[way], keep_high, keep_wrap);
+      c_late[way] = in_range(entry[way][14:0], c_previous_lap[way], late_high, late_wrap);
     end
     for (int a = 0; a < 4; a++) begin
       for (int b = 0; b < 4; b++) begin
@@ -565,6 +572,7 @@ module rsync_match_bank #(
     d_expired <= c_expired;
     d_dead <= c_dead;
     d_stale <= c_stale;
+    d_late <= c_late;
     for (int way = 0; way < 4; way++) begin
       d_older[way] <= c_older[way];
       d_after[way] <= c_after[way];
@@ -606,6 +614,7 @@ module rsync_match_bank #(
       expired[way] = d_expired[way] && !fresh[way];
       dead[way] = d_dead[way] && !fresh[way];
       stale[way] = d_stale[way] && !fresh[way];
+      late[way] = d_late[way] && !fresh[way];
       fields[way] = fresh_1[way] ? w_data[38:15] : (fresh_2[way] ? h_fields : d_fields[way]);
       rank[way] = fields[way][2:0];
     end
@@ -833,6 +842,7 @@ module rsync_match_bank #(
   assign batch_load = commit && needs_batch;
   assign batch_way = released;
   assign batch_way_timeout = timed_out;
+  assign batch_way_late = late;
   assign batch_overflow = overflow_release;
   assign batch_once = evidence;
   assign batch_flow_write = is_lookup;

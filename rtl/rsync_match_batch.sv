@@ -7,6 +7,7 @@ module rsync_match_batch (
   input  logic [1:0]           load,
   input  logic [1:0][3:0]      load_way,
   input  logic [1:0][3:0]      load_way_timeout,
+  input  logic [1:0][3:0]      load_way_late,
   input  logic [1:0][3:0][2:0] load_way_rank,
   input  logic [1:0][3:0][3:0] load_way_after,
   input  logic [1:0][3:0][8:0] load_way_head,
@@ -33,6 +34,7 @@ module rsync_match_batch (
   input  logic [8:0]           read_head,
   input  logic [1:0]           read_egress,
   input  logic [9:0]           read_flow,
+  input  logic                 read_late,
   output logic                 free_valid,
   output logic [15:0]          free_select,
 
@@ -42,6 +44,7 @@ module rsync_match_batch (
   output logic [8:0]           release_head,
   output logic [1:0]           release_egress,
   output logic                 release_timeout,
+  output logic                 release_late,
 
   // flow-state writes of hit releases
   output logic                 flow_write_valid,
@@ -58,6 +61,7 @@ module rsync_match_batch (
   // BATCH REGISTERS
   logic [1:0][3:0]      way;
   logic [1:0][3:0]      way_timeout;
+  logic [1:0][3:0]      way_late;
   logic [1:0][3:0][2:0] way_rank;
   logic [1:0][3:0][3:0] way_after;
   logic [1:0][3:0][8:0] way_head;
@@ -90,6 +94,7 @@ module rsync_match_batch (
   logic [1:0][8:0]      way_pick_head;
   logic [1:0][1:0]      way_pick_egress;
   logic [1:0][9:0]      way_pick_flow;
+  logic [1:0]           way_pick_late;
 
   // EMISSION
   logic                 out_free;
@@ -100,6 +105,7 @@ module rsync_match_batch (
   logic [1:0]           emit_egress;
   logic [9:0]           emit_flow;
   logic                 emit_timeout;
+  logic                 emit_late;
   logic [1:0]           remains;
 
   // NEXT RELEASE OF EACH BANK
@@ -157,6 +163,7 @@ module rsync_match_batch (
     assign way_pick_head[index] = way_head[index][pick_way[index]];
     assign way_pick_egress[index] = way_egress[index][pick_way[index]];
     assign way_pick_flow[index] = way_flow[index][pick_way[index]];
+    assign way_pick_late[index] = way_late[index][pick_way[index]];
   end
 
   // ARBITRATION
@@ -177,15 +184,18 @@ module rsync_match_batch (
     emit_head = read_head;
     emit_egress = read_egress;
     emit_flow = read_flow;
+    emit_late = read_late;
     if (source[bank] == SOURCE_WAY) begin
       emit_head = way_pick_head[bank];
       emit_egress = way_pick_egress[bank];
       emit_flow = way_pick_flow[bank];
       emit_timeout = pick_timeout[bank];
+      emit_late = way_pick_late[bank];
     end else if (source[bank] == SOURCE_ONCE) begin
       emit_head = once_head[bank];
       emit_egress = once_egress[bank];
       emit_timeout = 1'b0;
+      emit_late = 1'b0;
     end
   end
 
@@ -271,11 +281,13 @@ module rsync_match_batch (
       release_head <= '0;
       release_egress <= '0;
       release_timeout <= 1'b0;
+      release_late <= 1'b0;
     end else if (emit_bank) begin
       release_valid <= 1'b1;
       release_head <= emit_head;
       release_egress <= emit_egress;
       release_timeout <= emit_timeout;
+      release_late <= emit_late;
     end else if (release_ready) begin
       release_valid <= 1'b0;
     end
@@ -327,6 +339,7 @@ module rsync_match_batch (
     always_ff @(posedge clk) begin
       if (batch_free[index]) begin
         way_timeout[index] <= load_way_timeout[index];
+        way_late[index] <= load_way_late[index];
         way_rank[index] <= load_way_rank[index];
         way_after[index] <= load_way_after[index];
         way_head[index] <= load_way_head[index];

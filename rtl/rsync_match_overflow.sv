@@ -7,6 +7,7 @@ module rsync_match_overflow (
   input  logic [14:0]      time_low,
   input  logic [14:0]      timeout_high,
   input  logic             timeout_wrap,
+  input  logic [14:0]      late_high,
 
   // compare stages of the two banks
   input  logic [1:0]       key_valid,
@@ -32,6 +33,7 @@ module rsync_match_overflow (
   output logic [8:0]       read_head,
   output logic [1:0]       read_egress,
   output logic [9:0]       read_flow,
+  output logic             read_late,
   input  logic             free_valid,
   input  logic [15:0]      free_select,
   output logic             expire_valid,
@@ -52,6 +54,7 @@ module rsync_match_overflow (
   logic [15:0][9:0]  entry_flow;
   logic [15:0][1:0]  entry_egress;
   logic [15:0][14:0] entry_stamp;
+  logic [15:0]       entry_late;
   logic [119:0]      age;        // age[pair(i, j)] for i < j: entry i is older than entry j
 
   logic [15:0] free_entries;
@@ -216,6 +219,21 @@ module rsync_match_overflow (
     end
   end
 
+  // LATE FLAGS
+  // The upper end of the late range steps one tick at a time, so an entry
+  // turns late in the tick in which that end equals its stamp. It stays late
+  // until the entry is written again.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if (entry_stamp[entry] == late_high) begin
+        entry_late[entry] <= 1'b1;
+      end
+    end
+    if ((|intake_compare) && free_entries[low_free]) begin
+      entry_late[low_free] <= 1'b0;
+    end
+  end
+
   // OLDEST OF EACH BATCH
   // The age matrix orders every pair of live entries, so exactly one entry of
   // a non-empty mask is the oldest and the select stays one-hot with no
@@ -238,10 +256,12 @@ module rsync_match_overflow (
     read_head = '0;
     read_egress = '0;
     read_flow = '0;
+    read_late = 1'b0;
     for (int entry = 0; entry < 16; entry++) begin
       read_head = read_head | (entry_head[entry] & {9{read_select[entry]}});
       read_egress = read_egress | (entry_egress[entry] & {2{read_select[entry]}});
       read_flow = read_flow | (entry_flow[entry] & {10{read_select[entry]}});
+      read_late = read_late | (entry_late[entry] & read_select[entry]);
     end
   end
 

@@ -12,13 +12,20 @@ module rsync_match_time (
   output logic [14:0] dead_high,
   output logic        dead_wrap,
   output logic [14:0] keep_high,
-  output logic        keep_wrap
+  output logic        keep_wrap,
+  output logic [14:0] late_high,
+  output logic        late_wrap
 );
 
   // A stamp s is at least K ticks old when s lies in the cyclic range
   // [now + 1, now - K]. Each range is registered with its wrap flag, so the
   // compare after an SRAM read is two magnitude compares and no subtraction.
   localparam logic [14:0] KEEP_TICKS = 15'd47;
+
+  // A packet is late once its stamp is 16,108 ticks old. It has then been held
+  // more than 16,107 ticks (671.125 us), which is over 2^16 replay ticks
+  // (671.089 us), and every hold of 671.167 us reaches that age.
+  localparam logic [14:0] LATE_TICKS = 15'd16108;
 
   logic [5:0]  prescale;
   logic        tick;
@@ -65,6 +72,8 @@ module rsync_match_time (
       dead_wrap <= 1'b0;
       keep_high <= '0;
       keep_wrap <= 1'b0;
+      late_high <= -LATE_TICKS;
+      late_wrap <= 1'b0;
     end else begin
       time_now <= count;
       time_low <= count + 15'd1;
@@ -74,6 +83,8 @@ module rsync_match_time (
       dead_wrap <= (count >= dead_ticks) && (count != 15'h7fff);
       keep_high <= count - KEEP_TICKS;
       keep_wrap <= (count >= KEEP_TICKS) && (count != 15'h7fff);
+      late_high <= count - LATE_TICKS;
+      late_wrap <= (count >= LATE_TICKS) && (count != 15'h7fff);
     end
   end
 

@@ -2,7 +2,6 @@
 module rsync_release (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 cfg_rate50,
 
   // RELEASES FROM THE MATCH
   input  logic                 release_valid,
@@ -10,6 +9,7 @@ module rsync_release (
   input  logic [8:0]           release_head,
   input  logic [1:0]           release_egress,
   input  logic                 release_timeout,
+  input  logic                 release_late,
 
   // DIRECT RELEASES AND DISCARDS FROM INTAKE
   input  logic                 direct_valid,
@@ -17,10 +17,6 @@ module rsync_release (
   input  logic [8:0]           direct_head,
   input  logic [1:0]           direct_egress,
   input  logic                 direct_discard,
-
-  // PACKET STORED
-  input  logic                 stored_valid,
-  input  logic [8:0]           stored_head,
 
   // BUFFER READS
   output logic [3:0]           read_valid,
@@ -60,8 +56,6 @@ module rsync_release (
   logic              direct_accept;
   logic [3:0]        queue_room;
   logic [3:0][3:0]   queue_level;
-  logic [3:0][8:0]   lookup_cell;
-  logic [3:0]        lookup_late;
   logic [3:0][1:0]   port_free_valid;
   logic [3:0][1:0][7:0] port_free_row;
   logic [3:0][1:0]   port_free_grant;
@@ -100,12 +94,11 @@ module rsync_release (
       .rst_n            (rst_n),
       .match_valid      (match_accept && release_egress == 2'(port)),
       .match_head       (release_head),
+      .match_late       (release_late),
       .direct_valid     (direct_accept && direct_egress == 2'(port)),
       .direct_head      (direct_head),
       .direct_discard   (direct_discard),
       .queue_level      (queue_level[port]),
-      .lookup_cell      (lookup_cell[port]),
-      .lookup_late      (lookup_late[port]),
       .read_valid       (read_valid[port]),
       .read_bank        (read_bank[port]),
       .read_row         (read_row[port]),
@@ -130,16 +123,6 @@ module rsync_release (
       .event_tx_dropped (event_tx_dropped[port])
     );
   end
-
-  rsync_release_age u_age (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .cfg_rate50   (cfg_rate50),
-    .stored_valid (stored_valid),
-    .stored_head  (stored_head),
-    .lookup_cell  (lookup_cell),
-    .lookup_late  (lookup_late)
-  );
 
   // FREE ARBITRATION
   // Round robin over the ports' free slots, one cell a group a cycle

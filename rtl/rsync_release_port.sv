@@ -6,14 +6,11 @@ module rsync_release_port (
   // RELEASES, ALREADY ACCEPTED FOR THIS PORT
   input  logic         match_valid,
   input  logic [8:0]   match_head,
+  input  logic         match_late,
   input  logic         direct_valid,
   input  logic [8:0]   direct_head,
   input  logic         direct_discard,
   output logic [3:0]   queue_level,     // after this cycle
-
-  // LATE LOOKUP OF THE NEXT HEAD
-  output logic [8:0]   lookup_cell,
-  input  logic         lookup_late,
 
   // BUFFER READS
   output logic         read_valid,
@@ -49,13 +46,14 @@ module rsync_release_port (
   localparam int FIFO_DEPTH = 4;
 
   // RELEASE QUEUE
-  logic [QUEUE_DEPTH-1:0][9:0] queue;   // discard, head
+  logic [QUEUE_DEPTH-1:0][10:0] queue;  // late, discard, head
   logic [3:0]  queue_count;
   logic [3:0]  queue_kept;
   logic [3:0]  queue_added;
   logic        queue_pop;
   logic [8:0]  queue_head;
   logic        queue_discard;
+  logic        queue_late;
 
   // READER STATE
   logic        busy;
@@ -136,6 +134,7 @@ module rsync_release_port (
   // Entries shift towards the head, so the reader starts from flip-flops
   assign queue_head = queue[0][8:0];
   assign queue_discard = queue[0][9];
+  assign queue_late = queue[0][10];
   assign queue_added = 4'(match_valid) + 4'(direct_valid);
   assign queue_kept = queue_count - 4'(queue_pop);
   assign queue_level = queue_kept + queue_added;
@@ -154,15 +153,13 @@ module rsync_release_port (
         queue[entry] <= queue[entry+1];
       end
       if (match_valid && queue_kept == 4'(entry)) begin
-        queue[entry] <= {1'b0, match_head};
+        queue[entry] <= {match_late, 1'b0, match_head};
       end
       if (direct_valid && queue_kept + 4'(match_valid) == 4'(entry)) begin
-        queue[entry] <= {direct_discard, direct_head};
+        queue[entry] <= {1'b0, direct_discard, direct_head};
       end
     end
   end
-
-  assign lookup_cell = queue_head;
 
   // START OF A PACKET
   // A new packet waits until the previous first word has left, because the
@@ -344,7 +341,7 @@ module rsync_release_port (
       word <= 3'(read_issue);
       cell_last <= 1'b0;
       last_word <= 2'd3;
-      late <= lookup_late;
+      late <= queue_late;
     end else begin
       if (read_issue) begin
         word <= word + 3'd1;

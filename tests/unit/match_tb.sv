@@ -32,6 +32,7 @@ module match_tb;
   logic [8:0]  release_head;
   logic [1:0]  release_egress;
   logic        release_timeout;
+  logic        release_late;
 
   logic        flow_read_valid;
   logic [9:0]  flow_read_flow;
@@ -87,6 +88,7 @@ module match_tb;
     .release_head         (release_head),
     .release_egress       (release_egress),
     .release_timeout      (release_timeout),
+    .release_late         (release_late),
     .flow_read_valid      (flow_read_valid),
     .flow_read_flow       (flow_read_flow),
     .flow_read_sig        (flow_read_sig),
@@ -168,6 +170,7 @@ module match_tb;
   int     checks = 0;
   int     released_count = 0;
   int     timeout_count = 0;
+  int     late_count = 0;
   int     dropped_events = 0;
   int     stall_events = 0;
   int     ready_percent = 100;
@@ -301,9 +304,11 @@ module match_tb;
   endtask
 
   // RELEASE CHECK
-  task automatic check_release(input int head, input logic [1:0] egress, input logic timed_out);
+  task automatic check_release(input int head, input logic [1:0] egress, input logic timed_out,
+                               input logic late);
     longint age;
     logic [33:0] key;
+    real us;
     checks++;
     if (!held[head]) begin
       fail($sformatf("release of head %0d that is not held", head));
@@ -319,6 +324,18 @@ module match_tb;
         fail($sformatf("head %0d (intake %0d, expect %0d, timeout %0d) released ahead of older head %0d (intake %0d, expect %0d)",
                        head, held_accept[head], held_expect[head], timed_out, other, held_accept[other], held_expect[other]));
       end
+    end
+    // Late only after a hold of 2^16 ticks of 10.24 ns (671.089 us), and always
+    // from 671.167 us; a quarter of a microsecond covers the intake and
+    // release stages around the table.
+    us = real'(age) / real'(us_cycles(1));
+    if (late) begin
+      late_count++;
+      if (us < 671.089) begin
+        fail($sformatf("head %0d late after %0.3f us", head, us));
+      end
+    end else if (us > 671.167 + 0.25) begin
+      fail($sformatf("head %0d not late after %0.3f us", head, us));
     end
     if (timed_out) begin
       timeout_count++;
@@ -367,7 +384,7 @@ module match_tb;
         end
       end
       if (release_valid && release_ready) begin
-        check_release(int'(release_head), release_egress, release_timeout);
+        check_release(int'(release_head), release_egress, release_timeout, release_late);
       end
       if (event_ret_dropped) begin
         dropped_events++;
@@ -617,6 +634,32 @@ module match_tb;
     send_intake(make_sig(0, 9, 901), 3, 531, 141, EXPECT_WAIT);
     drain(us_cycles(longint'(cfg_timeout_us) + 4));
     expect_count("long timeout: timeouts", timeout_count, 2);
+    cfg_timeout_us = 10'd2;
+  endtask
+
+  // DIRECTED: LATE FLAG
+  // Packets in the ways and in the overflow entries, returned after 672 us or
+  // timed out at 700 us, are late; one returned after 670.5 us is not.
+  task automatic test_late();
+    cfg_timeout_us = 10'd700;
+    reset_dut();
+    for (int index = 0; index < 5; index++) begin
+      send_intake(make_sig(1, 30, 10 + index), 0, 610 + index, 200 + index, EXPECT_WAIT);
+    end
+    for (int index = 0; index < 5; index++) begin
+      send_intake(make_sig(0, 31, 20 + index), 1, 620 + index, 210 + index, EXPECT_WAIT);
+    end
+    send_intake(make_sig(0, 32, 30), 2, 630, 220, EXPECT_WAIT);
+    step(int'(us_cycles(670) + us_cycles(1) / 2));
+    send_return(2, make_sig(0, 32, 30));
+    step(int'(us_cycles(1) + us_cycles(1) / 2));
+    for (int index = 0; index < 5; index++) begin
+      send_return(0, make_sig(1, 30, 10 + index));
+    end
+    drain(us_cycles(longint'(cfg_timeout_us) + 4));
+    expect_count("late: released", released_count, 11);
+    expect_count("late: timeouts", timeout_count, 5);
+    expect_count("late: late releases", late_count, 10);
     cfg_timeout_us = 10'd2;
   endtask
 
@@ -984,6 +1027,11 @@ module match_tb;
       released_count = 0;
       timeout_count = 0;
       test_long_timeout();
+      reset_dut();
+      released_count = 0;
+      timeout_count = 0;
+      late_count = 0;
+      test_late();
       reset_dut();
       released_count = 0;
       timeout_count = 0;

@@ -10,7 +10,7 @@ rtl=(rtl/rsync_pkg.sv rtl/rsync_sync.sv rtl/rsync_clock_gate.sv rtl/rsync_clock_
      rtl/rsync_sram_256x128.sv rtl/rsync_sram_256x34.sv
      rtl/rsync_buffer_bank.sv rtl/rsync_buffer.sv
      rtl/rsync_ingress_alloc.sv rtl/rsync_ingress_queue.sv rtl/rsync_ingress.sv
-     rtl/rsync_release_age.sv rtl/rsync_release_port.sv rtl/rsync_release.sv
+     rtl/rsync_release_port.sv rtl/rsync_release.sv
      rtl/rsync_regs_core.sv rtl/rsync_regs.sv rtl/rsync_clkgen.sv)
 models=(tb/models/*.v)
 

@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 
 // Stand-in for the match: takes intake operations and releases them in
-// order after a random delay, some flagged as timeouts.
+// order after a random delay, some flagged as timeouts, and flags as late
+// those held 16,108 match ticks (805,400 cycles at 1.2 GHz) or more.
 module top_path_match (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +16,7 @@ module top_path_match (
   output logic [8:0]  release_head,
   output logic [1:0]  release_egress,
   output logic        release_timeout,
+  output logic        release_late,
   input  int          max_delay,
   input  int          fixed_delay        // used when not negative, halved for odd egress ports
 );
@@ -22,6 +24,7 @@ module top_path_match (
   typedef struct {
     logic [8:0] head;
     logic [1:0] egress;
+    longint     taken;
     longint     due;
   } held_t;
 
@@ -37,7 +40,7 @@ module top_path_match (
     end else begin
       now <= now + 1;
       if (intake_valid && intake_ready) begin
-        held.push_back('{intake_head, intake_egress,
+        held.push_back('{intake_head, intake_egress, now,
                          now + (fixed_delay < 0 ? longint'($urandom_range(max_delay)) :
                                 intake_egress[0] ? longint'(fixed_delay / 2) : longint'(fixed_delay)) + 2});
       end
@@ -53,6 +56,7 @@ module top_path_match (
           release_head <= held[0].head;
           release_egress <= held[0].egress;
           release_timeout <= $urandom_range(7) == 0;
+          release_late <= now - held[0].taken >= 805400;
         end
       end
     end
@@ -112,13 +116,12 @@ module top_path_tb;
   logic [8:0]  direct_head;
   logic [1:0]  direct_egress;
   logic        direct_discard;
-  logic        stored_valid;
-  logic [8:0]  stored_head;
   logic        release_valid;
   logic        release_ready;
   logic [8:0]  release_head;
   logic [1:0]  release_egress;
   logic        release_timeout;
+  logic        release_late;
 
   logic [3:0]        txq_valid;
   logic [3:0]        txq_ready;
@@ -169,7 +172,6 @@ module top_path_tb;
     .intake_head (intake_head),
     .direct_valid (direct_valid), .direct_ready (direct_ready), .direct_head (direct_head),
     .direct_egress (direct_egress), .direct_discard (direct_discard),
-    .stored_valid (stored_valid), .stored_head (stored_head),
     .event_dropped (event_dropped)
   );
 
@@ -186,12 +188,11 @@ module top_path_tb;
   );
 
   rsync_release u_release (
-    .clk (clk), .rst_n (rst_n), .cfg_rate50 (1'b0),
+    .clk (clk), .rst_n (rst_n),
     .release_valid (release_valid), .release_ready (release_ready), .release_head (release_head),
-    .release_egress (release_egress), .release_timeout (release_timeout),
+    .release_egress (release_egress), .release_timeout (release_timeout), .release_late (release_late),
     .direct_valid (direct_valid), .direct_ready (direct_ready), .direct_head (direct_head),
     .direct_egress (direct_egress), .direct_discard (direct_discard),
-    .stored_valid (stored_valid), .stored_head (stored_head),
     .read_valid (read_valid), .read_bank (read_bank), .read_row (read_row),
     .read_grant (read_grant), .read_data (read_data),
     .link_read_valid (link_read_valid), .link_read_cell (link_read_cell),
@@ -208,7 +209,7 @@ module top_path_tb;
     .intake_valid (intake_valid), .intake_ready (intake_ready), .intake_head (intake_head),
     .intake_egress (intake_egress),
     .release_valid (release_valid), .release_ready (release_ready), .release_head (release_head),
-    .release_egress (release_egress), .release_timeout (release_timeout),
+    .release_egress (release_egress), .release_timeout (release_timeout), .release_late (release_late),
     .max_delay (max_delay), .fixed_delay (fixed_delay)
   );
 
@@ -402,11 +403,11 @@ module top_path_tb;
               if (txq_time[port] != current[port].capture_time) begin
                 fail($sformatf("port %0d packet %0d capture time %0h", port, current[port].id, txq_time[port]));
               end
-              // Late when held over 2^16 capture ticks, never under 446 us
+              // Late when held over 2^16 capture ticks (805,306 cycles), and only then
               if (cycle - current[port].decided_at > 805310 && !txq_late[port]) begin
                 fail($sformatf("port %0d packet %0d held %0d cycles and not late", port, current[port].id, cycle - current[port].decided_at));
               end
-              if (cycle - current[port].decided_at < 535200 && txq_late[port]) begin
+              if (cycle - current[port].decided_at < 805306 && txq_late[port]) begin
                 fail($sformatf("port %0d packet %0d held %0d cycles and late", port, current[port].id, cycle - current[port].decided_at));
               end
               if (txq_late[port]) late_frames++;
@@ -686,12 +687,12 @@ module top_path_tb;
         drain(200000);
       end
       "late": begin
-        // Held for 672 us by the stand-in, at random step phases, among
-        // direct releases that must not be late
+        // Held for 672 us by the stand-in on even ports, whose delay is not
+        // halved, among direct releases that must not be late
         ready_percent = 100;
         fixed_delay = 806400;
         for (int count = 0; count < 3; count++) begin
-          send_packet(60, 1'b1, 2'(count), 1'b1);
+          send_packet(60, 1'b1, 2'(2 * count), 1'b1);
           send_packet(60, 1'b0, 2'(count + 1), 1'b1);
           repeat ($urandom_range(200000, 1)) @(posedge clk);
           send_packet(60, 1'b0, 2'(count), 1'b1);
