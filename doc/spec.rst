@@ -691,7 +691,7 @@ utilization.
      - 85 x 43 um from the synthesized area
    * - top cells
      - 18,000, 2,361 um2 at the same average
-     - 
+     - 113,826 (flow synthesis, before placement buffering)
    * - SRAM outlines (LEF)
      - 20,413 um2
      - 
@@ -726,6 +726,122 @@ entry), so the rule that sets TX_FIFO_DEPTH nearest the planned size gives
 13, at 0.8 ns more latency than 12. We set it to 13, and the planned
 partition size is corrected to the synthesized count: about 13,000 cells
 before placement, against the plan's 23,000.
+
+Top size
+--------
+
+The top is six times its planned 18,000 cells, and twice the 54,000 that the
+size check allows. ``scripts/top_size.sh`` shows where the cells go. It reads
+the top's RTL with the partitions as black boxes, synthesizes it with Yosys
+keeping one module an instance (``synth`` without ``-flatten``), maps it to
+the ASAP7 LVT cells of the SS corner with the flow's DONT_USE patterns at an
+ABC delay target of 833 ps, and counts each instance with ``stat -liberty``.
+It then names the register behind every flip-flop. The flow's own flat
+synthesis gives 113,826 cells for the same RTL, and the two counts differ by
+the mapping script and by the optimization across module boundaries that
+only the flat run does. Runs of the same RTL differ by about 0.3%.
+
+.. list-table:: Cells of the top by instance (``scripts/top_size.sh``)
+   :header-rows: 1
+
+   * - instance
+     - cells
+     - flip-flops
+     - share
+   * - ``u_match`` (expected table)
+     - 49,674
+     - 7,894
+     - 47.2%
+   * - of which ``u_bank0`` and ``u_bank1``
+     - 16,720 and 16,764
+     - 2,513 each
+     - 31.8%
+   * - of which ``u_overflow``
+     - 7,846
+     - 1,355
+     - 7.5%
+   * - of which ``u_batch``, ``u_time``
+     - 2,221 and 655
+     - 399 and 131
+     - 2.7%
+   * - of which return registers and intake rings
+     - 5,468
+     - 983
+     - 5.2%
+   * - ``u_buffer`` (hold buffer and links)
+     - 25,984
+     - 3,690
+     - 24.7%
+   * - of which eight data banks (write queue, read grant)
+     - 2,152 each
+     - 415 each
+     - 16.4%
+   * - of which two link banks
+     - 1,222 and 1,224
+     - 177 each
+     - 2.3%
+   * - of which read data return to the ports
+     - 6,316
+     - 16
+     - 6.0%
+   * - ``u_release`` (four release ports)
+     - 14,368
+     - 3,056
+     - 13.6%
+   * - ``u_ingress`` (capture, allocators, decision queues)
+     - 8,203
+     - 1,546
+     - 7.8%
+   * - ``u_regs`` (AHB-Lite slave, counters)
+     - 4,319
+     - 872
+     - 4.1%
+   * - ``u_flow`` (flow state)
+     - 2,625
+     - 377
+     - 2.5%
+   * - clock generator and reset synchronizers
+     - 131
+     - 41
+     - 0.1%
+   * - total
+     - 105,304
+     - 17,476
+     - 100%
+
+.. list-table:: Largest register arrays
+   :header-rows: 1
+
+   * - register
+     - flip-flops
+   * - table entry flags, ``entry_valid`` and ``entry_returned``, two banks
+     - 4,096
+   * - data bank write queues, ``queue_data``, 8 x 3 x 128
+     - 3,072
+   * - release prefetch, ``fifo_data``, 4 x 4 x 128
+     - 2,048
+   * - counters, ``u_regs.u_core.counter``
+     - 672
+   * - source capture, ``capture_data``
+     - 512
+   * - free-cell maps of the two allocators, ``free_map``
+     - 512
+   * - overflow entry signatures, ``entry_sig``
+     - 512
+   * - release queues, ``queue``, 4 x 8 x 11
+     - 352
+   * - link bank write queues, ``queue_data``, 2 x 4 x 34
+     - 272
+   * - intake ring signatures, ``slot_sig``
+     - 256
+
+The entry flags and their logic are the largest single item. Synthesized on
+their own, the 2,048 flags of one bank with their write decode, the
+CLEAR.TABLES update, the 256-way read select of the compare stage and the
+fast scrubber's set summary take about 12,800 cells, most of the bank's
+16,700. Where a register has a load enable, every bit costs a multiplexer,
+because the kit has no flip-flop with an enable. About four flip-flops in
+five have one (13,539 of 16,785 in Yosys's word-level netlist).
 
 Placement
 ---------

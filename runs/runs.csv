@@ -34,3 +34,5 @@ T6,rsync,a63ec8f,clock tree with setup repair (stopped),rate100,-67.6,,,,,,,t6_t
 P8,rsync_port,f525131,global route,rate100,-1.1,,8.0,0,,,19243,p8_partition_routed.rst,,
 P8,rsync_port,f525131,routed and extracted (sign-off),rate100,11.0,0.0,5.9,0,0,3162.4,19243,p8_partition_routed.rst,336,254
 P8,rsync_port,f525131,routed and extracted (sign-off),shift,87.6,,-83.3,0,0,3162.4,19243,p8_partition_routed.rst,,
+S1,rsync,b32c0c5,synthesized,rate100,,,,,,,121377,s1_top_size.rst,,
+S1,rsync,33dc721,synthesized,rate100,,,,,,,113826,s1_top_size.rst,,

@@ -54,7 +54,7 @@ that rest on the SRAMs' typical-only views are estimates.
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,880 synthesized, 19,243 routed, 64.1% of the core | run P8 | within |
 | top setup, placed, SS | -42 ps at placement | -49.4 ps rate100 (match intake queue to table SRAM addresses), -34.4 ps rate50 (hash-mask wire to port 3) | run T4, a63ec8f (T2 at 72bc256: -12.0 ps) | open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 470 to 541 ps (72 ps skew), partition pins 446 to 447 ps (675 ps into partitions), SRAMs 483 to 555 ps, tree only | run T6 on the T4 placement, d896d2f | skew and partitions met, insertion open |
-| top cells (synthesized) | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 119,676 | synthesis of a63ec8f | open |
+| top cells (synthesized) | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,826 | flow synthesis of 33dc721 (run S1) | open |
 | routing, GDS, DRC, LVS, IR, SLVT share | see `doc/spec.rst` | partition: routed, 0 router violations, DRC and LVS pass, equivalence fails on 4 registers, no IR figure, 10.7% SLVT; top: not routed | run P8 | open |
 | protocol models | pass | pass | `make model` | met |
 
@@ -113,10 +113,14 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   bypasses so that the next lookup to a bank still sees every hit. The
   requirements put the read, compare and way select in one core cycle
   (review row D1).
-- The top synthesizes to about 120,000 cells, more than twice the 54,000
-  that the size check allows. The flip-flop arrays (table valid and flag
-  bits, overflow entries, release prefetch, write queues, per-cell ages)
-  and their select logic are most of it. No reduction has been tried yet.
+- The top synthesizes to 113,826 cells, more than twice the 54,000 that
+  the size check allows. `scripts/top_size.sh` counts them by instance and
+  register (`doc/spec.rst`, Top size). The table's entry flags and their
+  select logic take about a quarter, and the write queues, release prefetch
+  and overflow entries about two fifths. Run S1 replaced the per-cell age
+  array by a late flag from the match (7,551 cells fewer) and lists the
+  other reductions with their estimates; none of them reaches the bar. The
+  new RTL has not been placed.
 - The top's mutant check catches 22 of 30 mutants against the bar of 26
   (last run at 6872986). Since then a hold-run test catches survivor 11 by
   hand, and survivor 6 is shown equivalent on every reachable state by a
