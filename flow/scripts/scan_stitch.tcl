@@ -183,11 +183,27 @@ foreach chain $chains {
 set centred [lsort -integer -index 1 $centred]
 
 # PORT BUFFERS
-# After placement every port has a buffer (buffer_ports). A chain then starts
-# on the input buffer's output, and the output buffer's input takes the last
-# flop, so that both port buffers stay in place.
-proc port_input_net {bterm} {
+# The flow buffers its ports before global placement, while the scan ports
+# are still unconnected or tied, so they get no buffer. Each chain is given
+# an input and an output buffer of its own at its pins. Without them the
+# first SI sat on the scan_in net, and scan_out shared the last flop's
+# functional net, on which repair then put buffers that fed functional
+# loads as well: moving the port's driver to another flop at the second
+# stitch changed those loads' logic.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc place_at_pin {inst bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+proc scan_input_net {block bterm index master} {
   set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $net
+  }
   set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
     expr {[$iterm isInputSignal] ? $iterm : ""}
   }] ""]
@@ -197,20 +213,40 @@ proc port_input_net {bterm} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$index"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  foreach iterm $loads {
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  place_at_pin $buffer $bterm
+  return $buffered
 }
 
-proc port_output_buffer {bterm} {
+proc scan_output_buffer {block bterm index master} {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
+  if {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 1
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$driver getInst]
+    }
+    $bterm disconnect
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0
+        && [string match TIE* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+    } else {
+      $net rename "scan_out_logic_$index"
     }
   }
-  return ""
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  [$buffer findITerm Y] connect $port_net
+  place_at_pin $buffer $bterm
+  return $buffer
 }
 
 # STITCH
@@ -236,36 +272,15 @@ foreach pin $pins entry $centred {
     lappend chain $moved
   }
 
-  set previous [port_input_net [$block findBTerm "scan_in\[$index\]"]]
+  set previous [scan_input_net $block [$block findBTerm "scan_in\[$index\]"] $index $port_buffer_master]
   foreach flop $chain {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # scan_out comes tied low from the RTL: drop the tie cell, then take the
-  # last flop's output. Once the ports are buffered, the port keeps its net
-  # and its output buffer, and only the buffer's input moves to the new
-  # last flop. Moving the port itself would leave the old port net, under
-  # the port's own name, on the buffer: the netlist then reads it as a
-  # second driver of the port, and removing that buffer as loadless merges
-  # the name into the old last flop's functional net.
-  set out [$block findBTerm "scan_out\[$index\]"]
-  set tied [$out getNet]
-  set port_buffer [port_output_buffer $out]
-  if {$port_buffer ne ""} {
-    [$port_buffer findITerm A] connect $previous
-  } else {
-    $out disconnect
-    if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
-      set tie [[lindex [$tied getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tied
-      }
-    }
-    $out connect $previous
-  }
+  set port_buffer [scan_output_buffer $block [$block findBTerm "scan_out\[$index\]"] $index $port_buffer_master]
+  [$port_buffer findITerm A] connect $previous
   lappend report [list $index [llength $chain] [lindex [clock_root [[lindex $chain 0 0] findITerm CLK]] 0]]
 }
 
