@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/model
 threads=2
 limit=300
+rumur_flags=
 mkdir -p "$out"
 command -v rumur > /dev/null || { echo "FAIL: rumur not installed (apt-get install rumur)"; exit 1; }
 
@@ -25,8 +26,8 @@ build() {
     fi
     sed -i "s/^\(  $constant : \)[A-Za-z0-9_]*;/\1$value;/" "$out/$name.m"
   done
-  rumur --threads $threads --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m" \
-    && cc -std=gnu11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
+  rumur --threads $threads --deadlock-detection stuck $rumur_flags --output "$out/$name.c" "$out/$name.m" \
+    && cc -std=gnu11 -O3 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 }
 
 # Run a verifier under the time limit and record its state count.
@@ -87,8 +88,12 @@ counterexample() {
 pass rules rsync_rules.m
 
 # PIPELINE MODEL
+# Unpacked states and no scalarset schedules run the full explorations about
+# twice as fast. Traces of the models that pass are not needed.
+rumur_flags="--pack-state off --scalarset-schedules off"
 pass pipe_ways rsync_pipe.m
-pass pipe_stall rsync_pipe.m WAYS=1 PACKETS=4 RETURNS=2
+pass pipe_stall rsync_pipe.m WAYS=1 PACKETS=4 FLOWS=1
+rumur_flags=
 
 # COUNTEREXAMPLES
 if [ "${1:-}" != "--no-counterexamples" ]; then
@@ -103,18 +108,27 @@ if [ "${1:-}" != "--no-counterexamples" ]; then
   counterexample rules_flow_word_passes "release ahead of an older packet of the same predecessor" \
     rsync_rules.m EVIDENCE_RELEASES_OLDER=false
 
+  stall="WAYS=1 PACKETS=4 FLOWS=1"
   counterexample pipe_no_way_bypass "compare read a way before its write-back reached the SRAM" \
-    rsync_pipe.m WAYS=1 PACKETS=4 RETURNS=2 WAY_BYPASS=false
+    rsync_pipe.m $stall WAY_BYPASS=false
   counterexample pipe_no_flow_bypass "bank releases differ from the rules" \
-    rsync_pipe.m WAYS=1 PACKETS=4 RETURNS=2 FLOW_BYPASS=false
+    rsync_pipe.m $stall FLOW_BYPASS=false
   counterexample pipe_intake_passes_batch "bank releases differ from the rules" \
-    rsync_pipe.m WAYS=1 PACKETS=4 RETURNS=2 BATCH_GUARDS_FLOW=false
+    rsync_pipe.m $stall BATCH_GUARDS_FLOW=false
   counterexample pipe_no_squash "intake reached the table out of intake order" \
     rsync_pipe.m SQUASH_YOUNGER=false
+  counterexample pipe_intake_passes_lookup "bank releases differ from the rules" \
+    rsync_pipe.m $stall LOOKUP_GUARDS_INTAKE=false
+  counterexample pipe_no_notice "bank releases differ from the rules" \
+    rsync_pipe.m $stall NOTICE_BYPASS=false
+  counterexample pipe_expiring_unmatched "bank releases differ from the rules" \
+    rsync_pipe.m $stall EXPIRING_MATCHES=false
+  rumur_flags="--pack-state off --scalarset-schedules off"
   counterexample pipe_squash_chain "liveness property" \
     rsync_pipe.m SQUASH_ONCE=false
   counterexample pipe_stall_retries "liveness property" \
-    rsync_pipe.m WAYS=1 PACKETS=4 RETURNS=2 STALL_WAITS_FOR_ROOM=false SCRUB_WHEN_DUE=false
+    rsync_pipe.m WAYS=1 PACKETS=5 RETURNS=0 FLOWS=1 STALL_WAITS_FOR_ROOM=false SCRUB_WHEN_DUE=false
+  rumur_flags=
 fi
 
 echo
