@@ -196,6 +196,6 @@ covering test names its bench run and its state at commit f530bb7.
        through bypasses from the W and H registers, as the bank pipeline of
        the specification describes. The change needs acceptance against the
        requirement as written.
-     - ``make model`` (the pipeline model still describes three stages and
-       does not cover the D stage). Bench: back-to-back lookups of one set
+     - ``make model`` (the pipeline model runs R, C, D, W and H with both
+       bypasses, C6 covers them). Bench: back-to-back lookups of one set
        (bench ``+test=hold`` and ``+test=sets``).

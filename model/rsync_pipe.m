@@ -25,6 +25,7 @@ const
   LOOKUP_GUARDS_INTAKE : true;
   NOTICE_BYPASS : true;
   EXPIRING_MATCHES : true;  -- an overflow entry marked by the scan still waits on its key
+  STALL_SEES_FREED : true;  -- an entry freed in the cycle of a stall wakes the head
 
 -- TYPES
 type
@@ -494,8 +495,9 @@ begin
   end;
 end;
 
--- Intake. Its place and its stall are chosen from the set before its own
--- timeouts; a free way then includes one that times out now.
+-- Intake. Its stall and the choice of an overflow entry are judged from the
+-- set before its own timeouts. A free way then includes one that times out
+-- now.
 procedure TakeIntake(var t : Table; p : PacketId; k : Key; f : Flow; flow_hit : boolean;
                      s : Spill; marked_matches : boolean; var list : ReleaseList;
                      var write : boolean; var write_way : Way);
@@ -579,9 +581,10 @@ end;
 -- VIEW OF THE BANK IN DECIDE
 -- Flags come from the flip-flops read in C, overlaid by the post-states in H
 -- and W. Way data comes from the read at issue, which misses the writes of
--- the two operations ahead; with the bypass those ways come from W and H.
--- Overflow entries are read directly, a batched one as taken. Flow words are
--- the SRAM overlaid by the write queue.
+-- the two operations ahead, and with the bypass those ways come from W and H.
+-- The SRAM in D differs from that read only in the way that H wrote, and H
+-- keeps its old word. Overflow entries are read directly, a batched one as
+-- taken. Flow words are the SRAM overlaid by the write queue.
 function BankView(way_bypass : boolean) : Table;
 var
   t : Table;
@@ -1226,7 +1229,7 @@ begin
   if d_intake & commit then
     head_stalled := false;
   elsif d_intake & stall & !squash then
-    head_stalled := true;
+    head_stalled := !(STALL_SEES_FREED & freed);
   elsif freed | commit then
     head_stalled := false;
   end;
@@ -1493,6 +1496,9 @@ end;
 
 invariant "the bank equals the rules"
   Consistent();
+
+invariant "a stalled intake waits only while every overflow entry is in use"
+  !(head_stalled & FreeSpill());
 
 invariant "no packet waits on a live record"
   forall p : PacketId do
