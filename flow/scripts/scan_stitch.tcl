@@ -234,7 +234,7 @@ proc scan_output_buffer {block bterm index master} {
     }
     $bterm disconnect
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0
-        && [string match TIE* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+        && [string match TIE* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
       odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
       odb::dbNet_destroy $net
     } else {
