@@ -36,3 +36,9 @@ P8,rsync_port,f525131,routed and extracted (sign-off),rate100,11.0,0.0,5.9,0,0,3
 P8,rsync_port,f525131,routed and extracted (sign-off),shift,87.6,,-83.3,0,0,3162.4,19243,p8_partition_routed.rst,,
 S1,rsync,b32c0c5,synthesized,rate100,,,,,,,121377,s1_top_size.rst,,
 S1,rsync,33dc721,synthesized,rate100,,,,,,,113826,s1_top_size.rst,,
+P9,rsync_port,07760d4,placed,rate100,10.5,0.0,-0.4,0,,2921.6,17609,p9_partition_eco.rst,,
+P9,rsync_port,07760d4,placed,rate50,134.5,0.0,-0.4,0,,2921.6,17609,p9_partition_eco.rst,,
+P9,rsync_port,07760d4,global route,rate100,0.7,0.0,8.2,0,,,,p9_partition_eco.rst,,
+P9,rsync_port,07760d4,routed with ECO and extracted (sign-off),rate100,15.5,0.0,-5.8,0,0,3167.4,19194,p9_partition_eco.rst,188.8,44.0
+P9,rsync_port,07760d4,routed with ECO and extracted (sign-off),rate50,116.3,0.0,-5.8,0,0,3167.4,19194,p9_partition_eco.rst,188.8,44.0
+P9,rsync_port,07760d4,routed with ECO and extracted (sign-off),shift,122.2,0.0,-68.2,0,0,3167.4,19194,p9_partition_eco.rst,,
