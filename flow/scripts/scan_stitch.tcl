@@ -198,7 +198,7 @@ proc place_at_pin {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
-proc scan_input_net {block bterm index master} {
+proc scan_input_net {block bterm label master} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block [$bterm getName]]
@@ -213,8 +213,8 @@ proc scan_input_net {block bterm index master} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$index"]
-  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  set buffer [odb::dbInst_create $block $master "${label}_buffer"]
+  set buffered [odb::dbNet_create $block "${label}_buffered"]
   foreach iterm $loads {
     $iterm connect $buffered
   }
@@ -249,6 +249,14 @@ proc scan_output_buffer {block bterm index master} {
   return $buffer
 }
 
+# TEST CONTROL PORTS
+# scan_en and test_mode are held by case analysis when the ports are
+# buffered, so they get no buffer either. Each is given one ahead of all its
+# loads.
+foreach name {scan_en test_mode} {
+  scan_input_net $block [$block findBTerm $name] $name $port_buffer_master
+}
+
 # STITCH
 set report {}
 foreach pin $pins entry $centred {
@@ -272,7 +280,7 @@ foreach pin $pins entry $centred {
     lappend chain $moved
   }
 
-  set previous [scan_input_net $block [$block findBTerm "scan_in\[$index\]"] $index $port_buffer_master]
+  set previous [scan_input_net $block [$block findBTerm "scan_in\[$index\]"] scan_in_$index $port_buffer_master]
   foreach flop $chain {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
