@@ -935,6 +935,11 @@ Mudbank-RSYNC interface. Chains follow these rules:
   chain drives ``scan_out`` without a further shift cycle, and a first stage
   captures from another root whose timing is not closed in capture.
 - Clock gates and SRAM wrappers take test_mode as their test enable.
+- Each chain has a buffer of its own at ``scan_in`` and at ``scan_out``, and
+  ``scan_en`` and ``test_mode`` each have one ahead of all their loads. The
+  last flop's output then reaches ``scan_out`` through a net that no
+  functional logic reads, and a later stitch can change the last flop
+  without touching the function.
 
 The split of chains between roots is set at scan insertion from the
 synthesized flop counts and checked in CI.
