@@ -1145,7 +1145,7 @@ package rsync_model;
     // The frame that a MAC reset cut at the interface
     function void mac_cut(int port, byte_queue_t prefix, realtime now);
       model_packet packet;
-      packet = find_prefix(port, prefix, 0);
+      packet = find_prefix(port, prefix, 0, now);
       if (packet == null) begin
         fail($sformatf("port %0d: frame cut by its MAC reset matches no packet", port));
         return;
@@ -1169,22 +1169,28 @@ package rsync_model;
       end
     endfunction
 
-    function model_packet find_prefix(int port, byte_queue_t prefix, bit flushed_only);
-      foreach (packets[index]) begin
-        model_packet packet;
-        bit same;
-        packet = packets[index];
-        if (packet.egress != port || packet.data.size() < prefix.size()) continue;
-        if (flushed_only && packet.state != PK_FLUSHED) continue;
-        if (!flushed_only && packet.state != PK_RELEASED && packet.state != PK_WAITING && packet.state != PK_FLUSHED) continue;
-        same = 1;
-        foreach (prefix[byte_index]) begin
-          if (packet.data[byte_index] != prefix[byte_index]) begin
-            same = 0;
-            break;
+    // Every IPv4 packet of a port has the same first 16 bytes, so a packet
+    // flushed by an earlier core reset is taken only if no other packet has
+    // the prefix. An aborted frame then fails as outside its reset.
+    function model_packet find_prefix(int port, byte_queue_t prefix, bit flushed_only, realtime at);
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (packets[index]) begin
+          model_packet packet;
+          bit same;
+          packet = packets[index];
+          if (packet.egress != port || packet.data.size() < prefix.size()) continue;
+          if (flushed_only && packet.state != PK_FLUSHED) continue;
+          if (!flushed_only && packet.state != PK_RELEASED && packet.state != PK_WAITING && packet.state != PK_FLUSHED) continue;
+          if (pass == 0 && packet.state == PK_FLUSHED && at > packet.flush_until) continue;
+          same = 1;
+          foreach (prefix[byte_index]) begin
+            if (packet.data[byte_index] != prefix[byte_index]) begin
+              same = 0;
+              break;
+            end
           end
+          if (same) return packet;
         end
-        if (same) return packet;
       end
       return null;
     endfunction
@@ -1207,7 +1213,7 @@ package rsync_model;
       tick(first);
       if (abort) begin
         // data holds the words before the aborting one
-        packet = find_prefix(port, data, 1);
+        packet = find_prefix(port, data, 1, first);
         if (packet == null) begin
           fail($sformatf("port %0d: aborted frame (%0d bytes) matches no packet", port, data.size()));
           return null;
