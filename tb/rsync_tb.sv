@@ -52,6 +52,7 @@ module rsync_tb;
   bit  [3:0]  mac_clock_stop = 0;
   bit         hclk_stop = 0;
   realtime    core_rise = 0;
+  longint     core_edges = 0;
   realtime    core_fall = 0;
   realtime    core_root_rise = 0;
   realtime    mac100_rise [4] = '{default: 0.0};
@@ -384,6 +385,7 @@ module rsync_tb;
 
   always @(posedge clk_core) begin
     core_rise = $realtime;
+    core_edges++;
     if (source_root_next) core_root_rise = $realtime;
   end
 
@@ -2198,42 +2200,69 @@ module rsync_tb;
     wait_quiet();
   endtask
 
+  // A capture replayed 16 times within RET_LIFE, after four waiting fillers
+  // have pushed the request's record out, so that only the flow-state word can
+  // release each response at once. The replays step through the four core
+  // clock phases, so that the response meets each phase in each of four
+  // consecutive queue slots.
+  task automatic replay_within_life(int bank, int flow, output source_item request, output source_item response);
+    rx_item fillers [$];
+    for (int set_index = 0; set_index < 512; set_index++) begin
+      if (set_index % 2 != bank) avoid_sets[set_index] = 1;
+    end
+    request = free_packet(0);
+    avoid_sets.delete();
+    response = make_item(1, 60, 1, request.return_sig, 1, flow, 0);
+    send(request);
+    send(response);
+    wait_quiet();
+
+    for (int index = 0; index < 4; index++) begin
+      fillers.push_back(make_return(1, request.return_sig[8:0]));
+      send(successor(0, fillers[index], 1, flow + 10 + index));
+    end
+    wait_taken(item_of[scoreboard.packets[scoreboard.packets.size() - 1].id]);
+    #(100.0);
+
+    loopback[0] = 0;
+    for (int index = 0; index < 16; index++) begin
+      source_item replayed;
+      realtime start;
+      while (core_edges % 4 != index / 4) @(negedge clk_core);
+      send(replay_item(request, 0, 0, 0));
+      replayed = replay_item(response, 1, request.return_sig, request.return_port);
+      send(replayed);
+      start = $realtime;
+      while (replayed.packet.state != PK_DELIVERED && $realtime < start + 5000.0) #(10.0);
+    end
+    wait_quiet();
+    loopback[0] = 1;
+    foreach (fillers[index]) send_rx(1, fillers[index]);
+    wait_quiet();
+  endtask
+
   task automatic test_flows();
     source_item request;
     source_item response;
     source_item replayed;
-    rx_item fillers [$];
     rx_item lone;
     watchdog_ns = 80000.0;
     set_timeout(1);
-    set_ret_life(2);
     all_ports_ready(READY_ALWAYS);
     loopback[0] = 1;
     loopback[1] = 0;
     loop_delay = 400.0;
 
-    // the capture: a request and the response that waits for it
-    request = free_packet(0);
-    response = make_item(1, 60, 1, request.return_sig, 1, 300, 0);
-    send(request);
-    send(response);
-    wait_quiet();
-
-    // push the request's record out, so only the flow-state word remembers it
-    for (int index = 0; index < 4; index++) begin
-      fillers.push_back(make_return(1, request.return_sig[8:0]));
-      send(successor(0, fillers[index], 1, 310 + index));
-    end
-    wait_taken(item_of[scoreboard.packets[scoreboard.packets.size() - 1].id]);
-    #(100.0);
-
-    // replayed within RET_LIFE: the flow-state word releases the response at once
-    replay_pair(request, response, replayed);
-    foreach (fillers[index]) send_rx(1, fillers[index]);
-    wait_quiet();
+    // replayed within RET_LIFE in each bank. A RET_LIFE of 20 us keeps these
+    // replays within RET_LIFE + 2 us of the core reset, where no word has yet
+    // been old enough to expire.
+    set_ret_life(20);
+    replay_within_life(1, 340, request, response);
+    replay_within_life(0, 300, request, response);
 
     // after CLEAR.TABLES the response waits for the replayed request again
     clear_tables();
+    set_ret_life(2);
     replay_pair(request, response, replayed);
 
     // after RET_LIFE and its resolution the response waits again, and the
