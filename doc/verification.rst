@@ -130,6 +130,10 @@ Checks that run all the time
   matches no packet and fails (headless or merged frames).
 - An aborted frame (``tuser`` on the last word) is accepted only right after
   a core reset, and its words must be the start of a packet caught by it.
+  Every IPv4 packet of a port has the same first 16 bytes, so the model
+  matches such a frame, and a frame cut by a MAC reset, to a packet flushed by
+  an earlier core reset only when no packet of the current reset or epoch has
+  its words. An aborted frame matched that way fails as outside its reset.
 - No output of a MAC side moves except on a rising edge of the clock
   selected for that port, and two such moves are never closer than half a
   clk_mac100 period (a mux output pulse shorter than its faster input's half
@@ -243,16 +247,23 @@ Runs
      - R1
    * - flows
      - ``+test=flows``
-     - One capture replayed: within RET_LIFE the flow-state word releases at
-       once; after CLEAR.TABLES and after RET_LIFE + 2 us the response waits
-       for its request again, and 1 us later the word that this release
-       wrote releases the next replay at once. CLEAR.TABLES forgets a record.
+     - A capture in each table bank replayed 16 times within RET_LIFE
+       (20 us) with the request's record pushed out, so that the flow-state
+       word alone releases each response at once, the replays stepping
+       through the four core clock phases. Then, with RET_LIFE 2 us, after
+       CLEAR.TABLES and after RET_LIFE + 2 us the response waits for its
+       request again, and 1 us later the word that this release wrote
+       releases the next replay at once. CLEAR.TABLES forgets a record.
      - S1
    * - pacing
      - ``+test=pacing``
      - Start times against capture times, frames released out of capture
        order (a waiting frame between free ones), the replay clock reloaded by
-       a MAC reset, pacing off.
+       a MAC reset, pacing off. Then 504 waiting packets, every buffer cell
+       but eight, held across the first step of the late flag's age counter
+       (223 us after the core reset, in rate50 with the idle clocks stopped)
+       and released by returns 16 ticks apart in capture order, none of them
+       late.
      - R5
    * - registers
      - ``+test=registers``
@@ -273,10 +284,10 @@ Runs
 The late-frame hold (S4) is in the pacing run behind ``+late_hold``: a frame
 held 673 us (TIMEOUT 673 in rate50) with a capture time that is not due must
 leave at once. The idle MAC clocks and hclk stop during the hold, and the
-egress port keeps its clock. The hold alone takes 40 to 60 s of processor
-time, more than all other runs together, and the sign-off limit for the runs
-is 40 s, so it is run by ``tests/bench/run.sh late_hold`` and not in the
-sign-off list.
+egress port keeps its clock. The hold alone takes about 19 s of processor
+time, nearly as much as all other runs together, and the sign-off limit for
+the runs is 40 s, so it is run by ``tests/bench/run.sh late_hold`` and not in
+the sign-off list.
 
 Readings of the specification
 -----------------------------
@@ -431,6 +442,24 @@ tests every such handle in a condition of its own (46ea0b1).
      - fail
      - 6ca80f4, RTL 6872986
      - build/signoff/verif3_mut_top (1,774 s)
+   * - top
+     - 22 of 30
+     - 17 of 20
+     - fail
+     - b9543b9, RTL 1ff619d
+     - build/signoff/v_top_mut (1,001 s)
+   * - top
+     - 23 of 30
+     - 17 of 20
+     - fail
+     - b21358f, RTL 1ff619d
+     - build/signoff/v_top_mut2 (960 s)
+   * - top
+     - 24 of 30
+     - 17 of 20
+     - fail
+     - 10a0e84, RTL 1ff619d
+     - build/signoff/v_top_mut3 (1,014 s)
    * - partition
      - 29 of 30, 1 proved equivalent and replaced
      - 17 of 20
@@ -438,7 +467,9 @@ tests every such handle in a condition of its own (46ea0b1).
      - 46ea0b1, partition RTL as in feb0378
      - build/signoff/verif2_mut_port (915 s)
 
-Survivors at the top, and what answers them:
+Survivors at the top, numbered as in ``mutants/mutants.csv`` of
+build/signoff/v_top_mut3, and what answers them (the runs before b9543b9
+numbered mutant 20 as 19):
 
 .. list-table::
    :header-rows: 1
@@ -471,13 +502,20 @@ Survivors at the top, and what answers them:
        within the specification's TIMEOUT + 1.1 us and the interface's
        TIMEOUT + 2 us. Only sweeps near their 1,024-cycle bound, with waiting
        entries in nearly every set of a busy bank, could show it, and the
-       skip needs an idle cycle followed by a busy one. No such test was
+       skip needs an idle cycle followed by a busy one. In rate50 such a
+       sweep takes 1.7 us, so two sweeps late would pass TIMEOUT + 2 us. A
+       test would need about 250 sets of bank 0 with waiting entries timing
+       out together in rate50 under a load with idle cycles, and was not
        written.
    * - 4
-     - ``rsync_flow``: the scrubber never clears a dead word
-     - none in a short run. A dead word is ignored by its time stamp, and
-       only a stamp that wraps (2^15 ticks of 1/24 us, 1,365 us) would bring
-       it back.
+     - ``rsync_flow``: the scrubber never clears a dead word (the judge's
+       condition for the clearing write stuck at 0)
+     - none in a short run. A dead word is ignored by its time stamp at every
+       read, and only a stamp that wraps (2^15 ticks of 1/24 us, 1,365 us)
+       would bring it back. Such a hold would take 25 to 40 s with the idle
+       clocks stopped (36 to 55 us a second, as in the late-frame hold and
+       the age step of the pacing run), more than the 15 s left of the
+       budget.
    * - 6
      - ``port_tx_fifo``: bit 0 of a wrapped slot's distance inverted in the
        readable mask
@@ -487,17 +525,23 @@ Survivors at the top, and what answers them:
        flag only at a level of 7, 9, 11 or 13, where the level alone
        (START_LEVEL = 7) already lets the frame start, so start_ready never
        changes. The lone-frame rounds of the sizes run (ba0e9a6) stay in as
-       a test of their own. A SAT proof on ``port_tx_fifo`` (DEPTH 13), with
-       every flip-flop cut to a free input (Yosys ``dffunmap; expose
-       -evert-dff``, ``miter -equiv``, ``sat -prove-asserts`` for each value
-       of read_slot), finds every output and next state equal for read_slot
-       0 to 13 and 15, and a difference only at 14, which the slot counter
-       never reaches (it is cleared to 0 and wraps from 12). The sign-off
-       proof of the whole design did not finish within its time.
+       a test of their own. ``tests/proof/tx_fifo_readable.sh`` proves it on
+       ``port_tx_fifo`` (DEPTH 13) against a copy with that bit inverted,
+       with every flip-flop cut to a free input (Yosys ``dffunmap``,
+       ``expose -evert-dff``, ``miter -equiv`` and ``sat -prove-asserts`` for
+       each value of read_slot). Every output and next state is equal for
+       read_slot 0 to 12, the values that the slot counter takes (it is
+       cleared to 0 by mac_zero and wraps from 12), and differs only at 13
+       to 15. The script run on slot 4 instead finds a difference at
+       read_slot 12 (level 5, below START_LEVEL), so the miter does see a
+       change of start_ready. The sign-off proof of the whole design did not
+       finish within its time.
    * - 7
-     - clock gate test enable stuck at 0
-     - none in a functional run: test_mode stays low and the RTL has no scan
-       chain. The scan shift script covers the test enable.
+     - clock gate test enable stuck at 0 (the SE pin of port 3's gate of
+       header field 32 in ``port_rx_parse``)
+     - none in a functional run: the interface defines test_mode only with
+       scan_en high, for shift, and the RTL has no scan chain. The scan shift
+       script covers the test enable on the stitched netlist.
    * - 10
      - ``rsync_regs``: CLEAR done as soon as requested
      - caught by the registers run since 3c02d1f. STATUS.CLEAR then reads
@@ -524,22 +568,65 @@ Survivors at the top, and what answers them:
        order of rule 7 releases it at once. The model's rule for this race
        accepts no late release.
    * - 14
-     - ``rsync_release_age``: one cell's age steps 0 to 3
-     - none in a short run. The first age step comes 223 us after reset,
-       and only the 673 us hold behind ``+late_hold`` reaches it. That run is
-       not among the twelve runs of the sign-off checks, and 223 us of core
-       cycles take 15 to 20 s to simulate, beyond the 40 s budget. Even
-       there, the held frame would have to take head cell 363.
-   * - 19
-     - ``port_clkmux``: the core side ends its flush without the MAC side's
-       acknowledge
-     - none within the specification. The handshake completes in about
-       10 ns, well inside the 128 ns minimum of rst_core_n.
+     - ``rsync_release_age``: head cell 363's age steps 0 to 3
+     - caught by the pacing run since 10a0e84. The first age step comes
+       223 us after the core reset, and the hold across it takes about 6 s
+       in rate50 with the idle MAC clocks and hclk stopped. The run holds
+       504 waiting packets, so every cell but eight and cell 363 among them
+       is a head through the step. Returns then release each port's packets
+       in capture order, each about 500 ns before it is due and 16 ticks
+       after the one before, so that no release queue fills. The mutant
+       flags the packet in cell 363 late, which leaves at once, and the
+       model fails it as sent before it was due (a hold under 446 us is
+       never late).
+   * - 18
+     - ``rsync_match``: the age check of one intake slot of bank 0 takes the
+       dead range of flow-state stamps as wrapped
+     - caught by the flows run since b21358f. The dead range does not wrap
+       until RET_LIFE + 2 us after the core reset, and until then the mutant
+       takes every stamp as dead, so the slot loses its flow-word match if
+       its age check falls between the read result and the issue. The flows
+       run had RET_LIFE 2 us, so its one replay came after the range had
+       wrapped, and the check, one slot a cycle, did not meet that cycle. It
+       now keeps RET_LIFE 20 us until the first CLEAR.TABLES and replays a
+       capture 16 times in each bank, each replay at the next core clock
+       phase, so the response meets each phase in each of four slots. The
+       mutant holds a response that the word should have released, and the
+       model fails the idle port.
+   * - 20
+     - ``port_clkmux`` of port 2: the core side ends its flush without the
+       MAC side's acknowledge
+     - none within the specification. The core request is held while
+       rst_core_n is low, so the mutant differs only if the acknowledge is
+       still unseen when the reset ends. It comes back after four MAC edges
+       and three core root edges, about 20 ns in rate50, well inside the
+       128 ns minimum of rst_core_n with every clock running. A MAC reset
+       does not stop the acknowledge.
    * - 22
      - ``rsync_regs_core``: the clear state steps between wait and done
        while the request is still seen
-     - none. The acknowledge then falls one core cycle later, which no
-       output shows beyond the crossing's own uncertainty.
+     - none. The acknowledge then falls one core cycle later in every other
+       cycle, so STATUS.CLEAR may read busy one hclk cycle longer, which the
+       interface does not bound and no other output shows.
+   * - 90 (control)
+     - ``rsync_flow``: bit 2 of the scrubber's next row inverted
+     - none. The step x + 1 with bit 2 inverted still runs through all 256
+       rows from 0, so each bank's scrubber visits every row once a sweep in
+       another order. Only the cycles of its clearing writes, and with them
+       the intake holds, move, which no output shows within the model's
+       allowances.
+   * - 99 (control)
+     - ``rsync_flow``: the judge's queued-write term stuck at 0, so the
+       clearing write is never taken
+     - none in a short run, as for 4.
+   * - 106 (control)
+     - ``rsync_release``: bit 0 of the freeing round robin's last port
+       inverted
+     - none. Ports 1 and 3 then go first more often when freed cells of one
+       group meet in a cycle. Each group frees a cell every cycle and the
+       four ports free about two cells in three cycles between them, so a
+       freed cell returns at most a few cycles later, which no output shows
+       within the model's allowances.
 
 Survivors in the partition: 9 (a MAC reset no longer clears the receive
 parser's in-packet flag, which the flush of the cut frame already covers),
@@ -573,6 +660,16 @@ the sweep, with no change in simulated time. Its twelve runs take 25.0 s in
 the sign-off bench check on RTL b8242ea (build/signoff/verif4_bench), where
 the machine was less loaded than in the runs before.
 
+The model's lookup of aborted frames (b9543b9) changes no simulated time,
+and the twelve runs take 19.3 s on RTL 1ff619d (build/signoff/v_top_bench,
+19.5 s at the partition in build/signoff/v_port_bench). The replays of the
+flows run (b21358f) add 1.6 us. The age-step hold of the pacing run
+(10a0e84) adds 246 us, in rate50 with every MAC clock and hclk stopped
+through the hold, and about 5.5 s. The twelve runs then take 24.4 s
+(build/signoff/v_top_bench2) and 24.0 s at the partition
+(build/signoff/v_port_bench2), and the top's mutant check 1,014 s on four
+threads.
+
 .. list-table::
    :header-rows: 1
 
@@ -591,18 +688,38 @@ the machine was less loaded than in the runs before.
    * - 41d2fea
      - 134.0 us
      - 25.0 s
+   * - b9543b9
+     - 134.2 us
+     - 19.3 s
+   * - 10a0e84
+     - 382.2 us
+     - 24.4 s
 
 Checks that failed or were not run
 ----------------------------------
 
-- The top's mutant check fails: 22 of 30 caught over all modules against a
-  bar of 26 (build/signoff/verif3_mut_top, bench 6ca80f4), up from 20 with
-  mutants 2 and 10 now caught. The draw is the same as before. Five of the
-  eight survivors (4, 7, 14, 19, 22) need more than a short run or an input
-  outside the specification, so the bar stays out of reach for this draw
-  even when 3, 6 and 11 are answered.
-- The top's coverage was not run again on the bench of 46ea0b1, which
+- The top's mutant check fails: 24 of 30 caught over all modules against a
+  bar of 26 (build/signoff/v_top_mut3, bench 10a0e84, RTL 1ff619d), up from
+  22 with mutants 18 and 14 now caught. Control logic passes with 17 of 20.
+  The draw is the same as before. Of the six survivors, 6 is proved
+  equivalent on every reachable state by ``tests/proof/tx_fifo_readable.sh``
+  (the sign-off proof did not finish), 4 needs a run past the 1,365 us stamp
+  wrap, 7 needs test_mode high outside shift, 20 a core reset shorter than
+  its minimum and 22 a bound that the interface does not give, so the bar
+  stays out of reach for this draw even if 3 is answered. Mutant 3 has no
+  test.
+- The partition's mutant and coverage checks were not run on the benches of
+  b9543b9 to 10a0e84.
+- The gate-level reset_alone runs were not repeated with the model of
+  b9543b9. On the RTL, reset_alone passes from seeds 1 to 20, each alone and
+  with ``+verilator+rand+reset+1`` and ``+2``, where seeds 2, 7, 10 and 15
+  failed before with an aborted frame outside a core reset.
+- The late-frame hold (``tests/bench/run.sh late_hold``) ran past the
+  pacing run's 900 us watchdog on the bench of 10a0e84, since the age-step
+  hold now comes before it. With the watchdog at 1.2 ms it passes
+  (927.4 us simulated, 24.8 s). The watchdog is reached in no sign-off run.
+- The top's coverage was not run again on the benches since 46ea0b1, which
   changed the flows, hold, registers, reset_alone, rate_switch, latency and
-  sizes runs.
-- The mutant checks are not in CI: 15 min for the partition and 31 min for
-  the top on three threads.
+  sizes runs, nor on those of b21358f and 10a0e84.
+- The mutant checks are not in CI: 15 min for the partition on three
+  threads (46ea0b1) and 17 min for the top on four threads (10a0e84).

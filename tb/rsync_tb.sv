@@ -2339,7 +2339,7 @@ module rsync_tb;
     source_item late_packet;
     rx_item never;
     realtime start;
-    watchdog_ns = 900000.0;
+    watchdog_ns = 1200000.0;
     set_timeout(3);
     all_loopback(0);
     all_ports_ready(READY_ALWAYS);
