@@ -52,6 +52,7 @@ module rsync_tb;
   bit  [3:0]  mac_clock_stop = 0;
   bit         hclk_stop = 0;
   realtime    core_rise = 0;
+  longint     core_edges = 0;
   realtime    core_fall = 0;
   realtime    core_root_rise = 0;
   realtime    mac100_rise [4] = '{default: 0.0};
@@ -384,6 +385,7 @@ module rsync_tb;
 
   always @(posedge clk_core) begin
     core_rise = $realtime;
+    core_edges++;
     if (source_root_next) core_root_rise = $realtime;
   end
 
@@ -2198,42 +2200,69 @@ module rsync_tb;
     wait_quiet();
   endtask
 
+  // A capture replayed 16 times within RET_LIFE, after four waiting fillers
+  // have pushed the request's record out, so that only the flow-state word can
+  // release each response at once. The replays step through the four core
+  // clock phases, so that the response meets each phase in each of four
+  // consecutive queue slots.
+  task automatic replay_within_life(int bank, int flow, output source_item request, output source_item response);
+    rx_item fillers [$];
+    for (int set_index = 0; set_index < 512; set_index++) begin
+      if (set_index % 2 != bank) avoid_sets[set_index] = 1;
+    end
+    request = free_packet(0);
+    avoid_sets.delete();
+    response = make_item(1, 60, 1, request.return_sig, 1, flow, 0);
+    send(request);
+    send(response);
+    wait_quiet();
+
+    for (int index = 0; index < 4; index++) begin
+      fillers.push_back(make_return(1, request.return_sig[8:0]));
+      send(successor(0, fillers[index], 1, flow + 10 + index));
+    end
+    wait_taken(item_of[scoreboard.packets[scoreboard.packets.size() - 1].id]);
+    #(100.0);
+
+    loopback[0] = 0;
+    for (int index = 0; index < 16; index++) begin
+      source_item replayed;
+      realtime start;
+      while (core_edges % 4 != index / 4) @(negedge clk_core);
+      send(replay_item(request, 0, 0, 0));
+      replayed = replay_item(response, 1, request.return_sig, request.return_port);
+      send(replayed);
+      start = $realtime;
+      while (replayed.packet.state != PK_DELIVERED && $realtime < start + 5000.0) #(10.0);
+    end
+    wait_quiet();
+    loopback[0] = 1;
+    foreach (fillers[index]) send_rx(1, fillers[index]);
+    wait_quiet();
+  endtask
+
   task automatic test_flows();
     source_item request;
     source_item response;
     source_item replayed;
-    rx_item fillers [$];
     rx_item lone;
     watchdog_ns = 80000.0;
     set_timeout(1);
-    set_ret_life(2);
     all_ports_ready(READY_ALWAYS);
     loopback[0] = 1;
     loopback[1] = 0;
     loop_delay = 400.0;
 
-    // the capture: a request and the response that waits for it
-    request = free_packet(0);
-    response = make_item(1, 60, 1, request.return_sig, 1, 300, 0);
-    send(request);
-    send(response);
-    wait_quiet();
-
-    // push the request's record out, so only the flow-state word remembers it
-    for (int index = 0; index < 4; index++) begin
-      fillers.push_back(make_return(1, request.return_sig[8:0]));
-      send(successor(0, fillers[index], 1, 310 + index));
-    end
-    wait_taken(item_of[scoreboard.packets[scoreboard.packets.size() - 1].id]);
-    #(100.0);
-
-    // replayed within RET_LIFE: the flow-state word releases the response at once
-    replay_pair(request, response, replayed);
-    foreach (fillers[index]) send_rx(1, fillers[index]);
-    wait_quiet();
+    // replayed within RET_LIFE in each bank. A RET_LIFE of 20 us keeps these
+    // replays within RET_LIFE + 2 us of the core reset, where no word has yet
+    // been old enough to expire.
+    set_ret_life(20);
+    replay_within_life(1, 340, request, response);
+    replay_within_life(0, 300, request, response);
 
     // after CLEAR.TABLES the response waits for the replayed request again
     clear_tables();
+    set_ret_life(2);
     replay_pair(request, response, replayed);
 
     // after RET_LIFE and its resolution the response waits again, and the
@@ -2256,13 +2285,61 @@ module rsync_tb;
   endtask
 
   // PACING
+  task automatic hold_across_age_step();
+    source_item held [$];
+    source_item loaders [4];
+    rx_item predecessors [$];
+    bit [17:0] base [4];
+    set_rate(1);
+    set_timeout(300);
+    for (int port = 0; port < 4; port++) base[port] = 18'($urandom());
+    for (int index = 0; index < 504; index++) begin
+      int port;
+      port = index % 4;
+      predecessors.push_back(make_return(port ^ 1));
+      held.push_back(make_item(port, 60, 1, key_of(port ^ 1, predecessors[index]), port ^ 1, index,
+                               base[port] + 18'(300 + 16 * (index / 4))));
+      send(held[index]);
+    end
+    wait_taken(held[503]);
+    #(200.0);
+
+    // idle clocks stop during the hold to save simulation time
+    mac_clock_stop = 4'b1111;
+    hclk_stop = 1;
+    #(core_reset_end + 223500.0 - $realtime);
+    mac_clock_stop = 0;
+    hclk_stop = 0;
+
+    set_pace(1);
+    for (int port = 0; port < 4; port++) begin
+      loaders[port] = free_packet(port, 60, base[port]);
+      send(loaders[port]);
+    end
+    for (int port = 0; port < 4; port++) wait_delivered(loaders[port]);
+
+    // Each return comes about 500 ns before its successor is due, so that a
+    // port's release queue never fills with frames that wait for their time.
+    foreach (predecessors[index]) begin
+      int port;
+      port = index % 4;
+      predecessors[index].not_before = loaders[port].packet.delivered_first
+                                       + real'(302 + 16 * (index / 4)) * TICK_NS - 500.0;
+      send_rx(port ^ 1, predecessors[index]);
+    end
+    wait_quiet();
+    set_pace(0);
+    set_rate(0);
+    set_timeout(3);
+  endtask
+
   task automatic test_pacing();
     bit [17:0] capture;
     rx_item predecessor;
     source_item late_packet;
     rx_item never;
     realtime start;
-    watchdog_ns = 900000.0;
+    watchdog_ns = 1200000.0;
     set_timeout(3);
     all_loopback(0);
     all_ports_ready(READY_ALWAYS);
@@ -2301,6 +2378,13 @@ module rsync_tb;
     set_pace(0);
     for (int index = 0; index < 6; index++) send(free_packet(index % 4, 60, 18'($urandom())));
     wait_quiet();
+
+    // A frame held across the first age step of its head cell, 223 us after
+    // the core reset, is not late. All but eight cells hold a waiting packet
+    // through the step, and the returns then release each port's packets in
+    // capture order 16 ticks apart, so that a frame flagged late leaves early.
+    // A loader frame on each port first sets the replay clock.
+    hold_across_age_step();
 
     // A frame held more than 2^16 ticks is late and leaves at once. The hold alone takes
     // about 25 s to simulate, over the time all runs together may take, so it runs only
