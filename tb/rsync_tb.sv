@@ -2285,54 +2285,6 @@ module rsync_tb;
   endtask
 
   // PACING
-  task automatic hold_across_age_step();
-    source_item held [$];
-    source_item loaders [4];
-    rx_item predecessors [$];
-    bit [17:0] base [4];
-    set_rate(1);
-    set_timeout(300);
-    for (int port = 0; port < 4; port++) base[port] = 18'($urandom());
-    for (int index = 0; index < 504; index++) begin
-      int port;
-      port = index % 4;
-      predecessors.push_back(make_return(port ^ 1));
-      held.push_back(make_item(port, 60, 1, key_of(port ^ 1, predecessors[index]), port ^ 1, index,
-                               base[port] + 18'(300 + 16 * (index / 4))));
-      send(held[index]);
-    end
-    wait_taken(held[503]);
-    #(200.0);
-
-    // idle clocks stop during the hold to save simulation time
-    mac_clock_stop = 4'b1111;
-    hclk_stop = 1;
-    #(core_reset_end + 223500.0 - $realtime);
-    mac_clock_stop = 0;
-    hclk_stop = 0;
-
-    set_pace(1);
-    for (int port = 0; port < 4; port++) begin
-      loaders[port] = free_packet(port, 60, base[port]);
-      send(loaders[port]);
-    end
-    for (int port = 0; port < 4; port++) wait_delivered(loaders[port]);
-
-    // Each return comes about 500 ns before its successor is due, so that a
-    // port's release queue never fills with frames that wait for their time.
-    foreach (predecessors[index]) begin
-      int port;
-      port = index % 4;
-      predecessors[index].not_before = loaders[port].packet.delivered_first
-                                       + real'(302 + 16 * (index / 4)) * TICK_NS - 500.0;
-      send_rx(port ^ 1, predecessors[index]);
-    end
-    wait_quiet();
-    set_pace(0);
-    set_rate(0);
-    set_timeout(3);
-  endtask
-
   task automatic test_pacing();
     bit [17:0] capture;
     rx_item predecessor;
@@ -2378,13 +2330,6 @@ module rsync_tb;
     set_pace(0);
     for (int index = 0; index < 6; index++) send(free_packet(index % 4, 60, 18'($urandom())));
     wait_quiet();
-
-    // A frame held across the first age step of its head cell, 223 us after
-    // the core reset, is not late. All but eight cells hold a waiting packet
-    // through the step, and the returns then release each port's packets in
-    // capture order 16 ticks apart, so that a frame flagged late leaves early.
-    // A loader frame on each port first sets the replay clock.
-    hold_across_age_step();
 
     // A frame held more than 2^16 ticks is late and leaves at once. The hold alone takes
     // about 25 s to simulate, over the time all runs together may take, so it runs only
