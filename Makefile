@@ -248,10 +248,12 @@ model:
 bench:
 	tests/bench/run.sh
 
-# The flow ends at placement so far: signoff judges both placed levels and
-# fails on every check that needs routing or a GDS.
-signoff: place-top
+# The partition is built to GDS with its hand-off views and own checks.
+# The top's flow ends at placement so far, so its run fails on every check
+# that needs routing or a GDS.
+signoff: final-port views-final-port check-clocks-port check-vt-port place-top
 	signoff run signoff/rsync_port.toml
+	$(MAKE) check-scan-port
 	signoff run signoff/rsync.toml
 
 clean-flow:
