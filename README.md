@@ -47,7 +47,7 @@ rest on the SRAMs' typical-only views are estimates.
 | latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, e453f4e | met on RTL |
 | bench runs passing | 12 of 12 | 12 of 12, and the 673 us `late_hold` run | signoff `--only bench`, e453f4e (25 of 25 items) | met on RTL |
 | coverage, lines and branches | 90% | top 98.8% and 98.4%, partition 100% and 100% | signoff `--only coverage` (`doc/verification.rst`) | met on RTL |
-| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (CI at 36a37e3); top 22 and 17 at 6872986 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
+| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (P9 sign-off); top 24 and 17 at RTL 1ff619d with the bench of 10a0e84 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh`, 701fc69 and a609153 | met on RTL (see open items) |
 | partition setup, clk_core, SS | -42 ps at placement, 0 at sign-off | +10.5 ps placed; +15.5 ps rate100, +116.3 ps rate50, extracted | sign-off run P9, 07760d4 | met |
 | partition hold | 0 at sign-off | -5.8 ps rate100 and rate50 (FF, 4 core-port registers), -68.2 ps shift (SS, scan_in) | sign-off run P9, 07760d4 | open |
@@ -122,9 +122,12 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   array by a late flag from the match (7,551 cells fewer) and lists the
   other reductions with their estimates; none of them reaches the bar. The
   new RTL has not been placed.
-- The top's mutant check caught 22 of 30 mutants against the bar of 26 at
-  6872986; a new run on the current bench has not finished. The top's
-  mutants are not in CI.
+- The top's mutant check catches 24 of 30 mutants against the bar of 26
+  (control 17 of 20, met). One survivor is shown equivalent by a SAT miter,
+  four need runs beyond the bench's 40 s or inputs that the interface does
+  not define, and one needs about 250 sets of a bank to time out together
+  (`doc/verification.rst`). No mutant check has run since the late-flag
+  change, and the top's mutants are not in CI.
 - The clock generator's divider gets a known phase in the four-state check
   only because Icarus takes the else branch of an unknown condition.
 - CI passed on the last landing (69e968d) in 57 minutes, against an aim of
