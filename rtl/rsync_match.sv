@@ -166,7 +166,7 @@ module rsync_match (
   logic             free_valid;
   logic [15:0]      free_select;
   logic             expire_valid;
-  logic [3:0]       expire_index;
+  logic [15:0]      expire_mask;
   logic [8:0]       expire_place;
   logic [1:0]       batch_overflow_timeout;
   logic             overflow_freed;
@@ -640,7 +640,7 @@ module rsync_match (
     .overflow_insert    (overflow_insert[0]),
     .overflow_take      (overflow_take[0]),
     .expire_valid       (expire_valid && expire_place[0] == 1'b0),
-    .expire_index       (expire_index),
+    .expire_mask        (expire_mask),
     .expire_set         (expire_place[8:1]),
     .compare_head       (compare_head[0]),
     .compare_flow       (compare_flow[0]),
@@ -717,7 +717,7 @@ module rsync_match (
     .overflow_insert    (overflow_insert[1]),
     .overflow_take      (overflow_take[1]),
     .expire_valid       (expire_valid && expire_place[0] == 1'b1),
-    .expire_index       (expire_index),
+    .expire_mask        (expire_mask),
     .expire_set         (expire_place[8:1]),
     .compare_head       (compare_head[1]),
     .compare_flow       (compare_flow[1]),
@@ -778,7 +778,7 @@ module rsync_match (
     .free_valid    (free_valid),
     .free_select   (free_select),
     .expire_valid  (expire_valid),
-    .expire_index  (expire_index),
+    .expire_mask   (expire_mask),
     .expire_place  (expire_place),
     .freed         (overflow_freed)
   );

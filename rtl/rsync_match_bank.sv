@@ -61,7 +61,7 @@ module rsync_match_bank #(
   output logic             overflow_insert,
   output logic             overflow_take,
   input  logic             expire_valid,     // an expired overflow entry of this bank waits for its set's scrub
-  input  logic [3:0]       expire_index,
+  input  logic [15:0]      expire_mask,      // that entry, unless it has been taken since
   input  logic [7:0]       expire_set,
 
   // intake fields in decide, for an overflow insert or a release at once
@@ -687,7 +687,7 @@ module rsync_match_bank #(
   assign released = timed_out | (release_all ? hit : 4'b0000);
   assign overflow_release = release_all ? overflow_match
                           : ((d_valid && d_directed && expire_valid && expire_set == d_set)
-                             ? 16'(1) << expire_index : 16'd0);
+                             ? expire_mask : 16'd0);
   assign needs_batch = (|released) || (|overflow_release) || evidence;
 
   // A way whose entry times out in this operation is free for the record or

@@ -37,7 +37,7 @@ module rsync_match_overflow (
   input  logic             free_valid,
   input  logic [15:0]      free_select,
   output logic             expire_valid,
-  output logic [3:0]       expire_index,
+  output logic [15:0]      expire_mask,      // one-hot expired entry, while it is still expiring
   output logic [8:0]       expire_place,     // bank and set of the expired entry
   output logic             freed
 );
@@ -61,6 +61,7 @@ module rsync_match_overflow (
   logic [3:0]  low_free;
   logic        insert_bank;
   logic [3:0]  scan;
+  logic [3:0]  expire_index;
   logic        scan_expired;
   logic        scan_mark;
   logic [119:0] age_next;
@@ -109,7 +110,7 @@ module rsync_match_overflow (
       for (int entry = 0; entry < 16; entry++) begin
         logic equal;
         equal = written[entry] ? ((written_bank == 1'(bank)) && key_repeat[bank]) : key_equal[bank][entry];
-        match[bank][entry] = key_valid[bank] && (state[entry] == STATE_WAITING) && equal;
+        match[bank][entry] = key_valid[bank] && (state[entry] == STATE_WAITING || state[entry] == STATE_EXPIRING) && equal;
       end
     end
   end
@@ -137,12 +138,17 @@ module rsync_match_overflow (
   // The entry leaves through a scrub of its set, behind the set's own timed-out
   // entries, which are older than it when they wait on the same key. An entry
   // that a compare stage matches in this cycle is left to that operation.
+  // A marked entry still matches its key, so that no return or intake of the
+  // key can pass it while its scrub waits for a busy batch.
   assign scan_expired = (entry_stamp[scan] >= time_low)
                       ? (timeout_wrap || (entry_stamp[scan] <= timeout_high))
                       : (timeout_wrap && (entry_stamp[scan] <= timeout_high));
   assign scan_mark = (state[scan] == STATE_WAITING) && scan_expired && !match[0][scan] && !match[1][scan];
-  // The banks see the marked entry through registers: a copy one cycle old
-  // can only start a scrub that then finds the entry already taken.
+  // The banks see the marked entry through registers. The copy is one cycle
+  // old and a lookup or intake may have taken the entry since, so the mask
+  // that the scrub releases also takes the entry's current state. Each bit
+  // of the decoded index is gated by its own entry's state, which keeps a
+  // state multiplexer off the batch load path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expire_valid <= 1'b0;
@@ -152,6 +158,12 @@ module rsync_match_overflow (
       expire_valid <= (state[scan] == STATE_EXPIRING);
       expire_index <= scan;
       expire_place <= 9'(entry_sig[scan]);
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 16; entry++) begin
+      expire_mask[entry] = (expire_index == 4'(entry)) && (state[entry] == STATE_EXPIRING);
     end
   end
 
