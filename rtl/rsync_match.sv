@@ -436,7 +436,9 @@ module rsync_match (
           head_blocking <= 1'b0;
           head_counted <= 1'b0;
         end else if (stalled) begin
-          head_stalled <= 1'b1;
+          // An entry freed in the cycle of the stall is free at the next
+          // issue, and no later pulse would wake the head.
+          head_stalled <= !overflow_freed;
           head_blocking <= 1'b1;
           if (!head_counted) begin
             head_counted <= 1'b1;
