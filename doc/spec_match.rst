@@ -302,7 +302,8 @@ Scrub:
 - Timed-out waiting entries are released with release_timeout, and dead
   records are freed. Every lookup and intake does the same to its set.
 - A scrub asked for by the overflow scan also releases the expired overflow
-  entry, after the set's own timeouts.
+  entry, after the set's own timeouts, if the entry is still marked when the
+  scrub decides.
 
 "Oldest record" compares stamps. A kept record carries an intake stamp up to
 2 us older than its return, so records returned less than 2 us apart may be
@@ -327,6 +328,20 @@ goes to a way only when no overflow entry waits on its key, which keeps this
 true. The overflow entries are ordered among themselves by an age matrix. An
 expired overflow entry leaves through a scrub of its set, behind the way
 entries of its key, which have expired no later than it.
+
+The overflow scan marks an expired entry and asks its bank for that scrub
+through a register. The scrub can be cancelled for a busy batch and issued
+again, so the entry may stay marked for some cycles. A marked entry still
+waits on its key in that time:
+
+- a return of the key releases it as a hit, with the key's other entries,
+- an intake of the key goes to an overflow entry behind it, or releases it
+  first when the intake finds evidence.
+
+The request comes from a register, so it shows the entry as it stood a cycle
+earlier, and a lookup or intake may have taken the entry in that cycle. The
+scrub therefore releases the entry only if the entry is still marked in the
+cycle of its decide, and otherwise acts as an ordinary scrub of the set.
 
 A batch is emitted in this order:
 
@@ -366,6 +381,10 @@ the word is still live then.
 A cancelled return or intake keeps its place in its queue and is issued again
 as a whole. An intake cancelled for want of an overflow entry is not issued
 again until an overflow entry is freed or an operation commits on its set.
+An entry whose release leaves the batch in the cycle of the stall counts as
+freed, so that intake is issued again at once. The entry is still taken when
+the stall is decided, because an overflow entry is held until its release
+leaves.
 Each bank has its own ring of four intake slots, so an intake whose bank is
 busy with a write-back, a scrub or a lookup does not hold back an intake for
 the other bank. Within a ring, intakes are issued in arrival order, and only

@@ -10,9 +10,10 @@ as one atomic step, and a message that a state does not expect is an error.
 The pipeline model (``model/rsync_pipe.m``) runs one table bank and one
 flow-state bank cycle by cycle as the RTL of 716193e does (``rsync_match``,
 ``rsync_match_bank``, ``rsync_match_batch``, ``rsync_match_overflow`` and
-``rsync_flow``, unchanged at b32c0c5). It applies the same decisions
-atomically to a reference copy of the table at each commit, so that every
-difference between the two shows up as an error.
+``rsync_flow``), with the fixes of C14 and C15 that the RTL takes from
+9dc283c on. It applies the same decisions atomically to a reference copy of
+the table at each commit, so that every difference between the two shows up
+as an error.
 
 ``make model`` runs ``model/run.sh``. It builds each model with
 ``rumur --deadlock-detection stuck --threads 2`` and ``cc -O3 -mcx16`` in
@@ -26,11 +27,13 @@ unless the verifier reproduces its counterexample with the same message. The
 state counts go to ``build/model/results.txt``. ``--no-counterexamples`` runs
 only the three passing models.
 
-Two switches of the pipeline model, ``EXPIRING_MATCHES`` and
-``STALL_SEES_FREED``, are true in the model and false in the RTL of 716193e.
-The model therefore checks the two fixes described with C14 and C15 below,
-and ``run.sh`` keeps the RTL's behaviour as counterexamples until the RTL
-takes the fixes.
+Every switch of both models is true by default, and with those defaults the
+pipeline model follows the RTL as it stands, apart from the details listed
+under Pipeline model. Two of the switches, ``EXPIRING_MATCHES`` and
+``STALL_SEES_FREED``, were false in the RTL of 716193e, and the model found
+the faults that they stand for (C14 and C15 below). The RTL takes the first
+fix in 1c0337f and the second in 9dc283c. ``run.sh`` keeps the RTL's earlier
+behaviour as counterexamples, as it does for the earlier designs.
 
 Sizes
 -----
@@ -310,7 +313,8 @@ state in full.
 - D11. A timed-out overflow entry is released as a timeout by the scrub that
   the scan asks for, after the set's own timeouts. Until then it still waits
   on its key, so a return of that key releases it as a hit, which Rule 5
-  allows, and an intake of that key goes to an overflow entry. The message
+  allows, and an intake of that key goes to an overflow entry. The scrub
+  releases it only if it is still expiring in that scrub's D. The message
   model releases it with the next operation on its set.
 
 Counterexamples
@@ -479,9 +483,9 @@ keys K0 to K2 and flows F0 and F1.
        the RTL does, a later intake of K0 is released at once on that record
        ahead of p1, after the scan's scrub is cancelled once for a busy batch.
      - D11. Found in the RTL of 716193e, where only a waiting overflow entry
-       matches. The fix checked here lets an expiring entry match lookups and
-       intakes of its key and has the scan's scrub release it only if it is
-       still expiring in that scrub's D.
+       matched. The RTL from 1c0337f on lets an expiring entry match lookups
+       and intakes of its key and has the scan's scrub release it only if it
+       is still expiring in that scrub's D.
      - A lost predecessor's successors in overflow entries, a return of it
        swept across the scan's mark with ``release_ready`` low for a few
        cycles, and a further successor right behind: intake order kept.
@@ -493,11 +497,11 @@ keys K0 to K2 and flows F0 and F1.
        takes p1 into the batch. p3 (K0) reaches D in the cycle in which p1
        leaves: the batch is free, but the entry is still taken, so p3 stalls,
        and the freed entry of that cycle does not wake it.
-     - None. Found in the RTL of 716193e, where the stall wins over the freed
-       pulse of the same cycle. The head then waits for the next commit on its
-       set, in the worst case one slow sweep (16,896 cycles). The fix checked
-       here leaves the head free to issue when an entry is freed in the cycle
-       of its stall.
+     - None. Found in the RTL of 716193e, where the stall won over the freed
+       pulse of the same cycle. The head then waited for the next commit on
+       its set, in the worst case one slow sweep (16,896 cycles). The RTL from
+       9dc283c on leaves the head free to issue when an entry is freed in the
+       cycle of its stall.
      - Every overflow entry in use, the last release timed to leave while
        the next intake of a full set is in D: the intake commits within a few
        cycles.
@@ -510,7 +514,9 @@ the chapter is needed.
 Results
 -------
 
-Runs of ``model/run.sh`` with two threads on the model of 716193e.
+A run of ``model/run.sh`` with two threads. The model files are those of
+f0a1dd0, so the passing models reach the same state counts as there. Only
+the run times and the counterexamples' state counts differ from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -524,34 +530,34 @@ Runs of ``model/run.sh`` with two threads on the model of 716193e.
      - pass
      - 2,015,176
      - 5,945,267
-     - 38 s
+     - 35 s
    * - pipe_ways
      - pass
      - 1,249,291
      - 4,369,363
-     - 135 s
+     - 125 s
    * - pipe_stall
      - pass
      - 1,098,907
      - 4,282,897
-     - 113 s
+     - 105 s
    * - C1 to C9 and C12 to C15
      - fail as expected
-     - 63 to 305,732
-     - 93 to 956,169
-     - 7 s or less each
+     - 58 to 282,759
+     - 88 to 842,576
+     - 6 s or less each
    * - C10 (pipe_ways size)
      - fails as expected
      - 1,375,267
      - 4,791,327
-     - 147 s
+     - 149 s
    * - C11 (one way, five packets)
      - fails as expected
      - 114,671
      - 341,261
-     - 12 s
+     - 11 s
 
-A whole run takes about twelve and a half minutes. C10 and C11 fail a liveness check,
+A whole run takes about twelve minutes. C10 and C11 fail a liveness check,
 which Rumur decides only after the whole state space. At the C11 size the
 model passes with only ``SCRUB_WHEN_DUE`` false and fails with only
 ``STALL_WAITS_FOR_ROOM`` false.
