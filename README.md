@@ -22,8 +22,7 @@ mode and corner, and no pin breaks the slew limit. The misses (three
 transmit data registers changed by the scan stitch, scan ports without
 buffers, shift-mode and port hold) stand in `signoff/pending`; their cause
 is found and fixed in commit 678d452, which is not yet through layout. The
-top is placed within the plan's setup margin but has no routed database
-yet, and its pipeline model finds two faults in the match unit's RTL.
+top has no routed database yet.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -57,7 +56,7 @@ rest on the SRAMs' typical-only views are estimates.
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 470 to 541 ps (72 ps skew), partition pins 446 to 447 ps (675 ps into partitions), SRAMs 483 to 555 ps, tree only | run T6 on the T4 placement, d896d2f | skew and partitions met, insertion open |
 | top cells (synthesized) | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,826 | flow synthesis of 33dc721 (run S1) | open |
 | routing, GDS, DRC, LVS, IR, SLVT share | see `doc/spec.rst` | partition: routed, 0 router violations, DRC and LVS pass, equivalence fails on 3 registers, no IR figure, 9.4% SLVT; top: not routed | run P9 | open |
-| protocol models | pass | pass with two fixes switched on that the match RTL does not have yet; the RTL fails two counterexamples | `make model` (`doc/spec_model.rst`) | open |
+| protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c; the two earlier faults stay as counterexamples | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
 
@@ -93,13 +92,13 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   an SI pin (same cause), and -5.8 ps at FF on four core-port registers in
   rate100 and rate50, where more hold delay would take the port path's
   setup.
-- The pipeline model, brought to the current match RTL, finds two faults
+- The pipeline model, brought to the match RTL, found two faults
   (`doc/spec_model.rst`): an overflow entry marked expired by the scan no
-  longer matches its key, so that a later packet of the same predecessor
-  can leave first, and an intake that stalls in the cycle its overflow
-  entry is freed waits for a later scrub. `make model` passes only with
-  the two fixes switched on; the RTL has neither yet, and the bench has no
-  test for either.
+  longer matched its key, so that a later packet of the same predecessor
+  could leave first, and an intake that stalled in the cycle its overflow
+  entry was freed waited for a later scrub. Commits 1c0337f and 9dc283c fix
+  both and `make model` passes on them, but the bench has no test for
+  either yet, and the fixed RTL has not been placed.
 - The top has no routed database, GDS or hand-off views. Its trunk (T6)
   reaches the partitions in time and balances its registers to 72 ps, but
   their insertion is 541 ps against 420 ps. Flat timing has run only
