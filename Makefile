@@ -111,6 +111,7 @@ route-port: grt-port
 # the second session routes the block again. The result goes on in a flow
 # variant of its own, so that the routed database stays as routing left it.
 PORT_ECO := $(BUILD)/rsync_port/results/asap7/rsync_port/eco
+PORT_FINAL := $(BUILD)/rsync_port/results/asap7/rsync_port/final
 
 eco-port: route-port
 	$(STAGE) -s $(call stamp,rsync_port,eco) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
@@ -123,15 +124,22 @@ eco-port: route-port
 	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_4_eco_rate100.odb ECO_OUT=$(CURDIR)/$(PORT_ECO)/5_route.odb && \
 	      cp $(call results,rsync_port)/5_route.sdc $(PORT_ECO)/5_route.sdc"
 
+# The final stage first takes cells on the last short hold paths from SLVT
+# or LVT to RVT, which needs no new wires, then fills, reports and streams
+# the GDS in a flow variant of its own.
 final-port: eco-port
 	$(STAGE) -s $(call stamp,rsync_port,final) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
-	  -i "$(call stamp,rsync_port,eco) $(PORT_ROUTE_CONFIG) flow/scripts/port_report.tcl flow/scripts/save_layout.tcl" \
-	  -o $(PORT_ECO)/6_final.odb -o $(PORT_ECO)/6_final.gds \
-	  -- "QT_QPA_PLATFORM=offscreen $(call orfs,rsync_port) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-	      $(call run_script,rsync_port,flow/scripts/port_report.tcl,report_final_rate100) FLOW_VARIANT=eco REPORT_DB=6_final.odb REPORT_MODE=rate100 && \
-	      $(call run_script,rsync_port,flow/scripts/port_report.tcl,report_final_rate50) FLOW_VARIANT=eco REPORT_DB=6_final.odb REPORT_MODE=rate50 && \
-	      $(call run_script,rsync_port,flow/scripts/port_report.tcl,report_final_shift) FLOW_VARIANT=eco REPORT_DB=6_final.odb REPORT_MODE=shift && \
-	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync_port,flow/scripts/save_layout.tcl,save_layout_final) FLOW_VARIANT=eco IMAGE_DB=6_final.odb IMAGE_NAME=routed"
+	  -i "$(call stamp,rsync_port,eco) $(PORT_ROUTE_CONFIG) flow/scripts/eco_vt.tcl flow/scripts/port_report.tcl flow/scripts/save_layout.tcl" \
+	  -o $(PORT_FINAL)/6_final.odb -o $(PORT_FINAL)/6_final.gds \
+	  -- "mkdir -p $(PORT_FINAL) $(BUILD)/rsync_port/logs/asap7/rsync_port/final $(BUILD)/rsync_port/reports/asap7/rsync_port/final $(BUILD)/rsync_port/objects/asap7/rsync_port/final && \
+	      $(call run_script,rsync_port,flow/scripts/eco_vt.tcl,eco_vt_rate100) FLOW_VARIANT=final ECO_MODE=rate100 \
+	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_route.odb ECO_OUT=$(CURDIR)/$(PORT_FINAL)/5_route.odb && \
+	      cp $(PORT_ECO)/5_route.sdc $(PORT_FINAL)/5_route.sdc && \
+	      QT_QPA_PLATFORM=offscreen $(call orfs,rsync_port) FLOW_VARIANT=final do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	      $(call run_script,rsync_port,flow/scripts/port_report.tcl,report_final_rate100) FLOW_VARIANT=final REPORT_DB=6_final.odb REPORT_MODE=rate100 && \
+	      $(call run_script,rsync_port,flow/scripts/port_report.tcl,report_final_rate50) FLOW_VARIANT=final REPORT_DB=6_final.odb REPORT_MODE=rate50 && \
+	      $(call run_script,rsync_port,flow/scripts/port_report.tcl,report_final_shift) FLOW_VARIANT=final REPORT_DB=6_final.odb REPORT_MODE=shift && \
+	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync_port,flow/scripts/save_layout.tcl,save_layout_final) FLOW_VARIANT=final IMAGE_DB=6_final.odb IMAGE_NAME=routed"
 
 # Hand-off views of the routed partition: LEF, one Liberty view a corner,
 # netlist, SPEF, SDC and GDS.
@@ -142,17 +150,17 @@ views-final-port: final-port
 	  -o $(PORT_FINAL_VIEWS)/rsync_port_fast.lib -o $(PORT_FINAL_VIEWS)/rsync_port_typical.lib \
 	  -o $(PORT_FINAL_VIEWS)/rsync_port.v -o $(PORT_FINAL_VIEWS)/rsync_port.spef -o $(PORT_FINAL_VIEWS)/rsync_port.gds \
 	  -- "mkdir -p $(PORT_FINAL_VIEWS) && \
-	      $(call run_script,rsync_port,flow/scripts/port_views.tcl,views_final_slow) FLOW_VARIANT=eco VIEW_CORNER=slow VIEW_DIR=$(CURDIR)/$(PORT_FINAL_VIEWS) && \
-	      $(call run_script,rsync_port,flow/scripts/port_views.tcl,views_final_fast) FLOW_VARIANT=eco VIEW_CORNER=fast VIEW_DIR=$(CURDIR)/$(PORT_FINAL_VIEWS) && \
-	      $(call run_script,rsync_port,flow/scripts/port_views.tcl,views_final_typical) FLOW_VARIANT=eco VIEW_CORNER=typical VIEW_DIR=$(CURDIR)/$(PORT_FINAL_VIEWS)"
+	      $(call run_script,rsync_port,flow/scripts/port_views.tcl,views_final_slow) FLOW_VARIANT=final VIEW_CORNER=slow VIEW_DIR=$(CURDIR)/$(PORT_FINAL_VIEWS) && \
+	      $(call run_script,rsync_port,flow/scripts/port_views.tcl,views_final_fast) FLOW_VARIANT=final VIEW_CORNER=fast VIEW_DIR=$(CURDIR)/$(PORT_FINAL_VIEWS) && \
+	      $(call run_script,rsync_port,flow/scripts/port_views.tcl,views_final_typical) FLOW_VARIANT=final VIEW_CORNER=typical VIEW_DIR=$(CURDIR)/$(PORT_FINAL_VIEWS)"
 
 # Insertion and skew of every clock domain in every mode, and the SLVT share,
 # on the routed partition.
 check-clocks-port: final-port
-	$(call run_script,rsync_port,scripts/clock_report.tcl,clock_report_final) FLOW_VARIANT=eco CLOCK_DB=6_final.odb CLOCK_TARGETS='$(PORT_CLOCK_TARGETS)'
+	$(call run_script,rsync_port,scripts/clock_report.tcl,clock_report_final) FLOW_VARIANT=final CLOCK_DB=6_final.odb CLOCK_TARGETS='$(PORT_CLOCK_TARGETS)'
 
 check-vt-port: final-port
-	$(call run_script,rsync_port,scripts/vt_share.tcl,vt_share_final) FLOW_VARIANT=eco VT_DB=6_final.odb VT_SHARE_MAX=28
+	$(call run_script,rsync_port,scripts/vt_share.tcl,vt_share_final) FLOW_VARIANT=final VT_DB=6_final.odb VT_SHARE_MAX=28
 
 # TOP
 synth-top: views-port

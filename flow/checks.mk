@@ -10,7 +10,7 @@ chain_count = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/$(1)/config.mk
 # SCAN
 # The partition's clk_core is its core root, which the top drives from
 # scan_clk in test mode.
-SCAN_PORT_DB ?= $(PORT_ECO)/6_final.odb
+SCAN_PORT_DB ?= $(PORT_FINAL)/6_final.odb
 SCAN_TOP_DB ?= $(call results,rsync)/6_final.odb
 
 check-scan-port:
@@ -39,7 +39,7 @@ check-scan-faults: check-scan-port
 # Each level's SPEF comes from its sign-off run. FLAT_NO_PARASITICS=1 runs
 # without them, for figures that are no sign-off figures.
 FLAT_TOP_DB ?= $(call results,rsync)/6_final.odb
-FLAT_PORT_DB ?= $(PORT_ECO)/6_final.odb
+FLAT_PORT_DB ?= $(PORT_FINAL)/6_final.odb
 FLAT_TOP_PARASITICS ?= build/signoff/rsync/parasitics
 FLAT_PORT_PARASITICS ?= build/signoff/rsync_port/parasitics
 FLAT_NO_PARASITICS ?= 0

@@ -3,8 +3,8 @@ design = "designs/rsync_port.json"
 
 [files]
 synth = "build/flow/rsync_port/results/asap7/rsync_port/base/1_2_yosys.v"
-odb = "build/flow/rsync_port/results/asap7/rsync_port/eco/6_final.odb"
-gds = "build/flow/rsync_port/results/asap7/rsync_port/eco/6_final.gds"
+odb = "build/flow/rsync_port/results/asap7/rsync_port/final/6_final.odb"
+gds = "build/flow/rsync_port/results/asap7/rsync_port/final/6_final.gds"
 
 # SRAMS OF THE TOP
 # The partition is tested where it stands in the top's bench, whose files
