@@ -252,11 +252,15 @@ if {$top} {
   if {[lsearch -all -inline -index 0 -subindices $by_name *] ne [lsearch -all -inline -index 0 -subindices $by_x *]} {
     fail "partitions are not in order from west to east"
   }
+  # The partitions may stand a strip of rows above the core's south edge,
+  # for the port buffers between the die pins and the partition pins.
+  set south_gap [expr {[info exists ::env(PARTITION_SOUTH_GAP)] ? $::env(PARTITION_SOUTH_GAP) : 0.0}]
   set previous ""
   foreach entry $by_x {
     set inst [lindex $entry 2]
-    if {[$inst getOrient] ne "R0" || [[$inst getBBox] yMin] != [$core yMin]} {
-      fail "[$inst getName] is not upright on the south edge of the core"
+    set rise [um [expr {[[$inst getBBox] yMin] - [$core yMin]}]]
+    if {[$inst getOrient] ne "R0" || abs($rise - $south_gap) > 0.3} {
+      fail [format "[$inst getName] is not upright %.2f um above the south edge of the core (%.2f um)" $south_gap $rise]
     }
     if {$previous ne ""} {
       set channel [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
