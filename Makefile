@@ -129,11 +129,13 @@ eco-port: route-port
 # the GDS in a flow variant of its own.
 final-port: eco-port
 	$(STAGE) -s $(call stamp,rsync_port,final) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
-	  -i "$(call stamp,rsync_port,eco) $(PORT_ROUTE_CONFIG) flow/scripts/eco_vt.tcl flow/scripts/port_report.tcl flow/scripts/save_layout.tcl" \
+	  -i "$(call stamp,rsync_port,eco) $(PORT_ROUTE_CONFIG) flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl flow/scripts/port_report.tcl flow/scripts/save_layout.tcl" \
 	  -o $(PORT_FINAL)/6_final.odb -o $(PORT_FINAL)/6_final.gds \
 	  -- "mkdir -p $(PORT_FINAL) $(BUILD)/rsync_port/logs/asap7/rsync_port/final $(BUILD)/rsync_port/reports/asap7/rsync_port/final $(BUILD)/rsync_port/objects/asap7/rsync_port/final && \
 	      $(call run_script,rsync_port,flow/scripts/eco_vt.tcl,eco_vt_rate100) FLOW_VARIANT=final ECO_MODE=rate100 \
-	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_route.odb ECO_OUT=$(CURDIR)/$(PORT_FINAL)/5_route.odb && \
+	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_route.odb ECO_SWAPS=$(CURDIR)/$(PORT_FINAL)/eco_vt_swaps.tcl && \
+	      $(call run_script,rsync_port,flow/scripts/eco_vt_apply.tcl,eco_vt_apply) FLOW_VARIANT=final \
+	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_route.odb ECO_SWAPS=$(CURDIR)/$(PORT_FINAL)/eco_vt_swaps.tcl ECO_OUT=$(CURDIR)/$(PORT_FINAL)/5_route.odb && \
 	      cp $(PORT_ECO)/5_route.sdc $(PORT_FINAL)/5_route.sdc && \
 	      QT_QPA_PLATFORM=offscreen $(call orfs,rsync_port) FLOW_VARIANT=final do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	      $(call run_script,rsync_port,flow/scripts/port_report.tcl,report_final_rate100) FLOW_VARIANT=final REPORT_DB=6_final.odb REPORT_MODE=rate100 && \

@@ -1,6 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # LOAD
+# Extraction drops the router's patches from the database, so this session
+# only chooses the swaps and writes them as a script, which a second
+# session applies to the routed database as it was read.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 
@@ -33,7 +36,7 @@ report_worst_slack -max -digits 1
 # keeps hold_keep of hold.
 set setup_keep 5.0
 set hold_keep 4.0
-set swaps 0
+set swaps {}
 foreach round {1 2 3} {
   set candidates {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $hold_keep] {
@@ -65,11 +68,15 @@ foreach round {1 2 3} {
         replace_cell $cell $master
         continue
       }
-      incr swaps
+      dict set swaps $name [regsub {_(SL|L)$} $master _R]
     }
   }
 }
-utl::info FLW 909 "Hold by threshold voltage in $::env(ECO_MODE): $swaps cells taken to RVT."
+utl::info FLW 909 "Hold by threshold voltage in $::env(ECO_MODE): [dict size $swaps] cells taken to RVT."
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
-write_db $::env(ECO_OUT)
+set script [open $::env(ECO_SWAPS) w]
+dict for {name master} $swaps {
+  puts $script "replace_cell \[sta::find_instance [list $name]\] $master"
+}
+close $script
