@@ -42,3 +42,7 @@ P9,rsync_port,07760d4,global route,rate100,0.7,0.0,8.2,0,,,,p9_partition_eco.rst
 P9,rsync_port,07760d4,routed with ECO and extracted (sign-off),rate100,15.5,0.0,-5.8,0,0,3167.4,19194,p9_partition_eco.rst,188.8,44.0
 P9,rsync_port,07760d4,routed with ECO and extracted (sign-off),rate50,116.3,0.0,-5.8,0,0,3167.4,19194,p9_partition_eco.rst,188.8,44.0
 P9,rsync_port,07760d4,routed with ECO and extracted (sign-off),shift,122.2,0.0,-68.2,0,0,3167.4,19194,p9_partition_eco.rst,,
+P10,rsync_port,e3ef48f,global route,rate100,1.3,0.0,8.0,0,,,,p10_partition_port_buffers.rst,,
+P10,rsync_port,e3ef48f,routed with ECO and extracted (sign-off),rate100,16.6,0.0,1.7,0,0,3150.7,19102,p10_partition_port_buffers.rst,188.8,44.4
+P10,rsync_port,e3ef48f,routed with ECO and extracted (sign-off),rate50,125.6,0.0,1.7,0,0,3150.7,19102,p10_partition_port_buffers.rst,188.8,44.4
+P10,rsync_port,e3ef48f,routed with ECO and extracted (sign-off),shift,127.4,0.0,-66.0,0,0,3150.7,19102,p10_partition_port_buffers.rst,,

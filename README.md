@@ -14,21 +14,20 @@ SRAMs, the registers and the clock generator. The port partition `rsync_port`
 (header parser, CRC-32C signature, descriptor and transmit crossings, pacing)
 is hardened once and placed four times.
 
-**Status: not signed off.** The partition is routed to GDS with an ECO
-stage on the routed database (run P9, layout at commit 07760d4), and its
-complete sign-off run is SIGNOFF FAIL: routing, DRC, LVS, extraction,
-crossings, clocks, bench, coverage and mutants pass, setup holds in every
-mode and corner, and no pin breaks the slew limit. The misses (three
-transmit data registers changed by the scan stitch, scan ports without
-buffers, shift-mode and port hold) stand in `signoff/pending`; their cause
-is found and fixed in commit 678d452, which is not yet through layout. The
-top has no routed database yet.
+**Status: not signed off.** The partition is routed to GDS through an ECO
+stage on the routed database (run P10, layout at commit e3ef48f, final
+stage ef69793). Its sign-off passes equivalence with the synthesized
+netlist and the RTL, every gate-level run, power, IR drop, crossings,
+clocks, bench, coverage and mutants, and setup and hold in rate100 and
+rate50 at every corner; hold in shift mode misses by 66 ps on the scan_in
+paths of three chains and stands in `signoff/pending`. The top is placed
+but has no routed database yet.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
-The routed partition of run P9 (layout at commit 07760d4), 102 x 52 um,
-with the MAC pins on the south edge and the core pins on the north edge.
-The placed top of run T2 is `doc/images/rsync_placed.png`.
+The routed partition of run P10, 102 x 52 um, with the MAC pins on the
+south edge and the core pins on the north edge. The placed top of run T2 is
+`doc/images/rsync_placed.png`.
 
 ## Targets and results
 
@@ -48,14 +47,14 @@ rest on the SRAMs' typical-only views are estimates.
 | coverage, lines and branches | 90% | top 98.8% and 98.4%, partition 100% and 100% | signoff `--only coverage` (`doc/verification.rst`) | met on RTL |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (P9 sign-off); top 24 and 17 at RTL 1ff619d with the bench of 10a0e84 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh`, 701fc69 and a609153 | met on RTL (see open items) |
-| partition setup, clk_core, SS | -42 ps at placement, 0 at sign-off | +10.5 ps placed; +15.5 ps rate100, +116.3 ps rate50, extracted | sign-off run P9, 07760d4 | met |
-| partition hold | 0 at sign-off | -5.8 ps rate100 and rate50 (FF, 4 core-port registers), -68.2 ps shift (SS, scan_in) | sign-off run P9, 07760d4 | open |
-| partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 293.4 ps, 37.6 ps; clk_core 188.8 ps, 44.0 ps (SS, extracted) | `make check-clocks-port`, run P9 | met |
-| partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized, 19,194 routed, 63.8% of the core | run P9 | within |
+| partition setup, clk_core, SS | -42 ps at placement, 0 at sign-off | +10.5 ps placed (P9); +16.6 ps rate100, +125.6 ps rate50, extracted | sign-off run P10 | met |
+| partition hold | 0 at sign-off | +1.7 ps rate100 and rate50 (FF); -66.0 ps shift (SS, scan_in of three chains) | sign-off run P10 | open in shift |
+| partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 309.2 ps, 53.4 ps; clk_core 188.8 ps, 44.4 ps (SS, extracted) | `make check-clocks-port`, run P10 | met |
+| partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized, 19,102 routed, 63.5% of the core | run P10 | within |
 | top setup, placed, SS | -42 ps at placement | -49.4 ps rate100 (match intake queue to table SRAM addresses), -34.4 ps rate50 (hash-mask wire to port 3) | run T4, a63ec8f (T2 at 72bc256: -12.0 ps) | open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 470 to 541 ps (72 ps skew), partition pins 446 to 447 ps (675 ps into partitions), SRAMs 483 to 555 ps, tree only | run T6 on the T4 placement, d896d2f | skew and partitions met, insertion open |
 | top cells (synthesized) | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,826 | flow synthesis of 33dc721 (run S1) | open |
-| routing, GDS, DRC, LVS, IR, SLVT share | see `doc/spec.rst` | partition: routed, 0 router violations, DRC and LVS pass, equivalence fails on 3 registers, no IR figure, 9.4% SLVT; top: not routed | run P9 | open |
+| routing, GDS, DRC, LVS, IR, SLVT share | see `doc/spec.rst` | partition: routed, equivalence passes, IR drop 0.154% (0.7% allowed), power 5.70 mW (workload, TT), 9.4% SLVT; top: not routed | run P10 | partition met, top open |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c; the two earlier faults stay as counterexamples | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -74,24 +73,21 @@ Closed:
   flow checks, the floorplan check and early sign-off. The partition's
   placed slack is +10.5 ps (rate100) and +134.5 ps (rate50) at SS (P9).
 - The partition is routed to GDS through a scripted ECO stage on the routed
-  database (P9), with no router violation, DRC and LVS clean, no slew miss,
-  its clock insertion and skew within their targets in every mode, 9.4%
-  SLVT cells, and a scan flush that passes through all eight chains.
+  database and a threshold-voltage step for the last short hold paths
+  (P10). Its final netlist equals the synthesized one, every bench run
+  passes on it, and its clock insertion and skew, SLVT share (9.4%), IR
+  drop and scan flush through all eight chains are within their targets.
   Its hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC, GDS) are
   made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- The routed partition's final netlist differs from the synthesized one in
-  three transmit data registers (P9), so every bench run on the final
-  netlist fails and no power or IR figure is made. The cause is found: the
-  scan ports had no buffers, scan_out shared its last flop's functional
-  net, and the second stitch moved the port's driver with the functional
-  loads that repair had hung on that net. Commit 678d452 gives every chain
-  its own port buffers; it is not yet through layout.
-- Partition hold: -68.2 ps in shift mode at SS from scan_in straight into
-  an SI pin (same cause), and -5.8 ps at FF on four core-port registers in
-  rate100 and rate50, where more hold delay would take the port path's
-  setup.
+- Partition hold in shift mode: -66.0 ps at SS from scan_in into the first
+  flop of three chains, which sits on the MAC tree behind a clock gate, and
+  at FF two paths between the trees by up to 12.7 ps (P10). The flow's
+  shift-mode session reads +9.0 ps on the same paths, from a different
+  reference register for the scan_in budget; the reason is not found yet.
+  A delay cell behind each scan_in buffer would close the scan_in paths
+  and needs a new layout run.
 - The pipeline model, brought to the match RTL, found two faults
   (`doc/spec_model.rst`): an overflow entry marked expired by the scan no
   longer matched its key, so that a later packet of the same predecessor
