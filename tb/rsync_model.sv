@@ -367,6 +367,7 @@ package rsync_model;
     // table
     entry_list     sets[512];
     table_entry    overflow[$];
+    realtime       overflow_freed[$];  // when each recent overflow entry left
     entry_list     history[bit [33:0]];
     flow_word      flow_history[1024][$];
     int            group_count;
@@ -423,6 +424,7 @@ package rsync_model;
         sets[index] = new();
       end
       overflow = {};
+      overflow_freed = {};
       group_count = 0;
       for (int port = 0; port < 4; port++) begin
         pending[port] = {};
@@ -586,6 +588,7 @@ package rsync_model;
     function void table_operation(model_packet packet, realtime now, bit from_stall = 0);
       bit sure;
       bit maybe;
+      bit held;
       int set_index;
       realtime bank_min;
       realtime bank_max;
@@ -610,7 +613,10 @@ package rsync_model;
           if (flow_maybe(word, bank_min, bank_max)) maybe = 1;
         end
       end
+      set_index = set_of(packet.key);
+      held = !from_stall && needs_overflow(packet, set_index) && overflow_busy(bank_min);
       if (sure) begin
+        if (held) count_ovf_max++;
         packet.may_once = 1;
         packet.state = PK_RELEASED;
         packet.release_min = bank_min;
@@ -628,6 +634,7 @@ package rsync_model;
           if (!sure && record.t <= bank_max && record.gone_min > bank_max + d_return) begin
             flow_word word;
             sure = 1;
+            if (held) count_ovf_max++;
             packet.may_once = 1;
             packet.may_hit = 1;
             packet.state = PK_RELEASED;
@@ -648,7 +655,6 @@ package rsync_model;
       if (sure) return;
       packet.may_once = maybe;
       packet.state = PK_WAITING;
-      set_index = set_of(packet.key);
       purge_set(set_index, now);
       if (sets[set_index].items.size() < 4) begin
         insert_waiting(packet, set_index, 0, now);
@@ -656,6 +662,7 @@ package rsync_model;
         evict_oldest_record(set_index, now);
         insert_waiting(packet, set_index, 0, now);
       end else if (overflow.size() < 16) begin
+        if (held) count_ovf_max++;
         insert_waiting(packet, set_index, 1, now);
       end else begin
         packet.stalled = 1;
@@ -699,6 +706,33 @@ package rsync_model;
 
     function int count_waiting(int set_index);
       return sets[set_index].items.size() - count_records(set_index);
+    endfunction
+
+    // The table decides the overflow stall before it looks for evidence, so
+    // an intake that would take an overflow entry is held while all are in
+    // use even when it is then released at once. An entry freed by a return
+    // may still look in use to an intake that reaches the bank shortly after.
+    function bit needs_overflow(model_packet packet, int set_index);
+      if (count_waiting(set_index) >= 4) return 1;
+      foreach (overflow[index]) begin
+        if (overflow[index].key == packet.key) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit overflow_busy(realtime bank_min);
+      int freed;
+      freed = 0;
+      foreach (overflow_freed[index]) begin
+        if (overflow_freed[index] > bank_min - d_return - d_release) freed++;
+      end
+      return overflow.size() + freed >= 16;
+    endfunction
+
+    function void overflow_left(int index, realtime now);
+      overflow.delete(index);
+      overflow_freed.push_back(now);
+      while (overflow_freed.size() > 16) void'(overflow_freed.pop_front());
     endfunction
 
     // Records that are surely gone leave the set
@@ -786,7 +820,7 @@ package rsync_model;
       for (int index = 0; index < overflow.size(); ) begin
         if (overflow[index].key == key) begin
           released.push_back(overflow[index].packet);
-          overflow.delete(index);
+          overflow_left(index, now);
         end else begin
           index++;
         end
@@ -975,7 +1009,7 @@ package rsync_model;
       end
       foreach (overflow[index]) begin
         if (overflow[index].packet == packet) begin
-          overflow.delete(index);
+          overflow_left(index, $realtime);
           return;
         end
       end
@@ -1107,6 +1141,7 @@ package rsync_model;
       waiting_list = {};
       stalled_list = {};
       overflow = {};
+      overflow_freed = {};
       for (int set_index = 0; set_index < 512; set_index++) begin
         sets[set_index].items = {};
       end
@@ -1310,12 +1345,23 @@ package rsync_model;
       return packet;
     endfunction
 
+    function bit same_predecessor(model_packet first, model_packet second);
+      return first.pred_valid && second.pred_valid && first.key == second.key;
+    endfunction
+
     // Release order at one egress port
     function void check_order(int port, model_packet packet, realtime earliest);
       foreach (pending[port][index]) begin
         model_packet other;
         other = pending[port][index];
-        if (other == packet || other.droppable || other.state != PK_RELEASED) continue;
+        if (other == packet || other.droppable) continue;
+        if (other.state != PK_RELEASED && other.state != PK_WAITING) continue;
+        if (same_predecessor(other, packet) && other.intake_order < packet.intake_order) begin
+          fail($sformatf("port %0d: %s sent ahead of %s, an older packet naming the same predecessor",
+                         port, packet.describe(), other.describe()));
+          continue;
+        end
+        if (other.state != PK_RELEASED) continue;
         if (other.release_max < earliest) begin
           fail($sformatf("port %0d: %s sent ahead of %s, released by %.3f before it could be (%.3f)",
                          port, packet.describe(), other.describe(), other.release_max, earliest));
