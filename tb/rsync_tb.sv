@@ -2014,6 +2014,9 @@ module rsync_tb;
     send(successor(3, other, 2, 251));
     wait_quiet();
 
+    // a return as a chain of overflow entries times out
+    expiry_sweep();
+
     // a second hit in a flow keeps the first return's record
     begin
       rx_item first;
@@ -2035,6 +2038,54 @@ module rsync_tb;
     end
     wait_quiet();
     check_counters("hold");
+  endtask
+
+  // RETURNS AS OVERFLOW ENTRIES TIME OUT
+  // Five overflow entries of one key time out in one tick and leave one at a
+  // time over about 30 cycles. Each trial sends their return at another
+  // offset across those cycles, and one more successor behind it. Trials
+  // start 15 ticks apart, so that each meets the time base in the same phase.
+  int          expiry_done = 0;
+
+  task automatic expiry_trial(rx_item frame, int port, realtime start, real offset);
+    source_item chain [$];
+    realtime arrival;
+    #(start - $realtime);
+    for (int index = 0; index < 4; index++) send(successor(port ^ 1, frame, port, 520 + 4 * port + index));
+    #(200.0);
+    for (int index = 0; index < 5; index++) begin
+      chain.push_back(successor(port ^ 2, frame, port, 540 + 8 * port + index));
+      send(chain[index]);
+    end
+    wait_taken(chain[0]);
+    arrival = chain[0].packet.t_intake + scoreboard.timeout_ns + 250.0 + offset;
+    if (arrival > $realtime) #(arrival - $realtime);
+    send_rx(port, frame);
+    #(12.0);
+    send(successor(port ^ 2, frame, port, 545 + 8 * port));
+    expiry_done++;
+  endtask
+
+  task automatic expiry_sweep();
+    localparam int TRIALS = 18;
+    rx_item frames [$];
+    realtime base;
+    bit [8:0] set_bits;
+    set_bits = 9'($urandom());
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      frames.push_back(make_return(trial % 4, set_bits));
+      set_bits = set_bits + 9'd37;
+    end
+    expiry_done = 0;
+    base = $realtime + 50.0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      fork
+        automatic int index = trial;
+        expiry_trial(frames[index], index % 4, base + 625.0 * index, -38.0 + 1.5 * index);
+      join_none
+    end
+    wait (expiry_done == TRIALS);
+    wait_quiet();
   endtask
 
   // FULL SETS, OVERFLOW AND STALLS
