@@ -2200,7 +2200,95 @@ module rsync_tb;
     // a return that lands as its successors time out still leaves its record
     late_return(6);
     late_return(60);
+
+    // an intake that stalls as the release of its overflow entry leaves
+    stall_sweep();
     check_counters("sets");
+  endtask
+
+  // STALL AGAINST THE RELEASE THAT FREES ITS ENTRY
+  // The stalled packet is released at once by its flow word when it resumes.
+  // It must start within 16 core cycles and two MAC cycles of the packet
+  // whose release freed the entry, or of its own latency when it did not
+  // stall, which the first four trials measure.
+  task automatic stall_sweep();
+    localparam int TRIALS = 30;
+    rx_item holder;
+    rx_item partner;
+    rx_item named;
+    source_item last_held;
+    source_item seed;
+    bit [8:0] set_low;
+    bit [8:0] set_high;
+    real unstalled;
+    real allowed;
+    int late;
+    set_timeout(20);
+    set_low = 9'($urandom()) & 9'h1FE;
+    set_high = (set_low ^ 9'h0A4) | 9'h001;
+    holder = make_return(0, set_low);
+    partner = make_return(1, set_high);
+    for (int index = 0; index < 19; index++) begin
+      last_held = successor(1, holder, 0, 600 + index);
+      send(last_held);
+    end
+    for (int index = 0; index < 4; index++) send(successor(0, partner, 1, 620 + index));
+    wait_taken(last_held);
+
+    // the flow word of flow 640 names a key of the full set, whose record is dropped
+    named = make_return(2, set_low);
+    seed = successor(3, named, 2, 640);
+    send(seed);
+    wait_taken(seed);
+    #(150.0);
+    send_rx(2, named);
+    wait_delivered(seed, 2000.0);
+    #(100.0);
+
+    unstalled = 0.0;
+    allowed = 16.0 * core_period + 2.0 * MAC100_PERIOD;
+    late = 0;
+    for (int trial = 0; trial < 4 + TRIALS; trial++) begin
+      rx_item frame;
+      source_item freed;
+      source_item stalled;
+      realtime base;
+      real latency;
+      realtime bound;
+      frame = make_return(3, set_high);
+      freed = successor(2, frame, 3, 650 + trial % 100);
+      send(freed);
+      wait_taken(freed);
+      #(100.0);
+      base = $realtime + 30.0;
+      frame.not_before = base;
+      stalled = successor(3, named, 2, 640);
+      stalled.not_before = base + ((trial < 4) ? 200.0 : -3.0 + 0.6 * (trial - 4));
+      send_rx(3, frame);
+      send(stalled);
+      wait_delivered(freed, 2000.0);
+      wait_delivered(stalled, 2000.0);
+      if (!delivered_at.exists(freed.packet.id) || !delivered_at.exists(stalled.packet.id)) continue;
+      latency = delivered_at[stalled.packet.id] - stalled.packet.t_intake;
+      if (trial < 4) begin
+        if (latency > unstalled) unstalled = latency;
+        continue;
+      end
+      bound = delivered_at[freed.packet.id];
+      if (stalled.packet.t_intake + unstalled > bound) bound = stalled.packet.t_intake + unstalled;
+      bound = bound + allowed;
+      if (delivered_at[stalled.packet.id] > bound) begin
+        late++;
+        scoreboard.fail($sformatf("stalled intake %s started %.1f ns after its entry's packet, %.1f ns late",
+                                  stalled.packet.describe(),
+                                  delivered_at[stalled.packet.id] - delivered_at[freed.packet.id],
+                                  delivered_at[stalled.packet.id] - bound));
+      end
+    end
+    $display("stall: %0d of %0d trials resumed late (unstalled latency %.1f ns)", late, TRIALS, unstalled);
+    send_rx(0, holder);
+    send_rx(1, partner);
+    wait_quiet();
   endtask
 
   task automatic late_return(int count);
