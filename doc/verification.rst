@@ -110,6 +110,9 @@ On every frame at a MAC the model checks:
 - no packet of the same port that was surely released earlier is still
   queued, packets released at intake leave in intake order, and packets
   released by one return leave in intake order;
+- no older packet of the same port that names the same predecessor is still
+  held or queued, whatever released either of them (rule 2 keeps the packets
+  of one predecessor in intake order, and rule 5 their timeouts);
 - with pacing on, the frame's start against the port's replay clock, which
   the first frame after enabling or after a MAC reset loads, including the
   late flag after a hold of more than 2^16 ticks.
@@ -228,8 +231,9 @@ Runs
        order, 160 returns against their successors' intake from 24 ns before
        to 24 ns after (at least three within 1 ns), 120 returns against a
        fifth successor that goes to an overflow entry last written with
-       another key (0.2 ns steps), RET_LIFE expiry, and a second hit in one
-       flow followed by late successors of the first.
+       another key (0.2 ns steps), RET_LIFE expiry, returns across the
+       timeout of five overflow entries of their key (18 trials, below), and
+       a second hit in one flow followed by late successors of the first.
      - R1, R2, S2
    * - sets
      - ``+test=sets``
@@ -239,7 +243,9 @@ Runs
        pair holds line rate, and 60 successors of one predecessor that stall
        the source until the return. Then a return that lands as its
        successors time out (6 of them, and 60 with the overflow full), after
-       which later successors must find its record and leave at once.
+       which later successors must find its record and leave at once. Last,
+       an intake that stalls as the release of the entry it waits for leaves
+       (30 trials, below).
      - R1
    * - flows
      - ``+test=flows``
@@ -278,6 +284,45 @@ time, more than all other runs together, and the sign-off limit for the runs
 is 40 s, so it is run by ``tests/bench/run.sh late_hold`` and not in the
 sign-off list.
 
+Overflow entries at their timeout and at a stall
+------------------------------------------------
+
+Two sweeps aim at the overflow entries where their release meets other
+operations in the same few cycles. Both fail on the current RTL (see
+Checks that failed or were not run).
+
+The hold run sends, in each of 18 trials, four successors of a return that
+is held back, which fill a set of their own, and 200 ns later five more,
+which wait in overflow entries and time out in one tick. The table marks an
+expired overflow entry at a time and releases it through a scrub of its set,
+so the five leave over about 30 core cycles. The return comes at offsets from
+38 ns to 12.5 ns before the nominal timeout (TIMEOUT + 250 ns after the
+first of the five), in 1.5 ns steps, so that it reaches the table bank
+across those 30 cycles, and one more successor follows 12 ns behind it. The
+five and the follower leave on one port. Trials start 15 ticks of the time
+base (625 ns) apart, so each meets the ticks in the same phase. The check is
+the model's order check above: a packet of the key must not leave while an
+older one of the key is held or queued, which rules 2 and 5 require whether
+the return releases the older packets as hits or their timeouts do.
+
+The sets run holds 19 successors of one predecessor in a set of bank 0 and
+15 overflow entries, and four in a set of bank 1. Each trial puts a
+successor of a key of the bank 1 set into the last overflow entry and sends
+that key's return, which frees the entry when its release leaves. A
+successor of a key of the bank 0 set then arrives at offsets from 3 ns
+before to 14.4 ns after the return frame starts, in 0.6 ns steps. Its flow
+word names its key, so it is released at once, but it needs an overflow entry
+and therefore stalls while all 16 are in use. The bound on its resumption
+comes from the chapter Expected-packet table and flow state: a stalled intake
+is issued again once an overflow entry is freed (Stall and replay), and an
+intake held in its ring commits within 16 cycles once the cause is gone
+(Unit bench). Both frames leave through identical port paths on idle ports,
+so the stalled packet must start at its MAC within 16 core cycles and two
+MAC cycles (15.9 ns at 100G) of the freed packet's first word. Where it
+arrives after the entry is free, it is held to its own unstalled latency
+instead, which the first four trials measure by sending it 200 ns after the
+return (19.9 ns on the current RTL).
+
 Readings of the specification
 -----------------------------
 
@@ -298,6 +343,13 @@ reading below.
   and from its last beat for the latest.
 - The source may take a few more packets after an intake operation stalls,
   but it must stop.
+- An intake whose set holds four waiting entries, or whose key waits in an
+  overflow entry, may stall while every overflow entry is in use even when a
+  record or flow word releases it at once, since the table decides the
+  stall first (Expected-packet table and flow state, Stall and replay). An
+  entry that a return frees may still be in use for an intake that reaches
+  the table within the return and release allowances after that return.
+  OVF_STALLS may count either.
 - The hash masks are not applied to frames that are neither IPv4 nor IPv6 in
   any run, because the specification gives the masks only for IP fields.
 
