@@ -288,8 +288,9 @@ Overflow entries at their timeout and at a stall
 ------------------------------------------------
 
 Two sweeps aim at the overflow entries where their release meets other
-operations in the same few cycles. Both fail on the current RTL (see
-Checks that failed or were not run).
+operations in the same few cycles. Both fail on the RTL of 0ceeb18. With the
+match fixes of 1c0337f and 9dc283c the stall sweep passes and the timeout
+sweep still fails in one trial (see Checks that failed or were not run).
 
 The hold run sends, in each of 18 trials, four successors of a return that
 is held back, which fill a set of their own, and 200 ns later five more,
@@ -321,7 +322,7 @@ so the stalled packet must start at its MAC within 16 core cycles and two
 MAC cycles (15.9 ns at 100G) of the freed packet's first word. Where it
 arrives after the entry is free, it is held to its own unstalled latency
 instead, which the first four trials measure by sending it 200 ns after the
-return (19.9 ns on the current RTL).
+return (19.9 ns on the RTL of 0ceeb18 and with the fixes).
 
 Readings of the specification
 -----------------------------
@@ -626,6 +627,10 @@ the sweep, with no change in simulated time. Its twelve runs take 25.0 s in
 the sign-off bench check on RTL b8242ea (build/signoff/verif4_bench), where
 the machine was less loaded than in the runs before.
 
+The overflow sweeps of 4fd9d65 add 12.2 us to the hold run (29.5 us) and
+7.2 us to the sets run (25.7 us). The twelve runs then take 28.7 s in the
+sign-off bench check (build/signoff/w_bench, RTL 0ceeb18).
+
 .. list-table::
    :header-rows: 1
 
@@ -644,10 +649,38 @@ the machine was less loaded than in the runs before.
    * - 41d2fea
      - 134.0 us
      - 25.0 s
+   * - 4fd9d65
+     - 153.6 us
+     - 28.7 s
 
 Checks that failed or were not run
 ----------------------------------
 
+- The hold and sets runs fail on the RTL of 0ceeb18 (build/signoff/w_bench,
+  bench 23 of 25 items). In the hold run's timeout sweep, five of 18 trials
+  send a packet of the chain's key ahead of an older one (17 order errors).
+  In three of them (11 errors) the return reaches the bank in the three
+  cycles after the scan marks an entry, no longer matches that entry and
+  releases the younger entries of the key as hits ahead of it. In the other
+  two (6 errors) the scan marks the chain out of age order (below). In the
+  sets run, two of 30 intakes that reach decide in the cycle in which the
+  freed entry leaves the batch resume 47.7 and 159.0 ns after the freed
+  packet, 29.9 and 141.6 ns past the bound. The stall of that cycle wins
+  over the entry's freed pulse, so the intake waits for the fast scrubber's
+  next commit on its set.
+- With the match fixes (1c0337f and 9dc283c, merged onto this bench without
+  a commit) the sets run passes (no trial late) and every other run passes
+  but hold, where one trial still sends the third entry of a chain ahead of
+  the first two (2 order errors). The scan marks expired overflow entries in
+  the order of their index, and it stood at the third entry's index when the
+  tick passed, so that entry's scrub released it as a timeout before its
+  older entries, which the return then took. Rule 5 requires timeouts of one
+  predecessor in intake order. This case is not among the model's
+  counterexamples, since every model has a single overflow entry. The
+  same order is broken with no return at all when the pointer stands inside
+  a chain that times out in one tick: an exploratory run of the sweep at
+  1,000 ns spacing showed the third to fifth entries timing out ahead of the
+  first two.
 - The top's mutant check fails: 22 of 30 caught over all modules against a
   bar of 26 (build/signoff/verif3_mut_top, bench 6ca80f4), up from 20 with
   mutants 2 and 10 now caught. The draw is the same as before. Five of the
