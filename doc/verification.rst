@@ -110,6 +110,9 @@ On every frame at a MAC the model checks:
 - no packet of the same port that was surely released earlier is still
   queued, packets released at intake leave in intake order, and packets
   released by one return leave in intake order;
+- no older packet of the same port that names the same predecessor is still
+  held or queued, whatever released either of them (rule 2 keeps the packets
+  of one predecessor in intake order, and rule 5 their timeouts);
 - with pacing on, the frame's start against the port's replay clock, which
   the first frame after enabling or after a MAC reset loads, including the
   late flag after a hold of more than 2^16 ticks.
@@ -232,8 +235,9 @@ Runs
        order, 160 returns against their successors' intake from 24 ns before
        to 24 ns after (at least three within 1 ns), 120 returns against a
        fifth successor that goes to an overflow entry last written with
-       another key (0.2 ns steps), RET_LIFE expiry, and a second hit in one
-       flow followed by late successors of the first.
+       another key (0.2 ns steps), RET_LIFE expiry, returns across the
+       timeout of five overflow entries of their key (18 trials, below), and
+       a second hit in one flow followed by late successors of the first.
      - R1, R2, S2
    * - sets
      - ``+test=sets``
@@ -243,7 +247,9 @@ Runs
        pair holds line rate, and 60 successors of one predecessor that stall
        the source until the return. Then a return that lands as its
        successors time out (6 of them, and 60 with the overflow full), after
-       which later successors must find its record and leave at once.
+       which later successors must find its record and leave at once. Last,
+       an intake that stalls as the release of the entry it waits for leaves
+       (30 trials, below).
      - R1
    * - flows
      - ``+test=flows``
@@ -289,6 +295,46 @@ time, nearly as much as all other runs together, and the sign-off limit for
 the runs is 40 s, so it is run by ``tests/bench/run.sh late_hold`` and not in
 the sign-off list.
 
+Overflow entries at their timeout and at a stall
+------------------------------------------------
+
+Two sweeps aim at the overflow entries where their release meets other
+operations in the same few cycles. Both fail on the RTL of 0ceeb18. With the
+match fixes of 1c0337f and 9dc283c the stall sweep passes and the timeout
+sweep still fails in one trial (see Checks that failed or were not run).
+
+The hold run sends, in each of 18 trials, four successors of a return that
+is held back, which fill a set of their own, and 200 ns later five more,
+which wait in overflow entries and time out in one tick. The table marks an
+expired overflow entry at a time and releases it through a scrub of its set,
+so the five leave over about 30 core cycles. The return comes at offsets from
+38 ns to 12.5 ns before the nominal timeout (TIMEOUT + 250 ns after the
+first of the five), in 1.5 ns steps, so that it reaches the table bank
+across those 30 cycles, and one more successor follows 12 ns behind it. The
+five and the follower leave on one port. Trials start 15 ticks of the time
+base (625 ns) apart, so each meets the ticks in the same phase. The check is
+the model's order check above: a packet of the key must not leave while an
+older one of the key is held or queued, which rules 2 and 5 require whether
+the return releases the older packets as hits or their timeouts do.
+
+The sets run holds 19 successors of one predecessor in a set of bank 0 and
+15 overflow entries, and four in a set of bank 1. Each trial puts a
+successor of a key of the bank 1 set into the last overflow entry and sends
+that key's return, which frees the entry when its release leaves. A
+successor of a key of the bank 0 set then arrives at offsets from 3 ns
+before to 14.4 ns after the return frame starts, in 0.6 ns steps. Its flow
+word names its key, so it is released at once, but it needs an overflow entry
+and therefore stalls while all 16 are in use. The bound on its resumption
+comes from the chapter Expected-packet table and flow state: a stalled intake
+is issued again once an overflow entry is freed (Stall and replay), and an
+intake held in its ring commits within 16 cycles once the cause is gone
+(Unit bench). Both frames leave through identical port paths on idle ports,
+so the stalled packet must start at its MAC within 16 core cycles and two
+MAC cycles (15.9 ns at 100G) of the freed packet's first word. Where it
+arrives after the entry is free, it is held to its own unstalled latency
+instead, which the first four trials measure by sending it 200 ns after the
+return (19.9 ns on the RTL of 0ceeb18 and with the fixes).
+
 Readings of the specification
 -----------------------------
 
@@ -309,6 +355,13 @@ reading below.
   and from its last beat for the latest.
 - The source may take a few more packets after an intake operation stalls,
   but it must stop.
+- An intake whose set holds four waiting entries, or whose key waits in an
+  overflow entry, may stall while every overflow entry is in use even when a
+  record or flow word releases it at once, since the table decides the
+  stall first (Expected-packet table and flow state, Stall and replay). An
+  entry that a return frees may still be in use for an intake that reaches
+  the table within the return and release allowances after that return.
+  OVF_STALLS may count either.
 - The hash masks are not applied to frames that are neither IPv4 nor IPv6 in
   any run, because the specification gives the masks only for IP fields.
 
@@ -671,7 +724,12 @@ flows run (b21358f) add 1.6 us. The age-step hold of the pacing run
 through the hold, and about 5.5 s. The twelve runs then take 24.4 s
 (build/signoff/v_top_bench2) and 24.0 s at the partition
 (build/signoff/v_port_bench2), and the top's mutant check 1,014 s on four
-threads.
+threads. The age-step hold was taken out again (7710386) after the late-flag
+change removed the age array.
+
+The overflow sweeps of 4fd9d65 add 12.2 us to the hold run (29.5 us) and
+7.2 us to the sets run (25.7 us). The twelve runs then take 28.7 s in the
+sign-off bench check (build/signoff/w_bench, RTL 0ceeb18).
 
 .. list-table::
    :header-rows: 1
@@ -697,6 +755,9 @@ threads.
    * - 10a0e84
      - 382.2 us
      - 24.4 s
+   * - 4fd9d65
+     - 153.6 us
+     - 28.7 s
 
 Checks that failed or were not run
 ----------------------------------
@@ -722,6 +783,38 @@ Checks that failed or were not run
   hold now comes before it. With the watchdog at 1.2 ms it passes
   (927.4 us simulated, 24.8 s). The watchdog is reached in no sign-off run.
 - The top's coverage was not run again on the benches since 46ea0b1, which
+- The hold and sets runs fail on the RTL of 0ceeb18 (build/signoff/w_bench,
+  bench 23 of 25 items). In the hold run's timeout sweep, five of 18 trials
+  send a packet of the chain's key ahead of an older one (17 order errors).
+  In three of them (11 errors) the return reaches the bank in the three
+  cycles after the scan marks an entry, no longer matches that entry and
+  releases the younger entries of the key as hits ahead of it. In the other
+  two (6 errors) the scan marks the chain out of age order (below). In the
+  sets run, two of 30 intakes that reach decide in the cycle in which the
+  freed entry leaves the batch resume 47.7 and 159.0 ns after the freed
+  packet, 29.9 and 141.6 ns past the bound. The stall of that cycle wins
+  over the entry's freed pulse, so the intake waits for the fast scrubber's
+  next commit on its set.
+- With the match fixes (1c0337f and 9dc283c, merged onto this bench without
+  a commit) the sets run passes (no trial late) and every other run passes
+  but hold, where one trial still sends the third entry of a chain ahead of
+  the first two (2 order errors). The scan marks expired overflow entries in
+  the order of their index, and it stood at the third entry's index when the
+  tick passed, so that entry's scrub released it as a timeout before its
+  older entries, which the return then took. Rule 5 requires timeouts of one
+  predecessor in intake order. This case is not among the model's
+  counterexamples, since every model has a single overflow entry. The
+  same order is broken with no return at all when the pointer stands inside
+  a chain that times out in one tick: an exploratory run of the sweep at
+  1,000 ns spacing showed the third to fifth entries timing out ahead of the
+  first two.
+- The top's mutant check fails: 22 of 30 caught over all modules against a
+  bar of 26 (build/signoff/verif3_mut_top, bench 6ca80f4), up from 20 with
+  mutants 2 and 10 now caught. The draw is the same as before. Five of the
+  eight survivors (4, 7, 14, 19, 22) need more than a short run or an input
+  outside the specification, so the bar stays out of reach for this draw
+  even when 3, 6 and 11 are answered.
+- The top's coverage was not run again on the bench of 46ea0b1, which
   changed the flows, hold, registers, reset_alone, rate_switch, latency and
   sizes runs, nor on those of b21358f and 10a0e84.
 - The mutant checks are not in CI: 15 min for the partition on three
