@@ -64,13 +64,24 @@ the routed database as read.
 Sign-off verdict
 ----------------
 
-The first sign-off run of P10 passed lock, placement, size, structure,
-design, crossings (15 of 15), parasitics, corners, grid, clocks (port skew
-28.2 ps against 41.7 ps), constrained, exceptions, SDC, bench (18 of 18),
-coverage (100% and 100%), mutants (29 of 30, 17 of 20), every gate-level
-run on both netlists, equivalence with the synthesized netlist and the RTL,
-power and IR. Its routing, DRC and LVS items failed only on the patches that
-the threshold-voltage step had dropped.
+The run on the final stage of ef69793 (``signoff run
+signoff/rsync_port.toml -j 8``, 13 minutes) gave::
+
+    SIGNOFF FAIL rsync_port (not signed off): 19 passed; failed: gatesim,
+      equiv, rtl, power, ir, slack, electrical; open: record
+
+Lock, placement, size, structure, design, LVS, routing (0 router
+violations), crossings (15 of 15), parasitics, corners, grid, clocks (port
+skew 28.2 ps against 41.7 ps), constrained, exceptions, SDC, bench (18 of
+18), DRC, coverage (100% and 100%) and mutants (29 of 30, 17 of 20) pass.
+Gatesim, equiv, rtl, power, IR and electrical fail only on their P9
+pending rows, which find nothing left to excuse and are removed: every
+gate-level run passes on both netlists, the final netlist equals the
+synthesized one and the RTL, the workload gives 5.70 mW at TT and the IR
+drop is 0.154% on VDD (0.7% allowed), and every port has a buffer. The scan
+flush (``make check-scan-port``) passes through all eight chains in 783
+cycles. The first run of P10, on the final stage of df0e284, had failed
+routing, DRC and LVS on the dropped patches only.
 
 What still fails is hold in shift mode: -66.0 ps at SS and -42.3 ps at FF
 from scan_in[0], [1] and [3] to the first flop of a chain on the MAC tree
