@@ -43,7 +43,7 @@ rest on the SRAMs' typical-only views are estimates.
 | line rate, four ports of 60-byte frames | 100.0% | 98.9% | bench `+test=workload`, e453f4e | open |
 | latency at 100G | 30 ns | 24.4 ns | bench `+test=latency`, e453f4e | met on RTL |
 | latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, e453f4e | met on RTL |
-| bench runs passing | 12 of 12 | 12 of 12, and the 673 us `late_hold` run | signoff `--only bench`, e453f4e (25 of 25 items) | met on RTL |
+| bench runs passing | 12 of 12 | 11 of 12: the hold run fails its overflow sweep on a third match fault | signoff `--only bench` at both levels, 6e5ae3b (24 of 25 and 17 of 18 items) | open |
 | coverage, lines and branches | 90% | top 98.8% and 98.4%, partition 100% and 100% | signoff `--only coverage` (`doc/verification.rst`) | met on RTL |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (P9 sign-off); top 24 and 17 at RTL 1ff619d with the bench of 10a0e84 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh`, 701fc69 and a609153 | met on RTL (see open items) |
@@ -93,8 +93,14 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   longer matched its key, so that a later packet of the same predecessor
   could leave first, and an intake that stalled in the cycle its overflow
   entry was freed waited for a later scrub. Commits 1c0337f and 9dc283c fix
-  both and `make model` passes on them, but the bench has no test for
-  either yet, and the fixed RTL has not been placed.
+  both, and `make model` passes on them. The bench now sweeps both cases
+  (the hold and sets runs, `doc/verification.rst`); the sets run passes on
+  the fixed RTL, and the hold run still fails one trial on a third fault:
+  the timeout scan marks overflow entries that expire in one tick in index
+  order rather than age order, so a younger packet of a predecessor can
+  leave first. The pipeline model, with one overflow entry, cannot show
+  it. The RTL has no fix for it yet, and none of the fixed match RTL has
+  been placed.
 - The top has no routed database, GDS or hand-off views. Its trunk (T6)
   reaches the partitions in time and balances its registers to 72 ps, but
   their insertion is 541 ps against 420 ps. Flat timing has run only
