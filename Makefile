@@ -169,18 +169,19 @@ floorplan-top: synth-top
 
 gplace-top: floorplan-top
 	$(STAGE) -s $(call stamp,rsync,gplace) -k "TIMING CORNERS,PLACEMENT" \
-	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place.tcl" \
+	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place_pre.tcl flow/scripts/top_place.tcl" \
 	  -o $(call results,rsync)/3_3_place_gp.odb \
 	  -- "$(call orfs,rsync) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
 
 place-top: gplace-top
 	$(STAGE) -s $(call stamp,rsync,place) -k "TIMING CORNERS,PLACEMENT,DETAILED PLACEMENT" \
-	  -i "$(call stamp,rsync,gplace) $(TOP_CONFIG) $(PLACE_SCRIPTS) constraints/rsync_rate50.sdc" \
+	  -i "$(call stamp,rsync,gplace) $(TOP_CONFIG) $(PLACE_SCRIPTS) flow/scripts/top_congestion.tcl constraints/rsync_rate50.sdc" \
 	  -o $(call results,rsync)/3_place.odb \
 	  -- "$(call orfs,rsync) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	      $(call run_script,rsync,flow/scripts/report_place.tcl,report_place_rate100) REPORT_MODE=rate100 && \
 	      $(call run_script,rsync,flow/scripts/report_place.tcl,report_place_rate50) REPORT_MODE=rate50 && \
-	      $(call run_script,rsync,flow/scripts/report_route.tcl,report_route) && \
+	      $(call run_script,rsync,flow/scripts/top_congestion.tcl,report_route) CONGESTION_DB=3_place.odb \
+	        CONGESTION_NAME=place_congestion CONGESTION_ITERATIONS=50 CONGESTION_SKIP_FANOUT=1000 && \
 	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync,flow/scripts/save_layout.tcl,save_layout) IMAGE_DB=3_place.odb IMAGE_NAME=place"
 
 # The core clock's trunk, the trees below its taps and the repair after
@@ -210,7 +211,7 @@ TOP_CI := $(BUILD)/rsync/results/asap7/rsync/ci
 
 ci-flow-top: floorplan-top
 	$(STAGE) -s $(call stamp,rsync,ci_gplace) -k "TIMING CORNERS,PLACEMENT" \
-	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place.tcl" \
+	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place_pre.tcl flow/scripts/top_place.tcl" \
 	  -o $(TOP_CI)/3_3_place_gp.odb \
 	  -- "mkdir -p $(TOP_CI) && \
 	      cp $(call results,rsync)/1_synth.odb $(call results,rsync)/2_floorplan.odb $(call results,rsync)/2_floorplan.sdc $(TOP_CI)/ && \

@@ -49,6 +49,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export SCAN_ASYNC_PORTS = rst_*
 export SCAN_CHAINS = 20
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
 
 # DETAILED PLACEMENT
