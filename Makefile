@@ -169,7 +169,7 @@ floorplan-top: synth-top
 
 gplace-top: floorplan-top
 	$(STAGE) -s $(call stamp,rsync,gplace) -k "TIMING CORNERS,PLACEMENT" \
-	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place_pre.tcl flow/scripts/top_place.tcl" \
+	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place.tcl" \
 	  -o $(call results,rsync)/3_3_place_gp.odb \
 	  -- "$(call orfs,rsync) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
 
@@ -211,7 +211,7 @@ TOP_CI := $(BUILD)/rsync/results/asap7/rsync/ci
 
 ci-flow-top: floorplan-top
 	$(STAGE) -s $(call stamp,rsync,ci_gplace) -k "TIMING CORNERS,PLACEMENT" \
-	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place_pre.tcl flow/scripts/top_place.tcl" \
+	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place.tcl" \
 	  -o $(TOP_CI)/3_3_place_gp.odb \
 	  -- "mkdir -p $(TOP_CI) && \
 	      cp $(call results,rsync)/1_synth.odb $(call results,rsync)/2_floorplan.odb $(call results,rsync)/2_floorplan.sdc $(TOP_CI)/ && \

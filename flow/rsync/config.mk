@@ -34,6 +34,9 @@ export TOP_UTILIZATION = 53
 export PARTITION_MASTER = rsync_port
 export PARTITION_CHANNEL = 10
 export PARTITION_END_GAP = 6
+# Twelve rows below the partitions, of which the macro halo leaves eight for
+# about 300 port buffers of 0.27 um under each partition's 100 um.
+export PARTITION_SOUTH_GAP = 3.24
 export KEEPOUT_SIZE = 45
 export CLKGEN_FENCE = 12 30
 # The cell-link SRAMs are 8.9 um wide, less than the 10.8 um pitch of the M7
@@ -49,7 +52,6 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export SCAN_ASYNC_PORTS = rst_*
 export SCAN_CHAINS = 20
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
 
 # DETAILED PLACEMENT

@@ -42,4 +42,4 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $core
 
 utl::info FLW 905 [format "Top areas: cells %.1f, SRAMs %.1f, partitions %.1f um2" $cell_area $sram_area $partition_area]
 utl::info FLW 906 [format "Top core %.3f x %.3f um at %.2f%% utilization, centre band %.1f um" \
-  $core_width $core_height $utilization [expr {$core_height - 84.0 - $partition_height}]]
+  $core_width $core_height $utilization [expr {$core_height - 84.0 - $::env(PARTITION_SOUTH_GAP) - $partition_height}]]

@@ -27,12 +27,17 @@ proc place {name x y orientation} {
 # PARTITION ROW
 # Ports 0 to 3 from west to east along the south edge. The row starts on a
 # common multiple of the site and M5 track pitches, so that every partition
-# pin lands on a top-level track.
+# pin lands on a top-level track. The rows left below the partitions hold the
+# top's port buffers of the MAC pins, straight between each die pin and its
+# partition pin. With the partitions on the core's edge those buffers stood
+# in the channels, and each net ran over a partition on M6 and back, which
+# overflowed global routing there.
 set partitions [macros_of $::env(PARTITION_MASTER)]
 set partition_width [$block dbuToMicrons [[[$block findInst [lindex $partitions 0]] getMaster] getWidth]]
+set partition_y [expr {$core_ly + $::env(PARTITION_SOUTH_GAP)}]
 set x [snap [expr {$core_lx + $::env(PARTITION_END_GAP)}] 0.432]
 foreach name $partitions {
-  place $name $x $core_ly R0
+  place $name $x $partition_y R0
   set x [snap [expr {$x + $partition_width + $::env(PARTITION_CHANNEL)}] 0.432]
 }
 
