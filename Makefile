@@ -185,14 +185,20 @@ place-top: gplace-top
 	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync,flow/scripts/save_layout.tcl,save_layout) IMAGE_DB=3_place.odb IMAGE_NAME=place"
 
 # The core clock's trunk, the trees below its taps and the repair after
-# them, on the placed top.
-TOP_CTS_SCRIPTS := flow/scripts/top_lib.tcl flow/scripts/top_trunk.tcl flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl
+# them, on the placed top. Hold is then repaired again in rate100, in a
+# session that reads the mode's constraints alone. A shift session is left
+# out: its hold cells on the source inputs cost rate100 up to 137 ps of
+# setup, and in shift the partition's view times the MAC ports against the
+# MAC clock pins, which no cell can repair.
+TOP_CTS_SCRIPTS := flow/scripts/top_lib.tcl flow/scripts/top_trunk.tcl flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl \
+  flow/scripts/mode_hold.tcl constraints/rsync.sdc
 
 cts-top: place-top
 	$(STAGE) -s $(call stamp,rsync,cts) -k "TIMING CORNERS,CLOCK TREE" \
 	  -i "$(call stamp,rsync,place) $(TOP_CONFIG) $(SCAN_SCRIPTS) $(TOP_CTS_SCRIPTS)" \
 	  -o $(call results,rsync)/4_cts.odb \
-	  -- "$(call orfs,rsync) clean_cts do-cts"
+	  -- "$(call orfs,rsync) clean_cts do-cts && \
+	      $(call run_script,rsync,flow/scripts/mode_hold.tcl,4_2_hold_rate100) HOLD_DB=4_cts.odb HOLD_MODE=rate100"
 
 # Insertion and skew at the top in each mode. Insertion into the partitions
 # adds the partition's own clk_core insertion from its clock tree run.

@@ -2,17 +2,19 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 # LOAD
 # One mode a session. The tree's wires are estimated on M5, as the tree
-# step did.
+# step did. Parasitics come before the constraints, whose port budgets take
+# the registers' mean clock arrival when they are read.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CLOCK_DB)
 set mode $::env(CLOCK_MODE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 # CLOCK_SDC_DIR names the constraints of an older checkout, for a database
 # built from it.
 set ::constraints_dir [expr {[info exists ::env(CLOCK_SDC_DIR)] ? $::env(CLOCK_SDC_DIR) : "$::env(PROJECT_DIR)/constraints"}]
 read_sdc $::constraints_dir/$::env(DESIGN_NAME)_$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max

@@ -73,6 +73,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export TOP_SDC_FILE = $(PROJECT_DIR)/flow/rsync/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 8
 # Clock buffers are SLVT, which shortens each stage by about a fifth for
 # under 1,000 cells. The trunk is routed on M6 and M7 with the tree's other
 # inner nets.
@@ -88,3 +89,4 @@ export SRAM_HANG_DISTANCE = 100
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 60
+

@@ -131,6 +131,14 @@ source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 set ::scan_stitch_by_leaf 0
 estimate_parasitics -placement
 
+# NETS OF THE NEW CHAINS
+# A chain now ends wherever its last leaf lies, and its scan_out buffer
+# stands at the pin: the wire to scan_out[18] was 93 fF, and the setup
+# repair left that path 53 ps over its 833 ps bound. Such long wires are
+# buffered before the repair.
+repair_design_helper
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # TOP_CTS_SKIP_REPAIR = 1 stops after the tree, to judge the trunk alone.
 if {[info exists ::env(TOP_CTS_SKIP_REPAIR)] && $::env(TOP_CTS_SKIP_REPAIR)} {
