@@ -851,6 +851,11 @@ Placement
   Their MAC pins are on the south edge and their core-side pins on the north
   edge, facing the top logic. Partitions route on M1 to M5, and their supply
   straps end on M5, which the top joins from M6.
+- The partition row stands 3.24 um (twelve rows) above the core's south
+  edge. The macro halo leaves eight of those rows for the top's MAC port
+  buffers, each between its die pin and its partition pin. Above a partition
+  only M6 runs horizontally, so a buffer placed beside the partitions would
+  send its net across the partition and back.
 - The top's MAC pins are on the south edge, each below its partition's pin.
   ``src_`` and ``ahb_`` pins are on the west edge above the partition row, on
   M4 and M6. The 139 um of edge there holds about 2,900 M4 tracks for about

@@ -42,3 +42,8 @@ P9,rsync_port,07760d4,global route,rate100,0.7,0.0,8.2,0,,,,p9_partition_eco.rst
 P9,rsync_port,07760d4,routed with ECO and extracted (sign-off),rate100,15.5,0.0,-5.8,0,0,3167.4,19194,p9_partition_eco.rst,188.8,44.0
 P9,rsync_port,07760d4,routed with ECO and extracted (sign-off),rate50,116.3,0.0,-5.8,0,0,3167.4,19194,p9_partition_eco.rst,188.8,44.0
 P9,rsync_port,07760d4,routed with ECO and extracted (sign-off),shift,122.2,0.0,-68.2,0,0,3167.4,19194,p9_partition_eco.rst,,
+T7,rsync,716193e,placed,rate100,-10.6,-10.6,-9.9,0,,17328.6,124063,t7_top_congestion.rst,,
+T7,rsync,716193e,placed,rate50,-10.6,-10.6,-9.9,0,,17328.6,124063,t7_top_congestion.rst,,
+T7,rsync,716193e,trial route of 5 rounds on the placement,,,,,8025,,,,t7_top_congestion.rst,,
+T7,rsync,716193e,trial route of 3 rounds without the MAC port buffers,,,,,0,,,,t7_top_congestion.rst,,
+T7,rsync,716193e,placed with one timing-driven repair at 20% overflow (dropped),rate100,-39.5,-220.6,-9.7,0,,17632.4,125582,t7_top_congestion.rst,,
