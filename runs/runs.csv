@@ -46,3 +46,8 @@ P10,rsync_port,e3ef48f,global route,rate100,1.3,0.0,8.0,0,,,,p10_partition_port_
 P10,rsync_port,e3ef48f,routed with ECO and extracted (sign-off),rate100,16.6,0.0,1.7,0,0,3150.7,19102,p10_partition_port_buffers.rst,188.8,44.4
 P10,rsync_port,e3ef48f,routed with ECO and extracted (sign-off),rate50,125.6,0.0,1.7,0,0,3150.7,19102,p10_partition_port_buffers.rst,188.8,44.4
 P10,rsync_port,e3ef48f,routed with ECO and extracted (sign-off),shift,127.4,0.0,-66.0,0,0,3150.7,19102,p10_partition_port_buffers.rst,,
+T7,rsync,716193e,placed,rate100,-10.6,-10.6,-9.9,0,,17328.6,124063,t7_top_congestion.rst,,
+T7,rsync,716193e,placed,rate50,-10.6,-10.6,-9.9,0,,17328.6,124063,t7_top_congestion.rst,,
+T7,rsync,716193e,trial route of 5 rounds on the placement,,,,,8025,,,,t7_top_congestion.rst,,
+T7,rsync,716193e,trial route of 3 rounds without the MAC port buffers,,,,,0,,,,t7_top_congestion.rst,,
+T7,rsync,716193e,placed with one timing-driven repair at 20% overflow (dropped),rate100,-39.5,-220.6,-9.7,0,,17632.4,125582,t7_top_congestion.rst,,

@@ -34,6 +34,9 @@ export TOP_UTILIZATION = 53
 export PARTITION_MASTER = rsync_port
 export PARTITION_CHANNEL = 10
 export PARTITION_END_GAP = 6
+# Twelve rows below the partitions, of which the macro halo leaves eight for
+# about 300 port buffers of 0.27 um under each partition's 100 um.
+export PARTITION_SOUTH_GAP = 3.24
 export KEEPOUT_SIZE = 45
 export CLKGEN_FENCE = 12 30
 # The cell-link SRAMs are 8.9 um wide, less than the 10.8 um pitch of the M7
@@ -70,6 +73,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export TOP_SDC_FILE = $(PROJECT_DIR)/flow/rsync/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 8
 # Clock buffers are SLVT, which shortens each stage by about a fifth for
 # under 1,000 cells. The trunk is routed on M6 and M7 with the tree's other
 # inner nets.
@@ -85,3 +89,4 @@ export SRAM_HANG_DISTANCE = 100
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 60
+
