@@ -21,7 +21,7 @@ netlist and the RTL, every gate-level run, power, IR drop, crossings,
 clocks, bench, coverage and mutants, and setup and hold in rate100 and
 rate50 at every corner; hold in shift mode misses by 66 ps on the scan_in
 paths of three chains and stands in `signoff/pending`. The top is placed
-but has no routed database yet.
+within the plan's setup margin (run T7) but has no routed database yet.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -51,7 +51,7 @@ rest on the SRAMs' typical-only views are estimates.
 | partition hold | 0 at sign-off | +1.7 ps rate100 and rate50 (FF); -66.0 ps shift (SS, scan_in of three chains) | sign-off run P10 | open in shift |
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 309.2 ps, 53.4 ps; clk_core 188.8 ps, 44.4 ps (SS, extracted) | `make check-clocks-port`, run P10 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized, 19,102 routed, 63.5% of the core | run P10 | within |
-| top setup, placed, SS | -42 ps at placement | -49.4 ps rate100 (match intake queue to table SRAM addresses), -34.4 ps rate50 (hash-mask wire to port 3) | run T4, a63ec8f (T2 at 72bc256: -12.0 ps) | open |
+| top setup, placed, SS | -42 ps at placement | -10.6 ps rate100 and rate50 (a MAC port path of partition 3; clk_core -0.0 ps) | run T7, 1ff619d (T4 at a63ec8f: -49.4 ps) | met |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 470 to 541 ps (72 ps skew), partition pins 446 to 447 ps (675 ps into partitions), SRAMs 483 to 555 ps, tree only | run T6 on the T4 placement, d896d2f | skew and partitions met, insertion open |
 | top cells (synthesized) | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,826 | flow synthesis of 33dc721 (run S1) | open |
 | routing, GDS, DRC, LVS, IR, SLVT share | see `doc/spec.rst` | partition: routed, equivalence passes, IR drop 0.154% (0.7% allowed), power 5.70 mW (workload, TT), 9.4% SLVT; top: not routed | run P10 | partition met, top open |
