@@ -20,7 +20,10 @@ stage ef69793). Its sign-off passes equivalence with the synthesized
 netlist and the RTL, every gate-level run, power, IR drop, crossings,
 clocks, bench, coverage and mutants, and setup and hold in rate100 and
 rate50 at every corner; hold in shift mode misses by 66 ps on the scan_in
-paths of three chains and stands in `signoff/pending`. The top is placed
+paths of three chains and stands in `signoff/pending`. Since that run the
+bench sweeps the overflow cases that the pipeline model found, and its hold
+run fails at both levels on a third fault of the match unit, so coverage
+and mutants cannot be measured until it is fixed. The top is placed
 within the plan's setup margin (run T7) but has no routed database yet.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
@@ -44,7 +47,7 @@ rest on the SRAMs' typical-only views are estimates.
 | latency at 100G | 30 ns | 24.4 ns | bench `+test=latency`, e453f4e | met on RTL |
 | latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, e453f4e | met on RTL |
 | bench runs passing | 12 of 12 | 11 of 12: the hold run fails its overflow sweep on a third match fault | signoff `--only bench` at both levels, 6e5ae3b (24 of 25 and 17 of 18 items) | open |
-| coverage, lines and branches | 90% | top 98.8% and 98.4%, partition 100% and 100% | signoff `--only coverage` (`doc/verification.rst`) | met on RTL |
+| coverage, lines and branches | 90% | top 98.8% and 98.4%, partition 100% and 100%, at the last passing bench; not measurable while the hold run fails | signoff `--only coverage` (`doc/verification.rst`), P10 sign-off | met at ef69793, open now |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (P9 sign-off); top 24 and 17 at RTL 1ff619d with the bench of 10a0e84 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh`, 701fc69 and a609153 | met on RTL (see open items) |
 | partition setup, clk_core, SS | -42 ps at placement, 0 at sign-off | +10.5 ps placed (P9); +16.6 ps rate100, +125.6 ps rate50, extracted | sign-off run P10 | met |
@@ -62,9 +65,10 @@ rest on the SRAMs' typical-only views are estimates.
 Closed:
 - The specification (`doc/spec.rst` with its chapters), the interface
   (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
-- The whole RTL at full size. Every run of the sign-off bench passes at both
-  levels, the partition tested where it stands in the top's bench, and the
-  long-TIMEOUT run releases no packet before its timeout. The bench's
+- The whole RTL at full size. Eleven of the twelve runs of the sign-off
+  bench pass at both levels, the partition tested where it stands in the
+  top's bench, and the long-TIMEOUT run releases no packet before its
+  timeout. The bench's
   reference model matches an aborted frame to the packet flushed by its own
   reset (8e4ad25), so reset_alone passes on the synthesized partition.
 - Constraints for both levels in all three modes. Early sign-off passes on
