@@ -25,7 +25,7 @@ PORT_VIEWS := $(BUILD)/rsync_port/views
 
 .PHONY: all synth-port floorplan-port gplace-port place-port views-port \
         cts-port grt-port route-port eco-port final-port views-final-port check-clocks-port check-vt-port \
-        synth-top floorplan-top gplace-top place-top cts-top check-clocks-top \
+        synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
         ci ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
 all: place-top
@@ -209,6 +209,14 @@ cts-top: place-top
 	  -o $(call results,rsync)/4_cts.odb \
 	  -- "$(call orfs,rsync) clean_cts do-cts && \
 	      $(call run_script,rsync,flow/scripts/mode_hold.tcl,4_2_hold_rate100) HOLD_DB=4_cts.odb HOLD_MODE=rate100"
+
+# Global routing stops on overflow or on setup slack below GRT_SETUP_FLOOR,
+# before any detailed routing.
+grt-top: cts-top
+	$(STAGE) -s $(call stamp,rsync,grt) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
+	  -i "$(call stamp,rsync,cts) $(TOP_CONFIG) flow/scripts/top_grt_post.tcl" \
+	  -o $(call results,rsync)/5_1_grt.odb \
+	  -- "$(call orfs,rsync) clean_route do-5_1_grt"
 
 # Insertion and skew at the top in each mode. Insertion into the partitions
 # adds the partition's own clk_core insertion from its clock tree run.

@@ -90,3 +90,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_S
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 60
 
+# ROUTING
+# Global routing stops on any overflow, since GLOBAL_ROUTE_ARGS has no
+# -allow_congestion, and on setup slack below the placement margin of 5% of
+# the core period.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl
+export GRT_SETUP_FLOOR = -42

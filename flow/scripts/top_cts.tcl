@@ -144,6 +144,11 @@ estimate_parasitics -placement
 if {[info exists ::env(TOP_CTS_SKIP_REPAIR)] && $::env(TOP_CTS_SKIP_REPAIR)} {
   return
 }
+# The platform bars the HB delay cells with its *xp* pattern. They are freed
+# for the hold repair, since each source input took seven BUFx2 cells at the
+# crowded west edge, and at global route the legalized chains ran up to 113
+# ps over setup.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 
 # LEGALIZE
