@@ -51,3 +51,11 @@ T7,rsync,716193e,placed,rate50,-10.6,-10.6,-9.9,0,,17328.6,124063,t7_top_congest
 T7,rsync,716193e,trial route of 5 rounds on the placement,,,,,8025,,,,t7_top_congestion.rst,,
 T7,rsync,716193e,trial route of 3 rounds without the MAC port buffers,,,,,0,,,,t7_top_congestion.rst,,
 T7,rsync,716193e,placed with one timing-driven repair at 20% overflow (dropped),rate100,-39.5,-220.6,-9.7,0,,17632.4,125582,t7_top_congestion.rst,,
+T8,rsync,33dc721,placed,rate100,0.3,0.0,-10.1,0,,16345.6,116465,t8_top_global_route.rst,,
+T8,rsync,33dc721,placed,rate50,0.8,0.0,-10.1,0,,16345.6,116465,t8_top_global_route.rst,,
+T8,rsync,33dc721,clock tree with setup and hold repair and a rate100 hold session,rate100,-1.6,-5.4,7.0,,,,,t8_top_global_route.rst,543.7,96.0
+T8,rsync,33dc721,clock tree with setup and hold repair and a rate100 hold session,rate50,-99.4,-99.4,-144.9,,,,,t8_top_global_route.rst,692.0,96.0
+T8,rsync,33dc721,global route (first run with BUFx2 hold cells; stopped by the setup floor),rate100,-113.0,-842.8,7.9,0,,,125716,t8_top_global_route.rst,,
+T8,rsync,33dc721,global route,rate100,-13.9,-86.1,3.7,0,,,120924,t8_top_global_route.rst,,
+T8,rsync,33dc721,global route read afresh,rate100,-82.7,-2944.0,-2.6,0,,,120924,t8_top_global_route.rst,,
+T8,rsync,33dc721,global route read afresh,rate50,-138.6,-138.6,-119.0,0,,,120924,t8_top_global_route.rst,,
