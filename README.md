@@ -24,7 +24,8 @@ paths of three chains and stands in `signoff/pending`. Since that run the
 bench sweeps the overflow cases that the pipeline model found, and its hold
 run fails at both levels on a third fault of the match unit, so coverage
 and mutants cannot be measured until it is fixed. The top is placed
-within the plan's setup margin (run T7) but has no routed database yet.
+within the plan's setup margin (runs T7 and T8) and globally routed with
+no overflow at -13.9 ps (T8), but has no detailed route yet.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
