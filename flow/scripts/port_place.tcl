@@ -1,5 +1,6 @@
-# SUPPLY OF NEW CELLS
-# Timing-driven placement adds buffers without supply connections.
-global_connect
-
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# SUPPLY OF NEW CELLS
+# Timing-driven placement and the scan stitch (its port buffers) add cells
+# without supply connections.
+global_connect

@@ -30,8 +30,9 @@ foreach inst [clkgen_members] {
 }
 utl::info FLW 907 "Clock generator fence holds [llength [$group getInsts]] cells"
 
-# SUPPLY OF NEW CELLS
-# Timing-driven placement adds buffers without supply connections.
-global_connect
-
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# SUPPLY OF NEW CELLS
+# Timing-driven placement and the scan stitch (its port buffers) add cells
+# without supply connections.
+global_connect
