@@ -19,19 +19,25 @@ run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$
 SYNTH_SCAN_SCRIPTS := flow/scripts/scan_lib.tcl flow/scripts/scan_replace.tcl
 SCAN_SCRIPTS := $(SYNTH_SCAN_SCRIPTS) flow/scripts/scan_stitch.tcl
 PLACE_SCRIPTS := flow/scripts/place_repair.tcl flow/scripts/report_place.tcl flow/scripts/report_route.tcl flow/scripts/save_layout.tcl
-PORT_CONFIG := flow/common.mk flow/rsync_port/config.mk flow/rsync_port/flow.sdc
-TOP_CONFIG := flow/common.mk flow/rsync/config.mk flow/rsync/flow.sdc
+PORT_CONFIG := flow/common.mk flow/scripts/icg_liberty.py flow/rsync_port/config.mk flow/rsync_port/flow.sdc
+TOP_CONFIG := flow/common.mk flow/scripts/icg_liberty.py flow/rsync/config.mk flow/rsync/flow.sdc
 PORT_VIEWS := $(BUILD)/rsync_port/views
 
-.PHONY: all synth-port floorplan-port gplace-port place-port views-port \
+.PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
         cts-port grt-port route-port eco-port final-port views-final-port check-clocks-port check-vt-port \
         synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
         ci ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
 all: place-top
 
+# RUN-TIME FLOP LIBRARIES
+# The timing sessions read copies whose clock gates pass the clock in every
+# mode (flow/common.mk); written in a second, so on every run.
+liberty:
+	python3 flow/scripts/icg_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM build/liberty
+
 # PARTITION
-synth-port:
+synth-port: liberty
 	$(STAGE) -s $(call stamp,rsync_port,synth) -k SYNTHESIS \
 	  -i "$(call rtl,rsync_port) $(PORT_CONFIG) constraints/rsync_port.sdc constraints/rsync_port_rate100.sdc $(SYNTH_SCAN_SCRIPTS)" \
 	  -o $(call results,rsync_port)/1_synth.odb \
@@ -80,16 +86,19 @@ PORT_CLOCK_TARGETS := clk_mac100@u_clkmux.u_mux.u_root/Y:350:80 clk_mac50@u_clkm
   scan_clk@u_clkmux.u_mux.u_root/Y:350:80 clk_core@clk_core:700:100 clk_core_div2@clk_core:700:100 scan_clk@clk_core:700:100
 
 # Hold is repaired again after the tree stage, in rate100 and then in
-# shift, each in a session that reads that mode's constraints alone. A
+# shift, each in a session that reads that mode's constraints alone; shift
+# at one corner a session, since its port budgets count from the register
+# nearest the mean arrival at every loaded corner (flow/scripts/read_corner.tcl). A
 # rate50 session is left out: its hold cells on the core ports took 150 ps
 # of rate100 setup, since rate50 repairs against its own longer period.
 cts-port: place-port
 	$(STAGE) -s $(call stamp,rsync_port,cts) -k "TIMING CORNERS,CLOCK TREE" \
-	  -i "$(call stamp,rsync_port,place) $(PORT_CONFIG) $(SCAN_SCRIPTS) flow/scripts/port_cts_pre.tcl flow/scripts/port_cts_post.tcl flow/scripts/mode_hold.tcl constraints/rsync_port_shift.sdc" \
+	  -i "$(call stamp,rsync_port,place) $(PORT_CONFIG) $(SCAN_SCRIPTS) flow/scripts/port_cts_pre.tcl flow/scripts/port_cts_post.tcl flow/scripts/mode_hold.tcl flow/scripts/read_corner.tcl constraints/rsync_port_shift.sdc" \
 	  -o $(call results,rsync_port)/4_cts.odb \
 	  -- "$(call orfs,rsync_port) clean_cts do-cts && \
 	      $(call run_script,rsync_port,flow/scripts/mode_hold.tcl,4_2_hold_rate100) HOLD_DB=4_cts.odb HOLD_MODE=rate100 && \
-	      $(call run_script,rsync_port,flow/scripts/mode_hold.tcl,4_3_hold_shift) HOLD_DB=4_cts.odb HOLD_MODE=shift"
+	      $(call run_script,rsync_port,flow/scripts/mode_hold.tcl,4_3_hold_shift_slow) HOLD_DB=4_cts.odb HOLD_MODE=shift TIMING_CORNER=slow && \
+	      $(call run_script,rsync_port,flow/scripts/mode_hold.tcl,4_4_hold_shift_fast) HOLD_DB=4_cts.odb HOLD_MODE=shift TIMING_CORNER=fast"
 
 # Global routing stops on overflow or on setup slack below GRT_SETUP_FLOOR,
 # before any detailed routing.
@@ -106,22 +115,25 @@ route-port: grt-port
 	  -- "$(call orfs,rsync_port) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # The last hold and slew misses of the routed partition are repaired on
-# the routed database, once with the rate100 and once with the shift
-# constraints, each from extracted parasitics in a session of its own, and
-# the second session routes the block again. The result goes on in a flow
+# the routed database, with the rate100 constraints and then with the shift
+# constraints at the slow and at the fast corner, each from extracted
+# parasitics in a session of its own, and the last session routes the block
+# again. The result goes on in a flow
 # variant of its own, so that the routed database stays as routing left it.
 PORT_ECO := $(BUILD)/rsync_port/results/asap7/rsync_port/eco
 PORT_FINAL := $(BUILD)/rsync_port/results/asap7/rsync_port/final
 
 eco-port: route-port
 	$(STAGE) -s $(call stamp,rsync_port,eco) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
-	  -i "$(call stamp,rsync_port,route) $(PORT_ROUTE_CONFIG) flow/scripts/eco_repair.tcl" \
+	  -i "$(call stamp,rsync_port,route) $(PORT_ROUTE_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/read_corner.tcl" \
 	  -o $(PORT_ECO)/5_route.odb -o $(PORT_ECO)/5_route.sdc \
 	  -- "mkdir -p $(PORT_ECO) $(BUILD)/rsync_port/logs/asap7/rsync_port/eco $(BUILD)/rsync_port/reports/asap7/rsync_port/eco $(BUILD)/rsync_port/objects/asap7/rsync_port/eco && \
 	      $(call run_script,rsync_port,flow/scripts/eco_repair.tcl,eco_rate100) FLOW_VARIANT=eco ECO_MODE=rate100 ECO_ROUTE=0 \
 	        ECO_IN=$(CURDIR)/$(call results,rsync_port)/5_route.odb ECO_OUT=$(CURDIR)/$(PORT_ECO)/5_4_eco_rate100.odb && \
-	      $(call run_script,rsync_port,flow/scripts/eco_repair.tcl,eco_shift) FLOW_VARIANT=eco ECO_MODE=shift ECO_ROUTE=1 \
-	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_4_eco_rate100.odb ECO_OUT=$(CURDIR)/$(PORT_ECO)/5_route.odb && \
+	      $(call run_script,rsync_port,flow/scripts/eco_repair.tcl,eco_shift_slow) FLOW_VARIANT=eco ECO_MODE=shift ECO_ROUTE=0 TIMING_CORNER=slow \
+	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_4_eco_rate100.odb ECO_OUT=$(CURDIR)/$(PORT_ECO)/5_4_eco_shift_slow.odb && \
+	      $(call run_script,rsync_port,flow/scripts/eco_repair.tcl,eco_shift_fast) FLOW_VARIANT=eco ECO_MODE=shift ECO_ROUTE=1 TIMING_CORNER=fast \
+	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_4_eco_shift_slow.odb ECO_OUT=$(CURDIR)/$(PORT_ECO)/5_route.odb && \
 	      cp $(call results,rsync_port)/5_route.sdc $(PORT_ECO)/5_route.sdc"
 
 # The final stage first takes cells on the last short hold paths from SLVT
@@ -165,7 +177,7 @@ check-vt-port: final-port
 	$(call run_script,rsync_port,scripts/vt_share.tcl,vt_share_final) FLOW_VARIANT=final VT_DB=6_final.odb VT_SHARE_MAX=28
 
 # TOP
-synth-top: views-port
+synth-top: liberty views-port
 	$(STAGE) -s $(call stamp,rsync,synth) -k SYNTHESIS \
 	  -i "$(call rtl,rsync) $(TOP_CONFIG) constraints/rsync.sdc constraints/rsync_rate100.sdc $(SYNTH_SCAN_SCRIPTS) $(call stamp,rsync_port,views)" \
 	  -o $(call results,rsync)/1_synth.odb \
@@ -201,7 +213,7 @@ place-top: gplace-top
 # setup, and in shift the partition's view times the MAC ports against the
 # MAC clock pins, which no cell can repair.
 TOP_CTS_SCRIPTS := flow/scripts/top_lib.tcl flow/scripts/top_trunk.tcl flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl \
-  flow/scripts/mode_hold.tcl constraints/rsync.sdc
+  flow/scripts/mode_hold.tcl flow/scripts/read_corner.tcl constraints/rsync.sdc
 
 cts-top: place-top
 	$(STAGE) -s $(call stamp,rsync,cts) -k "TIMING CORNERS,CLOCK TREE" \

@@ -22,9 +22,17 @@ export SCAN_LIB_TCL = $(FLOW_SCRIPTS)/scan_lib.tcl
 # The fakeram views are typical only, so both corners read the same file.
 SRAM_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x34.lib)
 SRAM_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x34.lef)
+# OpenSTA passes no rising edge through a clock gate whose ENA or SE is held
+# at 1, as scan_en and test_mode are in shift mode, so every timing session
+# reads run-time copies of the flop libraries whose clock gates have no
+# condition on the GCLK arc (flow/scripts/icg_liberty.py writes them to
+# build/liberty before synthesis). Synthesis keeps the stock LIB_FILES.
+ICG_LIB_DIR = $(PROJECT_DIR)/build/liberty
+icg_libs = $(foreach file,$(1),$(if $(findstring _SEQ_,$(notdir $(file))),$(ICG_LIB_DIR)/$(notdir $(file)),$(file)))
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+export SLOW_LIB_FILES = $(call icg_libs,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(call icg_libs,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_FAST_LIBS)
+export TYPICAL_LIB_FILES = $(call icg_libs,$(TC_NLDM_LIB_FILES))
 
 # FLOORPLAN
 export CORE_MARGIN = 1.08

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # LOAD
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/read_corner.tcl
 read_db $::env(ECO_IN)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -13,11 +13,9 @@ set block [ord::get_db_block]
 # the registers' mean clock arrival at that moment.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco_$mode.spef
+set spef $::env(OBJECTS_DIR)/eco_${mode}_[expr {[env_var_exists_and_non_empty TIMING_CORNER] ? $::env(TIMING_CORNER) : {all}}].spef
 write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+read_spef_all $spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 # LOAD
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/read_corner.tcl
 set database $::env(RESULTS_DIR)/$::env(HOLD_DB)
 read_db $database
 set_dont_use $::env(DONT_USE_CELLS)

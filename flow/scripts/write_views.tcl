@@ -7,7 +7,7 @@ set name $::env(DESIGN_NAME)
 switch $corner {
   slow {set libraries $::env(SLOW_LIB_FILES)}
   fast {set libraries $::env(FAST_LIB_FILES)}
-  typical {set libraries $::env(TC_NLDM_LIB_FILES)}
+  typical {set libraries $::env(TYPICAL_LIB_FILES)}
 }
 foreach library $libraries {
   read_liberty $library
