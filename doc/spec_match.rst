@@ -329,8 +329,15 @@ true. The overflow entries are ordered among themselves by an age matrix. An
 expired overflow entry leaves through a scrub of its set, behind the way
 entries of its key, which have expired no later than it.
 
-The overflow scan marks an expired entry and asks its bank for that scrub
-through a register. The scrub can be cancelled for a busy batch and issued
+The overflow scan looks at the oldest waiting overflow entry, which the age
+matrix gives, marks it once it has expired and asks its bank for that scrub
+through a register. Entries are stamped in intake order, so no younger entry
+expires before the oldest one, and overflow timeouts leave in age order also
+when several expire in one tick (rule 5). The index of the oldest waiting
+entry is registered and so a cycle old when it is used. That is safe: an
+entry that still waits is then the same entry, since an entry waits again
+only after it has been taken and freed, and a new entry is younger than every
+other one. The index stays on a marked entry until the entry has left. The scrub can be cancelled for a busy batch and issued
 again, so the entry may stay marked for some cycles. A marked entry still
 waits on its key in that time:
 

@@ -61,6 +61,8 @@ module rsync_match_overflow (
   logic [3:0]  low_free;
   logic        insert_bank;
   logic [3:0]  scan;
+  logic [15:0] oldest_waiting;
+  logic [3:0]  oldest_index;
   logic [3:0]  expire_index;
   logic        scan_expired;
   logic        scan_mark;
@@ -134,7 +136,10 @@ module rsync_match_overflow (
   assign insert_bank = intake_compare[1];
 
   // TIMEOUT SCAN
-  // The scan marks one expired entry at a time and waits until it has left.
+  // The scan looks at the oldest waiting entry, marks it once it has expired
+  // and waits until it has left. Entries are stamped in intake order, so no
+  // younger entry can expire before it, and timeouts leave in age order
+  // (rule 5) also when several expire in one tick.
   // The entry leaves through a scrub of its set, behind the set's own timed-out
   // entries, which are older than it when they wait on the same key. An entry
   // that a compare stage matches in this cycle is left to that operation.
@@ -167,11 +172,31 @@ module rsync_match_overflow (
     end
   end
 
+  // The oldest waiting entry is found from the age matrix and registered.
+  // The index is a cycle old when it is used, which is safe: an entry that
+  // still waits then is the same one, since an entry waits again only after
+  // it has been taken and freed, and a new entry is younger than all others.
+  // The index stays on a marked entry until it has left.
+  always_comb begin
+    for (int entry = 0; entry < 16; entry++) begin
+      oldest_waiting[entry] = (state[entry] == STATE_WAITING);
+      for (int other = 0; other < 16; other++) begin
+        if (other != entry && state[other] == STATE_WAITING && older(age, other, entry)) begin
+          oldest_waiting[entry] = 1'b0;
+        end
+      end
+    end
+    oldest_index = '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      oldest_index = oldest_index | (4'(entry) & {4{oldest_waiting[entry]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan <= '0;
-    end else if (!scan_mark && state[scan] != STATE_EXPIRING) begin
-      scan <= scan + 4'd1;
+    end else if (state[scan] != STATE_EXPIRING) begin
+      scan <= oldest_index;
     end
   end
 
