@@ -24,7 +24,7 @@ TOP_CONFIG := flow/common.mk flow/scripts/icg_liberty.py flow/rsync/config.mk fl
 PORT_VIEWS := $(BUILD)/rsync_port/views
 
 .PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
-        cts-port grt-port route-port eco-port final-port views-final-port check-clocks-port check-vt-port \
+        cts-port grt-port route-port eco-port final-port route-top final-top views-final-port check-clocks-port check-vt-port \
         synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
         ci ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
@@ -230,6 +230,27 @@ grt-top: cts-top
 	  -o $(call results,rsync)/5_1_grt.odb \
 	  -- "$(call orfs,rsync) clean_route do-5_1_grt"
 
+# Detailed routing of the top, from the global route.
+route-top: grt-top
+	$(STAGE) -s $(call stamp,rsync,route) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
+	  -i "$(call stamp,rsync,grt) $(TOP_CONFIG)" \
+	  -o $(call results,rsync)/5_route.odb \
+	  -- "$(call orfs,rsync) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# Fill, the final database and the GDS of the top, with each partition's
+# routed GDS merged in. The SRAMs have no GDS in the kit. The top's layout
+# is made with the placed partition's abstract, which has the routed one's
+# outline, pins and obstructions.
+TOP_FINAL_VARS := ADDITIONAL_GDS=$(CURDIR)/$(PORT_FINAL_VIEWS)/rsync_port.gds GDS_ALLOW_EMPTY='fakeram.*' \
+  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_final_pre.tcl
+
+final-top: route-top views-final-port
+	$(STAGE) -s $(call stamp,rsync,final) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
+	  -i "$(call stamp,rsync,route) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_final_pre.tcl flow/scripts/save_layout.tcl" \
+	  -o $(call results,rsync)/6_final.odb -o $(call results,rsync)/6_final.gds \
+	  -- "QT_QPA_PLATFORM=offscreen $(call orfs,rsync) $(TOP_FINAL_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync,flow/scripts/save_layout.tcl,save_layout_final) IMAGE_DB=6_final.odb IMAGE_NAME=routed"
+
 # Insertion and skew at the top in each mode. Insertion into the partitions
 # adds the partition's own clk_core insertion from its clock tree run.
 PARTITION_CLOCK_LATENCY := 228
@@ -247,12 +268,13 @@ TOP_CI := $(BUILD)/rsync/results/asap7/rsync/ci
 
 ci-flow-top: floorplan-top
 	$(STAGE) -s $(call stamp,rsync,ci_gplace) -k "TIMING CORNERS,PLACEMENT" \
-	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place.tcl" \
-	  -o $(TOP_CI)/3_3_place_gp.odb \
+	  -i "$(call stamp,rsync,floorplan) $(TOP_CONFIG) $(SCAN_SCRIPTS) flow/scripts/top_lib.tcl flow/scripts/top_place.tcl flow/scripts/ci_legalize.tcl" \
+	  -o $(TOP_CI)/3_5_ci_dp.odb \
 	  -- "mkdir -p $(TOP_CI) && \
 	      cp $(call results,rsync)/1_synth.odb $(call results,rsync)/2_floorplan.odb $(call results,rsync)/2_floorplan.sdc $(TOP_CI)/ && \
-	      $(call orfs,rsync) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
-	$(call run_script,rsync,flow/scripts/ci_checks.tcl,ci_checks) FLOW_VARIANT=ci CHECK_DB=3_3_place_gp.odb
+	      $(call orfs,rsync) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	      $(call run_script,rsync,flow/scripts/ci_legalize.tcl,ci_legalize) FLOW_VARIANT=ci"
+	$(call run_script,rsync,flow/scripts/ci_checks.tcl,ci_checks) FLOW_VARIANT=ci CHECK_DB=3_5_ci_dp.odb
 
 # The partition through global placement, held to its constraints and supply.
 ci-flow: gplace-port
@@ -273,8 +295,8 @@ ci: ci-flow ci-flow-top
 	tests/xcheck/run.sh
 	$(call run_script,rsync_port,scripts/check_floorplan.tcl,check_floorplan_ci) CHECK_DB=3_3_place_gp.odb
 	signoff run signoff/rsync_port.toml --early $(call results,rsync_port)/3_3_place_gp.odb
-	$(call run_script,rsync,scripts/check_floorplan.tcl,check_floorplan_ci) FLOW_VARIANT=ci CHECK_DB=3_3_place_gp.odb
-	signoff run signoff/rsync.toml --early $(TOP_CI)/3_3_place_gp.odb
+	$(call run_script,rsync,scripts/check_floorplan.tcl,check_floorplan_ci) FLOW_VARIANT=ci CHECK_DB=3_5_ci_dp.odb
+	signoff run signoff/rsync.toml --early $(TOP_CI)/3_5_ci_dp.odb
 
 include flow/checks.mk
 
@@ -285,10 +307,9 @@ model:
 bench:
 	tests/bench/run.sh
 
-# The partition is built to GDS with its hand-off views and own checks.
-# The top's flow ends at placement so far, so its run fails on every check
-# that needs routing or a GDS.
-signoff: final-port views-final-port check-clocks-port check-vt-port place-top
+# Both levels are built to GDS, the partition with its hand-off views and
+# own checks.
+signoff: final-port views-final-port check-clocks-port check-vt-port final-top
 	signoff run signoff/rsync_port.toml
 	$(MAKE) check-scan-port
 	signoff run signoff/rsync.toml

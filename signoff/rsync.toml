@@ -31,9 +31,9 @@ name = "fakeram7_256x34"
 
 [[macro]]
 name = "rsync_port"
-lef = "build/flow/rsync_port/views/rsync_port.lef"
-gds = "build/flow/rsync_port/views/rsync_port.gds"
-lib = { slow = "build/flow/rsync_port/views/rsync_port_slow.lib", typical = "build/flow/rsync_port/views/rsync_port_typical.lib", fast = "build/flow/rsync_port/views/rsync_port_fast.lib" }
+lef = "build/flow/rsync_port/views_final/rsync_port.lef"
+gds = "build/flow/rsync_port/views_final/rsync_port.gds"
+lib = { slow = "build/flow/rsync_port/views_final/rsync_port_slow.lib", typical = "build/flow/rsync_port/views_final/rsync_port_typical.lib", fast = "build/flow/rsync_port/views_final/rsync_port_fast.lib" }
 
 # CROSSINGS
 [[crossing]]
