@@ -39,6 +39,16 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_pins u_clkmux.u_mux.u_gate_a/B]
 unset_case_analysis [get_pins u_clkmux.u_mux.u_gate_b/B]
 
+# SHIFT ARCS
+# In shift the MAC registers run on the scan_clk pin through the DFT mux.
+# The DFT controls are left free and scan_clk is given its own pin, so the
+# MAC and scan pins also get arcs against scan_clk, which the top's shift
+# mode times once it disables the MAC clock pins' arcs.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [all_clocks]
+
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
