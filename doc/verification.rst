@@ -236,8 +236,10 @@ Runs
        to 24 ns after (at least three within 1 ns), 120 returns against a
        fifth successor that goes to an overflow entry last written with
        another key (0.2 ns steps), RET_LIFE expiry, returns across the
-       timeout of five overflow entries of their key (18 trials, below), and
-       a second hit in one flow followed by late successors of the first.
+       timeout of five overflow entries of their key (18 trials, below),
+       six rounds of chains that fill the overflow and time out with no
+       return (below), and a second hit in one flow followed by late
+       successors of the first.
      - R1, R2, S2
    * - sets
      - ``+test=sets``
@@ -316,6 +318,22 @@ base (625 ns) apart, so each meets the ticks in the same phase. The check is
 the model's order check above: a packet of the key must not leave while an
 older one of the key is held or queued, which rules 2 and 5 require whether
 the return releases the older packets as hits or their timeouts do.
+
+The hold run then fills the overflow with chains that time out with no
+return. Each of six rounds sends four successors of each of its keys, which
+fill a set of their own, and then one chain of overflow entries for each key,
+so that the chains of a round take all 16 entries of rule 6 and are taken
+within a tick or two. The chain lengths of the rounds are 5, 5 and 6; 2, 5, 5
+and 4; 3, 6 and 7; 1, 7 and 8; 4, 5 and 7; and 6 and 10. Entries are taken
+lowest free first, so chains of five or more start at 11 different entries.
+Every packet leaves by its timeout, and the model's order check holds each
+key's packets to intake order (rule 5). A table that marks expired entries
+in index order from a moving pointer releases a chain out of order whenever
+the pointer stands past the chain's first entry when the chain expires.
+With the overflow module of the RTL before 869743d, whose scan stepped
+through the indices, four of the six rounds fail (22 order errors, in chains
+starting at entries 10, 7, 3 and 0), besides the one trial of the sweep above
+(2 errors). On the RTL of 869743d every round passes.
 
 The sets run holds 19 successors of one predecessor in a set of bank 0 and
 15 overflow entries, and four in a set of bank 1. Each trial puts a

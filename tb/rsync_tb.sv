@@ -2019,6 +2019,9 @@ module rsync_tb;
     // a return as a chain of overflow entries times out
     expiry_sweep();
 
+    // chains that fill the overflow and time out with no return
+    chain_rounds();
+
     // a second hit in a flow keeps the first return's record
     begin
       rx_item first;
@@ -2088,6 +2091,44 @@ module rsync_tb;
     end
     wait (expiry_done == TRIALS);
     wait_quiet();
+  endtask
+
+  // OVERFLOW CHAINS THAT TIME OUT WITH NO RETURN
+  // Each round fills the four ways of one set for each of its keys, then all
+  // 16 overflow entries with one chain of each key, sent back to back so that
+  // the chains time out within a tick or two. No return comes, so every packet
+  // leaves by its timeout, and each key's packets leave in intake order
+  // (rule 5). Entries are taken lowest free first, so chains of five or more
+  // start at eleven different entries over the six rounds.
+  task automatic chain_round(int lengths[$], ref bit [8:0] set_bits);
+    rx_item frames [$];
+    source_item last;
+    foreach (lengths[key]) begin
+      frames.push_back(make_return(key % 4, set_bits));
+      set_bits = set_bits + 9'd53;
+      for (int index = 0; index < 4; index++) begin
+        send(successor((key % 4) ^ 2, frames[key], key % 4, 600 + 32 * key + index));
+      end
+    end
+    foreach (lengths[key]) begin
+      for (int index = 0; index < lengths[key]; index++) begin
+        last = successor((key % 4) ^ 2, frames[key], key % 4, 604 + 32 * key + index);
+        send(last);
+      end
+    end
+    wait_taken(last);
+    wait_quiet();
+  endtask
+
+  task automatic chain_rounds();
+    bit [8:0] set_bits;
+    set_bits = 9'($urandom());
+    chain_round('{5, 5, 6}, set_bits);
+    chain_round('{2, 5, 5, 4}, set_bits);
+    chain_round('{3, 6, 7}, set_bits);
+    chain_round('{1, 7, 8}, set_bits);
+    chain_round('{4, 5, 7}, set_bits);
+    chain_round('{6, 10}, set_bits);
   endtask
 
   // FULL SETS, OVERFLOW AND STALLS
