@@ -59,3 +59,9 @@ T8,rsync,33dc721,global route (first run with BUFx2 hold cells; stopped by the s
 T8,rsync,33dc721,global route,rate100,-13.9,-86.1,3.7,0,,,120924,t8_top_global_route.rst,,
 T8,rsync,33dc721,global route read afresh,rate100,-82.7,-2944.0,-2.6,0,,,120924,t8_top_global_route.rst,,
 T8,rsync,33dc721,global route read afresh,rate50,-138.6,-138.6,-119.0,0,,,120924,t8_top_global_route.rst,,
+P11,rsync_port,042c718,placed,rate100,9.9,0.0,-0.4,0,,,,p11_partition_signoff.rst,,
+P11,rsync_port,042c718,placed,rate50,132.9,0.0,-0.4,0,,,,p11_partition_signoff.rst,,
+P11,rsync_port,042c718,global route,rate100,1.2,0.0,8.0,0,,,,p11_partition_signoff.rst,,
+P11,rsync_port,042c718,routed with ECO and extracted (sign-off),rate100,5.5,0.0,1.6,0,0,3161.6,19209,p11_partition_signoff.rst,188.8,44.4
+P11,rsync_port,042c718,routed with ECO and extracted (sign-off),rate50,82.4,0.0,1.6,0,0,3161.6,19209,p11_partition_signoff.rst,188.8,44.4
+P11,rsync_port,042c718,routed with ECO and extracted (sign-off),shift,127.8,0.0,7.8,0,0,3161.6,19209,p11_partition_signoff.rst,,
