@@ -1,0 +1,76 @@
+T9: the top routed with the age-order match
+===========================================
+
+The top ran the whole flow from synthesis at commit 869743d (the overflow
+timeout scan in age order), on the placed abstract of the partition of run
+P11, with ``make grt-top``, then ``make route-top`` and ``make final-top``
+at ce662dc, all at 8 threads. The final stage merges the routed
+partition's GDS of P11. The stage inputs of synthesis to global route are
+the same at both commits.
+
+Placement, tree and global route
+--------------------------------
+
+Synthesis gave 113,633 cells (3.5 minutes), global placement took 32
+minutes, the tree stage with its repair 13 and the rate100 hold session 2,
+and global routing with its repair 31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, slow corner
+     - setup WNS
+     - setup TNS
+     - hold WNS (fast)
+     - cells
+   * - placed, rate100 and rate50
+     - -24.8 ps
+     - -59.6 ps
+     - -9.5 ps
+     - 116,472
+   * - tree with repair and the rate100 hold session
+     - -14.6 ps
+     -
+     - -0.2 ps
+     -
+   * - global route (no overflow, 1,407 mm)
+     - -28.3 ps
+     - -1,868.9 ps
+     - -0.2 ps
+     - 121,058
+
+At placement the worst paths are ``src_phase`` (-24.8 ps, from the clock
+generator's flop to the west edge) and the configuration pins of
+partition 3 (-21.9 ps), both bounded at 833 ps. At global route the worst
+path runs from the bank's same-set flag through the overflow entries'
+match and timeout mark into their state (21 levels, -28.3 ps). In T8 the
+source captures were the worst paths at global route; whether the change of
+869743d lengthened this one was not read.
+
+From ``scripts/clock_report_top.tcl`` on the tree's database, with the
+routed partition's 188.8 ps::
+
+    clk_core       slow   partition       4    446.0    447.2    446.6   1.2  skew met, 636.2 into partitions: met
+    clk_core       slow   tree        17276    475.9    540.4    513.3  64.5  skew met, INSERTION MISSED
+    clk_core_div2  slow   partition       4    594.2    595.4    594.8   1.2  skew met, 784.4 into partitions: MISSED
+    hclk           slow   tree          133   1248.3   1358.1   1259.7 109.8  SKEW MISSED
+
+Detailed route
+--------------
+
+Detailed routing took 70 minutes and ended with 7 markers, all M4 metal
+spacing between an SRAM and the ``read_data[0]`` wire of the SRAM beside
+it, at the same height (y = 203.66 um) in seven of the band's SRAMs::
+
+    violation type: Metal Spacing
+      srcs: inst:u_match.u_bank0.u_way3.u_sram net:u_match.u_bank0.u_way2.read_data\[0\]
+      bbox = (232.9640, 203.6640) - (232.9880, 203.7120) on Layer M4
+
+Total wire length is 1,185.6 mm.
+
+Not done or not checked
+-----------------------
+
+- The 7 routing markers were not repaired.
+- No shift-mode hold repair runs at the top, and rate50 keeps the
+  ``src_phase`` and ``rst_core_n`` misses of T8.
