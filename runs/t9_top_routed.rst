@@ -66,11 +66,17 @@ it, at the same height (y = 203.66 um) in seven of the band's SRAMs::
       srcs: inst:u_match.u_bank0.u_way3.u_sram net:u_match.u_bank0.u_way2.read_data\[0\]
       bbox = (232.9640, 203.6640) - (232.9880, 203.7120) on Layer M4
 
-Total wire length is 1,185.6 mm.
+Total wire length is 1,185.6 mm. The SRAMs of each column are stacked with
+no gap: ``u_way2`` spans 203.664 to 245.664 um and ``u_way3`` below it
+161.664 to 203.664 um, both with their left edge at 232.964 um. The upper
+SRAM's lowest pin, ``read_data[0]``, lies at the shared edge, so its M4
+wire cannot keep its spacing to the lower SRAM's obstruction. A vertical
+gap of a few tracks between stacked SRAMs in the macro placement is the
+fix, and needs a new floorplan.
 
 Not done or not checked
 -----------------------
 
-- The 7 routing markers were not repaired.
+- The 7 routing markers were not repaired; no ECO can move the pins.
 - No shift-mode hold repair runs at the top, and rate50 keeps the
   ``src_phase`` and ``rst_core_n`` misses of T8.

@@ -282,7 +282,7 @@ if {$top} {
     fail "[llength $srams] SRAMs, not 22"
   }
   proc pin_side {inst} {
-    return [expr {[$inst getOrient] eq "MY" ? "east" : ([$inst getOrient] eq "R0" ? "west" : "none")}]
+    return [expr {[$inst getOrient] in {MY R180} ? "east" : ([$inst getOrient] in {R0 MX} ? "west" : "none")}]
   }
   proc parent {name} {
     return [join [lrange [split $name .] 0 end-2] .]

@@ -45,14 +45,18 @@ foreach name $partitions {
 # One 84 um band along the north edge, on a multiple of the M4 pitch so that
 # the macro pins sit on tracks. A macro placed MY has its pins on its east
 # edge, R0 on its west edge: facing macros share one pin channel, and backs
-# abut.
+# abut. The upper macro of a stack is mirrored about its horizontal axis
+# (MX or R180), since its lowest pin lies 48 nm above its bottom edge and
+# its wire could not keep the M4 spacing to the macro below (seven markers
+# in run T9). Mirrored, the pins nearest the shared edge on both sides are
+# the clock pins, 312 nm from it.
 set band_ly [expr {floor(($core_uy - 84.0) / 0.048) * 0.048}]
 set channel $::env(SRAM_CHANNEL)
 set x [snap [expr {$core_lx + $::env(SRAM_WEST_GAP)}] 0.054]
 
 # Link banks, stacked, with pins west toward the intake
 set links [macros_of fakeram7_256x34]
-place [lindex $links 0] $x [expr {$band_ly + 42.0}] R0
+place [lindex $links 0] $x [expr {$band_ly + 42.0}] MX
 place [lindex $links 1] $x $band_ly R0
 set x [expr {$x + 8.93}]
 
@@ -75,9 +79,9 @@ foreach {first second third fourth} [macros_of fakeram_256x64 u_flow.*] {
 }
 foreach cluster $clusters {
   lassign $cluster first second third fourth
-  place $first $x [expr {$band_ly + 42.0}] MY
+  place $first $x [expr {$band_ly + 42.0}] R180
   place $second $x $band_ly MY
-  place $third [expr {$x + 16.72 + $channel}] [expr {$band_ly + 42.0}] R0
+  place $third [expr {$x + 16.72 + $channel}] [expr {$band_ly + 42.0}] MX
   place $fourth [expr {$x + 16.72 + $channel}] $band_ly R0
   set x [expr {$x + 2 * 16.72 + $channel}]
 }
