@@ -65,3 +65,8 @@ P11,rsync_port,042c718,global route,rate100,1.2,0.0,8.0,0,,,,p11_partition_signo
 P11,rsync_port,042c718,routed with ECO and extracted (sign-off),rate100,5.5,0.0,1.6,0,0,3161.6,19209,p11_partition_signoff.rst,188.8,44.4
 P11,rsync_port,042c718,routed with ECO and extracted (sign-off),rate50,82.4,0.0,1.6,0,0,3161.6,19209,p11_partition_signoff.rst,188.8,44.4
 P11,rsync_port,042c718,routed with ECO and extracted (sign-off),shift,127.8,0.0,7.8,0,0,3161.6,19209,p11_partition_signoff.rst,,
+T9,rsync,869743d,placed,rate100,-24.8,-59.6,-9.5,,,16348.1,116472,t9_top_routed.rst,,
+T9,rsync,869743d,placed,rate50,-24.8,-59.6,-9.5,,,16348.1,116472,t9_top_routed.rst,,
+T9,rsync,869743d,clock tree with setup and hold repair and a rate100 hold session,rate100,-14.6,,-0.2,,,,,t9_top_routed.rst,540.4,64.5
+T9,rsync,869743d,global route,rate100,-28.3,-1868.9,-0.2,0,,,121058,t9_top_routed.rst,,
+T9,rsync,869743d,detailed route,rate100,,,,0,7,,,t9_top_routed.rst,,

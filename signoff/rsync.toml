@@ -35,6 +35,30 @@ lef = "build/flow/rsync_port/views_final/rsync_port.lef"
 gds = "build/flow/rsync_port/views_final/rsync_port.gds"
 lib = { slow = "build/flow/rsync_port/views_final/rsync_port_slow.lib", typical = "build/flow/rsync_port/views_final/rsync_port_typical.lib", fast = "build/flow/rsync_port/views_final/rsync_port_fast.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every register access gets an OKAY response, so HRESP is tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "only word accesses are defined, so the byte address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken on HTRANS[1] alone, since SEQ and NONSEQ are served alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+         "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable field is ten bits (TIMEOUT and RET_LIFE), so write data above bit 9 is not stored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
