@@ -60,31 +60,42 @@ names = ["ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
 reason = "the widest writable field is ten bits (TIMEOUT and RET_LIFE), so write data above bit 9 is not stored"
 
 # CROSSINGS
+# Names are those of the final netlist, where the partitions are hardened
+# blocks: a crossing into a partition pin ends at the block's own
+# synchronizers, which the partition's sign-off checks.
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_rate50", "rate50_core"]
-reason = "rate bit into the core root mux, the source phase and the core, each in its own synchronizer, and its state back to STATUS"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.read_request", "u_regs.core_read_acknowledge", "u_regs.clear_request", "u_regs.core_clear_acknowledge"]
-reason = "four-phase handshakes of counter reads and table clears between hclk and the core"
+from = ["u_regs.cfg_rate50", "u_regs.u_core.u_rate_sync.q", "u_regs.read_request", "u_regs.clear_request",
+        "u_regs.u_core.read_acknowledge", "u_regs.u_core.clear_acknowledge"]
+reason = "rate bit into the core root mux, the source phase and the core, each in its own synchronizer, its state back to STATUS, and the four-phase handshakes of counter reads and table clears between hclk and the core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.read_index", "u_regs.read_value"]
+from = ["u_regs.read_index", "u_regs.u_core.read_value"]
 reason = "counter index and value, held while the read handshake that samples them is open"
 
 [[crossing]]
 scheme = "static"
-from = ["cfg_timeout_us", "cfg_ret_life_us"]
+from = ["u_regs.cfg_timeout_us", "u_regs.cfg_ret_life_us"]
 reason = "timeout and lifetime registers change only while no traffic flows, and are converted to ticks in the core directly"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_reset_n"]
-modes = ["shift"]
-reason = "core reset release from the raw clk_core flop into the root domain's reset synchronizer while the root carries scan_clk"
+scheme = "static"
+from = ["u_regs.cfg_port_hash_mask", "u_regs.cfg_port_pace_en", "u_regs.cfg_port_rate50"]
+to = ["u_port*.cfg_*"]
+reason = "partition configuration, written only while no traffic flows; the rate bit enters each partition's MAC clock mux through that mux's own synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan_in is idle outside shift, and the partitions' chains take it only with scan_en high"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_mac0_n", "rst_mac1_n", "rst_mac2_n", "rst_mac3_n"]
+to = ["u_port*.rst_mac_n"]
+reason = "each partition synchronizes its MAC reset in its MAC clocks inside, where its own sign-off checks the chain"
 
 [[crossing]]
 scheme = "reset"
