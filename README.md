@@ -17,16 +17,22 @@ is hardened once and placed four times.
 **Status: the partition is signed off; the top is not.** The partition
 `rsync_port` passes the whole sign-off (SIGNOFF PASS, run P11: layout of
 the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
-rate100, rate50 and shift at every corner. The top `rsync` is placed,
-treed and globally routed without overflow (run T9 at commit 869743d,
-setup -28.3 ps at global route) and is being routed in detail; it has no
-GDS and no sign-off run yet.
+rate100, rate50 and shift at every corner. The top `rsync` is routed to GDS
+with the routed partition merged (run T9: flow at 869743d, route and final
+stage at ce662dc and f17c88f), with 7 routing markers left between stacked
+SRAMs; its first complete sign-off run is recorded in `runs/t9_top_routed.rst`
+with every group it reached.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
 The routed partition of run P11, 102 x 52 um, with the MAC pins on the
-south edge and the core pins on the north edge. The placed top of run T2 is
-`doc/images/rsync_placed.png`.
+south edge and the core pins on the north edge.
+
+![Routed top](doc/images/rsync_routed.png)
+
+The routed top of run T9, 453 x 247 um: the SRAM band along the north edge,
+the keep-out in the northeast corner, the four partitions along the south
+edge and the source and register pins on the west edge.
 
 ## Targets and results
 
@@ -51,9 +57,9 @@ rest on the SRAMs' typical-only views are estimates.
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
 | top setup, SS | -42 ps at placement | -24.8 ps placed, -28.3 ps at global route (rate100) | run T9, 869743d | met at placement |
-| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 448 to 544 ps (96 ps skew), 675 ps into partitions | run T8, 33dc721 | partitions met, insertion and skew open |
-| top cells (synthesized) | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 | flow synthesis of 869743d (T9) | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | global route without overflow (T9); detailed routing started | T9 | open |
+| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 475.9 to 540.4 ps (64.5 ps skew), 636.2 ps into partitions in rate100, 784.4 ps in rate50 (tree stage, SS) | run T9, 869743d | skew met; insertion and rate50 into partitions open |
+| top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed, 1,185.6 mm, 7 M4 spacing markers between stacked SRAMs; GDS with the partitions merged; equivalence passes | T9 | open |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -81,18 +87,25 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- The top has no routed database, GDS or complete sign-off run. Run T9
-  places it at -24.8 ps and routes it globally without overflow at -28.3 ps
-  (worst path into the overflow entries' state). `make route-top` and
-  `make final-top` carry it to GDS with the routed partition's GDS merged.
+- The top (T9) is routed with 7 M4 spacing markers, where the upper SRAM
+  of each stack has its lowest pin 48 nm above the edge that it shares with
+  the SRAM below. The floorplan now mirrors the upper SRAM of each stack
+  (82d181b), which puts the clock pins 312 nm from the shared edge on both
+  sides; that floorplan passes the CI floorplan check but has not been
+  routed. Its sign-off run failed size and structure (since given `[[allow]]`
+  entries for the AHB inputs that word-only accesses leave unread) and
+  crossings (since renamed to the final netlist's registers); the groups
+  it reached are listed in the run record, and none of the new entries has
+  been checked by a run.
 - At the top, rate50 misses on `src_phase` (setup, -99.4 ps in T8) and on
   `rst_core_n` into the partitions (hold, -144.9 ps in T8), because both
   leave the clock generator's raw clk_core flops while their budgets or
   captures follow the divided root. Both need a change of launch point in
   the RTL or a written exception, and neither is made. Shift hold at the
   top is not repaired by the flow.
-- Register skew (96 ps) and insertion (544 ps) at the top miss 80 ps and
-  420 ps (T8).
+- Register insertion at the top is 540.4 ps against 420 ps, and the
+  partitions' clk_core in rate50 arrives 784.4 ps into them against 700 ps
+  (T9, tree stage); register skew (64.5 ps) meets 80 ps.
 - Line rate is 98.9% in the workload run. In that run a bank spends 24% of
   its cycles on lookups, 20% on intakes, 23% on write-backs and 13% on
   scrubs; with an ideal second write port (bench build only) every port
