@@ -74,6 +74,34 @@ wire cannot keep its spacing to the lower SRAM's obstruction. A vertical
 gap of a few tracks between stacked SRAMs in the macro placement is the
 fix, and needs a new floorplan.
 
+Sign-off
+--------
+
+The whole sign-off was started on the final database at f17c88f
+(``signoff run signoff/rsync.toml -j 8``) and stopped after 50 minutes,
+when its DRC had finished 24 of 230 windows, which puts the whole deck at
+about seven hours on this machine. The groups it had finished::
+
+    FAIL  size         1 of 2 items passed
+          fail cells: 1.0327e+05 cells (at most 54000), buffers and ties aside; 36000 planned
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    FAIL  structure    4 of 6 items passed
+          fail constant_output: ahb_hresp
+          fail unread_input: 25 unread inputs: ahb_haddr[0], ahb_haddr[1], ahb_htrans[0], ahb_hwdata[10] ...
+    PASS  equiv        6 of 6 items passed
+    FAIL  crossings    2 of 10 items passed
+
+The structure misses are the interface's own: every response is OKAY,
+only word accesses are defined and no writable field is wider than ten
+bits. They are listed under ``[[allow]]`` with those reasons. The crossing
+entries named registers of the synthesized netlist (``u_regs.read_value``
+where the final netlist has ``u_regs.u_core.read_value``), and crossings
+into the hardened partitions' configuration, scan and MAC reset pins had no
+entry; the entries now follow the final netlist. A second run without DRC,
+gate-level simulation and mutants, at the commit of those entries, is
+recorded below.
+
 Not done or not checked
 -----------------------
 
