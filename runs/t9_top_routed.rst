@@ -102,9 +102,43 @@ entry; the entries now follow the final netlist. A second run without DRC,
 gate-level simulation and mutants, at the commit of those entries, is
 recorded below.
 
+A second run at commit ec05c15, on the same database, left out DRC,
+gate-level simulation, mutants, bench and coverage (``signoff run
+signoff/rsync.toml -j 8 --only lock,size,structure,crossings,placement,
+macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,
+electrical,sdc,constrained,exceptions,levels``)::
+
+    FAIL  size         1 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    11 of 11 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   9 of 19 items passed
+          fail slew/rate100/SS: 6 pins over; worst clkbuf_0_clk_fabric/A 0.5189 ns (at most 0.32)
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: clk_core
+    FAIL  slack        42 of 60 items passed
+          fail setup/rate100/SS: -0.064097 ns, u_buffer.granted_bank[0]$_DFFE_PP_/QN to
+               u_release.g_port[0].u_port.fifo_data[386]$_DFFE_PP_/D; 441 of 38199 endpoints miss
+          fail hold/rate100/SS: -0.11842 ns, mac2_rx_tkeep[15] to u_port2/mac_rx_tkeep[15]; 591 of 38104 endpoints miss
+          fail hold/rate50/FF: -0.1325 ns, u_clkgen.core_reset_n$_SDFF_PN0_/QN to u_port3/rst_core_n
+          fail output_setup/rate50/SS: -0.029182 ns, u_clkgen.src_phase$_DFF_P_/QN to src_phase
+    PASS  corners      14 of 14 items passed
+
+The hold misses on the MAC inputs come from the views: the top was placed,
+treed and repaired with the placed partition's Liberty views and is timed
+here with the routed partition's. Each miss with its figure is in
+``signoff/pending``.
+
 Not done or not checked
 -----------------------
 
 - The 7 routing markers were not repaired; no ECO can move the pins.
 - No shift-mode hold repair runs at the top, and rate50 keeps the
   ``src_phase`` and ``rst_core_n`` misses of T8.
+- DRC (about seven hours on this machine in 230 windows), gate-level
+  simulation and mutants did not run on this layout; the top's mutants ran
+  at RTL level on the bench of ca66055 outside this run.
+- Flat timing across both levels, the IR sum and the scan flush of the top
+  were not run on this layout.
