@@ -20,8 +20,10 @@ the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
 rate100, rate50 and shift at every corner. The top `rsync` is routed to GDS
 with the routed partition merged (run T9: flow at 869743d, route and final
 stage at ce662dc and f17c88f), with 7 routing markers left between stacked
-SRAMs; its first complete sign-off run is recorded in `runs/t9_top_routed.rst`
-with every group it reached.
+SRAMs. Its sign-off without DRC, gate-level simulation and mutants (at
+ec05c15) passes structure, crossings, placement, grid, LVS, parasitics,
+corners, power, IR, macros, exceptions, SDC and levels, and fails size,
+routing, slack, clocks, electrical and constrained (`runs/t9_top_routed.rst`).
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -49,7 +51,7 @@ rest on the SRAMs' typical-only views are estimates.
 | latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, P11 sign-off | met on RTL |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, ca66055; P11 sign-off (18 of 18 items) | met |
 | coverage, lines and branches | 90% | top 99.6% and 99.0%; partition 100% and 100% | signoff `--only coverage`, ca66055; P11 sign-off | met |
-| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (P11 sign-off); top 24 and 17 at RTL 1ff619d, not run since | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
+| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (P11 sign-off); top 23 and 17 at RTL 9db9817, bench ca66055 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
 | partition setup, SS | -42 ps at placement, 0 at sign-off | +9.9 ps placed; +5.5 ps rate100, +82.4 ps rate50, +127.8 ps shift, extracted | P11 | met |
 | partition hold | 0 at sign-off | +1.6 ps rate100 and rate50 (FF); shift +15.3, +13.0 and +7.8 ps (SS, TT, FF) | P11 | met |
@@ -59,7 +61,7 @@ rest on the SRAMs' typical-only views are estimates.
 | top setup, SS | -42 ps at placement | -24.8 ps placed, -28.3 ps at global route (rate100) | run T9, 869743d | met at placement |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 475.9 to 540.4 ps (64.5 ps skew), 636.2 ps into partitions in rate100, 784.4 ps in rate50 (tree stage, SS) | run T9, 869743d | skew met; insertion and rate50 into partitions open |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed, 1,185.6 mm, 7 M4 spacing markers between stacked SRAMs; GDS with the partitions merged; equivalence passes | T9 | open |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed, 1,185.6 mm, 7 M4 spacing markers between stacked SRAMs; GDS with the partitions merged; equivalence and LVS pass; IR drop 2.15% at 165.0 mW (workload, TT; an estimate, since the SRAM views are typical only); DRC not run (about seven hours) | T9 sign-off | open |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -95,8 +97,16 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   routed. Its sign-off run failed size and structure (since given `[[allow]]`
   entries for the AHB inputs that word-only accesses leave unread) and
   crossings (since renamed to the final netlist's registers); the groups
-  it reached are listed in the run record, and none of the new entries has
-  been checked by a run.
+  it reached are listed in the run record. A second run passes structure
+  and crossings with those entries. It fails setup (-64.1 ps at SS, 441
+  endpoints), hold on the MAC inputs into the partitions (-118.4 ps, the
+  top having been repaired against the placed partition's views rather
+  than the routed ones), slew on the hclk fabric tree, and `constrained`:
+  the partitions' views now clock their chains from `scan_clk`, which has
+  no clock or input delay in the rate modes. A case analysis of 0 on
+  `scan_clk` outside shift is the intended fix and has not been run.
+  DRC, gate-level simulation, flat timing, the IR sum and the top's scan
+  flush have not run on this layout.
 - At the top, rate50 misses on `src_phase` (setup, -99.4 ps in T8) and on
   `rst_core_n` into the partitions (hold, -144.9 ps in T8), because both
   leave the clock generator's raw clk_core flops while their budgets or
@@ -120,12 +130,14 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   the size check allows. `scripts/top_size.sh` counts them by instance and
   register (`doc/spec.rst`, Top size). Run S1 lists the reductions with
   their estimates; none of them reaches the bar.
-- The top's mutant check caught 24 of 30 mutants against the bar of 26
-  (control 17 of 20) at RTL 1ff619d; it has not run on the current RTL and
-  bench, and the top's mutants are not in CI (31 minutes on three threads).
+- The top's mutant check catches 23 of 30 mutants against the bar of 26
+  (control 17 of 20) at RTL 9db9817 with the bench of ca66055. One survivor
+  is shown equivalent and the others need runs past the bench's 40 s or
+  inputs that the interface does not define (`doc/verification.rst`). The
+  top's mutants are not in CI (37 minutes on three threads).
 - The clock generator's divider gets a known phase in the four-state check
   only because Icarus takes the else branch of an unknown condition.
-- CI takes about 45 minutes on a busy machine, against an aim of 20.
+- CI passed at 5936934 in 43 minutes on a busy machine, against an aim of 20.
 - RTL freeze is not declared: the top has no complete sign-off run.
 
 ## Tools
