@@ -25,7 +25,7 @@ PORT_VIEWS := $(BUILD)/rsync_port/views
 
 .PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
         cts-port grt-port route-port eco-port final-port route-top final-top views-final-port check-clocks-port check-vt-port \
-        synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
+        top-views synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
         ci ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
 all: place-top
@@ -177,9 +177,17 @@ check-vt-port: final-port
 	$(call run_script,rsync_port,scripts/vt_share.tcl,vt_share_final) FLOW_VARIANT=final VT_DB=6_final.odb VT_SHARE_MAX=28
 
 # TOP
-synth-top: liberty views-port
+# The top reads the routed partition's views (TOP_VIEWS = views_final); CI
+# reads the placed partition's (views).
+TOP_VIEWS ?= views_final
+export TOP_VIEWS
+
+top-views:
+	$(MAKE) --no-print-directory $(if $(filter views,$(TOP_VIEWS)),views-port,views-final-port)
+
+synth-top: liberty top-views
 	$(STAGE) -s $(call stamp,rsync,synth) -k SYNTHESIS \
-	  -i "$(call rtl,rsync) $(TOP_CONFIG) constraints/rsync.sdc constraints/rsync_rate100.sdc $(SYNTH_SCAN_SCRIPTS) $(call stamp,rsync_port,views)" \
+	  -i "$(call rtl,rsync) $(TOP_CONFIG) constraints/rsync.sdc constraints/rsync_rate100.sdc $(SYNTH_SCAN_SCRIPTS) $(call stamp,rsync_port,$(TOP_VIEWS))" \
 	  -o $(call results,rsync)/1_synth.odb \
 	  -- "$(call orfs,rsync) clean_synth do-yosys-canonicalize do-yosys do-1_synth"
 
@@ -289,6 +297,7 @@ check-floorplan: place-port place-top
 # sign-off checks, and the top's early sign-off checks on its synthesized
 # netlist. The mutant checks stay out: they take 15 min (partition) and 31 min
 # (top) on three threads.
+ci: export TOP_VIEWS = views
 ci: ci-flow ci-flow-top
 	signoff run signoff/rsync_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_port_bench
 	signoff run signoff/rsync.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench

@@ -69,6 +69,9 @@ if {$mode eq "shift"} {
   # Functional: the DFT muxes pass the functional roots and the scan flops take D
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+  # The tester holds scan_clk low outside shift, so the partitions' scan
+  # clock pins and the DFT muxes' scan inputs are static
+  set_case_analysis 0 [get_ports scan_clk]
 
   # The core root mux is held on one side by its gate enables, because the
   # rate bit only reaches them through the mux's own synchronizers.

@@ -1,13 +1,17 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # DESIGN
-# The partition's RTL is left out: the four instances are the placed
-# partition's abstract, whose Liberty view gives synthesis the port list.
+# The partition's RTL is left out: the four instances are the partition's
+# abstract, whose Liberty view gives synthesis the port list. The top is
+# built on the routed partition's views, so that its repairs see the
+# partition's real clock-to-output and hold; CI, which has no routed
+# partition, reads the placed one's (TOP_VIEWS = views).
 export DESIGN_NAME = rsync
 export DESIGN_NICKNAME = rsync
 export VERILOG_FILES = $(filter-out %/rsync_port.sv $(PROJECT_DIR)/rtl/port_%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_DIR)/flow/rsync/flow.sdc
-PORT_VIEWS = $(PROJECT_DIR)/build/flow/rsync_port/views
+TOP_VIEWS ?= views_final
+PORT_VIEWS = $(PROJECT_DIR)/build/flow/rsync_port/$(TOP_VIEWS)
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PORT_VIEWS)/rsync_port.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PORT_VIEWS)/rsync_port_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(PORT_VIEWS)/rsync_port_slow.lib
