@@ -217,8 +217,11 @@ Runs
        traffic. A MAC reset at every word of a ten-word frame, and inside a
        received frame whose tail would give the signatures of waiting packets
        if parsed. rst_core_n at words 0 to 5 of a frame leaving a MAC while a
-       source packet is cut, and in traffic. Source and MAC accesses stand in
-       the first cycle after each reset.
+       source packet is cut, and in traffic. A core reset and then a MAC
+       reset inside one received frame, which is held between the two, and
+       a MAC reset after returns that CLEAR.TABLES has forgotten, whose
+       successors must keep waiting. Source and MAC accesses stand in the
+       first cycle after each reset.
      - R7, R8, S3
    * - reset_all
      - ``+test=reset_all +verilator+rand+reset+2``
@@ -301,9 +304,11 @@ Overflow entries at their timeout and at a stall
 ------------------------------------------------
 
 Two sweeps aim at the overflow entries where their release meets other
-operations in the same few cycles. Both fail on the RTL of 0ceeb18. With the
-match fixes of 1c0337f and 9dc283c the stall sweep passes and the timeout
-sweep still fails in one trial (see Checks that failed or were not run).
+operations in the same few cycles, and a third phase lets full chains of
+overflow entries time out alone. All three pass on the RTL of 869743d. The
+two sweeps failed on the RTL of 0ceeb18, and the timeout sweep kept failing
+one trial until the timeout scan took the oldest waiting entry in place of
+stepping through the indices (869743d).
 
 The hold run sends, in each of 18 trials, four successors of a return that
 is held back, which fill a set of their own, and 200 ns later five more,
@@ -468,23 +473,30 @@ it stands in the top's bench, so its figures come from the same twelve runs.
      - bench, RTL
      - out folder
    * - top (``rsync``)
-     - 1884 of 1906 (98.8%)
-     - 738 of 750 (98.4%)
-     - 0e734e5, with the match edits of feb0378 in progress
-     - build/signoff/verif2_cov_top
+     - 2017 of 2025 (99.6%)
+     - 761 of 769 (99.0%)
+     - ca66055, RTL 9db9817
+     - build/signoff/y_top_cov
    * - partition (``rsync_port``)
-     - 434 of 434 (100%)
-     - 188 of 188 (100%)
-     - 46ea0b1 (with a clear check since dropped), RTL as for the mutants
-     - build/signoff/verif2_cov_port
+     - 438 of 438 (100%)
+     - 190 of 190 (100%)
+     - ca66055, RTL 9db9817
+     - build/signoff/y_port_cov
 
-Both levels stand above the 90% bar without exclusions. What the top's runs
-do not reach is small: the scrubber's rare arms in ``rsync_flow`` (a second
-queued flow-state write, a write that meets a dead row), an intake of more
-than 25 beats, the age counter of the late flag at its top value (reached
-only by the hold behind ``+late_hold``), a purge that meets a frame in
-flight, and single arms of the match bank's issue select, the batch's
-overflow source and the counter read of an unlisted index.
+Both levels stand above the 90% bar without exclusions. The top's runs leave
+eight points, each a single arm:
+
+- in ``rsync_flow``, a lookup that meets the second queued flow-state write,
+  and the scrubber's wait counter at its top value;
+- an intake of more than 25 beats;
+- a count of more than 16 dropped returns waiting for the RET_DROPPED event;
+- a purge that meets a frame in flight;
+- a fast scrub issued in an otherwise idle cycle of a match bank, a batch
+  that steps past its packet released at once, and the counter read of an
+  unlisted index.
+
+The figures before the overflow fixes were 98.8% and 98.4% at the top (bench
+0e734e5) and 100% at the partition (bench 46ea0b1).
 
 An earlier partition coverage run on the bench of 0e734e5 stopped with an
 error: in its coverage build, reset_alone read a null source handle at a core
@@ -537,10 +549,35 @@ tests every such handle in a condition of its own (46ea0b1).
      - pass
      - 46ea0b1, partition RTL as in feb0378
      - build/signoff/verif2_mut_port (915 s)
+   * - top
+     - 23 of 30
+     - 17 of 20
+     - fail
+     - ca66055, RTL 9db9817
+     - build/signoff/y_top_mut (2,212 s)
+   * - partition
+     - 29 of 30, 1 proved equivalent and replaced
+     - 17 of 20
+     - pass
+     - ca66055, RTL 9db9817
+     - build/signoff/y_port_mut (1,344 s)
+   * - partition
+     - 30 of 30, 1 proved equivalent and replaced
+     - 18 of 20
+     - pass
+     - the reset_alone tests below, RTL 9db9817
+     - build/signoff/y_port_mut2 (1,120 s)
 
-Survivors at the top, numbered as in ``mutants/mutants.csv`` of
-build/signoff/v_top_mut3, and what answers them (the runs before b9543b9
-numbered mutant 20 as 19):
+The top's count fell from 24 to 23 with the late-flag change of 33dc721. It
+removed the age array, whose mutant 14 the pacing run had caught, and the
+draw now takes bit 7 of the time base's late range instead (mutant 7), which
+only a hold of 666 us or more can show. The run times of y_top_mut and
+y_port_mut were taken on a loaded machine.
+
+Mutants at the top, numbered as in ``mutants/mutants.csv`` of
+build/signoff/y_top_mut, with the survivors and the mutants that earlier
+tests answered (the runs before b9543b9 numbered mutant 19 as 20, and
+before 33dc721 mutant 8 was 7, 17 was 18 and 21 was 22):
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +645,16 @@ numbered mutant 20 as 19):
        change of start_ready. The sign-off proof of the whole design did not
        finish within its time.
    * - 7
+     - ``rsync_match_time``: bit 7 of the late range's upper end inverted
+     - none within the budget. The late flag of a waiting entry then comes
+       128 ticks (5.3 us) early or late, depending on bit 7 of the entry's
+       stamp, so a packet held 666 to 671 us would be flagged late before
+       its time, and one held 671 to 677 us would not be. A test needs two
+       packets held about 673 us whose stamps differ in bit 7. Such a hold
+       takes about 19 s of processor time, as the late-frame hold behind
+       ``+late_hold`` does, and the twelve runs leave 19 s of the 40 s
+       budget.
+   * - 8
      - clock gate test enable stuck at 0 (the SE pin of port 3's gate of
        header field 32 in ``port_rx_parse``)
      - none in a functional run: the interface defines test_mode only with
@@ -638,7 +685,7 @@ numbered mutant 20 as 19):
        port that leave ahead of it and the overdue packet, since either
        order of rule 7 releases it at once. The model's rule for this race
        accepts no late release.
-   * - 14
+   * - 14 (before 33dc721)
      - ``rsync_release_age``: head cell 363's age steps 0 to 3
      - caught by the pacing run since 10a0e84. The first age step comes
        223 us after the core reset, and the hold across it takes about 6 s
@@ -653,7 +700,7 @@ numbered mutant 20 as 19):
        The age array has since been removed (33dc721), and the match sets
        the late flag from its intake stamp, so this mutant is no longer
        drawn and the long pacing hold was taken out again.
-   * - 18
+   * - 17
      - ``rsync_match``: the age check of one intake slot of bank 0 takes the
        dead range of flow-state stamps as wrapped
      - caught by the flows run since b21358f. The dead range does not wrap
@@ -667,7 +714,7 @@ numbered mutant 20 as 19):
        phase, so the response meets each phase in each of four slots. The
        mutant holds a response that the word should have released, and the
        model fails the idle port.
-   * - 20
+   * - 19
      - ``port_clkmux`` of port 2: the core side ends its flush without the
        MAC side's acknowledge
      - none within the specification. The core request is held while
@@ -676,7 +723,7 @@ numbered mutant 20 as 19):
        and three core root edges, about 20 ns in rate50, well inside the
        128 ns minimum of rst_core_n with every clock running. A MAC reset
        does not stop the acknowledge.
-   * - 22
+   * - 21
      - ``rsync_regs_core``: the clear state steps between wait and done
        while the request is still seen
      - none. The acknowledge then falls one core cycle later in every other
@@ -702,12 +749,68 @@ numbered mutant 20 as 19):
        freed cell returns at most a few cycles later, which no output shows
        within the model's allowances.
 
-Survivors in the partition: 9 (a MAC reset no longer clears the receive
-parser's in-packet flag, which the flush of the cut frame already covers),
-and in control logic 94 (the core-side flush ends with the request, before
-the acknowledge), 97 (the IHL field register loads on every word) and 102
-(the pacing tuser register without reset). The partition passes both bars
-with them.
+Mutants in the partition, numbered as in ``mutants/mutants.csv`` of
+build/signoff/y_port_mut (the runs before it numbered 98 as 97 and 103 as
+102):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - answer
+   * - 9
+     - ``rsync_port``: the receive parser's in-packet flag cleared by the
+       core side's flush alone, without a MAC reset
+     - caught by the reset_alone run since the test below. The mutant
+       forgets that a frame is in progress when a core reset comes inside
+       it, so a MAC reset that follows before the frame's next word no
+       longer drops the tail, and the tail is parsed as a header. The run
+       now holds a received frame after its first word, resets the core,
+       sends successors that wait for the signature of the tail from each
+       word, resets the MAC and lets the tail come. The mutant releases one
+       of those successors before its timeout.
+   * - 94 (control)
+     - ``port_clkmux``: the core side's flush ends with its own request and
+       ignores the acknowledge of a MAC-side flush
+     - caught by the reset_alone run since the test below. In a flush that
+       the MAC side starts, the core side then reads the descriptor FIFO
+       while its read pointer is cleared and the synchronized write pointer
+       is not yet, and sends the entry in slot 0 again. The run resets a
+       MAC, receives three returns, forgets their records with
+       CLEAR.TABLES, lets successors of the three wait and resets the MAC
+       again. The mutant gives the first return again and releases its
+       successor at once.
+   * - 98 (control)
+     - ``port_rx_parse``: the IHL register loads in every cycle instead of
+       on used words
+     - equivalent, proved by ``tests/proof/rx_parse_ihl.sh``. The register
+       takes a new value from the word alone at word 0, and at word 1 of a
+       tagged frame, and holds it at every other word. A cycle without a
+       used word at those indices loads a wrong value, but the next used
+       word at the same index loads the right one before any used word
+       reads the register. The script builds the parser and a copy with
+       the mutated enable, each field clock gate written as the enable of
+       its flip-flop, clear_in_packet formed from the MAC reset as the
+       partition forms it, and test_mode low. ABC's ``pdr`` proves the
+       Yosys miter of the two from a start of zeros with every input free
+       (``Property proved``, 5 s). With the register never loading
+       (``tests/proof/rx_parse_ihl.sh never``) the same script finds a
+       difference in 4 cycles. Without the clear_in_packet and test_mode
+       constraints it finds differences that the partition cannot produce:
+       a clear outside a MAC reset, and a field gate opened by test_mode.
+   * - 103 (control)
+     - ``port_tx_pace``: mac_tx_tuser without its reset
+     - none in the bench. The register keeps its value through a MAC reset
+       only while mac_tx_tvalid is low, and the next word loads it, so
+       tuser differs only outside a transfer, where the interface does not
+       define it. The four-state check catches it: with a copy of
+       ``port_tx_pace.sv`` without that reset, ``port_xcheck_tb`` fails in
+       both rates with mac_tx_tuser unknown after reset.
+
+The partition passed both bars before these tests (29 of 30 and 17 of 20 in
+build/signoff/y_port_mut) and passes with 30 of 30 and 18 of 20 after them.
 
 Run time
 --------
@@ -749,6 +852,13 @@ The overflow sweeps of 4fd9d65 add 12.2 us to the hold run (29.5 us) and
 7.2 us to the sets run (25.7 us). The twelve runs then take 28.7 s in the
 sign-off bench check (build/signoff/w_bench, RTL 0ceeb18).
 
+The chain rounds of ca66055 add 8.4 us to the hold run (37.9 us). The twelve
+runs simulate 163.6 us and take 20.8 s in the sign-off bench check at the
+top (build/signoff/y_top_cov) and 21.7 s at the partition
+(build/signoff/y_port_cov), on RTL 9db9817.
+The reset tests for the partition's mutants 9 and 94 add 4.3 us to the
+reset_alone run (26.1 us, 2.9 s alone).
+
 .. list-table::
    :header-rows: 1
 
@@ -776,64 +886,36 @@ sign-off bench check (build/signoff/w_bench, RTL 0ceeb18).
    * - 4fd9d65
      - 153.6 us
      - 28.7 s
+   * - ca66055
+     - 163.6 us
+     - 20.8 s
 
 Checks that failed or were not run
 ----------------------------------
 
-- The top's mutant check fails: 24 of 30 caught over all modules against a
-  bar of 26 (build/signoff/v_top_mut3, bench 10a0e84, RTL 1ff619d), up from
-  22 with mutants 18 and 14 now caught. Control logic passes with 17 of 20.
-  The draw is the same as before. Of the six survivors, 6 is proved
-  equivalent on every reachable state by ``tests/proof/tx_fifo_readable.sh``
-  (the sign-off proof did not finish), 4 needs a run past the 1,365 us stamp
-  wrap, 7 needs test_mode high outside shift, 20 a core reset shorter than
-  its minimum and 22 a bound that the interface does not give, so the bar
-  stays out of reach for this draw even if 3 is answered. Mutant 3 has no
-  test.
-- The partition's mutant and coverage checks were not run on the benches of
-  b9543b9 to 10a0e84.
-- The gate-level reset_alone runs were not repeated with the model of
-  b9543b9. On the RTL, reset_alone passes from seeds 1 to 20, each alone and
-  with ``+verilator+rand+reset+1`` and ``+2``, where seeds 2, 7, 10 and 15
-  failed before with an aborted frame outside a core reset.
-- The late-frame hold (``tests/bench/run.sh late_hold``) ran past the
-  pacing run's 900 us watchdog on the bench of 10a0e84, since the age-step
-  hold now comes before it. With the watchdog at 1.2 ms it passes
-  (927.4 us simulated, 24.8 s). The watchdog is reached in no sign-off run.
-- The top's coverage was not run again on the benches since 46ea0b1, which
-- The hold and sets runs fail on the RTL of 0ceeb18 (build/signoff/w_bench,
-  bench 23 of 25 items). In the hold run's timeout sweep, five of 18 trials
-  send a packet of the chain's key ahead of an older one (17 order errors).
-  In three of them (11 errors) the return reaches the bank in the three
-  cycles after the scan marks an entry, no longer matches that entry and
-  releases the younger entries of the key as hits ahead of it. In the other
-  two (6 errors) the scan marks the chain out of age order (below). In the
-  sets run, two of 30 intakes that reach decide in the cycle in which the
-  freed entry leaves the batch resume 47.7 and 159.0 ns after the freed
-  packet, 29.9 and 141.6 ns past the bound. The stall of that cycle wins
-  over the entry's freed pulse, so the intake waits for the fast scrubber's
-  next commit on its set.
-- With the match fixes (1c0337f and 9dc283c, merged onto this bench without
-  a commit) the sets run passes (no trial late) and every other run passes
-  but hold, where one trial still sends the third entry of a chain ahead of
-  the first two (2 order errors). The scan marks expired overflow entries in
-  the order of their index, and it stood at the third entry's index when the
-  tick passed, so that entry's scrub released it as a timeout before its
-  older entries, which the return then took. Rule 5 requires timeouts of one
-  predecessor in intake order. This case is not among the model's
-  counterexamples, since every model has a single overflow entry. The
-  same order is broken with no return at all when the pointer stands inside
-  a chain that times out in one tick: an exploratory run of the sweep at
-  1,000 ns spacing showed the third to fifth entries timing out ahead of the
-  first two.
-- The top's mutant check fails: 22 of 30 caught over all modules against a
-  bar of 26 (build/signoff/verif3_mut_top, bench 6ca80f4), up from 20 with
-  mutants 2 and 10 now caught. The draw is the same as before. Five of the
-  eight survivors (4, 7, 14, 19, 22) need more than a short run or an input
-  outside the specification, so the bar stays out of reach for this draw
-  even when 3, 6 and 11 are answered.
-- The top's coverage was not run again on the bench of 46ea0b1, which
-  changed the flows, hold, registers, reset_alone, rate_switch, latency and
-  sizes runs, nor on those of b21358f and 10a0e84.
-- The mutant checks are not in CI: 15 min for the partition on three
-  threads (46ea0b1) and 17 min for the top on four threads (10a0e84).
+- The top's mutant check fails: 23 of 30 caught over all modules against a
+  bar of 26 (build/signoff/y_top_mut, bench ca66055, RTL 9db9817). Control
+  logic passes with 17 of 20. Of the seven survivors, 6 is proved equivalent
+  on every reachable state by ``tests/proof/tx_fifo_readable.sh`` (the
+  sign-off proof did not finish), 4 and 7 need holds of 1,365 us and about
+  673 us, beyond the 40 s budget, 8 needs test_mode high outside shift, 19 a
+  core reset shorter than its minimum and 21 a bound that the interface does
+  not give. Mutant 3 has no test. The bar is out of reach for this draw even
+  if 3 is answered.
+- The gate-level runs (sign-off gatesim) were not run on the bench of
+  ca66055, nor the late-frame hold (``tests/bench/run.sh late_hold``).
+- The four-state check was not run on RTL 9db9817 at the top. Its partition
+  part (``tests/unit/port_xcheck_tb.sv`` in Icarus) passes there in rate100
+  and rate50.
+- The mutant checks are not in CI: 1,120 to 1,344 s for the partition and
+  2,212 s for the top on three threads, on a loaded machine.
+- The top's coverage and mutant checks and the bench check at either level
+  were not run again on the bench with the partition's reset tests, which
+  changes only the reset_alone run.
+
+The hold run failed at both levels from the bench of 6e5ae3b until 869743d.
+Its timeout sweep sent the third entry of a chain ahead of the first two
+(port 1, packet 1080 ahead of 1078 at 27,052 ns), because the timeout scan
+marked expired overflow entries in index order. On the RTL of 0ceeb18 the
+timeout sweep failed in five of 18 trials and the stall sweep of the sets run
+in two of 30, until the match fixes of 1c0337f and 9dc283c.

@@ -1662,22 +1662,8 @@ module rsync_tb;
     wait_released_out();
   endtask
 
-  // A receive frame cut before its header word: its tail must not be parsed as a header
-  task automatic mac_cut_receive(int port);
-    rx_item frame;
-    rx_item after;
-    frame_spec spec;
-    source_item waiter;
-    source_item traps [$];
-    realtime start;
-    spec = new();
-    spec.randomize_tuple();
-    spec.randomize_ipv6();
-    spec.vlan_tags = 2;
-    spec.length = 256;
-    frame = make_return(port, -1, spec);
-    waiter = successor(port ^ 1, frame, port, 600);
-    send(waiter);
+  // Successors that wait for the signature of the frame's tail from each word on
+  task automatic send_traps(rx_item frame, int port, ref source_item traps [$]);
     for (int word = 1; word < 12; word++) begin
       byte_queue_t tail;
       bit [31:0] sig;
@@ -1689,6 +1675,29 @@ module rsync_tb;
       traps.push_back(make_item(port ^ 1, 60, 1, sig, port, 610 + word, 0));
       send(traps[traps.size() - 1]);
     end
+  endtask
+
+  function automatic frame_spec long_header_spec();
+    frame_spec spec;
+    spec = new();
+    spec.randomize_tuple();
+    spec.randomize_ipv6();
+    spec.vlan_tags = 2;
+    spec.length = 256;
+    return spec;
+  endfunction
+
+  // A receive frame cut before its header word: its tail must not be parsed as a header
+  task automatic mac_cut_receive(int port);
+    rx_item frame;
+    rx_item after;
+    source_item waiter;
+    source_item traps [$];
+    realtime start;
+    frame = make_return(port, -1, long_header_spec());
+    waiter = successor(port ^ 1, frame, port, 600);
+    send(waiter);
+    send_traps(frame, port, traps);
     wait_taken(traps[traps.size() - 1]);
     #(100.0);
     send_rx(port, frame);
@@ -1697,6 +1706,53 @@ module rsync_tb;
     send_rx(port, after);
     start = $realtime;
     while (!(rx_current[port] == frame && rx_word[port] >= 1) && $realtime < start + 2000.0) @(negedge clk_core);
+    pulse_mac_reset(port);
+  endtask
+
+  // A core reset and then a MAC reset while a received frame stands after its
+  // first word. The frame is held between the two, so that no word of it is
+  // taken after the core reset, and its tail must still be dropped.
+  task automatic core_mac_cut_receive(int port);
+    rx_item frame;
+    source_item traps [$];
+    realtime start;
+    frame = make_return(port, -1, long_header_spec());
+    send_rx(port, frame);
+    start = $realtime;
+    while (!(rx_current[port] == frame && rx_word[port] >= 1) && $realtime < start + 2000.0) @(negedge clk_core);
+    rx_gap_percent[port] = 100;
+    while (mac_rx_tvalid[port] && $realtime < start + 2000.0) @(negedge clk_core);
+    pulse_core_reset();
+    #(300.0);
+    send_traps(frame, port, traps);
+    wait_taken(traps[traps.size() - 1]);
+    #(100.0);
+    pulse_mac_reset(port);
+    rx_gap_percent[port] = 0;
+    wait_rx_done(frame);
+  endtask
+
+  // Returns taken before a MAC reset, forgotten by CLEAR.TABLES, must not
+  // release their successors when the reset comes. The reset before them
+  // starts the port's descriptor path from its first entry.
+  task automatic mac_reset_replay(int port);
+    rx_item frames [$];
+    source_item waiters [$];
+    pulse_mac_reset(port);
+    wait_quiet();
+    for (int index = 0; index < 3; index++) begin
+      frames.push_back(make_return(port));
+      send_rx(port, frames[index]);
+    end
+    wait_rx_done(frames[2]);
+    #(200.0);
+    clear_tables();
+    foreach (frames[index]) begin
+      waiters.push_back(successor(port ^ 1, frames[index], port, 630 + index));
+      send(waiters[index]);
+    end
+    wait_taken(waiters[2]);
+    #(100.0);
     pulse_mac_reset(port);
   endtask
 
@@ -1757,6 +1813,13 @@ module rsync_tb;
     wait_quiet();
     check_config("after rst_core_n");
     check_counters("core resets");
+
+    // a core reset then a MAC reset in a received frame, and a MAC reset after
+    // cleared returns, on port 0, whose tails give signatures not yet used
+    core_mac_cut_receive(0);
+    mac_reset_replay(0);
+    wait_quiet();
+    check_counters("core and MAC resets after returns");
 
     // core reset in mid-traffic
     all_loopback(1);
