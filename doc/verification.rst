@@ -653,7 +653,11 @@ before 33dc721 mutant 8 was 7, 17 was 18 and 21 was 22):
        packets held about 673 us whose stamps differ in bit 7. Such a hold
        takes about 19 s of processor time, as the late-frame hold behind
        ``+late_hold`` does, and the twelve runs leave 19 s of the 40 s
-       budget.
+       budget. The match unit bench (``tests/unit/run_match.sh``) catches
+       it: with a copy of ``rsync_match_time.sv`` that inverts the bit, its
+       directed run fails on a packet not late after 672.0 us. The unit
+       bench does not count for the sign-off check, and it passes with
+       mutants 3 and 4 in place.
    * - 8
      - clock gate test enable stuck at 0 (the SE pin of port 3's gate of
        header field 32 in ``port_rx_parse``)
