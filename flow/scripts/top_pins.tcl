@@ -40,15 +40,21 @@ foreach bterm [$block getBTerms] {
   place_one_pin [$bterm getName] south M5 [$block dbuToMicrons [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
-# CORE CLOCK
-# clk_core enters on the north edge just west of the keep-out, beside the
-# clock generator's fence.
+# CLOCK ROOTS
+# clk_core enters on the north edge just west of the keep-out, over the
+# clock generator's fence. hclk and scan_clk reach only the generator's root
+# muxes, so they enter beside it: from the west edge, their wires to the
+# fence took 0.46 ns of buffers, and the fabric root's wire back west had a
+# slew of 0.52 ns.
 lassign [clkgen_fence_box] fence_lx fence_ly fence_ux fence_uy
-place_one_pin clk_core north M7 [expr {($fence_lx + $fence_ux) / 2}]
+set fence_x [expr {($fence_lx + $fence_ux) / 2}]
+place_one_pin clk_core north M7 $fence_x
+place_one_pin hclk north M7 [expr {$fence_x - 3.0}]
+place_one_pin scan_clk north M7 [expr {$fence_x + 3.0}]
 
 # WEST EDGE
 # Source and AHB-Lite above the partition row on M4 and M6, the source bus
-# nearest the SRAM band; test, reset and fabric clock ports below them.
+# nearest the SRAM band; test and reset ports below them.
 set partition_uy 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
@@ -57,13 +63,13 @@ foreach inst [$block getInsts] {
 }
 set from [expr {[$block dbuToMicrons $partition_uy] + 2.0}]
 set to [expr {[$block dbuToMicrons [$core yMax]] - 2.0}]
-set placed [port_names {mac* clk_mac* rst_mac* clk_core}]
+set placed [port_names {mac* clk_mac* rst_mac* clk_core hclk scan_clk}]
 set rest {}
 foreach name [port_names *] {
-  if {$name ni $placed && $name ne "hclk" && ![string match src_* $name] && ![string match ahb_* $name]} {
+  if {$name ni $placed && ![string match src_* $name] && ![string match ahb_* $name]} {
     lappend rest $name
   }
 }
-place_edge west {M4 M6} $from $to [list $rest [port_names {hclk ahb_*}] [port_names src_*]]
+place_edge west {M4 M6} $from $to [list $rest [port_names ahb_*] [port_names src_*]]
 
 check_all_pins_placed
