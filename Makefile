@@ -214,21 +214,26 @@ place-top: gplace-top
 	        CONGESTION_NAME=place_congestion CONGESTION_ITERATIONS=50 CONGESTION_SKIP_FANOUT=1000 && \
 	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync,flow/scripts/save_layout.tcl,save_layout) IMAGE_DB=3_place.odb IMAGE_NAME=place"
 
-# The core clock's trunk, the trees below its taps and the repair after
-# them, on the placed top. Hold is then repaired again in rate100, in a
-# session that reads the mode's constraints alone. A shift session is left
-# out: its hold cells on the source inputs cost rate100 up to 137 ps of
-# setup, and in shift the partition's view times the MAC ports against the
-# MAC clock pins, which no cell can repair.
-TOP_CTS_SCRIPTS := flow/scripts/top_lib.tcl flow/scripts/top_trunk.tcl flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl \
-  flow/scripts/mode_hold.tcl flow/scripts/read_corner.tcl constraints/rsync.sdc
+# The core clock's trunk, the trees below its taps, the clock generator's
+# lines and the repair after them, on the placed top. Hold is then repaired
+# again in a session a mode, with the mode's constraints alone, and in
+# rate50 and shift a session a corner, since with both corners loaded a
+# divided clock and the port budgets' reference registers take the slow
+# corner's latency. The shift sessions leave the source inputs alone
+# (constraints/rsync_shift_repair.sdc).
+TOP_CTS_SCRIPTS := flow/scripts/top_lib.tcl flow/scripts/top_trunk.tcl flow/scripts/top_clock_lines.tcl flow/scripts/top_cts_pre.tcl \
+  flow/scripts/top_cts.tcl flow/scripts/mode_hold.tcl flow/scripts/read_corner.tcl constraints/rsync.sdc constraints/rsync_rate100.sdc \
+  constraints/rsync_rate50.sdc constraints/rsync_shift.sdc constraints/rsync_shift_repair.sdc
+top_hold = $(call run_script,rsync,flow/scripts/mode_hold.tcl,4_2_hold_$(1)$(if $(2),_$(2))) HOLD_DB=4_cts.odb HOLD_MODE=$(1) $(if $(2),TIMING_CORNER=$(2))
 
 cts-top: place-top
 	$(STAGE) -s $(call stamp,rsync,cts) -k "TIMING CORNERS,CLOCK TREE" \
 	  -i "$(call stamp,rsync,place) $(TOP_CONFIG) $(SCAN_SCRIPTS) $(TOP_CTS_SCRIPTS)" \
 	  -o $(call results,rsync)/4_cts.odb \
 	  -- "$(call orfs,rsync) clean_cts do-cts && \
-	      $(call run_script,rsync,flow/scripts/mode_hold.tcl,4_2_hold_rate100) HOLD_DB=4_cts.odb HOLD_MODE=rate100"
+	      $(call top_hold,rate100) && \
+	      $(call top_hold,rate50,slow) && $(call top_hold,rate50,fast) && \
+	      $(call top_hold,shift_repair,slow) && $(call top_hold,shift_repair,fast)"
 
 # Global routing stops on overflow or on setup slack below GRT_SETUP_FLOOR,
 # before any detailed routing.

@@ -90,6 +90,11 @@ export PARTITION_BAR_GAP = 3
 export MIN_CLK_ROUTING_LAYER = M6
 export SRAM_GATE_CELL = ICGx4_ASAP7_75t_SL
 export SRAM_HANG_DISTANCE = 100
+# The clock generator's late registers hang on lines of their own, with
+# delay cells that bring them 15 ps ahead of the source ports' registers.
+export CLOCK_LINE_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_LINE_DELAY = BUFx2_ASAP7_75t_R
+export CLOCK_LINE_LEAD = 15
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 60

@@ -125,6 +125,82 @@ foreach pin $::taken_off {
 utl::info FLW 928 [format "%d SRAM clock paths hung on inner nets of the register tree (%d moved from the first level), SRAM clocks at %.1f to %.1f ps" \
   [llength $::taken_off] $moved [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
+# CLOCK GENERATOR LINES
+# Delay cells go ahead of each line of the clock generator's late registers
+# until they are clocked CLOCK_LINE_LEAD ps before the mean arrival at the
+# source ports' registers, around which sign-off holds every port register
+# within 5% of the period.
+set port_clocks {}
+foreach pin [concat [all_fanout -from [get_ports src_* -filter "direction == input"] -endpoints_only -flat] \
+               [all_fanin -to [get_ports src_tready] -startpoints_only -flat]] {
+  if {[catch {get_full_name [get_cells -of_objects $pin]} cell]} {
+    continue
+  }
+  set clock_pin [sta::find_pin $cell/CLK]
+  if {$clock_pin ne "" && $clock_pin ne "NULL" && [string is double -strict [get_property $clock_pin arrival_max_rise]]} {
+    dict set port_clocks [get_full_name $clock_pin] $clock_pin
+  }
+}
+if {[dict size $port_clocks] == 0} {
+  utl::error FLW 944 "No clocked register found on the source ports"
+}
+set total 0.0
+dict for {name clock_pin} $port_clocks {
+  set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
+}
+set port_mean [expr {$total / [dict size $port_clocks]}]
+set target [expr {$port_mean - $::env(CLOCK_LINE_LEAD)}]
+
+proc line_arrival {sinks} {
+  return [tcl::mathfunc::max {*}[lmap sink $sinks {rise_arrival $sink}]]
+}
+
+proc add_delay {head count name x y in_fence} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_LINE_DELAY)]
+  for {set i 0} {$i < $count} {incr i} {
+    set index [incr ::line_delays($name)]
+    set input [$head findITerm A]
+    set source [$input getNet]
+    set buffer [odb::dbInst_create $block $master clk_core_${name}_delay_$index]
+    set net [odb::dbNet_create $block clk_core_${name}_delay_$index]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $source
+    $buffer setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+    $buffer setPlacementStatus PLACED
+    if {$in_fence} {
+      [$block findGroup clkgen] addInst $buffer
+    }
+    set head $buffer
+  }
+  return $head
+}
+
+foreach line $::clock_lines {
+  lassign $line name head sinks x y
+  set ::line_delays($name) 0
+  set arrival [line_arrival $sinks]
+  set start $arrival
+  set step 0.0
+  for {set round 0} {$round < 8 && $arrival < $target} {incr round} {
+    set count [expr {$step > 0 ? max(1, int(($target - $arrival) / $step)) : 1}]
+    set head [add_delay $head $count $name $x $y [expr {$name eq "late"}]]
+    global_connect
+    estimate_parasitics -placement
+    set now [line_arrival $sinks]
+    set step [expr {($now - $arrival) / $count}]
+    set arrival $now
+    if {$step <= 0} {
+      break
+    }
+  }
+  utl::info FLW 943 [format "Clock line %s: %.1f ps to %.1f ps with %d delay cells, port registers' mean %.1f ps over %d registers" \
+    $name $start $arrival $::line_delays($name) $port_mean [dict size $port_clocks]]
+}
+
 # SCAN CHAINS BY CLOCK LEAF
 set ::scan_stitch_by_leaf 1
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -9,13 +9,13 @@ set_wire_rc -clock -layer M5
 set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$top_layer
 
-# CORE ROOT MUX
-# The core clock passes four gates of the root mux ahead of the trunk, which
-# at twice the drive in SLVT, with the same function and pins, take about
-# half as long.
+# ROOT MUXES
+# A clock passes four gates of its root mux ahead of the trunk, which at
+# twice the drive in SLVT, with the same function and pins, take about half
+# as long.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match u_clkgen.u_core_mux.* [$inst getName]] && [regexp {^(AND2|OR2)x2_ASAP7_75t_R$} $master]} {
+  if {[regexp {^u_clkgen\.u_(core|fabric)_mux\.} [$inst getName]] && [regexp {^(AND2|OR2)x2_ASAP7_75t_R$} $master]} {
     replace_cell [get_cells [$inst getName]] [regsub {x2_ASAP7_75t_R$} $master x4_ASAP7_75t_SL]
   }
 }
@@ -62,12 +62,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 926 "[llength $::taken_off] SRAM clock paths taken off the tree"
 
 source $::env(FLOW_SCRIPTS)/top_trunk.tcl
+source $::env(FLOW_SCRIPTS)/top_clock_lines.tcl
 
 # TREE BELOW THE TAPS
 # Only the listed nets get a tree, so the trunk is not buffered again. The
-# clock generator's other roots that reach registers outside it are listed
-# too (the fabric clock).
-set clock_nets $::tap_nets
+# fabric's root buffer is listed, and any other root of the clock generator
+# that reaches registers outside it.
+set clock_nets [concat $::tap_nets $::fabric_root_net]
 foreach inst [$block getInsts] {
   if {![string match u_clkgen.* [$inst getName]]} {
     continue
