@@ -78,6 +78,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export TOP_SDC_FILE = $(PROJECT_DIR)/flow/rsync/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 8
+# Detailed routing took 35 ps of setup from the global route's estimate in
+# run T9, so the repairs of the tree and the global route aim 20 ps over.
+export SETUP_SLACK_MARGIN = 20
 # Clock buffers are SLVT, which shortens each stage by about a fifth for
 # under 1,000 cells. The trunk is routed on M6 and M7 with the tree's other
 # inner nets.
