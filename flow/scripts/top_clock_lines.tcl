@@ -78,6 +78,61 @@ set ::clock_lines [list \
   [list late [$late_input getInst] $late $fence_x [expr {$fence_ly + 2.0}]] \
   [list phase $phase_head $phase $start_x $start_y]]
 
+# PARTITION SCAN CLOCKS
+# In shift the partitions' MAC registers run on their scan_clk pins, whose
+# port budgets count from the mean arrival at the top's registers, far down
+# the core trunk. Their pins are reached on a branch of their own, like
+# their clk_core pins, which the tree stage delays to CLOCK_SCAN_LEAD ps
+# ahead of that mean: the MAC outputs need the pins within about 0.3 ns of
+# it at SS, and the MAC inputs need them no later.
+# The branch starts behind the port's input buffer, and the buffers that
+# placement put on the old wires to the pins go.
+set ::trunk_root [[$block findBTerm scan_clk] getNet]
+foreach iterm [$::trunk_root getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set ::trunk_root [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+set scan_pins {}
+set old_nets {}
+foreach partition $partitions {
+  set pin [$partition findITerm scan_clk]
+  lappend scan_pins $pin
+  if {[$pin getNet] ne $::trunk_root} {
+    lappend old_nets [$pin getNet]
+  }
+}
+foreach pin $scan_pins {
+  $pin disconnect
+  $pin connect $::trunk_root
+}
+while {[llength $old_nets] > 0} {
+  set net [lindex $old_nets 0]
+  set old_nets [lrange $old_nets 1 end]
+  set driver [$net getFirstOutput]
+  if {[llength [$net getITerms]] > 1 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver getInst] findITerm A]
+  set upstream [$input getNet]
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+  if {$upstream ne "NULL" && $upstream ne $::trunk_root} {
+    lappend old_nets $upstream
+  }
+}
+set scan_y [expr {$partition_y + 1.0}]
+set pin_xs {}
+set inputs {}
+foreach pin $scan_pins {
+  set x [lindex [iterm_xy $pin] 0]
+  lappend pin_xs $x
+  lappend inputs [list [hang_buffer $line_master clk_scan_drop_[[$pin getInst] getName] $x $scan_y [list $pin]]]
+}
+lassign [pair_levels $line_master clk_scan_partition_branch $pin_xs $inputs $scan_y] scan_root_x input
+lay_trunk $masters(TRUNK_BUFFER) clk_scan_partition_trunk $fence_x [expr {$fence_ly - 1.0}] $scan_root_x $scan_y $input
+lappend ::clock_lines [list scan [lindex $::trunk_buffers end] $scan_pins $fence_x [expr {$fence_ly - 1.0}]]
+
 # FABRIC TRUNK
 # The fabric root mux stands in the clock generator, while the fabric's
 # registers lie in the west half of the die. A buffer at their centre takes

@@ -149,7 +149,6 @@ dict for {name clock_pin} $port_clocks {
   set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
 }
 set port_mean [expr {$total / [dict size $port_clocks]}]
-set target [expr {$port_mean - $::env(CLOCK_LINE_LEAD)}]
 
 proc line_arrival {sinks} {
   return [tcl::mathfunc::max {*}[lmap sink $sinks {rise_arrival $sink}]]
@@ -179,9 +178,27 @@ proc add_delay {head count name x y in_fence} {
   return $head
 }
 
+# The scan line is timed with scan_clk as a clock of its own, which the
+# rate100 constraints hold low, so the line's target stands apart.
+proc scan_line_timing {on} {
+  if {$on} {
+    unset_case_analysis [get_ports scan_clk]
+    create_clock -name scan_line -period 10000 [get_ports scan_clk]
+    set_propagated_clock [get_clocks scan_line]
+  } else {
+    delete_clock [get_clocks scan_line]
+    set_case_analysis 0 [get_ports scan_clk]
+  }
+}
+
 foreach line $::clock_lines {
   lassign $line name head sinks x y
   set ::line_delays($name) 0
+  set target [expr {$port_mean - $::env(CLOCK_LINE_LEAD)}]
+  if {$name eq "scan"} {
+    set target [expr {$port_mean - $::env(CLOCK_SCAN_LEAD)}]
+    scan_line_timing 1
+  }
   set arrival [line_arrival $sinks]
   set start $arrival
   set step 0.0
@@ -199,6 +216,9 @@ foreach line $::clock_lines {
   }
   utl::info FLW 943 [format "Clock line %s: %.1f ps to %.1f ps with %d delay cells, port registers' mean %.1f ps over %d registers" \
     $name $start $arrival $::line_delays($name) $port_mean [dict size $port_clocks]]
+  if {$name eq "scan"} {
+    scan_line_timing 0
+  }
 }
 
 # SCAN CHAINS BY CLOCK LEAF
