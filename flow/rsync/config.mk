@@ -98,9 +98,9 @@ export SRAM_HANG_DISTANCE = 100
 export CLOCK_LINE_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_LINE_DELAY = BUFx2_ASAP7_75t_R
 export CLOCK_LINE_LEAD = 15
-# The partitions' scan_clk pins go 150 ps ahead of the mean, the middle of
-# the window that their MAC ports leave in shift.
-export CLOCK_SCAN_LEAD = 150
+# The partitions' scan_clk pins go no later than 40 ps ahead of the mean,
+# which their MAC inputs need in shift.
+export CLOCK_SCAN_LEAD = 40
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 60

@@ -79,12 +79,13 @@ set ::clock_lines [list \
   [list phase $phase_head $phase $start_x $start_y]]
 
 # PARTITION SCAN CLOCKS
-# In shift the partitions' MAC registers run on their scan_clk pins, whose
-# port budgets count from the mean arrival at the top's registers, far down
-# the core trunk. Their pins are reached on a branch of their own, like
-# their clk_core pins, which the tree stage delays to CLOCK_SCAN_LEAD ps
-# ahead of that mean: the MAC outputs need the pins within about 0.3 ns of
-# it at SS, and the MAC inputs need them no later.
+# In shift the partitions' MAC registers run on their scan_clk pins, and
+# their core registers on their clk_core pins, far down the core trunk. The
+# scan_clk pins are reached on a branch of their own, like the clk_core
+# pins, which the tree stage delays to the clk_core pins' arrival
+# (top_cts.tcl): reached straight from the port in run T9, the MAC outputs
+# missed hold by up to 436 ps in shift, and flat timing showed the
+# partitions' own crossings 674 ps short.
 # The branch starts behind the port's input buffer, and the buffers that
 # placement put on the old wires to the pins go.
 set ::trunk_root [[$block findBTerm scan_clk] getNet]

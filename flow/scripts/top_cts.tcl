@@ -178,6 +178,19 @@ proc add_delay {head count name x y in_fence} {
   return $head
 }
 
+# The partitions' scan_clk pins aim at the arrival at their clk_core pins,
+# which in shift carry scan_clk too, so that the partitions' own crossings
+# between the two see what their sign-off saw. They stay CLOCK_SCAN_LEAD ps
+# ahead of the mean, since the MAC inputs' hold in shift counts from it.
+set partition_arrivals {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+    lappend partition_arrivals [rise_arrival [$inst findITerm clk_core]]
+  }
+}
+set partition_mean [expr {[tcl::mathop::+ {*}$partition_arrivals] / [llength $partition_arrivals]}]
+utl::info FLW 946 [format "Partitions' clk_core pins at %s ps" [join [lmap value $partition_arrivals {format %.1f $value}] ", "]]
+
 # The scan line is timed with scan_clk as a clock of its own, which the
 # rate100 constraints hold low, so the line's target stands apart.
 proc scan_line_timing {on} {
@@ -196,7 +209,7 @@ foreach line $::clock_lines {
   set ::line_delays($name) 0
   set target [expr {$port_mean - $::env(CLOCK_LINE_LEAD)}]
   if {$name eq "scan"} {
-    set target [expr {$port_mean - $::env(CLOCK_SCAN_LEAD)}]
+    set target [expr {min($partition_mean, $port_mean - $::env(CLOCK_SCAN_LEAD))}]
     scan_line_timing 1
   }
   set arrival [line_arrival $sinks]
