@@ -140,5 +140,48 @@ Not done or not checked
 - DRC (about seven hours on this machine in 230 windows), gate-level
   simulation and mutants did not run on this layout; the top's mutants ran
   at RTL level on the bench of ca66055 outside this run.
-- Flat timing across both levels, the IR sum and the scan flush of the top
-  were not run on this layout.
+- Flat timing, the IR sum and the scan flush of the top ran later, on the
+  same databases (below).
+
+Own checks on this layout
+-------------------------
+
+These ran on the T9 top database with the P11 partition, from the sign-off
+outputs above (``build/signoff/t9_only``) and P11's sign-off run, at commit
+2e4def1 of the check scripts.
+
+``make check-scan-top`` shifts a pattern through every chain of the routed
+top's netlist::
+
+    17409 scan flops in 20 chains
+    SCAN FLUSH PASS: 20 chains, 1206 cycles
+
+``make check-ir`` adds the two levels' drops::
+
+    rsync        pass         2.15     15.0
+    rsync_port   pass         0.15      1.1
+    sum                       2.30
+    IR SUM PASS: 2.30% within 3.00%
+
+``make check-flat-timing`` fails. The worst paths of the whole design
+(``all``), slack in ps::
+
+    rate100  slow  setup  all   -78.8  u_regs.cfg_port_hash_mask[12] -> u_port3/u_rx_hash.lower_partial[4]
+    rate100  slow  hold   all   -34.0  u_clkgen.src_phase -> src_phase
+    rate100  fast  hold   all   -59.3  u_clkgen.core_reset_n -> u_port3/u_tx_fifo.frames_held[2]
+    rate50   fast  hold   all  -132.4  u_clkgen.core_reset_n -> u_port3/u_tx_fifo.frames_held[2]
+    shift    slow  setup  all  -181.1  u_clkgen.core_reset_n -> u_port0/u_tx_fifo.txq_ready
+    shift    slow  hold   all  -674.0  u_port0/u_tx_fifo.read_gray[4] -> u_port0/u_tx_fifo.u_read_sync.stage[4]
+    shift    slow  hold   u_port0  -376.3  u_port0/u_tx_pace.mac_tx_tkeep[6] -> mac0_tx_tkeep[6]
+
+Three causes show. The reset release and the source phase leave raw
+clk_core flops about 430 ps ahead of the tree's registers. In shift the
+partitions' scan_clk pins were reached 30 ps after the port while their
+clk_core pins, which carry scan_clk too, came 0.7 ns later down the core
+trunk, so each partition's crossings between its two sides are 674 ps
+short, which its own sign-off, with both pins at one arrival, cannot see.
+The static configuration into the MAC side (-78.8 ps) is a path that the
+top's constraints bound by a set_max_delay on the partition pins, which
+flat timing does not reach inside the partition. The next top run hangs
+the clock generator's late registers and the partitions' scan_clk pins on
+delay-set lines (``flow/scripts/top_clock_lines.tcl``).
