@@ -182,8 +182,8 @@ trunk, so each partition's crossings between its two sides are 674 ps
 short, which its own sign-off, with both pins at one arrival, cannot see.
 The static configuration into the MAC side (-78.8 ps) is bounded by the
 top's set_max_delay of 833 ps to the partition pins. Flat timing carries
-that bound on to the MAC-side register inside (255 ps of the path lie
-inside the partition), while the top's sign-off ends it at the pin and the
+that bound on through the partition's input buffer and logic to the
+MAC-side register inside, while the top's sign-off ends it at the pin and the
 partition's own sign-off starts a bound of its own there. The next top run hangs
 the clock generator's late registers and the partitions' scan_clk pins on
 delay-set lines (``flow/scripts/top_clock_lines.tcl``).
