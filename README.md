@@ -51,7 +51,7 @@ rest on the SRAMs' typical-only views are estimates.
 | latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, P11 sign-off | met on RTL |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, ca66055; P11 sign-off (18 of 18 items) | met |
 | coverage, lines and branches | 90% | top 99.6% and 99.0%; partition 100% and 100% | signoff `--only coverage`, ca66055; P11 sign-off | met |
-| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 29 and 17 (P11 sign-off); top 23 and 17 at RTL 9db9817, bench ca66055 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
+| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56); top 23 and 17 at RTL 9db9817, bench ca66055 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
 | partition setup, SS | -42 ps at placement, 0 at sign-off | +9.9 ps placed; +5.5 ps rate100, +82.4 ps rate50, +127.8 ps shift, extracted | P11 | met |
 | partition hold | 0 at sign-off | +1.6 ps rate100 and rate50 (FF); shift +15.3, +13.0 and +7.8 ps (SS, TT, FF) | P11 | met |
@@ -105,8 +105,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   the partitions' views now clock their chains from `scan_clk`, which has
   no clock or input delay in the rate modes. A case analysis of 0 on
   `scan_clk` outside shift is the intended fix and has not been run.
-  DRC, gate-level simulation, flat timing, the IR sum and the top's scan
-  flush have not run on this layout.
+  DRC and gate-level simulation have not run on this layout. The top's
+  scan flush (20 chains) and the IR sum (2.30% of 3%) pass on it; flat
+  timing fails, by 674 ps in shift inside the partitions and on the clock
+  generator's raw-clock launches (`runs/t9_top_routed.rst`).
 - At the top, rate50 misses on `src_phase` (setup, -99.4 ps in T8) and on
   `rst_core_n` into the partitions (hold, -144.9 ps in T8), because both
   leave the clock generator's raw clk_core flops while their budgets or
@@ -137,7 +139,8 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   top's mutants are not in CI (37 minutes on three threads).
 - The clock generator's divider gets a known phase in the four-state check
   only because Icarus takes the else branch of an unknown condition.
-- CI passed at 5936934 in 43 minutes on a busy machine, against an aim of 20.
+- CI passed at 4783f56 in 60 minutes on a machine running a top flow beside it
+  (43 minutes at 5936934), against an aim of 20.
 - RTL freeze is not declared: the top has no complete sign-off run.
 
 ## Tools
