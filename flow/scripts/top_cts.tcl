@@ -131,12 +131,9 @@ utl::info FLW 928 [format "%d SRAM clock paths hung on inner nets of the registe
 # source ports' registers, around which sign-off holds every port register
 # within 5% of the period.
 set port_clocks {}
-foreach pin [concat [all_fanout -from [get_ports src_* -filter "direction == input"] -endpoints_only -flat] \
-               [all_fanin -to [get_ports src_tready] -startpoints_only -flat]] {
-  if {[catch {get_full_name [get_cells -of_objects $pin]} cell]} {
-    continue
-  }
-  set clock_pin [sta::find_pin $cell/CLK]
+foreach cell [concat [get_fanout -from [get_ports src_* -filter "direction == input"] -endpoints_only -flat -only_cells] \
+                [get_fanin -to [get_ports src_tready] -startpoints_only -flat -only_cells]] {
+  set clock_pin [sta::find_pin [get_full_name $cell]/CLK]
   if {$clock_pin ne "" && $clock_pin ne "NULL" && [string is double -strict [get_property $clock_pin arrival_max_rise]]} {
     dict set port_clocks [get_full_name $clock_pin] $clock_pin
   }
