@@ -65,6 +65,38 @@ set flop_x [expr {[um [$core xMin]] + 2.0}]
 set flop_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 $flop setLocation [$block micronsToDbu $flop_x] [$block micronsToDbu $flop_y]
 $flop setPlacementStatus PLACED
+# The buffers that placement put on the output's wire from the fence go,
+# down to the port's own buffer, and an inverter on the way moves to the
+# register.
+set net [[$flop findITerm QN] getNet]
+while {1} {
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    break
+  }
+  set cell [[lindex $loads 0] getInst]
+  set output [$cell findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
+    break
+  }
+  set output [$output getNet]
+  if {[string match BUF* [[$cell getMaster] getName]]} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $cell} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  } elseif {[string match INV* [[$cell getMaster] getName]]} {
+    $cell setLocation [$block micronsToDbu [expr {$flop_x + 2.0}]] [$block micronsToDbu $flop_y]
+    set net $output
+  } else {
+    break
+  }
+}
+
 set phase_input [hang_buffer $line_master clk_core_phase_drop [expr {$flop_x + 1.0}] $flop_y $phase]
 set start_x $fence_x
 set start_y [expr {$fence_ly - 1.0}]
