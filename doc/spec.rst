@@ -492,6 +492,30 @@ sections Buffered H-tree and H-tree Algorithm):
   within 100 um, it takes the one whose arrival plus the gate's own delay
   comes nearest to the arrival at the nearest leaf.
 
+Three more clock paths leave the clock generator:
+
+- The registers that launch into the core or to a port on clk_core itself
+  (the reset release with its synchronizer and count, the rate bit's
+  synchronizer and ``src_phase``) hang on lines of their own. Each line gets
+  delay cells at its head until its registers are clocked 15 ps before the
+  mean arrival at the source ports' registers, since sign-off holds every
+  port register within 5% of the period of that mean. The divider and the
+  root mux's own registers stay on the port buffer, because the trunk
+  follows them. ``src_phase`` is placed beside its port on the west edge,
+  with its line run there, so that its output budget is not spent on the
+  die's width. In rate50 the late registers are most of the clk_core
+  registers, so the source port's budget counts from them too.
+- In shift the partitions' MAC registers run on their ``scan_clk`` pins and
+  their core registers on their ``clk_core`` pins. The ``scan_clk`` pins are
+  reached on a branch like that of the ``clk_core`` pins, delayed to the
+  ``clk_core`` pins' arrival, so that the partition's crossings between its
+  two sides see what its own sign-off saw, and no later than 40 ps ahead of
+  the mean, which the MAC inputs need in shift.
+- The fabric root (hclk, or ``scan_clk`` in shift) runs on a trunk from the
+  clock generator to a buffer at the centre of the fabric's registers, where
+  the stock builder starts their tree. hclk and ``scan_clk`` enter beside
+  ``clk_core`` for the same reason.
+
 The trunk has a BUFx16f at every branch point and every 100 um. With clock
 wires estimated on M5, as every clock figure here is, 100 um is close to the
 stage length of least delay per um (about 0.5 ps). The trunk and the tree's
