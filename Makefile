@@ -24,7 +24,7 @@ TOP_CONFIG := flow/common.mk flow/scripts/icg_liberty.py flow/rsync/config.mk fl
 PORT_VIEWS := $(BUILD)/rsync_port/views
 
 .PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
-        cts-port grt-port route-port eco-port final-port route-top final-top views-final-port check-clocks-port check-vt-port \
+        cts-port grt-port route-port eco-port final-port route-top eco-top final-top views-final-port check-clocks-port check-vt-port \
         top-views synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
         ci ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
@@ -250,6 +250,26 @@ route-top: grt-top
 	  -o $(call results,rsync)/5_route.odb \
 	  -- "$(call orfs,rsync) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
+# Setup after detailed routing is mended by threshold voltage alone, since
+# SLVT cells share the footprint and pins of their RVT and LVT twins and no
+# wire changes; a rerouting ECO takes as long as the route. The swaps are
+# chosen on extracted parasitics in rate100, which binds, and applied to the
+# routed database in a session of their own.
+TOP_FINAL := $(BUILD)/rsync/results/asap7/rsync/final
+TOP_FINAL_DIRS := $(BUILD)/rsync/logs/asap7/rsync/final $(BUILD)/rsync/reports/asap7/rsync/final $(BUILD)/rsync/objects/asap7/rsync/final
+TOP_ECO_SETUP_KEEP := 10
+
+eco-top: route-top
+	$(STAGE) -s $(call stamp,rsync,eco) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
+	  -i "$(call stamp,rsync,route) $(TOP_CONFIG) flow/scripts/eco_setup_vt.tcl flow/scripts/eco_vt_apply.tcl" \
+	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
+	  -- "mkdir -p $(TOP_FINAL) $(TOP_FINAL_DIRS) && \
+	      $(call run_script,rsync,flow/scripts/eco_setup_vt.tcl,eco_setup_vt) FLOW_VARIANT=final ECO_MODE=rate100 \
+	        ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_IN=$(CURDIR)/$(call results,rsync)/5_route.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl && \
+	      $(call run_script,rsync,flow/scripts/eco_vt_apply.tcl,eco_vt_apply) FLOW_VARIANT=final \
+	        ECO_IN=$(CURDIR)/$(call results,rsync)/5_route.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl ECO_OUT=$(CURDIR)/$(TOP_FINAL)/5_route.odb && \
+	      cp $(call results,rsync)/5_route.sdc $(TOP_FINAL)/5_route.sdc"
+
 # Fill, the final database and the GDS of the top, with each partition's
 # routed GDS merged in. The SRAMs have no GDS in the kit. The top's layout
 # is made with the placed partition's abstract, which has the routed one's
@@ -257,12 +277,12 @@ route-top: grt-top
 TOP_FINAL_VARS := ADDITIONAL_GDS=$(CURDIR)/$(PORT_FINAL_VIEWS)/rsync_port.gds GDS_ALLOW_EMPTY='fakeram.*' \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_final_pre.tcl
 
-final-top: route-top views-final-port
+final-top: eco-top views-final-port
 	$(STAGE) -s $(call stamp,rsync,final) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
-	  -i "$(call stamp,rsync,route) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_final_pre.tcl flow/scripts/save_layout.tcl" \
-	  -o $(call results,rsync)/6_final.odb -o $(call results,rsync)/6_final.gds \
-	  -- "QT_QPA_PLATFORM=offscreen $(call orfs,rsync) $(TOP_FINAL_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync,flow/scripts/save_layout.tcl,save_layout_final) IMAGE_DB=6_final.odb IMAGE_NAME=routed"
+	  -i "$(call stamp,rsync,eco) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_final_pre.tcl flow/scripts/save_layout.tcl" \
+	  -o $(TOP_FINAL)/6_final.odb -o $(TOP_FINAL)/6_final.gds \
+	  -- "QT_QPA_PLATFORM=offscreen $(call orfs,rsync) FLOW_VARIANT=final $(TOP_FINAL_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync,flow/scripts/save_layout.tcl,save_layout_final) FLOW_VARIANT=final IMAGE_DB=6_final.odb IMAGE_NAME=routed"
 
 # Insertion and skew at the top in each mode. Insertion into the partitions
 # adds the partition's own clk_core insertion, 188.8 ps at SS in run P11.

@@ -11,7 +11,7 @@ chain_count = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/$(1)/config.mk
 # The partition's clk_core is its core root, which the top drives from
 # scan_clk in test mode.
 SCAN_PORT_DB ?= $(PORT_FINAL)/6_final.odb
-SCAN_TOP_DB ?= $(call results,rsync)/6_final.odb
+SCAN_TOP_DB ?= $(TOP_FINAL)/6_final.odb
 
 check-scan-port:
 	scripts/scan_flush.py --db $(SCAN_PORT_DB) --out $(CHECKS)/scan_port \
@@ -38,7 +38,7 @@ check-scan-faults: check-scan-port
 # FLAT TIMING
 # Each level's SPEF comes from its sign-off run. FLAT_NO_PARASITICS=1 runs
 # without them, for figures that are no sign-off figures.
-FLAT_TOP_DB ?= $(call results,rsync)/6_final.odb
+FLAT_TOP_DB ?= $(TOP_FINAL)/6_final.odb
 FLAT_PORT_DB ?= $(PORT_FINAL)/6_final.odb
 FLAT_TOP_PARASITICS ?= build/signoff/rsync/parasitics
 FLAT_PORT_PARASITICS ?= build/signoff/rsync_port/parasitics

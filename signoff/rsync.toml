@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/rsync/results/asap7/rsync/base/1_2_yosys.v"
-odb = "build/flow/rsync/results/asap7/rsync/base/6_final.odb"
-gds = "build/flow/rsync/results/asap7/rsync/base/6_final.gds"
+odb = "build/flow/rsync/results/asap7/rsync/final/6_final.odb"
+gds = "build/flow/rsync/results/asap7/rsync/final/6_final.gds"
 
 # MODES
 [[mode]]
