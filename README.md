@@ -141,7 +141,22 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   only because Icarus takes the else branch of an unknown condition.
 - CI passed at 4783f56 in 60 minutes on a machine running a top flow beside it
   (43 minutes at 5936934), against an aim of 20.
-- RTL freeze is not declared: the top has no complete sign-off run.
+
+## RTL freeze
+
+The RTL is frozen at 869743d, the last change to `rtl/`. Since then an RTL
+change needs a reason from a report, a review finding or a failing test,
+written in its commit. Both levels have been routed to GDS and through
+sign-off on this RTL: the partition completely (P11), the top without DRC
+(T9, and T10 below). The outlines follow from the starting utilizations:
+
+| level | synthesized standard cells | starting utilization | die (width x height) | die area |
+|---|---|---|---|---|
+| rsync_port | 2,618.7 um2 (P11) | 58% of the core | 102.176 x 52.168 um | 5,330.3 um2 |
+| rsync | 14,380.1 um2, with 19,994.1 um2 of SRAM and 4 x 3,161.7 um2 of partition in the Liberty views (T10) | 52.97% of the core less the keep-out (core 450.738 x 244.620 um) | 452.898 x 246.780 um | 111,766 um2 |
+
+The SRAMs' LEF outlines cover 20,412.8 um2 and the four partitions
+21,321.3 um2 of the top's core.
 
 ## Tools
 
