@@ -70,3 +70,9 @@ T9,rsync,869743d,placed,rate50,-24.8,-59.6,-9.5,,,16348.1,116472,t9_top_routed.r
 T9,rsync,869743d,clock tree with setup and hold repair and a rate100 hold session,rate100,-14.6,,-0.2,,,,,t9_top_routed.rst,540.4,64.5
 T9,rsync,869743d,global route,rate100,-28.3,-1868.9,-0.2,0,,,121058,t9_top_routed.rst,,
 T9,rsync,869743d,detailed route,rate100,,,,0,7,,,t9_top_routed.rst,,
+T10,rsync,869743d,placed,rate100,-32.7,-32.7,-29.3,,,16401.4,116983,t10_top_clock_lines.rst,,
+T10,rsync,869743d,placed,rate50,-32.7,-32.7,-10.0,,,16401.4,116983,t10_top_clock_lines.rst,,
+T10,rsync,869743d,clock tree with setup and hold repair and hold sessions in three modes,rate100,-26.9,,,,,,,t10_top_clock_lines.rst,536.9,84.6
+T10,rsync,869743d,global route,rate100,-12.7,-38.8,7.2,0,,,122111,t10_top_clock_lines.rst,,
+T10,rsync,869743d,detailed route,rate100,-65.0,-314.0,-3.6,0,0,,122111,t10_top_clock_lines.rst,,
+T10,rsync,869743d,threshold-voltage ECO,rate100,-3.3,-3.3,-3.6,0,0,17017.1,122111,t10_top_clock_lines.rst,,
