@@ -1958,7 +1958,7 @@ module rsync_tb;
     source_item last_held;
     realtime base;
     int close;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 120000.0;
     set_timeout(2);
     set_ret_life(2);
     all_loopback(0);
@@ -2105,7 +2105,46 @@ module rsync_tb;
       send(successor(0, second, 1, 702));
     end
     wait_quiet();
+
+    // timeouts while the fast scrubber sweeps most sets of both banks
+    long_sweeps();
     check_counters("hold");
+  endtask
+
+  // TIMEOUTS ACROSS LONG SCRUB SWEEPS
+  // In rate50, 100 packets a microsecond wait in bank 0 for returns that never
+  // come, so that about 400 entries in some 200 of its sets wait at once and a
+  // sweep of the fast scrubber takes about a microsecond. Their inserts and a
+  // few unrelated returns keep the bank busy in about two cycles of three, so
+  // that busy and idle cycles meet the scrubber in every order. Every packet
+  // must still leave by TIMEOUT + 2 us.
+  function automatic rx_item bank0_return(int port);
+    rx_item frame;
+    bit [31:0] key;
+    do begin
+      frame = make_return(port);
+      key = key_of(port, frame);
+    end while (key[0]);
+    return frame;
+  endfunction
+
+  task automatic long_sweeps();
+    realtime start;
+    set_rate(1);
+    set_timeout(3);
+    start = $realtime;
+    while ($realtime < start + 15000.0) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int port = 0; port < 4; port++) begin
+          send(successor(port ^ 1, bank0_return(port), port, $urandom_range(0, 1023)));
+        end
+        send_rx(step, bank0_return(step));
+        #(40.0);
+      end
+    end
+    wait_quiet();
+    set_timeout(2);
+    set_rate(0);
   endtask
 
   // RETURNS AS OVERFLOW ENTRIES TIME OUT
@@ -2523,6 +2562,26 @@ module rsync_tb;
     clear_tables();
     send(successor(0, lone, 1, 320));
     wait_quiet();
+
+    // Flow words and records that have died and been cleared by their
+    // scrubbers stay gone when RET_LIFE is raised after them, in every flow bank
+    begin
+      source_item requests [4];
+      source_item responses [4];
+      for (int bank = 0; bank < 4; bank++) begin
+        requests[bank] = free_packet(0);
+        responses[bank] = make_item(1, 60, 1, requests[bank].return_sig, requests[bank].return_port, 776 + bank, 0);
+        send(requests[bank]);
+        send(responses[bank]);
+      end
+      wait_quiet();
+      #(20000.0);
+      set_ret_life(1023);
+      for (int bank = 0; bank < 4; bank++) begin
+        send(replay_item(responses[bank], 1, requests[bank].return_sig, requests[bank].return_port));
+      end
+      wait_quiet();
+    end
     loop_delay = 120.0;
     check_counters("flows");
   endtask
@@ -2531,9 +2590,6 @@ module rsync_tb;
   task automatic test_pacing();
     bit [17:0] capture;
     rx_item predecessor;
-    source_item late_packet;
-    rx_item never;
-    realtime start;
     watchdog_ns = 1200000.0;
     set_timeout(3);
     all_loopback(0);
@@ -2574,36 +2630,67 @@ module rsync_tb;
     for (int index = 0; index < 6; index++) send(free_packet(index % 4, 60, 18'($urandom())));
     wait_quiet();
 
-    // A frame held more than 2^16 ticks is late and leaves at once. The hold alone takes
-    // about 25 s to simulate, over the time all runs together may take, so it runs only
-    // with +late_hold. Rate50 halves the core cycles to simulate.
-    if (!$test$plusargs("late_hold")) begin
-      check_counters("pacing");
-      return;
-    end
-    set_rate(1);
-    set_timeout(673);
-    set_pace(1);
-    capture = 18'($urandom());
-    send(free_packet(3, 60, capture));
-    wait_quiet();
-    never = make_return(2);
-    late_packet = make_item(3, 60, 1, key_of(2, never), 2, 510, capture + 18'd100000);
-    send(late_packet);
-    wait_taken(late_packet);
-    start = $realtime;
-    #(100.0);
-    // idle clocks stop during the hold to save simulation time; the egress MAC keeps its clock
-    mac_clock_stop = 4'b0111;
-    hclk_stop = 1;
-    #(start + 671000.0 - $realtime);
-    mac_clock_stop = 0;
-    hclk_stop = 0;
-    wait_delivered(late_packet, 10000.0);
+    // The late flag needs a hold of about 673.5 us, which takes about 16 s to
+    // simulate and would put the runs over their time, so it runs only with
+    // +late_hold.
+    if ($test$plusargs("late_hold")) late_hold();
     set_timeout(3);
     set_pace(0);
     set_rate(0);
     check_counters("pacing");
+  endtask
+
+  // Four packets of port 3 wait for returns that come 673.5 us after their
+  // intakes, so each is late when released, with a capture time that is due
+  // only 8 us later. The intakes are 64 time-base ticks apart, so that at least
+  // one release falls inside each half of the 256-tick cycle of bit 7 of the
+  // late limit, at least 32 ticks from its ends.
+  task automatic late_hold();
+    real hold_ns = 673500.0;
+    real spacing_ns = 64.0 * 1000.0 / 24.0;
+    rx_item never [4];
+    source_item late [4];
+    source_item loader;
+    bit [17:0] loader_capture;
+    realtime intake [4];
+    realtime loader_start;
+    set_rate(1);
+    set_timeout(1023);
+    loader_capture = 18'($urandom());
+    loader_start = $realtime + hold_ns - 1500.0;
+    for (int index = 0; index < 4; index++) begin
+      realtime release_at;
+      bit [17:0] capture;
+      if (index > 0) #(intake[0] + index * spacing_ns - $realtime);
+      release_at = $realtime + hold_ns;
+      capture = loader_capture + 18'(int'((release_at - loader_start + 8000.0) / 10.24));
+      never[index] = make_return(2);
+      late[index] = make_item(3, 60, 1, key_of(2, never[index]), 2, 510 + index, capture);
+      send(late[index]);
+      wait_taken(late[index]);
+      intake[index] = $realtime;
+    end
+    #(100.0);
+
+    // Every MAC clock and hclk stop during the hold to save simulation time.
+    // Pacing is off, so no replay clock is loaded until they run again.
+    mac_clock_stop = 4'b1111;
+    hclk_stop = 1;
+    #(loader_start - 1000.0 - $realtime);
+    mac_clock_stop = 0;
+    hclk_stop = 0;
+    set_pace(1);
+    #(loader_start - $realtime);
+    loader = free_packet(3, 60, loader_capture);
+    send(loader);
+    wait_delivered(loader);
+
+    for (int index = 0; index < 4; index++) begin
+      #(intake[index] + hold_ns - $realtime);
+      send_rx(2, never[index]);
+    end
+    for (int index = 0; index < 4; index++) wait_delivered(late[index], 20000.0);
+    wait_quiet();
   endtask
 
   // REGISTERS

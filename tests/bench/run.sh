@@ -20,7 +20,7 @@ if [ -z "$NOBUILD" ]; then
 fi
 
 # The runs of the bench as the sign-off configuration lists them, then the late-frame
-# hold, which runs only when named because it takes longer than all the others
+# hold, which runs only when named because it would put the runs over their 40 s
 runs="test=workload:+test=workload
 test=sizes:+test=sizes
 test=latency:+test=latency
