@@ -623,8 +623,10 @@ before 33dc721 mutant 8 was 7, 17 was 18 and 21 was 22):
        mutant check's start. With fewer returns it missed it, and
        the hold run failed on the RTL in the sign-off bench check
        (build/signoff/z_mut1, ``OVF_STALLS: register 08c reads 2, expected 3
-       to 83``). The test was taken out again (9e2d243). The stall count
-       against the model's lower bound in that load is not yet explained.
+       to 83``). The test stays in the hold run behind ``+long_sweep``, out
+       of the sign-off list, as a listed miss: the stall count against the
+       model's lower bound in that load is not yet explained, in the RTL or
+       in the model.
    * - 4
      - ``rsync_flow``: the judge's condition for the clearing write stuck at
        0 in the logic of the scrubber's wait counter (``scrub_wait``)
@@ -944,8 +946,10 @@ Checks that failed or were not run
   for a sign-off run, so the best count is 24 of 30, and 3 has no test. The
   flows run now catches the control mutant 99, which would give 18 of 20.
 - The sign-off run of the bench of 6e79d45 (build/signoff/z_mut1) failed
-  its bench check on the hold run, whose long-sweep timeouts were then taken
-  out (9e2d243). Its other eleven runs passed, flows and pacing among them.
+  its bench check on the hold run with the long-sweep timeouts, which now
+  run only with ``+long_sweep`` (``tests/bench/run.sh long_sweep``
+  fails with ``OVF_STALLS: register 08c reads 2, expected 3 to 83``). This
+  miss is open. Its other eleven runs passed, flows and pacing among them.
   The run of the bench of 9e2d243 (build/signoff/z_mut2: lock, design,
   bench, coverage, mutants) had not finished when this was written, so its
   bench time, coverage and mutant counts are not in this plan. The figures

@@ -1958,7 +1958,7 @@ module rsync_tb;
     source_item last_held;
     realtime base;
     int close;
-    watchdog_ns = 80000.0;
+    watchdog_ns = $test$plusargs("long_sweep") ? 120000.0 : 80000.0;
     set_timeout(2);
     set_ret_life(2);
     all_loopback(0);
@@ -2105,7 +2105,50 @@ module rsync_tb;
       send(successor(0, second, 1, 702));
     end
     wait_quiet();
+
+    // timeouts while the fast scrubber sweeps most sets of both banks; a
+    // listed miss, run only on request (OVF_STALLS reads 2 against the
+    // model's 3 to 83)
+    if ($test$plusargs("long_sweep")) begin
+      long_sweeps();
+    end
     check_counters("hold");
+  endtask
+
+  // TIMEOUTS ACROSS LONG SCRUB SWEEPS
+  // In rate50, 100 packets a microsecond wait in bank 0 for returns that never
+  // come, so that about 400 entries in some 200 of its sets wait at once and a
+  // sweep of the fast scrubber takes about a microsecond. Their inserts and a
+  // few unrelated returns keep the bank busy in about two cycles of three, so
+  // that busy and idle cycles meet the scrubber in every order. Every packet
+  // must still leave by TIMEOUT + 2 us.
+  function automatic rx_item bank0_return(int port);
+    rx_item frame;
+    bit [31:0] key;
+    do begin
+      frame = make_return(port);
+      key = key_of(port, frame);
+    end while (key[0]);
+    return frame;
+  endfunction
+
+  task automatic long_sweeps();
+    realtime start;
+    set_rate(1);
+    set_timeout(3);
+    start = $realtime;
+    while ($realtime < start + 15000.0) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int port = 0; port < 4; port++) begin
+          send(successor(port ^ 1, bank0_return(port), port, $urandom_range(0, 1023)));
+        end
+        send_rx(step, bank0_return(step));
+        #(40.0);
+      end
+    end
+    wait_quiet();
+    set_timeout(2);
+    set_rate(0);
   endtask
 
   // RETURNS AS OVERFLOW ENTRIES TIME OUT
