@@ -18,12 +18,15 @@ is hardened once and placed four times.
 `rsync_port` passes the whole sign-off (SIGNOFF PASS, run P11: layout of
 the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
 rate100, rate50 and shift at every corner. The top `rsync` is routed to GDS
-with the routed partition merged (run T9: flow at 869743d, route and final
-stage at ce662dc and f17c88f), with 7 routing markers left between stacked
-SRAMs. Its sign-off without DRC, gate-level simulation and mutants (at
-ec05c15) passes structure, crossings, placement, grid, LVS, parasitics,
-corners, power, IR, macros, exceptions, SDC and levels, and fails size,
-routing, slack, clocks, electrical and constrained (`runs/t9_top_routed.rst`).
+with no routing violation and the routed partition merged (run T10: flow at
+2e4def1 to bb2ca28 through the tree stage, global route to final stage at
+4884168). Its sign-off without DRC, gate-level simulation, mutants, bench
+and coverage (at 4884168, `runs/t10_top_clock_lines.rst`) passes lock,
+design, equivalence, structure, crossings, placement, grid, LVS, macros,
+parasitics and corners; size is open, and slack fails by -12.8 ps of setup
+(8 endpoints) and hold misses of -7.7 to -75.3 ps on about 80 endpoints,
+electrical on 21 slow-corner slews into partition pins and the hclk port
+buffer. The results of the other groups are in the run record.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -32,9 +35,10 @@ south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
 
-The routed top of run T9, 453 x 247 um: the SRAM band along the north edge,
-the keep-out in the northeast corner, the four partitions along the south
-edge and the source and register pins on the west edge.
+The routed top of run T10, 453 x 247 um: the SRAM band along the north
+edge, the keep-out in the northeast corner with the three clock pins beside
+it, the four partitions along the south edge and the source and register
+pins on the west edge.
 
 ## Targets and results
 
@@ -58,10 +62,10 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 309.2 ps, 53.4 ps; clk_core 188.8 ps, 44.4 ps (SS, extracted) | `make check-clocks-port`, P11 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
-| top setup, SS | -42 ps at placement | -24.8 ps placed, -28.3 ps at global route (rate100) | run T9, 869743d | met at placement |
-| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 475.9 to 540.4 ps (64.5 ps skew), 636.2 ps into partitions in rate100, 784.4 ps in rate50 (tree stage, SS) | run T9, 869743d | skew met; insertion and rate50 into partitions open |
+| top setup, SS | -42 ps at placement, 0 at sign-off | -32.7 ps placed (src_phase alone, before its move), -12.7 ps at global route, -65.0 ps routed, -3.3 ps after the threshold-voltage ECO (flow's extraction); -12.8 ps at sign-off, 8 endpoints (rate100) | run T10 | met at placement, open at sign-off |
+| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | rate100 into partitions met; the rest open |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed, 1,185.6 mm, 7 M4 spacing markers between stacked SRAMs; GDS with the partitions merged; equivalence and LVS pass; IR drop 2.15% at 165.0 mW (workload, TT; an estimate, since the SRAM views are typical only); DRC not run (about seven hours) | T9 sign-off | open |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,196.2 mm (T10); GDS with the partitions merged; equivalence and LVS pass (T10); IR drop 2.15% at 165.0 mW (T9; workload, TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.30% of 3% (T9 and P11); DRC not run (about seven hours) | T10 and T9 sign-off | open |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -89,35 +93,25 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- The top (T9) is routed with 7 M4 spacing markers, where the upper SRAM
-  of each stack has its lowest pin 48 nm above the edge that it shares with
-  the SRAM below. The floorplan now mirrors the upper SRAM of each stack
-  (82d181b), which puts the clock pins 312 nm from the shared edge on both
-  sides; that floorplan passes the CI floorplan check but has not been
-  routed. Its sign-off run failed size and structure (since given `[[allow]]`
-  entries for the AHB inputs that word-only accesses leave unread) and
-  crossings (since renamed to the final netlist's registers); the groups
-  it reached are listed in the run record. A second run passes structure
-  and crossings with those entries. It fails setup (-64.1 ps at SS, 441
-  endpoints), hold on the MAC inputs into the partitions (-118.4 ps, the
-  top having been repaired against the placed partition's views rather
-  than the routed ones), slew on the hclk fabric tree, and `constrained`:
-  the partitions' views now clock their chains from `scan_clk`, which has
-  no clock or input delay in the rate modes. A case analysis of 0 on
-  `scan_clk` outside shift is the intended fix and has not been run.
-  DRC and gate-level simulation have not run on this layout. The top's
-  scan flush (20 chains) and the IR sum (2.30% of 3%) pass on it; flat
-  timing fails, by 674 ps in shift inside the partitions and on the clock
-  generator's raw-clock launches (`runs/t9_top_routed.rst`).
-- At the top, rate50 misses on `src_phase` (setup, -99.4 ps in T8) and on
-  `rst_core_n` into the partitions (hold, -144.9 ps in T8), because both
-  leave the clock generator's raw clk_core flops while their budgets or
-  captures follow the divided root. Both need a change of launch point in
-  the RTL or a written exception, and neither is made. Shift hold at the
-  top is not repaired by the flow.
-- Register insertion at the top is 540.4 ps against 420 ps, and the
-  partitions' clk_core in rate50 arrives 784.4 ps into them against 700 ps
-  (T9, tree stage); register skew (64.5 ps) meets 80 ps.
+- The top (T10) misses setup by 12.8 ps on 8 paths from a buffer SRAM's
+  read data into the release FIFOs, which the threshold-voltage ECO read
+  above its 10 ps keep on the flow's own extraction. Hold misses remain on
+  about 80 endpoints: the reset release into u_port3 in rate50 (-75.3 ps
+  at FF), SRAM write data at FF (-7.7 ps), `src_phase` at FF (-14.2 ps)
+  and a few shift paths (-16.1 ps). Each was repaired by the flow on
+  placement parasitics and falls short after routing. 21 slow-corner slews
+  over 320 ps sit on x1 and x2 inverters driving partition pins over long
+  top wires, and hclk has no port buffer. All of these need cells on the
+  routed database, so the next step is a repair ECO with a route of its
+  own, as the partition's (`make eco-port`).
+- DRC and gate-level simulation have not run on the top. Flat timing of T9
+  with P11 failed, by 674 ps in shift inside the partitions and on the
+  clock generator's raw-clock launches; T10 answers both with its clock
+  lines, and its own flat timing is recorded in `runs/t10_top_clock_lines.rst`.
+- Register insertion at the top is 536.9 ps against 420 ps, register skew
+  84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
+  clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
+  stage).
 - Line rate is 98.9% in the workload run. In that run a bank spends 24% of
   its cycles on lookups, 20% on intakes, 23% on write-backs and 13% on
   scrubs; with an ideal second write port (bench build only) every port
@@ -148,7 +142,7 @@ The RTL is frozen at 869743d, the last change to `rtl/`. Since then an RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit. Both levels have been routed to GDS and through
 sign-off on this RTL: the partition completely (P11), the top without DRC
-(T9, and T10 below). The outlines follow from the starting utilizations:
+(T9 and T10). The outlines follow from the starting utilizations:
 
 | level | synthesized standard cells | starting utilization | die (width x height) | die area |
 |---|---|---|---|---|
