@@ -119,6 +119,33 @@ size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,
 ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,
 exceptions,levels`` at 4884168 (``build/signoff/t10``).
 
+Own checks
+----------
+
+``make check-scan-top`` on the final database::
+
+    SCAN FLUSH PASS: 20 chains, 1206 cycles
+
+``make check-flat-timing`` with partition P11, each level's SPEF from its
+sign-off run, fails. The worst paths, slack in ps::
+
+    rate100  slow  setup  all      -256.0  u_regs.cfg_port_hash_mask[0] -> u_port0/u_rx_hash.lower_partial[19]
+    rate100  slow  setup  u_port0  -193.4  mac0_tx_tready -> u_port0/u_tx_pace.mac_tx_tkeep[12]
+    rate100  fast  hold   all       -35.0  u_clkgen.src_phase -> src_phase
+    rate50   fast  hold   all       -81.0  u_clkgen.core_reset_n -> u_port3/u_tx_fifo.frames_held[2]
+    shift    slow  hold   all       -37.1  u_port2/u_desc_cdc.read_gray[4] -> u_port2/u_desc_cdc.u_read_sync.stage[4]
+    shift    fast  hold   all       -34.7  scan_in[26] -> u_port0/u_tx_fifo.u_sent_sync.stage[2]/SI
+
+The partitions' own crossings in shift went from -674.0 ps (T9) to -37.1
+ps with the scan branch. The reset release in rate50 and ``src_phase`` at
+FF miss here as in sign-off. Two misses are new and not explained. The
+configuration path carries the top's 833 ps bound on through the partition
+(as in T9, -78.8 ps), now 256 ps short. The MAC ``tready`` inputs miss
+setup by about 193 ps in every partition at the slow corner, while the
+top's sign-off, through the partition's views, passes them; the tree
+stage's 1,790 hold buffers, most of them on MAC inputs, are the first
+suspect and were not read.
+
 Not done or not checked
 -----------------------
 
