@@ -114,10 +114,39 @@ The same script took run T9's routed database from -64.1 to -16.3 ps with
 Sign-off
 --------
 
-To follow from ``signoff run signoff/rsync.toml -j 8 --only lock,design,
-size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,
-ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,
-exceptions,levels`` at 4884168 (``build/signoff/t10``).
+``signoff run signoff/rsync.toml -j 8 --only lock,design,size,equiv,
+structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
+levels`` at 4884168 (``build/signoff/t10``), in 74 minutes::
+
+    PASS  lock, design, equiv, structure, crossings, placement, grid, lvs,
+          parasitics, corners, macros, power, ir, sdc, constrained,
+          exceptions, levels
+    OPEN  size         1.0327e+05 cells (at most 54000)
+    FAIL  routing      only the pending row of T9's M4 markers, which are gone
+    FAIL  slack        setup/rate100/SS -12.8 ps (8 endpoints); hold/rate50/FF
+                       -75.3 ps (u_clkgen.core_reset_n to u_port3/rst_core_n);
+                       hold/rate100/FF -7.7 ps; output_hold/rate100/FF -14.2 ps
+                       (src_phase); hold/shift -13.6, -8.5 and -16.1 ps
+    FAIL  clocks       port_skew: src_phase within the window at SS in rate100
+                       only (60.4 ps at TT, 76.1 at FF; 82.5 ps in rate50 at SS);
+                       slew at TT 98.6 ps on 359 hclk fabric leaves
+    FAIL  electrical   21 slews over 320 ps at SS (worst 536.1 ps); hclk port buffer
+    figures: power_mw=165.72 (an estimate, SRAM views typical only)
+             ir 1.856% (VDD), setup -12.8 ps, hold -75.3 ps, cell_area 17,017 um2,
+             wire 1,196.2 mm
+
+Against T9, the tree check, constrained, the routing markers, the MAC input
+hold (-118.4 ps), rate50 ``src_phase`` setup and every shift output hold
+now pass. ``make check-ir`` with P11 gives 1.86% + 0.15% = 2.01%, within
+3%.
+
+The ``src_phase`` register's line tracks the tree at SS only: its seven
+RVT delay cells speed up less than the SLVT tree towards FF. In rate50 the
+clk_core registers are the clock generator's alone, and their mean sits
+between the early and late registers, so no single line delay serves both
+modes. The fabric tree's leaves stay slow where its registers lie far
+apart.
 
 Own checks
 ----------
