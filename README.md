@@ -21,12 +21,15 @@ rate100, rate50 and shift at every corner. The top `rsync` is routed to GDS
 with no routing violation and the routed partition merged (run T10: flow at
 2e4def1 to bb2ca28 through the tree stage, global route to final stage at
 4884168). Its sign-off without DRC, gate-level simulation, mutants, bench
-and coverage (at 4884168, `runs/t10_top_clock_lines.rst`) passes lock,
-design, equivalence, structure, crossings, placement, grid, LVS, macros,
-parasitics and corners; size is open, and slack fails by -12.8 ps of setup
-(8 endpoints) and hold misses of -7.7 to -75.3 ps on about 80 endpoints,
-electrical on 21 slow-corner slews into partition pins and the hclk port
-buffer. The results of the other groups are in the run record.
+and coverage (at 4884168, `runs/t10_top_clock_lines.rst`) passes 17
+groups: lock, design, equivalence, structure, crossings, placement, grid,
+LVS, macros, parasitics, corners, power, IR, SDC, constrained, exceptions
+and levels. Size is open. Slack fails by -12.8 ps of setup (8 endpoints)
+and hold misses of -7.7 to -75.3 ps on about 80 endpoints; clocks fail on
+the `src_phase` register's skew away from the slow corner and in rate50,
+and on the hclk tree's leaf slew; electrical fails on 21 slow-corner slews
+into partition pins and the hclk port buffer. Routing fails only on a
+pending row that T10 closed, removed since.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -65,7 +68,7 @@ rest on the SRAMs' typical-only views are estimates.
 | top setup, SS | -42 ps at placement, 0 at sign-off | -32.7 ps placed (src_phase alone, before its move), -12.7 ps at global route, -65.0 ps routed, -3.3 ps after the threshold-voltage ECO (flow's extraction); -12.8 ps at sign-off, 8 endpoints (rate100) | run T10 | met at placement, open at sign-off |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | rate100 into partitions met; the rest open |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,196.2 mm (T10); GDS with the partitions merged; equivalence and LVS pass (T10); IR drop 2.15% at 165.0 mW (T9; workload, TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.30% of 3% (T9 and P11); DRC not run (about seven hours) | T10 and T9 sign-off | open |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,196.2 mm (T10); GDS with the partitions merged; equivalence and LVS pass (T10); IR drop 1.86% at 165.7 mW (workload, TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.01% of 3% (`make check-ir`, T10 and P11); DRC not run (about seven hours) | T10 sign-off | open |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
