@@ -58,7 +58,7 @@ rest on the SRAMs' typical-only views are estimates.
 | latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, P11 sign-off | met on RTL |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, ca66055; P11 sign-off (18 of 18 items) | met |
 | coverage, lines and branches | 90% | top 99.6% and 99.0%; partition 100% and 100% | signoff `--only coverage`, ca66055; P11 sign-off | met |
-| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56); top 23 and 17 at RTL 9db9817, bench ca66055 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
+| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56); top 23 and 18 on the bench of fbe35cb | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
 | partition setup, SS | -42 ps at placement, 0 at sign-off | +9.9 ps placed; +5.5 ps rate100, +82.4 ps rate50, +127.8 ps shift, extracted | P11 | met |
 | partition hold | 0 at sign-off | +1.6 ps rate100 and rate50 (FF); shift +15.3, +13.0 and +7.8 ps (SS, TT, FF) | P11 | met |
@@ -130,10 +130,16 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   register (`doc/spec.rst`, Top size). Run S1 lists the reductions with
   their estimates; none of them reaches the bar.
 - The top's mutant check catches 23 of 30 mutants against the bar of 26
-  (control 17 of 20) at RTL 9db9817 with the bench of ca66055. One survivor
-  is shown equivalent and the others need runs past the bench's 40 s or
-  inputs that the interface does not define (`doc/verification.rst`). The
-  top's mutants are not in CI (37 minutes on three threads).
+  (control 18 of 20) with the bench of fbe35cb (bench 25.7 s, coverage
+  99.6% of lines and 99.0% of branches). One survivor is shown equivalent,
+  one changes only a scrubber's wait counter, and the others need runs past
+  the bench's 40 s or inputs that the interface does not define, so 24 is
+  the most that this draw allows (`doc/verification.rst`). The top's
+  mutants are not in CI (84 minutes on three threads beside a sign-off run).
+- The hold run's long-sweep timeouts (`tests/bench/run.sh long_sweep`) fail
+  on the RTL: OVF_STALLS reads 2 where the model expects 3 to 83. They stay
+  out of the sign-off list as a listed miss until the RTL or the model's
+  bound is found at fault.
 - The clock generator's divider gets a known phase in the four-state check
   only because Icarus takes the else branch of an unknown condition.
 - CI passed at 4783f56 in 60 minutes on a machine running a top flow beside it
