@@ -107,6 +107,14 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   top wires, and hclk has no port buffer. All of these need cells on the
   routed database, so the next step is a repair ECO with a route of its
   own, as the partition's (`make eco-port`).
+- The `src_phase` register's clock line meets the port-skew window at SS
+  in rate100 only: its RVT delay cells speed up less than the SLVT tree
+  towards FF (60.4 and 76.1 ps off at TT and FF), and in rate50 and shift
+  the clk_core registers are the clock generator's alone, whose mean sits
+  between the early and the late ones (82.5 ps off). The reset release
+  into the partitions in rate50 (-75.3 ps at FF) comes from the same
+  split. The hclk fabric tree's leaves reach 98.6 ps of slew at TT against
+  60 ps on 359 clock pins.
 - DRC and gate-level simulation have not run on the top. Flat timing of T9
   with P11 failed, by 674 ps in shift inside the partitions and on the
   clock generator's raw-clock launches; T10 answers both with its clock
