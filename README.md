@@ -58,7 +58,7 @@ rest on the SRAMs' typical-only views are estimates.
 | latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, P11 sign-off | met on RTL |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, ca66055; P11 sign-off (18 of 18 items) | met |
 | coverage, lines and branches | 90% | top 99.6% and 99.0%; partition 100% and 100% | signoff `--only coverage`, ca66055; P11 sign-off | met |
-| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56); top 23 and 18 on the bench of fbe35cb | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
+| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 23 and 18 on the bench of fbe35cb | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
 | partition setup, SS | -42 ps at placement, 0 at sign-off | +9.9 ps placed; +5.5 ps rate100, +82.4 ps rate50, +127.8 ps shift, extracted | P11 | met |
 | partition hold | 0 at sign-off | +1.6 ps rate100 and rate50 (FF); shift +15.3, +13.0 and +7.8 ps (SS, TT, FF) | P11 | met |
@@ -151,7 +151,11 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 - The clock generator's divider gets a known phase in the four-state check
   only because Icarus takes the else branch of an unknown condition.
 - CI passed at 4783f56 in 60 minutes on a machine running a top flow beside it
-  (43 minutes at 5936934), against an aim of 20.
+  (43 minutes at 5936934), against an aim of 20. It has not run at the
+  current commit. The bench of fbe35cb was run at both levels outside CI
+  (`signoff run --only lock,design,bench,coverage,mutants`): the partition
+  passes all five groups (coverage 100% and 100%, mutants 30 of 30 and 18
+  of 20), the top passes bench and coverage with its mutants open.
 
 ## RTL freeze
 
