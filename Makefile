@@ -250,24 +250,43 @@ route-top: grt-top
 	  -o $(call results,rsync)/5_route.odb \
 	  -- "$(call orfs,rsync) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-# Setup after detailed routing is mended by threshold voltage alone, since
-# SLVT cells share the footprint and pins of their RVT and LVT twins and no
-# wire changes; a rerouting ECO takes as long as the route. The swaps are
-# chosen on extracted parasitics in rate100, which binds, and applied to the
-# routed database in a session of their own.
+# The routed top is repaired in sessions of one mode and one corner each,
+# on its own extracted wires (flow/scripts/top_eco.tcl): the hclk port's
+# buffer, the clock generator's lines set from all three corners, clock
+# leaves split at TT, slew and hold in every mode and corner where sign-off
+# found misses, then a full reroute. The shift sessions leave the source
+# inputs alone (constraints/rsync_shift_repair.sdc), as the tree stage does.
+# Setup after that is mended by threshold voltage alone, since SLVT cells
+# share the footprint and pins of their RVT and LVT twins and no wire
+# changes. The swaps are chosen on extracted parasitics in rate100, which
+# binds, and applied to the repaired database in a session of their own.
 TOP_FINAL := $(BUILD)/rsync/results/asap7/rsync/final
 TOP_FINAL_DIRS := $(BUILD)/rsync/logs/asap7/rsync/final $(BUILD)/rsync/reports/asap7/rsync/final $(BUILD)/rsync/objects/asap7/rsync/final
-TOP_ECO_SETUP_KEEP := 10
+# Sign-off read setup 9.5 ps worse than the flow's extraction on the routed
+# top of run T10 (-12.8 against -3.3 ps), so the swaps aim 20 ps over.
+TOP_ECO_SETUP_KEEP := 20
+top_eco = $(call run_script,rsync,flow/scripts/top_eco.tcl,$(basename $(5))_$(1)_$(2)) FLOW_VARIANT=final ECO_MODE=$(1) TIMING_CORNER=$(2) \
+  ECO_STEPS='$(3)' ECO_IN=$(CURDIR)/$(4) ECO_OUT=$(CURDIR)/$(TOP_FINAL)/$(5) ECO_LINES_DIR=$(CURDIR)/$(TOP_FINAL)/lines $(6)
 
 eco-top: route-top
-	$(STAGE) -s $(call stamp,rsync,eco) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
-	  -i "$(call stamp,rsync,route) $(TOP_CONFIG) flow/scripts/eco_setup_vt.tcl flow/scripts/eco_vt_apply.tcl" \
+	$(STAGE) -s $(call stamp,rsync,eco) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
+	  -i "$(call stamp,rsync,route) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl flow/scripts/eco_setup_vt.tcl flow/scripts/eco_vt_apply.tcl \
+	      constraints/rsync.sdc constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift.sdc constraints/rsync_shift_repair.sdc" \
 	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
-	  -- "mkdir -p $(TOP_FINAL) $(TOP_FINAL_DIRS) && \
+	  -- "mkdir -p $(TOP_FINAL) $(TOP_FINAL_DIRS) && rm -rf $(TOP_FINAL)/lines && \
+	      $(call top_eco,rate100,slow,ports measure design,$(call results,rsync)/5_route.odb,5_4_eco_1.odb) && \
+	      $(call top_eco,rate100,fast,measure,$(TOP_FINAL)/5_4_eco_1.odb,5_4_eco_2.odb) && \
+	      $(call top_eco,rate100,typical,measure lines leaves design hold,$(TOP_FINAL)/5_4_eco_2.odb,5_4_eco_3.odb) && \
+	      $(call top_eco,rate100,fast,hold,$(TOP_FINAL)/5_4_eco_3.odb,5_4_eco_4.odb) && \
+	      $(call top_eco,rate50,typical,hold,$(TOP_FINAL)/5_4_eco_4.odb,5_4_eco_5.odb) && \
+	      $(call top_eco,rate50,fast,hold,$(TOP_FINAL)/5_4_eco_5.odb,5_4_eco_6.odb) && \
+	      $(call top_eco,shift,slow,hold,$(TOP_FINAL)/5_4_eco_6.odb,5_4_eco_7.odb,ECO_SDC=rsync_shift_repair.sdc) && \
+	      $(call top_eco,shift,typical,hold,$(TOP_FINAL)/5_4_eco_7.odb,5_4_eco_8.odb,ECO_SDC=rsync_shift_repair.sdc) && \
+	      $(call top_eco,shift,fast,hold route,$(TOP_FINAL)/5_4_eco_8.odb,5_4_eco.odb,ECO_SDC=rsync_shift_repair.sdc) && \
 	      $(call run_script,rsync,flow/scripts/eco_setup_vt.tcl,eco_setup_vt) FLOW_VARIANT=final ECO_MODE=rate100 \
-	        ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_IN=$(CURDIR)/$(call results,rsync)/5_route.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl && \
+	        ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_IN=$(CURDIR)/$(TOP_FINAL)/5_4_eco.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl && \
 	      $(call run_script,rsync,flow/scripts/eco_vt_apply.tcl,eco_vt_apply) FLOW_VARIANT=final \
-	        ECO_IN=$(CURDIR)/$(call results,rsync)/5_route.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl ECO_OUT=$(CURDIR)/$(TOP_FINAL)/5_route.odb && \
+	        ECO_IN=$(CURDIR)/$(TOP_FINAL)/5_4_eco.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl ECO_OUT=$(CURDIR)/$(TOP_FINAL)/5_route.odb && \
 	      cp $(call results,rsync)/5_route.sdc $(TOP_FINAL)/5_route.sdc"
 
 # Fill, the final database and the GDS of the top, with each partition's

@@ -111,3 +111,14 @@ export CTS_CLUSTER_DIAMETER = 60
 # the core period.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl
 export GRT_SETUP_FLOOR = -42
+# ECO
+# The routed top's repair sessions (flow/scripts/top_eco.tcl) run one corner
+# at a time; the typical one reads the SRAMs' views and the partition's
+# typical view as well.
+export TYPICAL_LIB_FILES = $(call icg_libs,$(TC_NLDM_LIB_FILES)) $(SRAM_LIBS) $(PORT_VIEWS)/rsync_port_typical.lib
+export ECO_SLEW_MARGIN = 10
+# The clock lines' fit spreads its error on both sides of the mean.
+export ECO_LINE_LEAD = 0
+export ECO_LINE_CELLS = 60
+# Sign-off holds clock pins to 60 ps at TT.
+export ECO_CLOCK_SLEW = 50
