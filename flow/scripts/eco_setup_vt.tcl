@@ -7,6 +7,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 
 # PARASITICS
+# Nets that share a name with an instance are renamed first, since a SPEF
+# node "name:3" reads as an instance's pin (top_eco.tcl). The database is
+# not written here.
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/eco_setup_vt.spef

@@ -72,7 +72,20 @@ if {"ports" in $steps} {
 
 # PARASITICS
 # Extracted before the constraints are read, because the port budgets take
-# the registers' mean clock arrival at that moment.
+# the registers' mean clock arrival at that moment. The clock trunks' and
+# lines' nets were named after their buffers, and in a SPEF file a net's
+# node "name:3" then reads as pin 3 of the instance: on run T10 the reader
+# dropped those nodes (STA-1652), and the source phase register's arrival
+# read 275 ps at SS where sign-off's parasitics give 417. Such nets take
+# the suffix _net first.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 974 "$renamed nets renamed apart from their instances"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/eco_${mode}_${corner}.spef
@@ -360,7 +373,7 @@ if {"lines" in $steps} {
       set source [$input getNet]
       set new_name clk_core_${name}_delay_$count
       set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $new_name]
-      set net [odb::dbNet_create $block $new_name]
+      set net [odb::dbNet_create $block ${new_name}_net]
       $net setSigType CLOCK
       $input disconnect
       $input connect $net
@@ -438,7 +451,7 @@ if {"leaves" in $steps} {
     if {$near_distance > $far_distance} {
       lassign [list $far $near] near far
     }
-    set new_net [odb::dbNet_create $block ${name}_split]
+    set new_net [odb::dbNet_create $block ${name}_split_net]
     $new_net setSigType CLOCK
     set buffer [odb::dbInst_create $block [$inst getMaster] ${name}_split]
     [$buffer findITerm A] connect [[$inst findITerm A] getNet]
