@@ -514,7 +514,28 @@ Three more clock paths leave the clock generator:
 - The fabric root (hclk, or ``scan_clk`` in shift) runs on a trunk from the
   clock generator to a buffer at the centre of the fabric's registers, where
   the stock builder starts their tree. hclk and ``scan_clk`` enter beside
-  ``clk_core`` for the same reason.
+  ``clk_core`` for the same reason, and hclk drives the fabric root mux
+  through a buffer at its pin, put in by the routed ECO.
+
+The tree stage sets the lines on estimated wires at the slow corner alone.
+On the routed top the ECO (``flow/scripts/top_eco.tcl``) sets them again
+from all three corners: at each corner it measures each line's arrival and
+the delay of its cells in RVT, LVT and SLVT (one footprint), and then takes
+the counts of each flavor whose predicted arrival stays nearest the target
+at SS, TT and FF together. A delay cell keeps less of its delay from SS to
+FF (RVT a half, SLVT 60%) than the tree with its wires (70%), so a line of
+cells alone can match the tree at one corner only; the fit spreads the
+error over the three. Arrivals here are the mean of the early and late
+arrival (with the 5% derates), the measure that reproduces sign-off's port
+skew figures.
+
+In rate50 and shift the clk_core registers are the clock generator's 16
+alone, and their mean includes the root mux's and divider's five registers
+at the port buffer. That mean lay 82 ps below ``src_phase`` at SS in run
+T10, against a window of 41.7 ps. Closing it from the late line would take
+the late registers about 240 ps later, while they have 187 ps of setup to
+``seed_load`` and 164 ps to the partitions' ``rst_core_n`` at SS, so the
+late line stays with the tree and this skew stays open.
 
 The trunk has a BUFx16f at every branch point and every 100 um. With clock
 wires estimated on M5, as every clock figure here is, 100 um is close to the

@@ -111,6 +111,12 @@ On the routed database with extracted parasitics (rate100)::
 The same script took run T9's routed database from -64.1 to -16.3 ps with
 1,676 swaps, before it was part of the flow.
 
+These figures rest on a faulty reading of the flow's own SPEF, found in run
+T11 (``runs/t11_top_routed_eco.rst``): nodes of the clock nets that share a
+name with their buffers were dropped, and with them much of the clock
+tree's wire. Read correctly, the routed top stood at -31.9 ps of setup
+before the swaps.
+
 Sign-off
 --------
 

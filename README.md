@@ -150,9 +150,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   bound is found at fault.
 - The clock generator's divider gets a known phase in the four-state check
   only because Icarus takes the else branch of an unknown condition.
-- CI passed at 4783f56 in 60 minutes on a machine running a top flow beside it
-  (43 minutes at 5936934), against an aim of 20. It has not run at the
-  current commit. The bench of fbe35cb was run at both levels outside CI
+- CI passed at 2238048 in 64 minutes, with the layout stages it builds
+  already current and a top ECO running beside it, against an aim of 20.
+  The bench, coverage and mutant groups of the two sign-off runs take about
+  25 minutes each. The bench of fbe35cb was run at both levels outside CI
   (`signoff run --only lock,design,bench,coverage,mutants`): the partition
   passes all five groups (coverage 100% and 100%, mutants 30 of 30 and 18
   of 20), the top passes bench and coverage with its mutants open.
@@ -189,7 +190,7 @@ command, which is the project's sign-off: only SIGNOFF PASS is signed off.
 | `make place-port`, `make place-top` | the flow through placement of each level |
 | `make cts-port`, `make grt-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-final-port` | the partition's clock trees, global and detailed routing, the ECO on the routed database, final stage and hand-off views |
 | `make check-clocks-port`, `make check-vt-port` | insertion and skew per domain and mode, and the SLVT share, of the routed partition |
-| `make cts-top`, `make grt-top`, `make route-top`, `make final-top`, `make check-clocks-top` | the top's clk_core trunk and trees, global and detailed routing, final stage and GDS, and its insertion and skew |
+| `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make final-top`, `make check-clocks-top` | the top's clk_core trunk and trees, global and detailed routing, the ECO on the routed database, final stage and GDS, and its insertion and skew |
 | `tests/xcheck/run.sh` | the four-state check of both levels in Icarus |
 | `make model` | the two Murphi models (about 12 minutes) |
 | `make bench` | the top-level bench with Verilator |
