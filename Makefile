@@ -250,12 +250,18 @@ route-top: grt-top
 	  -o $(call results,rsync)/5_route.odb \
 	  -- "$(call orfs,rsync) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-# The routed top is repaired in sessions of one mode and one corner each,
-# on its own extracted wires (flow/scripts/top_eco.tcl): the hclk port's
-# buffer, the clock generator's lines set from all three corners, clock
-# leaves split at TT, slew and hold in every mode and corner where sign-off
-# found misses, then a full reroute. The shift sessions leave the source
-# inputs alone (constraints/rsync_shift_repair.sdc), as the tree stage does.
+# The routed top is repaired on its own extracted wires
+# (flow/scripts/top_eco.tcl): the hclk port's buffer, the clock generator's
+# lines set from all three corners and clock leaves split at TT, slew at SS
+# and TT, then hold, and a full reroute. Hold in rate100 is repaired with
+# both corners loaded, so that no hold cell takes setup at SS: in run T11
+# the FF session alone put an HB4 on src_tuser[2] and the rate50 sessions
+# two on the reset release, 185 and 90 ps over setup at SS in rate100.
+# rate50 then needs no session of its own (+3.1 ps at FF and +4.9 ps at TT
+# after the line refit, on the flow's extraction, which reads the clocks as
+# sign-off does). Shift is repaired at FF alone, on paths that rate100
+# either times as crossings or disables, and leaves the source inputs alone
+# (constraints/rsync_shift_repair.sdc), as the tree stage does.
 # Setup after that is mended by threshold voltage alone, since SLVT cells
 # share the footprint and pins of their RVT and LVT twins and no wire
 # changes. The swaps are chosen on extracted parasitics in rate100, which
@@ -276,13 +282,9 @@ eco-top: route-top
 	  -- "mkdir -p $(TOP_FINAL) $(TOP_FINAL_DIRS) && rm -rf $(TOP_FINAL)/lines && \
 	      $(call top_eco,rate100,slow,ports measure design,$(call results,rsync)/5_route.odb,5_4_eco_1.odb) && \
 	      $(call top_eco,rate100,fast,measure,$(TOP_FINAL)/5_4_eco_1.odb,5_4_eco_2.odb) && \
-	      $(call top_eco,rate100,typical,measure lines leaves design hold,$(TOP_FINAL)/5_4_eco_2.odb,5_4_eco_3.odb) && \
-	      $(call top_eco,rate100,fast,hold,$(TOP_FINAL)/5_4_eco_3.odb,5_4_eco_4.odb) && \
-	      $(call top_eco,rate50,typical,hold,$(TOP_FINAL)/5_4_eco_4.odb,5_4_eco_5.odb) && \
-	      $(call top_eco,rate50,fast,hold,$(TOP_FINAL)/5_4_eco_5.odb,5_4_eco_6.odb) && \
-	      $(call top_eco,shift,slow,hold,$(TOP_FINAL)/5_4_eco_6.odb,5_4_eco_7.odb,ECO_SDC=rsync_shift_repair.sdc) && \
-	      $(call top_eco,shift,typical,hold,$(TOP_FINAL)/5_4_eco_7.odb,5_4_eco_8.odb,ECO_SDC=rsync_shift_repair.sdc) && \
-	      $(call top_eco,shift,fast,hold route,$(TOP_FINAL)/5_4_eco_8.odb,5_4_eco.odb,ECO_SDC=rsync_shift_repair.sdc) && \
+	      $(call top_eco,rate100,typical,measure lines leaves design,$(TOP_FINAL)/5_4_eco_2.odb,5_4_eco_3.odb) && \
+	      $(call top_eco,rate100,,hold,$(TOP_FINAL)/5_4_eco_3.odb,5_4_eco_4.odb) && \
+	      $(call top_eco,shift,fast,hold route,$(TOP_FINAL)/5_4_eco_4.odb,5_4_eco.odb,ECO_SDC=rsync_shift_repair.sdc) && \
 	      $(call run_script,rsync,flow/scripts/eco_setup_vt.tcl,eco_setup_vt) FLOW_VARIANT=final ECO_MODE=rate100 \
 	        ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_IN=$(CURDIR)/$(TOP_FINAL)/5_4_eco.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl && \
 	      $(call run_script,rsync,flow/scripts/eco_vt_apply.tcl,eco_vt_apply) FLOW_VARIANT=final \

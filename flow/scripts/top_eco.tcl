@@ -1,11 +1,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # ONE SESSION OF THE TOP'S ROUTED ECO
-# The routed top is repaired in sessions of one mode and one corner each, on
-# parasitics extracted from its own wires, as sign-off times it: with
-# several corners loaded the clock generator's divided and line clocks take
-# the slow corner's latency at the fast one too. Each session reads ECO_IN
-# and writes ECO_OUT. What a session does is set by ECO_STEPS:
+# Each session loads one mode, and one corner (TIMING_CORNER) or both,
+# extracts the top's wires and reads the constraints after them, as
+# sign-off times it. Each session reads ECO_IN and writes ECO_OUT. What a
+# session does is set by ECO_STEPS:
 #   ports    a buffer between each clock port and its logic (first session)
 #   measure  the clock lines' per-cell delays and targets at this corner,
 #            written to ECO_LINES_DIR/lines_CORNER.txt
@@ -25,7 +24,7 @@ read_db $::env(ECO_IN)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set mode $::env(ECO_MODE)
-set corner $::env(TIMING_CORNER)
+set corner [expr {[env_var_exists_and_non_empty TIMING_CORNER] ? $::env(TIMING_CORNER) : "all"}]
 set steps $::env(ECO_STEPS)
 set block [ord::get_db_block]
 set db [ord::get_db]
