@@ -67,9 +67,11 @@ foreach round {1 2 3 4} {
       continue
     }
     set target [regsub {_(R|L)$} $master _SL]
+    # Hold cells, which the flow frees for hold repair, may take their SLVT
+    # twin too: on run T11 the source inputs' HB4 cells held setup at -43.9 ps.
     set barred 0
     foreach pattern $dont_use {
-      if {[string match $pattern $target]} {
+      if {[string match $pattern $target] && ![string match HB*xp67_* $target]} {
         set barred 1
       }
     }
