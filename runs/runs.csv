@@ -76,3 +76,5 @@ T10,rsync,869743d,clock tree with setup and hold repair and hold sessions in thr
 T10,rsync,869743d,global route,rate100,-12.7,-38.8,7.2,0,,,122111,t10_top_clock_lines.rst,,
 T10,rsync,869743d,detailed route,rate100,-65.0,-314.0,-3.6,0,0,,122111,t10_top_clock_lines.rst,,
 T10,rsync,869743d,threshold-voltage ECO,rate100,-3.3,-3.3,-3.6,0,0,17017.1,122111,t10_top_clock_lines.rst,,
+T11,rsync,869743d,routed ECO: hold and slew repair in five sessions and full reroute,rate100,-51.0,-910.0,-1.4,0,0,,,t11_top_routed_eco.rst,,
+T11,rsync,869743d,threshold-voltage ECO with hold cells,rate100,-12.3,-19.4,-1.4,0,0,,,t11_top_routed_eco.rst,,

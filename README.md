@@ -38,7 +38,7 @@ south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
 
-The routed top of run T10, 453 x 247 um: the SRAM band along the north
+The routed top of run T11 (T10's layout after the routed ECO), 453 x 247 um: the SRAM band along the north
 edge, the keep-out in the northeast corner with the three clock pins beside
 it, the four partitions along the south edge and the source and register
 pins on the west edge.
