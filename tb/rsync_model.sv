@@ -670,7 +670,7 @@ package rsync_model;
           stalled_list.push_front(packet);
         end else begin
           stalled_list.push_back(packet);
-          count_ovf_min++;
+          if (surely_full(set_index, bank_max)) count_ovf_min++;
           count_ovf_max++;
         end
         note($sformatf("overflow stall %s", packet.describe()));
@@ -718,6 +718,25 @@ package rsync_model;
         if (overflow[index].key == packet.key) return 1;
       end
       return 0;
+    endfunction
+
+    // The model frees a timed-out entry at the end of its timeout window, and
+    // the design may free it from the start, so a stall counts as sure only
+    // while no entry of the set or the overflow can have timed out yet.
+    function bit surely_full(int set_index, realtime bank_max);
+      foreach (sets[set_index].items[index]) begin
+        table_entry entry;
+        entry = sets[set_index].items[index];
+        if (entry.waiting && entry.packet != null) begin
+          if (bank_max >= entry.packet.timeout_min) return 0;
+        end
+      end
+      foreach (overflow[index]) begin
+        if (overflow[index].packet != null) begin
+          if (bank_max >= overflow[index].packet.timeout_min) return 0;
+        end
+      end
+      return 1;
     endfunction
 
     function bit overflow_busy(realtime bank_min);

@@ -1958,7 +1958,7 @@ module rsync_tb;
     source_item last_held;
     realtime base;
     int close;
-    watchdog_ns = $test$plusargs("long_sweep") ? 120000.0 : 80000.0;
+    watchdog_ns = 120000.0;
     set_timeout(2);
     set_ret_life(2);
     all_loopback(0);
@@ -2106,12 +2106,8 @@ module rsync_tb;
     end
     wait_quiet();
 
-    // timeouts while the fast scrubber sweeps most sets of both banks; a
-    // listed miss, run only on request (OVF_STALLS reads 2 against the
-    // model's 3 to 83)
-    if ($test$plusargs("long_sweep")) begin
-      long_sweeps();
-    end
+    // timeouts while the fast scrubber sweeps most sets of bank 0
+    long_sweeps();
     check_counters("hold");
   endtask
 
