@@ -241,8 +241,9 @@ Runs
        another key (0.2 ns steps), RET_LIFE expiry, returns across the
        timeout of five overflow entries of their key (18 trials, below),
        six rounds of chains that fill the overflow and time out with no
-       return (below), and a second hit in one flow followed by late
-       successors of the first.
+       return (below), a second hit in one flow followed by late
+       successors of the first, and 15 us of timeouts in rate50 with about
+       400 entries waiting in bank 0 (below).
      - R1, R2, S2
    * - sets
      - ``+test=sets``
@@ -343,6 +344,15 @@ through the indices, four of the six rounds fail (22 order errors, in chains
 starting at entries 10, 7, 3 and 0), besides the one trial of the sweep above
 (2 errors). On the RTL of 869743d every round passes.
 
+The hold run ends with timeouts across long sweeps of the fast scrubber. In
+rate50 with TIMEOUT 3 us, four successors of returns that never come reach
+bank 0 every 40 ns for 15 us, together with one unrelated return of the
+bank. About 400 entries then wait in some 200 sets of the bank, so a sweep
+over the sets that hold waiting entries takes about a microsecond, and
+inserts and returns keep the bank busy in about two cycles of three. Every
+packet must leave by TIMEOUT + 2 us, and the intakes that find their set and
+every overflow entry in use stall and are counted in OVF_STALLS.
+
 The sets run holds 19 successors of one predecessor in a set of bank 0 and
 15 overflow entries, and four in a set of bank 1. Each trial puts a
 successor of a key of the bank 1 set into the last overflow entry and sends
@@ -394,6 +404,11 @@ reading below.
   entry that a return frees may still be in use for an intake that reaches
   the table within the return and release allowances after that return.
   OVF_STALLS may count either.
+- An entry whose packet has passed TIMEOUT since its first beat may already
+  be free, since the design may release it at any time up to TIMEOUT + 2 us.
+  An intake counts as surely stalled only while no waiting entry of its set
+  and no overflow entry can have timed out by the time the intake reaches the
+  table.
 - The hash masks are not applied to frames that are neither IPv4 nor IPv6 in
   any run, because the specification gives the masks only for IP fields.
 
@@ -484,8 +499,8 @@ it stands in the top's bench, so its figures come from the same twelve runs.
    * - top (``rsync``)
      - 2017 of 2025 (99.6%)
      - 761 of 769 (99.0%)
-     - ca66055, RTL 9db9817
-     - build/signoff/y_top_cov
+     - c8d4853, RTL 869743d
+     - build/signoff/a_mut1
    * - partition (``rsync_port``)
      - 438 of 438 (100%)
      - 190 of 190 (100%)
@@ -505,7 +520,9 @@ eight points, each a single arm:
   unlisted index.
 
 The figures before the overflow fixes were 98.8% and 98.4% at the top (bench
-0e734e5) and 100% at the partition (bench 46ea0b1).
+0e734e5) and 100% at the partition (bench 46ea0b1). The top's figures were
+the same on the benches of ca66055 (build/signoff/y_top_cov) and fbe35cb, and
+the long sweeps of c8d4853 reach no further point.
 
 An earlier partition coverage run on the bench of 0e734e5 stopped with an
 error: in its coverage build, reset_alone read a null source handle at a core
@@ -576,16 +593,32 @@ tests every such handle in a condition of its own (46ea0b1).
      - pass
      - the reset_alone tests below, RTL 9db9817
      - build/signoff/y_port_mut2 (1,120 s)
+   * - top
+     - 23 of 30
+     - 18 of 20
+     - fail
+     - fbe35cb, RTL 869743d
+     - build/signoff/top_bench_fbe35cb (5,070 s)
+   * - top
+     - 24 of 30
+     - 18 of 20
+     - fail
+     - c8d4853, RTL 869743d
+     - build/signoff/a_mut1 (5,208 s)
 
-The top's count fell from 24 to 23 with the late-flag change of 33dc721. It
-removed the age array, whose mutant 14 the pacing run had caught, and the
-draw now takes bit 7 of the time base's late range instead (mutant 7), which
-only a hold of 666 us or more can show. The run times of y_top_mut and
-y_port_mut were taken on a loaded machine.
+The top's count rose from 23 to 24 with the long sweeps of c8d4853, which
+catch mutant 3 in the hold run. It had fallen from 24 to 23 with the
+late-flag change of 33dc721, which removed the age array, whose mutant 14 the
+pacing run had caught, and the draw now takes bit 7 of the time base's late
+range instead (mutant 7), which only a hold of 666 us or more can show. The
+run times of y_top_mut and y_port_mut were taken on a loaded machine. Those
+of top_bench_fbe35cb and a_mut1 are for the mutant check alone, which ran on
+three threads shared with the bench and coverage checks of the same run
+(about 90 minutes in all).
 
 Mutants at the top, numbered as in ``mutants/mutants.csv`` of
-build/signoff/y_top_mut, with the survivors and the mutants that earlier
-tests answered (the runs before b9543b9 numbered mutant 19 as 20, and
+build/signoff/a_mut1 and y_top_mut, with the survivors and the mutants that
+earlier tests answered (the runs before b9543b9 numbered mutant 19 as 20, and
 before 33dc721 mutant 8 was 7, 17 was 18 and 21 was 22):
 
 .. list-table::
@@ -607,26 +640,27 @@ before 33dc721 mutant 8 was 7, 17 was 18 and 21 was 22):
    * - 3
      - ``rsync_match_bank``: fast scrub no longer held off by a fast scrub in
        stage d
-     - no test. A duplicate scrub of the set is issued in an idle cycle while
-       the first is in stage d. Each commit moves the target on, so when the
-       cycle in which the duplicate reaches stage d is busy, the next set is
-       passed over for a sweep and its timed-out packet leaves up to a sweep
-       late. The mutant also reads sets faster whenever idle cycles follow
-       each other, which shortens its own sweeps, so a packet leaves after
-       TIMEOUT + 2 us only where a long sweep and a skip meet. We tried
-       timeouts at the end of the hold run in rate50, with about 400 entries
-       waiting in some 200 sets of bank 0 (100 packets a microsecond for
-       15 us, TIMEOUT 3 us) and unrelated returns to bank 0. With returns
-       that saturated the bank, two versions caught the mutant from three of
-       six starts (one of them only through OVF_STALLS), in a build of the
-       sign-off mutant netlist with this bench, and missed it from the
-       mutant check's start. With fewer returns it missed it, and
-       the hold run failed on the RTL in the sign-off bench check
-       (build/signoff/z_mut1, ``OVF_STALLS: register 08c reads 2, expected 3
-       to 83``). The test stays in the hold run behind ``+long_sweep``, out
-       of the sign-off list, as a listed miss: the stall count against the
-       model's lower bound in that load is not yet explained, in the RTL or
-       in the model.
+     - caught by the hold run since c8d4853. A duplicate scrub of the set is
+       issued while the first is in stage d, and each commit moves the target
+       on, so the scrubber then reads one set ahead of its commits. Whenever a
+       write-back or the batch takes the cycle of its next read, the set after
+       the one being read is passed over for a sweep, and a packet that has
+       timed out there leaves up to a sweep late. The long sweeps at the end of
+       the hold run (above) meet such a skip. From the mutant check's start the
+       mutant leaves packet 1398 of port 1 due beyond the model's allowance
+       (``port 1 idle and ready 217.6 ns while packet 1398 ... was due``). In a
+       build of the fbe35cb mutant netlist with these timeouts the hold run
+       catches it from five of seven seeds, each from random register values.
+       The timeouts were out of the sign-off list before because the hold run
+       then failed on the RTL (``OVF_STALLS: register 08c reads 2, expected 3
+       to 83``). The model freed a timed-out entry at the end of its timeout
+       window and so counted stalls as sure that the design, which may free the
+       entry from the start of the window, need not make. A stall now counts
+       toward the lower bound only while no entry of its set or of the overflow
+       can have timed out. With this bound the hold run passes on the RTL from
+       seven starts (seeds 1, 3, 4, 5 and 7 from zeros, seeds 1 and 2 from
+       random register values). Without a mutant, the fbe35cb mutant netlist
+       build had failed on the old bound alone from four of the seven seeds.
    * - 4
      - ``rsync_flow``: the judge's condition for the clearing write stuck at
        0 in the logic of the scrubber's wait counter (``scrub_wait``)
@@ -661,18 +695,23 @@ before 33dc721 mutant 8 was 7, 17 was 18 and 21 was 22):
        finish within its time.
    * - 7
      - ``rsync_match_time``: bit 7 of the late range's upper end inverted
-     - caught by the late-frame hold (``tests/bench/run.sh late_hold``),
-       which does not count for the sign-off check. The late flag of a
-       waiting entry then comes 128 ticks (5.3 us) early or late, depending
-       on bit 7 of the limit when the entry is read, so a packet held 666 to
-       671 us may be flagged late before its time and one held 671 to 677 us
-       may not be. The hold releases four packets 673.5 us after intake with
-       intakes 64 ticks apart, so at least one release reads the limit with
-       bit 7 set. The mutant sends two of the four only at their capture
-       times, about 8 us after release (``due and ready by``). The hold takes
-       about 16 s with every MAC clock and hclk stopped, and the twelve runs
-       take about 25 s, so it stays outside the sign-off list. The match unit
-       bench (``tests/unit/run_match.sh``) catches it too.
+     - caught by the late-frame hold (``tests/bench/run.sh late_hold``), which
+       does not count for the sign-off check. The late flag of a waiting entry
+       then comes 128 ticks (5.3 us) early or late, depending on bit 7 of the
+       limit when the entry is read, so a packet held 666 to 671 us may be
+       flagged late before its time and one held 671 to 677 us may not be. The
+       hold releases four packets 673.5 us after intake with intakes 64 ticks
+       apart, so at least one release reads the limit with bit 7 set. The
+       mutant sends two of the four only at their capture times, about 8 us
+       after release (``due and ready by``). The hold takes 16 to 21 s with
+       every MAC clock and hclk stopped (20.6 s for the pacing run with
+       ``+late_hold`` in the sign-off build of fbe35cb on a loaded machine),
+       and the twelve runs take 25.6 s, so it stays outside the sign-off list.
+       Any hold that shows the mutant needs about 16,000 ticks of the time base
+       (666 us), or 800,000 clk_core cycles in either rate, and a profile of
+       the hold puts its time in the design's evaluation at each core edge
+       rather than in the bench. The match unit bench
+       (``tests/unit/run_match.sh``) catches it too.
    * - 8
      - clock gate test enable stuck at 0 (the SE pin of port 3's gate of
        header field 32 in ``port_rx_parse``)
@@ -900,6 +939,12 @@ late-frame hold, outside the list, simulates 689 us in 16.4 s
 with every MAC clock and hclk stopped, against 36.4 s for the hold of one
 frame that it replaces, which kept the egress port's clocks running.
 
+The bench of fbe35cb simulates 166.9 us in 25.7 s
+(build/signoff/top_bench_fbe35cb). The long sweeps of c8d4853 add 22.8 us to
+the hold run (60.7 us). Its twelve runs simulate 189.7 us and take 25.6 s in
+the sign-off bench check (build/signoff/a_mut1), of which the hold run takes
+6.4 s (5.4 s before), on a machine that was less loaded than for fbe35cb.
+
 .. list-table::
    :header-rows: 1
 
@@ -930,34 +975,38 @@ frame that it replaces, which kept the egress port's clocks running.
    * - ca66055
      - 163.6 us
      - 20.8 s
+   * - fbe35cb
+     - 166.9 us
+     - 25.7 s
+   * - c8d4853
+     - 189.7 us
+     - 25.6 s
 
 Checks that failed or were not run
 ----------------------------------
 
-- The top's mutant check failed at 23 of 30 caught over all modules against
-  a bar of 26 (build/signoff/y_top_mut, bench ca66055, RTL 9db9817), with
-  control logic at 17 of 20. The bar is out of reach for this draw. Of its
-  seven survivors, 6 is proved equivalent on every reachable state by
+- The top's mutant check fails at 24 of 30 caught over all modules against
+  a bar of 26, with control logic at 18 of 20 (build/signoff/a_mut1, bench
+  c8d4853, RTL 869743d). The bar is out of reach for this draw. Of its six
+  survivors, 6 is proved equivalent on every reachable state by
   ``tests/proof/tx_fifo_readable.sh`` (the sign-off proof did not finish),
   8 needs test_mode high outside shift, 19 a core reset shorter than its
   minimum, 21 a bound that the interface does not give, 4 moves only a
   scrubber's wait counter and 7 needs a hold of about 673 us, which is
-  caught by the late-frame hold outside the sign-off list. Only 3 is left
-  for a sign-off run, so the best count is 24 of 30, and 3 has no test. The
-  flows run now catches the control mutant 99, which would give 18 of 20.
-- The sign-off run of the bench of 6e79d45 (build/signoff/z_mut1) failed
-  its bench check on the hold run with the long-sweep timeouts, which now
-  run only with ``+long_sweep`` (``tests/bench/run.sh long_sweep``
-  fails with ``OVF_STALLS: register 08c reads 2, expected 3 to 83``). This
-  miss is open. Its other eleven runs passed, flows and pacing among them.
-  The bench of fbe35cb, which runs as that of 9e2d243, passes all twelve
-  runs in 25.7 s with 99.6% of lines and 99.0% of branches covered, and
-  its mutant check catches 23 of 30 and 18 of 20 in control
-  (build/signoff/top_bench_fbe35cb). The figures
-  for mutants 3, 7 and 99 above come from our own build of the sign-off
-  mutant netlist (``+signoff_mutant=N``) with this bench, not from the check.
-- The gate-level runs (sign-off gatesim) were not run on the bench of
-  ca66055 or 6e79d45. The late-frame hold was run only in the mutant
+  caught by the late-frame hold outside the sign-off list. Only 7 could
+  still be caught by the bench, and only if the runs had about 20 s more.
+- The same run passes the bench check (twelve runs in 25.6 s) and coverage
+  (99.6% of lines, 99.0% of branches). The long-sweep timeouts that failed
+  the hold run of 6e79d45 in build/signoff/z_mut1 (``OVF_STALLS: register
+  08c reads 2, expected 3 to 83``) are back in the hold run with the model's
+  bound corrected (mutant 3 above). The earlier figures for mutants 7 and 99
+  come from our own build of the sign-off mutant netlist
+  (``+signoff_mutant=N``) with the bench of their time, not from the check.
+- The partition's sign-off checks were not run on the bench of c8d4853,
+  whose hold run the partition's figures also come from. The late-frame hold
+  was not run on it either.
+- The gate-level runs (sign-off gatesim) were not run on the benches of
+  ca66055, 6e79d45 or c8d4853. The late-frame hold was run only in the mutant
   netlist build, where it passes with no mutant on.
 - The four-state check was not run on RTL 9db9817 at the top. Its partition
   part (``tests/unit/port_xcheck_tb.sv`` in Icarus) passes there in rate100

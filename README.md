@@ -58,7 +58,7 @@ rest on the SRAMs' typical-only views are estimates.
 | latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, P11 sign-off | met on RTL |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, ca66055; P11 sign-off (18 of 18 items) | met |
 | coverage, lines and branches | 90% | top 99.6% and 99.0%; partition 100% and 100% | signoff `--only coverage`, ca66055; P11 sign-off | met |
-| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 23 and 18 on the bench of fbe35cb | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
+| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 24 and 18 on the bench of c8d4853 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
 | partition setup, SS | -42 ps at placement, 0 at sign-off | +9.9 ps placed; +5.5 ps rate100, +82.4 ps rate50, +127.8 ps shift, extracted | P11 | met |
 | partition hold | 0 at sign-off | +1.6 ps rate100 and rate50 (FF); shift +15.3, +13.0 and +7.8 ps (SS, TT, FF) | P11 | met |
@@ -137,17 +137,15 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   the size check allows. `scripts/top_size.sh` counts them by instance and
   register (`doc/spec.rst`, Top size). Run S1 lists the reductions with
   their estimates; none of them reaches the bar.
-- The top's mutant check catches 23 of 30 mutants against the bar of 26
-  (control 18 of 20) with the bench of fbe35cb (bench 25.7 s, coverage
+- The top's mutant check catches 24 of 30 mutants against the bar of 26
+  (control 18 of 20) with the bench of c8d4853 (bench 25.6 s, coverage
   99.6% of lines and 99.0% of branches). One survivor is shown equivalent,
-  one changes only a scrubber's wait counter, and the others need runs past
-  the bench's 40 s or inputs that the interface does not define, so 24 is
-  the most that this draw allows (`doc/verification.rst`). The top's
-  mutants are not in CI (84 minutes on three threads beside a sign-off run).
-- The hold run's long-sweep timeouts (`tests/bench/run.sh long_sweep`) fail
-  on the RTL: OVF_STALLS reads 2 where the model expects 3 to 83. They stay
-  out of the sign-off list as a listed miss until the RTL or the model's
-  bound is found at fault.
+  one changes only a scrubber's wait counter, one needs a hold that would
+  put the runs about 20 s past their 40 s, and three need inputs or bounds
+  that the interface does not define, so 24 is the most that this draw
+  allows within the bench's time (`doc/verification.rst`). The top's
+  mutants are not in CI (90 minutes on three threads for bench, coverage
+  and mutants).
 - The clock generator's divider gets a known phase in the four-state check
   only because Icarus takes the else branch of an unknown condition.
 - CI passed at 4783f56 in 60 minutes on a machine running a top flow beside it
@@ -155,7 +153,9 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   current commit. The bench of fbe35cb was run at both levels outside CI
   (`signoff run --only lock,design,bench,coverage,mutants`): the partition
   passes all five groups (coverage 100% and 100%, mutants 30 of 30 and 18
-  of 20), the top passes bench and coverage with its mutants open.
+  of 20), the top passes bench and coverage with its mutants open. The
+  top's three groups were run again on the bench of c8d4853 with the same
+  outcome; the partition's were not.
 
 ## RTL freeze
 
