@@ -18,18 +18,21 @@ is hardened once and placed four times.
 `rsync_port` passes the whole sign-off (SIGNOFF PASS, run P11: layout of
 the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
 rate100, rate50 and shift at every corner. The top `rsync` is routed to GDS
-with no routing violation and the routed partition merged (run T10: flow at
-2e4def1 to bb2ca28 through the tree stage, global route to final stage at
-4884168). Its sign-off without DRC, gate-level simulation, mutants, bench
-and coverage (at 4884168, `runs/t10_top_clock_lines.rst`) passes 17
-groups: lock, design, equivalence, structure, crossings, placement, grid,
-LVS, macros, parasitics, corners, power, IR, SDC, constrained, exceptions
-and levels. Size is open. Slack fails by -12.8 ps of setup (8 endpoints)
-and hold misses of -7.7 to -75.3 ps on about 80 endpoints; clocks fail on
-the `src_phase` register's skew away from the slow corner and in rate50,
-and on the hclk tree's leaf slew; electrical fails on 21 slow-corner slews
-into partition pins and the hclk port buffer. Routing fails only on a
-pending row that T10 closed, removed since.
+with no routing violation and the routed partition merged (run T11:
+T10's layout, from the flow at 2e4def1 to 4884168, through the routed ECO
+of `make eco-top` at 005bbf7 and its threshold-voltage step and final stage
+at d15a059; `runs/t11_top_routed_eco.rst`). Its sign-off without DRC,
+gate-level simulation, mutants, bench and coverage (at d15a059, in
+`build/signoff/t11`) passes lock, design, equivalence, structure,
+crossings, placement, grid, LVS, parasitics, corners and power so far.
+Size is open. Slack fails by -12.3 ps of setup on 3 endpoints and hold
+misses of -1.4 ps (2 endpoints, rate100 and shift at FF) and -11.2 ps (the
+reset release into u_port3 in rate50 at FF, 3 endpoints), against -12.8
+ps of setup and up to -75.3 ps of hold on about 80 endpoints in T10.
+The sign-off groups after power (clocks, electrical, IR, SDC,
+constrained, exceptions, levels, macros, routing) were still running when
+this README was written; T10's results for them stand in the open items
+below.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -65,7 +68,7 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 309.2 ps, 53.4 ps; clk_core 188.8 ps, 44.4 ps (SS, extracted) | `make check-clocks-port`, P11 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
-| top setup, SS | -42 ps at placement, 0 at sign-off | -32.7 ps placed (src_phase alone, before its move), -12.7 ps at global route, -65.0 ps routed, -3.3 ps after the threshold-voltage ECO (flow's extraction); -12.8 ps at sign-off, 8 endpoints (rate100) | run T10 | met at placement, open at sign-off |
+| top setup, SS | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); -51.0 ps after the ECO reroute and -12.3 ps after the threshold-voltage step (flow extraction); -12.3 ps at sign-off, 3 endpoints (rate100) | run T11 | met at placement, open at sign-off |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | rate100 into partitions met; the rest open |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
 | top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,196.2 mm (T10); GDS with the partitions merged; equivalence and LVS pass (T10); IR drop 1.86% at 165.7 mW (workload, TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.01% of 3% (`make check-ir`, T10 and P11); DRC not run (about seven hours) | T10 sign-off | open |
@@ -96,29 +99,38 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- The top (T10) misses setup by 12.8 ps on 8 paths from a buffer SRAM's
-  read data into the release FIFOs, which the threshold-voltage ECO read
-  above its 10 ps keep on the flow's own extraction. Hold misses remain on
-  about 80 endpoints: the reset release into u_port3 in rate50 (-75.3 ps
-  at FF), SRAM write data at FF (-7.7 ps), `src_phase` at FF (-14.2 ps)
-  and a few shift paths (-16.1 ps). Each was repaired by the flow on
-  placement parasitics and falls short after routing. 21 slow-corner slews
-  over 320 ps sit on x1 and x2 inverters driving partition pins over long
-  top wires, and hclk has no port buffer. All of these need cells on the
-  routed database, so the next step is a repair ECO with a route of its
-  own, as the partition's (`make eco-port`).
-- The `src_phase` register's clock line meets the port-skew window at SS
-  in rate100 only: its RVT delay cells speed up less than the SLVT tree
-  towards FF (60.4 and 76.1 ps off at TT and FF), and in rate50 and shift
-  the clk_core registers are the clock generator's alone, whose mean sits
-  between the early and the late ones (82.5 ps off). The reset release
-  into the partitions in rate50 (-75.3 ps at FF) comes from the same
-  split. The hclk fabric tree's leaves reach 98.6 ps of slew at TT against
-  60 ps on 359 clock pins.
+- The top (T11) misses setup by 12.3 ps on 3 register paths in the
+  register file's counters, after the threshold-voltage step took 965
+  cells, hold cells among them, to SLVT. Hold misses remain by -1.4 ps on
+  one SI path at FF (rate100 and shift) and by -11.2 ps on the reset
+  release into u_port3 in rate50 at FF. The routed ECO repairs rate100
+  hold with both corners loaded: single-corner hold cells cost rate100
+  setup at SS up to 185 ps in its first pass. Until T11 the flow read its
+  own SPEF of the top wrong (clock nets named after their buffers lost
+  their nodes), so T10's routed flow figures were off; the ECO renames
+  those nets before extraction and now matches sign-off's clock arrivals.
+- The routed ECO refits the clock generator's lines from all three
+  corners in SLVT and LVT delay cells (predicted within 23 ps of the mean
+  clk_core arrival at SS, TT and FF for `src_phase`, where T10 was 60 and
+  76 ps off at TT and FF), splits 41 clock leaves over 50 ps at TT, buffers
+  the hclk port and repairs slow-corner slews. Their sign-off groups had
+  not finished at this commit. In rate50 and shift the clk_core registers
+  are the clock generator's 16 alone, whose mean sits 82 ps below
+  `src_phase` at SS (T10) because the root mux's and divider's registers
+  stay at the port; raising it from the late line would break setup to
+  `seed_load` and the partitions' `rst_core_n` (`doc/spec.rst`, clock
+  distribution), so those six port-skew rows stay open.
 - DRC and gate-level simulation have not run on the top. Flat timing of T9
   with P11 failed, by 674 ps in shift inside the partitions and on the
   clock generator's raw-clock launches; T10 answers both with its clock
   lines, and its own flat timing is recorded in `runs/t10_top_clock_lines.rst`.
+  In T10's flat timing each MAC `tx_tready` input misses setup by 193 ps:
+  at the top the MAC input budget counts from the partition's clock pin
+  (13 ps) rather than its registers (319 ps), so the top's hold repair put
+  three HB4 cells on each of those inputs. The hclk-to-partition crossing
+  misses by 256 ps flat because the top's 833 ps bound, which ends at the
+  partition pin in the views, is carried through to the partition's
+  registers. Flat timing and the IR sum were not run on T11.
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
   clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
@@ -151,7 +163,9 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 - CI passed at 2238048 in 64 minutes, with the layout stages it builds
   already current and a top ECO running beside it, against an aim of 20.
   The bench, coverage and mutant groups of the two sign-off runs take about
-  25 minutes each. The bench of fbe35cb was run at both levels outside CI
+  25 minutes each. CI on the bench of c8d4853 (merged at ce70161) was
+  running when this README was written, so the partition's bench,
+  coverage and mutants on that bench are not yet confirmed. The bench of fbe35cb was run at both levels outside CI
   (`signoff run --only lock,design,bench,coverage,mutants`): the partition
   passes all five groups (coverage 100% and 100%, mutants 30 of 30 and 18
   of 20), the top passes bench and coverage with its mutants open. The
