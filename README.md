@@ -163,9 +163,9 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 - CI passed at 2238048 in 64 minutes, with the layout stages it builds
   already current and a top ECO running beside it, against an aim of 20.
   The bench, coverage and mutant groups of the two sign-off runs take about
-  25 minutes each. CI at ce70161 (the bench of c8d4853) has passed the
-  partition's bench, coverage and mutants (30 of 30, control 18 of 20) and
-  was still running its top groups when this README was written. The bench of fbe35cb was run at both levels outside CI
+  25 minutes each. CI passed at ce70161 in 56 minutes (the bench of c8d4853), with the
+  partition's bench, coverage and mutants (control 18 of 20) and the top's
+  bench and coverage, beside the top's sign-off run. The bench of fbe35cb was run at both levels outside CI
   (`signoff run --only lock,design,bench,coverage,mutants`): the partition
   passes all five groups (coverage 100% and 100%, mutants 30 of 30 and 18
   of 20), the top passes bench and coverage with its mutants open. The
