@@ -24,7 +24,7 @@ TOP_CONFIG := flow/common.mk flow/scripts/icg_liberty.py flow/rsync/config.mk fl
 PORT_VIEWS := $(BUILD)/rsync_port/views
 
 .PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
-        cts-port grt-port route-port eco-port final-port route-top eco-top final-top views-final-port check-clocks-port check-vt-port \
+        cts-port grt-port route-port eco-port final-port route-top eco-top patch-top final-top views-final-port check-clocks-port check-vt-port \
         top-views synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
         ci ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
@@ -278,7 +278,7 @@ eco-top: route-top
 	$(STAGE) -s $(call stamp,rsync,eco) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
 	  -i "$(call stamp,rsync,route) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl flow/scripts/eco_setup_vt.tcl flow/scripts/eco_vt_apply.tcl \
 	      constraints/rsync.sdc constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift.sdc constraints/rsync_shift_repair.sdc" \
-	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
+	  -o $(TOP_FINAL)/5_4_eco_vt.odb -o $(TOP_FINAL)/5_4_eco_vt.sdc \
 	  -- "mkdir -p $(TOP_FINAL) $(TOP_FINAL_DIRS) && rm -rf $(TOP_FINAL)/lines && \
 	      $(call top_eco,rate100,slow,ports measure design,$(call results,rsync)/5_route.odb,5_4_eco_1.odb) && \
 	      $(call top_eco,rate100,fast,measure,$(TOP_FINAL)/5_4_eco_1.odb,5_4_eco_2.odb) && \
@@ -288,8 +288,33 @@ eco-top: route-top
 	      $(call run_script,rsync,flow/scripts/eco_setup_vt.tcl,eco_setup_vt) FLOW_VARIANT=final ECO_MODE=rate100 \
 	        ECO_SETUP_KEEP=$(TOP_ECO_SETUP_KEEP) ECO_IN=$(CURDIR)/$(TOP_FINAL)/5_4_eco.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl && \
 	      $(call run_script,rsync,flow/scripts/eco_vt_apply.tcl,eco_vt_apply) FLOW_VARIANT=final \
-	        ECO_IN=$(CURDIR)/$(TOP_FINAL)/5_4_eco.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl ECO_OUT=$(CURDIR)/$(TOP_FINAL)/5_route.odb && \
-	      cp $(call results,rsync)/5_route.sdc $(TOP_FINAL)/5_route.sdc"
+	        ECO_IN=$(CURDIR)/$(TOP_FINAL)/5_4_eco.odb ECO_SWAPS=$(CURDIR)/$(TOP_FINAL)/eco_setup_swaps.tcl ECO_OUT=$(CURDIR)/$(TOP_FINAL)/5_4_eco_vt.odb && \
+	      cp $(call results,rsync)/5_route.sdc $(TOP_FINAL)/5_4_eco_vt.sdc"
+
+# The last misses of the rerouted top are patched on its routed database,
+# with every wire that the patch does not touch kept (flow/scripts/top_eco.tcl,
+# steps list to patch_route). Hold in rate50 and shift is listed at FF in a
+# session of each mode alone. The patch session then loads rate100 at both
+# corners: repair of slews at SS, setup at each endpoint under
+# PATCH_SETUP_KEEP (the capturing flop's SLVT twin, then delay cells on its
+# clock pin), delay cells at the listed hold pins within rate100 setup,
+# rate100 hold, and incremental routing of the touched nets. On run T11 the
+# worst setup path ran between counters on two core-tree taps 88 ps apart,
+# and the reset release into u_port3 missed rate50 hold at FF by 11.2 ps with
+# 314 ps of rate100 setup to spare.
+PATCH_DIR := $(TOP_FINAL)/patch
+top_patch_list = $(call top_eco,$(1),fast,list,$(TOP_FINAL)/5_4_eco_vt.odb,5_5_patch_list.odb,PATCH_DIR=$(CURDIR)/$(PATCH_DIR) $(2))
+
+patch-top: eco-top
+	$(STAGE) -s $(call stamp,rsync,patch) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
+	  -i "$(call stamp,rsync,eco) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl \
+	      constraints/rsync.sdc constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift_repair.sdc" \
+	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
+	  -- "rm -rf $(PATCH_DIR) && \
+	      $(call top_patch_list,rate50) && \
+	      $(call top_patch_list,shift,ECO_SDC=rsync_shift_repair.sdc) && \
+	      $(call top_eco,rate100,,incremental design setup pins hold patch_route,$(TOP_FINAL)/5_4_eco_vt.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(PATCH_DIR)) && \
+	      cp $(TOP_FINAL)/5_4_eco_vt.sdc $(TOP_FINAL)/5_route.sdc"
 
 # Fill, the final database and the GDS of the top, with each partition's
 # routed GDS merged in. The SRAMs have no GDS in the kit. The top's layout
@@ -298,9 +323,9 @@ eco-top: route-top
 TOP_FINAL_VARS := ADDITIONAL_GDS=$(CURDIR)/$(PORT_FINAL_VIEWS)/rsync_port.gds GDS_ALLOW_EMPTY='fakeram.*' \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_final_pre.tcl
 
-final-top: eco-top views-final-port
+final-top: patch-top views-final-port
 	$(STAGE) -s $(call stamp,rsync,final) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
-	  -i "$(call stamp,rsync,eco) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_final_pre.tcl flow/scripts/save_layout.tcl" \
+	  -i "$(call stamp,rsync,patch) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_final_pre.tcl flow/scripts/save_layout.tcl" \
 	  -o $(TOP_FINAL)/6_final.odb -o $(TOP_FINAL)/6_final.gds \
 	  -- "QT_QPA_PLATFORM=offscreen $(call orfs,rsync) FLOW_VARIANT=final $(TOP_FINAL_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync,flow/scripts/save_layout.tcl,save_layout_final) FLOW_VARIANT=final IMAGE_DB=6_final.odb IMAGE_NAME=routed"

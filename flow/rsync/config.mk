@@ -122,3 +122,13 @@ export ECO_LINE_LEAD = 0
 export ECO_LINE_CELLS = 60
 # Sign-off holds clock pins to 60 ps at TT.
 export ECO_CLOCK_SLEW = 50
+# The patch stage (flow/scripts/top_eco.tcl, steps list to patch_route). The
+# flow's extraction read setup within 0.1 ps of sign-off's on the routed top
+# of run T11, so the patch keeps 5 ps of setup; hold keeps 4 ps, the margin
+# by which flat timing can read a block's hold worse than alone.
+export PATCH_SETUP_KEEP = 5
+export PATCH_HOLD_MARGIN = 4
+export PATCH_CLOCK_DELAY = BUFx2_ASAP7_75t_R
+export PATCH_CLOCK_CELLS = 2
+export PATCH_HOLD_MASTERS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PATCH_HOLD_CELLS = 3

@@ -14,6 +14,16 @@ source $::env(SCRIPTS_DIR)/util.tcl
 #   design   repair_design (slew, capacitance, long wires)
 #   hold     repair_timing -hold
 #   route    every signal wire taken up and the top routed again, then fill
+# and, in the patch stage, on the rerouted top:
+#   list     every endpoint under PATCH_HOLD_MARGIN of hold in this mode and
+#            corner written to PATCH_DIR/hold_MODE_CORNER.txt (a session
+#            that only lists writes no database)
+#   incremental  the global router follows the edits from here on, and
+#            only the nets whose cells change or move lose their wires
+#   setup    each endpoint under PATCH_SETUP_KEEP of setup: the capturing
+#            flop to its SLVT twin, then delay cells on its clock pin
+#   pins     delay cells at each listed hold endpoint, within its setup
+#   patch_route  the touched nets routed again, antennas, fill
 # Cells that the sessions add stay unrouted until the routing session, so a
 # later session's extraction gives their nets no wire: hold is then judged
 # on less delay than the routed wire gives.
@@ -103,6 +113,24 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# INCREMENTAL ROUTING
+# From here the global router follows every edit. Each cell's master and
+# place and each net's pin count are recorded, so that the patch_route
+# step takes up only the wires of nets whose cells were added, resized or
+# moved, or whose pins changed; every other wire stays as routed.
+if {"incremental" in $steps} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set ::cells_before {}
+  foreach inst [$block getInsts] {
+    dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set ::pins_before {}
+  foreach net [$block getNets] {
+    dict set ::pins_before [$net getName] [llength [$net getITerms]]
+  }
+}
 
 # A clock pin's arrival as the mean of its early and late rising arrivals
 # (with the 5% derates): the measure whose mean over the clock generator's
@@ -478,29 +506,232 @@ if {"leaves" in $steps} {
 if {"design" in $steps} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
+# HOLD LISTS
+# Hold in rate50 and shift is judged in a session of that mode and corner
+# alone, as sign-off times it, while the patch session loads rate100 at both
+# corners so that no delay cell takes setup at SS. Each endpoint under the
+# margin is written with its slack for the patch session's pins step.
+if {"list" in $steps} {
+  set margin $::env(PATCH_HOLD_MARGIN)
+  file mkdir $::env(PATCH_DIR)
+  set file [open $::env(PATCH_DIR)/hold_${mode}_${corner}.txt w]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path_end endpoint]
+    puts $file [list [get_full_name $pin] [get_property $path_end slack]]
+    incr count
+  }
+  close $file
+  utl::info FLW 975 "$mode at $corner: $count endpoints under $margin ps of hold"
+}
+
+# A delay cell of master between a load pin (an STA pin) and its net, at
+# the pin's place; it returns the cell's name.
+proc patch_insert {master pin name} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  set source [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType [$source getSigType]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $source
+  set box [$iterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $name
+}
+
+# Takes a delay cell out again, its load back on the cell's input net.
+proc patch_remove {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# The earlier of a pin's rising and falling arrivals at the fast corner's
+# side (min), and its setup and hold slack.
+proc early_arrival {name} {
+  set pin [get_pins $name]
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+proc setup_slack {name} {
+  return [get_property [get_pins $name] slack_max]
+}
+proc hold_slack {name} {
+  return [get_property [get_pins $name] slack_min]
+}
+
+set ::patch_count 0
+
+# SETUP
+# On the routed top of run T11 the worst setup paths ran between the
+# register file's counters on two taps of the core tree, whose leaves
+# arrive 88 ps apart at SS. Each endpoint under PATCH_SETUP_KEEP first gets
+# its capturing flop's SLVT twin (same footprint), then up to
+# PATCH_CLOCK_CELLS delay cells on the flop's clock pin, each kept only if
+# the endpoint gains, hold into the flop stays over PATCH_HOLD_MARGIN and
+# every path that the flop launches keeps PATCH_SETUP_KEEP.
+if {"setup" in $steps} {
+  set keep $::env(PATCH_SETUP_KEEP)
+  set margin $::env(PATCH_HOLD_MARGIN)
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $keep] {
+    set pin [get_property $path_end endpoint]
+    if {![get_property $pin is_port]} {
+      lappend endpoints [get_full_name $pin]
+    }
+  }
+  utl::info FLW 976 "[llength $endpoints] endpoints under $keep ps of setup"
+  foreach name $endpoints {
+    set cell [get_cells -of_objects [get_pins $name]]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {[llength $clock_pin] != 1 || [[[sta::sta_to_db_inst $cell] getMaster] getType] ne "CORE"} {
+      utl::warn FLW 977 [format "%s at %.1f ps: not a flop's data pin, left" $name [setup_slack $name]]
+      continue
+    }
+    set start [setup_slack $name]
+    set master [get_property $cell ref_name]
+    set target [regsub {_(R|L)$} $master _SL]
+    if {$target ne $master && [llength [get_lib_cells -quiet */$target]]} {
+      replace_cell $cell $target
+      if {[setup_slack $name] <= $start || [hold_slack $name] < $margin} {
+        replace_cell $cell $master
+      }
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set added 0
+    while {[setup_slack $name] < $keep && $added < $::env(PATCH_CLOCK_CELLS)} {
+      set before [setup_slack $name]
+      set buffer [patch_insert $::env(PATCH_CLOCK_DELAY) $clock_pin patch_clock_[incr ::patch_count]]
+      set launch [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+      if {[setup_slack $name] <= $before || [hold_slack $name] < $margin || $launch < $keep} {
+        utl::info FLW 978 [format "%s: clock delay cell undone (setup %.1f ps, hold %.1f ps, launched %.1f ps)" \
+          $name [setup_slack $name] [hold_slack $name] $launch]
+        patch_remove $buffer
+        break
+      }
+      incr added
+    }
+    utl::info FLW 979 [format "%s: setup %.1f to %.1f ps, %s, %d clock delay cells" \
+      $name $start [setup_slack $name] [get_property $cell ref_name] $added]
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# HOLD AT LISTED PINS
+# Each pin listed by a rate50 or shift session gets delay cells of
+# PATCH_HOLD_MASTERS, smallest first and grown one size at a time, until
+# the delay added at the fast corner covers what the list asked
+# (PATCH_HOLD_MARGIN less the listed slack), while rate100 setup at the pin
+# keeps PATCH_SETUP_KEEP; a size that breaks setup is stepped back.
+if {"pins" in $steps} {
+  set keep $::env(PATCH_SETUP_KEEP)
+  set margin $::env(PATCH_HOLD_MARGIN)
+  set masters $::env(PATCH_HOLD_MASTERS)
+  set needs {}
+  foreach path [lsort [glob -nocomplain $::env(PATCH_DIR)/hold_*.txt]] {
+    set file [open $path]
+    foreach line [split [string trim [read $file]] "\n"] {
+      if {[llength $line] != 2} {
+        continue
+      }
+      lassign $line name slack
+      set need [expr {$margin - $slack}]
+      if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
+        dict set needs $name $need
+      }
+    }
+    close $file
+  }
+  utl::info FLW 980 "[dict size $needs] listed hold endpoints"
+  dict for {name need} $needs {
+    if {[get_property [get_pins $name] is_port]} {
+      utl::warn FLW 981 [format "%s: a port, %.1f ps short, left" $name $need]
+      continue
+    }
+    set start_arrival [early_arrival $name]
+    set start_setup [setup_slack $name]
+    set cells {}
+    set added 0.0
+    set stop 0
+    while {$added < $need && [llength $cells] < $::env(PATCH_HOLD_CELLS) && !$stop} {
+      set buffer [patch_insert [lindex $masters 0] [get_pins $name] patch_hold_[incr ::patch_count]]
+      set size 0
+      if {[setup_slack $name] < $keep} {
+        patch_remove $buffer
+        break
+      }
+      lappend cells $buffer
+      set added [expr {[early_arrival $name] - $start_arrival}]
+      while {$added < $need && $size < [llength $masters] - 1} {
+        incr size
+        [$block findInst $buffer] swapMaster [$db findMaster [lindex $masters $size]]
+        if {[setup_slack $name] < $keep} {
+          incr size -1
+          [$block findInst $buffer] swapMaster [$db findMaster [lindex $masters $size]]
+          set stop 1
+          break
+        }
+        set added [expr {[early_arrival $name] - $start_arrival}]
+      }
+      set added [expr {[early_arrival $name] - $start_arrival}]
+    }
+    utl::info FLW 982 [format "%s: %.1f ps asked, %.1f ps added by %d cells (%s), rate100 setup %.1f to %.1f ps" \
+      $name $need $added [llength $cells] [join [lmap cell $cells {[[$block findInst $cell] getMaster] getName}] " "] \
+      $start_setup [setup_slack $name]]
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
 # LEGALIZE
-global_connect
-detailed_placement
-check_placement -verbose
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# ROUTE
-# Every signal wire is taken up and the top is routed again from a fresh
-# global route, as the partition's ECO does (eco_repair.tcl).
-if {"route" in $steps} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# In the patch session the cells that were there before and keep their
+# master are locked, so that only new and resized cells move. A session
+# that only lists leaves the database as it is.
+if {$steps ne "list"} {
+  global_connect
+  set locked {}
+  if {"incremental" in $steps} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name] &&
+          [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
   }
-  source $::env(FASTROUTE_TCL)
-  pin_access
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Detailed routing, antenna repair while any is left, then fill.
+proc detailed_route_and_fill {} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
@@ -516,4 +747,55 @@ if {"route" in $steps} {
   check_placement
   global_connect
 }
-write_db $::env(ECO_OUT)
+
+# ROUTE
+# Every signal wire is taken up and the top is routed again from a fresh
+# global route, as the partition's ECO does (eco_repair.tcl).
+if {"route" in $steps} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  detailed_route_and_fill
+}
+
+# The patch session's edits routed in the global router's incremental mode
+# and by detailed routing of the nets that lost their wires.
+if {"patch_route" in $steps} {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::cells_before $name] &&
+        [dict get $::cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $::pins_before $name] || [dict get $::pins_before $name] != [llength [$net getITerms]])} {
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 983 "[dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route_and_fill
+}
+if {$steps ne "list"} {
+  write_db $::env(ECO_OUT)
+}
