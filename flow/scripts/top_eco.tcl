@@ -787,13 +787,34 @@ if {"patch_route" in $steps} {
     }
   }
   foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 983 "[dict size $touched] nets to route again"
   global_route -end_incremental
+  set unguided 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    utl::error FLW 984 "$unguided touched nets have no global route"
+  }
+  utl::info FLW 983 "[dict size $touched] nets routed again globally"
+
+  # Detailed routing around the routed wires, as read back from the
+  # database, took every net with a global route as its own and met 2.5
+  # million shorts on the top of run T11. Every signal wire is therefore
+  # taken up, and detailed routing follows the global routes: the touched
+  # nets' new ones and every other net's from the routing stage.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route_and_fill
 }
 if {$steps ne "list"} {
