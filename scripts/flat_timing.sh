@@ -2,7 +2,8 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-out=${FLAT_OUT:-build/checks/flat}
+out=$(realpath -m "${FLAT_OUT:-build/checks/flat}")
+liberty=$(realpath -m "${FLAT_LIBERTY:-build/liberty}")
 modes=${FLAT_MODES:-rate100 rate50 shift}
 corners=${FLAT_CORNERS:-slow fast}
 jobs=${FLAT_JOBS:-2}
@@ -42,7 +43,7 @@ mkdir -p "$out"
 for level in TOP PORT; do
   database=FLAT_${level}_DB
   netlist=$out/$([ $level = TOP ] && echo rsync || echo rsync_port).v
-  NETLIST_DB=${!database} NETLIST_OUT=$PWD/$netlist \
+  NETLIST_DB=${!database} NETLIST_OUT=$netlist \
     openroad -no_init -no_splash -exit scripts/flat_timing_netlist.tcl > "$netlist.log" 2>&1 \
     || fail "openroad could not write $netlist (see $netlist.log)"
 done
@@ -59,7 +60,7 @@ session() {
   fi
   env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SUMMARY=$out/${mode}_$corner.tsv \
       FLAT_TOP_NETLIST=$out/rsync.v FLAT_PORT_NETLIST=$out/rsync_port.v \
-      FLAT_CONSTRAINTS=$PWD/constraints FLAT_NO_PARASITICS=$no_parasitics "${spefs[@]}" \
+      FLAT_CONSTRAINTS=$PWD/constraints FLAT_LIBERTY=$liberty FLAT_NO_PARASITICS=$no_parasitics "${spefs[@]}" \
       sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1
   echo "$mode $corner exit $?" > "$out/${mode}_$corner.status"
 }

@@ -32,13 +32,21 @@ if {$parasitics} {
 }
 
 # LIBRARIES
-# One corner a session, so that no view mixes the corners' latencies
+# One corner a session, so that no view mixes the corners' latencies. The
+# flop libraries are the flow's run-time copies (make liberty), whose clock
+# gates pass the clock with scan_en or test_mode held at 1: with the kit's
+# own, shift left 21,788 endpoints unconstrained on run T11.
 set code [dict get {slow SS fast FF} $corner]
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavor {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${flavor}_${code}_nldm_${date}.lib*] 0]
   }
+  set flops $::env(FLAT_LIBERTY)/asap7sc7p5t_SEQ_${flavor}_${code}_nldm_220123.lib
+  if {![file exists $flops]} {
+    fail "$flops is missing (make liberty)"
+  }
+  read_liberty $flops
 }
 foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x34} {
   read_liberty $nldm/$sram.lib
