@@ -65,7 +65,7 @@ session() {
   echo "$mode $corner exit $?" > "$out/${mode}_$corner.status"
 }
 export -f session spef_code
-export out no_parasitics FLAT_TOP_PARASITICS FLAT_PORT_PARASITICS
+export out liberty no_parasitics FLAT_TOP_PARASITICS FLAT_PORT_PARASITICS
 
 rm -f "$out"/*.tsv "$out"/*.status
 for mode in $modes; do
