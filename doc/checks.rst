@@ -88,7 +88,11 @@ Flat timing
 ``scripts/flat_timing.sh`` writes both netlists from their databases and
 runs one OpenSTA session for each mode (rate100, rate50, shift) and corner
 (slow, fast), two at a time. Each session reads the kit's Liberty for its
-corner and the SRAM views, links the top with the partition's netlist in
+corner, with the flop libraries taken from the flow's run-time copies
+(``make liberty``), and the SRAM views. The kit's own clock gates pass no
+edge with ``scan_en`` or ``test_mode`` held at 1, which left 21,788 shift
+endpoints unconstrained on run T11; with the copies 12 are left. It links
+the top with the partition's netlist in
 place of all four abstracts, and reads the top's SPEF and one copy of the
 partition's SPEF for each instance (``read_spef -path u_portN``). It fails
 when a loaded net is left without parasitics. Sign-off writes both SPEFs

@@ -127,6 +127,7 @@ export ECO_CLOCK_SLEW = 50
 # of run T11, so the patch keeps 5 ps of setup; hold keeps 4 ps, the margin
 # by which flat timing can read a block's hold worse than alone.
 export PATCH_SETUP_KEEP = 5
+export PATCH_SLEW_MARGIN = 20
 export PATCH_HOLD_MARGIN = 4
 export PATCH_CLOCK_DELAY = BUFx2_ASAP7_75t_R
 export PATCH_CLOCK_CELLS = 2

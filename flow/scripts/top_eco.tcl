@@ -503,8 +503,11 @@ if {"leaves" in $steps} {
 # REPAIR
 # repair_design warns (EST-0027) that the routed nets' parasitics came from
 # extraction; it repairs on them all the same.
+# The patch session's repair takes a wider margin, since the reroute after
+# it lengthened slews by up to 3% on run T12.
 if {"design" in $steps} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  set margin [expr {"incremental" in $steps ? $::env(PATCH_SLEW_MARGIN) : $::env(ECO_SLEW_MARGIN)}]
+  repair_design -slew_margin $margin -verbose
 }
 # HOLD LISTS
 # Hold in rate50 and shift is judged in a session of that mode and corner

@@ -204,7 +204,7 @@ command, which is the project's sign-off: only SIGNOFF PASS is signed off.
 | `make place-port`, `make place-top` | the flow through placement of each level |
 | `make cts-port`, `make grt-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-final-port` | the partition's clock trees, global and detailed routing, the ECO on the routed database, final stage and hand-off views |
 | `make check-clocks-port`, `make check-vt-port` | insertion and skew per domain and mode, and the SLVT share, of the routed partition |
-| `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make final-top`, `make check-clocks-top` | the top's clk_core trunk and trees, global and detailed routing, the ECO on the routed database, final stage and GDS, and its insertion and skew |
+| `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make patch-top`, `make final-top`, `make check-clocks-top` | the top's clk_core trunk and trees, global and detailed routing, the ECO on the routed database with its reroute, the patch of the last misses on the rerouted database, final stage and GDS, and its insertion and skew |
 | `tests/xcheck/run.sh` | the four-state check of both levels in Icarus |
 | `make model` | the two Murphi models (about 12 minutes) |
 | `make bench` | the top-level bench with Verilator |
