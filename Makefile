@@ -26,7 +26,7 @@ PORT_VIEWS := $(BUILD)/rsync_port/views
 .PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
         cts-port grt-port route-port eco-port final-port route-top eco-top final-top views-final-port check-clocks-port check-vt-port \
         top-views synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
-        ci ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
+        ci ci-bench-port ci-bench-top ci-layout ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
 all: place-top
 
@@ -340,14 +340,21 @@ check-floorplan: place-port place-top
 
 # CI: the bench and coverage checks and the four-state check of both levels,
 # the partition through global placement with its flow, floorplan and early
-# sign-off checks, and the top's early sign-off checks on its synthesized
-# netlist. The mutant checks stay out: they take 15 min (partition) and 31 min
-# (top) on three threads.
+# sign-off checks, and the top's early sign-off checks on its CI placement.
+# The top's mutant check stays out (31 min on three threads). The three
+# parts share no file, so they run side by side.
 ci: export TOP_VIEWS = views
-ci: ci-flow ci-flow-top
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench-port ci-bench-top ci-layout
+
+ci-bench-port:
 	signoff run signoff/rsync_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_port_bench
+
+ci-bench-top:
 	signoff run signoff/rsync.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench
 	tests/xcheck/run.sh
+
+ci-layout: ci-flow ci-flow-top
 	$(call run_script,rsync_port,scripts/check_floorplan.tcl,check_floorplan_ci) CHECK_DB=3_3_place_gp.odb
 	signoff run signoff/rsync_port.toml --early $(call results,rsync_port)/3_3_place_gp.odb
 	$(call run_script,rsync,scripts/check_floorplan.tcl,check_floorplan_ci) FLOW_VARIANT=ci CHECK_DB=3_5_ci_dp.odb
