@@ -125,6 +125,50 @@ Without SPEF the script stops with the missing file's name. A run without
 parasitics must be asked for with ``FLAT_NO_PARASITICS=1``. Its clocks are
 ideal and its wires have no load, so its figures are no sign-off figures.
 
+Flat timing of the routed levels
+--------------------------------
+
+On the routed top of run T12 with partition P11 the check fails in every
+mode. Its misses are of four kinds, each read path by path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - worst (ps)
+     - cause
+   * - MAC inputs, setup at SS (all four ``tx_tready``)
+     - -196.7
+     - The top has no register on the MAC clocks, so ``at_mean_arrival``
+       counts its MAC budgets from the clock's edge at the port (0 ps),
+       while the partition and flat timing count from the partition
+       registers' mean (about 295 ps at SS, 173 ps at FF). The tree stage's
+       hold repair therefore put 1,724 HB4 cells on the 592 MAC inputs,
+       three on most, and flat timing reads their delay as a setup miss.
+       With the cells subtracted the path has +130 ps of setup and +40 ps
+       of hold at FF.
+   * - configuration, setup at SS (``cfg_port_hash_mask`` into
+       ``u_rx_hash``)
+     - -170.4
+     - One crossing (hclk to the MAC clock) over both levels. Each level
+       bounds its own part by 833 ps and meets it (top under 300 ps,
+       partition up to 727 ps), and the flat check bounds the whole path
+       by 833 ps.
+   * - core to partition, hold at FF (``txq_time`` into
+       ``u_tx_fifo.input_time``)
+     - -22.0
+     - The top's sign-off reads these +2.8 ps and more through the
+       partition's fast view, which reads about 24 ps less hold delay on
+       that arc than the partition's own sign-off parasitics give. The
+       views are extracted with the flow's rules, not sign-off's; that this
+       is the whole cause is not shown.
+   * - scan inputs in shift, hold (``scan_in[21]`` into a MAC-side flop of
+       u_port0)
+     - -74.6
+     - Not established. The capturing flop sits behind the partition's
+       MAC root mux on its ``scan_clk`` pin, and the top's view passes the
+       path.
+
 IR sum
 ------
 

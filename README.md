@@ -18,21 +18,19 @@ is hardened once and placed four times.
 `rsync_port` passes the whole sign-off (SIGNOFF PASS, run P11: layout of
 the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
 rate100, rate50 and shift at every corner. The top `rsync` is routed to GDS
-with no routing violation and the routed partition merged (run T11:
-T10's layout, from the flow at 2e4def1 to 4884168, through the routed ECO
-of `make eco-top` at 005bbf7 and its threshold-voltage step and final stage
-at d15a059; `runs/t11_top_routed_eco.rst`). Its sign-off without DRC,
-gate-level simulation, mutants, bench and coverage (at d15a059, in
-`build/signoff/t11`) passes lock, design, equivalence, structure,
-crossings, placement, grid, LVS, parasitics, corners and power so far.
-Size is open. Slack fails by -12.3 ps of setup on 3 endpoints and hold
-misses of -1.4 ps (2 endpoints, rate100 and shift at FF) and -11.2 ps (the
-reset release into u_port3 in rate50 at FF, 3 endpoints), against -12.8
-ps of setup and up to -75.3 ps of hold on about 80 endpoints in T10.
-The sign-off groups after power (clocks, electrical, IR, SDC,
-constrained, exceptions, levels, macros, routing) were still running when
-this README was written; T10's results for them stand in the open items
-below.
+with no routing violation and the routed partition merged (run T12: T11's
+rerouted top through the patch stage of `make patch-top` and the final
+stage, flow of bfb6698; `runs/t12_top_patch.rst`). Its sign-off without
+DRC, gate-level simulation, mutants, bench and coverage (at bde36cb, in
+`build/signoff/t12`) passes lock, design, equivalence, structure,
+crossings, placement, grid, LVS, power, IR, parasitics, corners and slack:
+setup and hold are met in every mode and corner (worst +5.5 ps of setup
+at SS and +2.8 ps of hold at FF, rate100). Size is open, and electrical
+fails on slews just over 320 ps (one pin at SS, 20 at FF). The clocks,
+macros, routing, SDC, constrained, exceptions and levels groups had not
+reported at this commit; T10's results for clocks stand in the open items.
+Flat timing across both levels fails (see the open items), so the top's
+timing through the partition views is not yet its timing on silicon.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -41,7 +39,7 @@ south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
 
-The routed top of run T11 (T10's layout after the routed ECO), 453 x 247 um: the SRAM band along the north
+The routed top of run T12, 453 x 247 um: the SRAM band along the north
 edge, the keep-out in the northeast corner with the three clock pins beside
 it, the four partitions along the south edge and the source and register
 pins on the west edge.
@@ -68,10 +66,10 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 309.2 ps, 53.4 ps; clk_core 188.8 ps, 44.4 ps (SS, extracted) | `make check-clocks-port`, P11 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
-| top setup, SS | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); -51.0 ps after the ECO reroute and -12.3 ps after the threshold-voltage step (flow extraction); -12.3 ps at sign-off, 3 endpoints (rate100) | run T11 | met at placement, open at sign-off |
+| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off +5.5 ps of setup (rate100, SS) and +2.8 ps of hold (rate100, FF), every mode and corner met | run T12 | met through the partition views; flat timing open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | rate100 into partitions met; the rest open |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,196.2 mm (T10); GDS with the partitions merged; equivalence and LVS pass (T10); IR drop 1.86% at 165.7 mW (workload, TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.01% of 3% (`make check-ir`, T10 and P11); DRC not run (about seven hours) | T10 sign-off | open |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,197.3 mm (T12); GDS with the partitions merged; equivalence and LVS pass (T12); IR drop 2.05% on VDD and 1.69% on VSS (T12, workload at TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.01% of 3% on T10 and P11 (`make check-ir`, not yet run on T12); DRC not run (about seven hours) | T12 sign-off | open |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -99,38 +97,39 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- The top (T11) misses setup by 12.3 ps on 3 register paths in the
-  register file's counters, after the threshold-voltage step took 965
-  cells, hold cells among them, to SLVT. Hold misses remain by -1.4 ps on
-  one SI path at FF (rate100 and shift) and by -11.2 ps on the reset
-  release into u_port3 in rate50 at FF. The routed ECO repairs rate100
-  hold with both corners loaded: single-corner hold cells cost rate100
-  setup at SS up to 185 ps in its first pass. Until T11 the flow read its
-  own SPEF of the top wrong (clock nets named after their buffers lost
-  their nodes), so T10's routed flow figures were off; the ECO renames
-  those nets before extraction and now matches sign-off's clock arrivals.
-- The routed ECO refits the clock generator's lines from all three
-  corners in SLVT and LVT delay cells (predicted within 23 ps of the mean
-  clk_core arrival at SS, TT and FF for `src_phase`, where T10 was 60 and
-  76 ps off at TT and FF), splits 41 clock leaves over 50 ps at TT, buffers
-  the hclk port and repairs slow-corner slews. Their sign-off groups had
-  not finished at this commit. In rate50 and shift the clk_core registers
-  are the clock generator's 16 alone, whose mean sits 82 ps below
-  `src_phase` at SS (T10) because the root mux's and divider's registers
-  stay at the port; raising it from the late line would break setup to
-  `seed_load` and the partitions' `rst_core_n` (`doc/spec.rst`, clock
-  distribution), so those six port-skew rows stay open.
-- DRC and gate-level simulation have not run on the top. Flat timing of T9
-  with P11 failed, by 674 ps in shift inside the partitions and on the
-  clock generator's raw-clock launches; T10 answers both with its clock
-  lines, and its own flat timing is recorded in `runs/t10_top_clock_lines.rst`.
-  In T10's flat timing each MAC `tx_tready` input misses setup by 193 ps:
-  at the top the MAC input budget counts from the partition's clock pin
-  (13 ps) rather than its registers (319 ps), so the top's hold repair put
-  three HB4 cells on each of those inputs. The hclk-to-partition crossing
-  misses by 256 ps flat because the top's 833 ps bound, which ends at the
-  partition pin in the views, is carried through to the partition's
-  registers. Flat timing and the IR sum were not run on T11.
+- Flat timing of the routed top (T12) with P11 fails by -196.7 ps of
+  setup on the MAC `tx_tready` inputs. The top has no register on the MAC
+  clocks, so `at_mean_arrival` counts the top's MAC budgets from the
+  clock's edge at the port, about 295 ps (SS) ahead of the partition
+  registers from which the partition's own sign-off and flat timing count.
+  The tree stage's hold repair therefore put 1,724 HB4 cells on the 592
+  MAC inputs. Sign-off does not judge whether the levels' budgets match.
+  The fix is a top constraint that counts the MAC budgets from the
+  partition registers' mean, followed by a run from the tree stage without
+  those cells; see MAC_PLACEHOLDER.
+- Flat timing also fails on the configuration crossing into the
+  partitions' hash (-170.4 ps at SS), whose two parts each meet their own
+  level's 833 ps bound while the whole crossing takes about 1,000 ps; on
+  the core-to-partition transmit queue inputs at FF (-22.0 ps, where the
+  partition's fast view reads about 24 ps more hold than flat timing); and
+  on scan inputs into MAC-side chains in shift (-74.6 ps, cause not
+  established). `doc/checks.rst`, flat timing of the routed levels.
+- Slews at the top: one pin at 323.1 ps at SS and 20 pins up to 329.1 ps
+  at FF, against 320 ps (T12). The patch stage now repairs with a 20%
+  margin; that patch has not been through sign-off.
+- The clock generator's lines are refitted from all three corners on the
+  routed top (predicted within 23 ps of the mean clk_core arrival at SS, TT
+  and FF for `src_phase`, where T10 was 60 and 76 ps off at TT and FF), and
+  41 clock leaves over 50 ps at TT are split. The clocks group of T12's
+  sign-off had not reported at this commit, so the rows for T10's port skew
+  and clock slew stay. In rate50 and shift the clk_core registers are the
+  clock generator's 16 alone, whose mean sits 82 ps below `src_phase` at
+  SS (T10) because the root mux's and divider's registers stay at the port;
+  raising it from the late line would break setup to `seed_load` and the
+  partitions' `rst_core_n` (`doc/spec.rst`, clock distribution), so those
+  six port-skew rows stay open.
+- DRC (about seven hours) and gate-level simulation have not run on the
+  top.
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
   clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
@@ -160,12 +159,12 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   and mutants).
 - The clock generator's divider gets a known phase in the four-state check
   only because Icarus takes the else branch of an unknown condition.
-- CI passed at 2238048 in 64 minutes, with the layout stages it builds
-  already current and a top ECO running beside it, against an aim of 20.
-  The bench, coverage and mutant groups of the two sign-off runs take about
-  25 minutes each. CI passed at ce70161 in 56 minutes (the bench of c8d4853), with the
-  partition's bench, coverage and mutants (control 18 of 20) and the top's
-  bench and coverage, beside the top's sign-off run. The bench of fbe35cb was run at both levels outside CI
+- CI takes about 30 minutes against an aim of 20. Its three parts (the
+  partition's bench, coverage and mutants, the top's bench, coverage and
+  four-state check, and the layout checks) run side by side since 2011ae8;
+  CI passed at 2011ae8 in 29.8 minutes (1,785 s) with the layout stages it
+  builds already current, beside the top's sign-off run. The bench and
+  coverage groups took about 27 and 2 minutes at each level there. The bench of fbe35cb was run at both levels outside CI
   (`signoff run --only lock,design,bench,coverage,mutants`): the partition
   passes all five groups (coverage 100% and 100%, mutants 30 of 30 and 18
   of 20), the top passes bench and coverage with its mutants open. The
