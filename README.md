@@ -106,7 +106,7 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   MAC inputs. Sign-off does not judge whether the levels' budgets match.
   The fix is a top constraint that counts the MAC budgets from the
   partition registers' mean, followed by a run from the tree stage without
-  those cells; see MAC_PLACEHOLDER.
+  those cells (`doc/checks.rst`, flat timing of the routed levels).
 - Flat timing also fails on the configuration crossing into the
   partitions' hash (-170.4 ps at SS), whose two parts each meet their own
   level's 833 ps bound while the whole crossing takes about 1,000 ps; on
