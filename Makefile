@@ -24,7 +24,7 @@ TOP_CONFIG := flow/common.mk flow/scripts/icg_liberty.py flow/rsync/config.mk fl
 PORT_VIEWS := $(BUILD)/rsync_port/views
 
 .PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
-        cts-port grt-port route-port eco-port final-port route-top eco-top patch-top final-top views-final-port check-clocks-port check-vt-port \
+        cts-port grt-port route-port eco-port final-port route-top eco-top patch-top final-top views-final-port check-clocks-port check-vt-port check-vt-top \
         top-views synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
         ci ci-bench-port ci-bench-top ci-layout ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
@@ -175,6 +175,9 @@ check-clocks-port: final-port
 
 check-vt-port: final-port
 	$(call run_script,rsync_port,scripts/vt_share.tcl,vt_share_final) FLOW_VARIANT=final VT_DB=6_final.odb VT_SHARE_MAX=28
+
+check-vt-top: final-top
+	$(call run_script,rsync,scripts/vt_share.tcl,vt_share_final) FLOW_VARIANT=final VT_DB=6_final.odb VT_SHARE_MAX=28
 
 # TOP
 # The top reads the routed partition's views (TOP_VIEWS = views_final); CI

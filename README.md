@@ -68,6 +68,7 @@ rest on the SRAMs' typical-only views are estimates.
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
 | top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off +5.5 ps of setup (rate100, SS) and +2.8 ps of hold (rate100, FF), every mode and corner met | run T12 | met through the partition views; flat timing open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | rate100 into partitions met; the rest open |
+| top SLVT share | 28% of cells | 8.5% of 122,564 cells | `scripts/vt_share.tcl` on T12 (`make check-vt-top`) | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
 | top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,197.3 mm (T12); GDS with the partitions merged; equivalence and LVS pass (T12); IR drop 2.05% on VDD and 1.69% on VSS (T12, workload at TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.01% of 3% on T10 and P11 (`make check-ir`, not yet run on T12); DRC not run (about seven hours) | T12 sign-off | open |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
@@ -202,7 +203,7 @@ command, which is the project's sign-off: only SIGNOFF PASS is signed off.
 | `make check-scan-port`, `make check-scan-top`, `make check-flat-timing`, `make check-ir` | the own checks of `doc/checks.rst` |
 | `make place-port`, `make place-top` | the flow through placement of each level |
 | `make cts-port`, `make grt-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-final-port` | the partition's clock trees, global and detailed routing, the ECO on the routed database, final stage and hand-off views |
-| `make check-clocks-port`, `make check-vt-port` | insertion and skew per domain and mode, and the SLVT share, of the routed partition |
+| `make check-clocks-port`, `make check-vt-port`, `make check-vt-top` | insertion and skew per domain and mode, and the SLVT share, of the routed partition; the SLVT share of the routed top |
 | `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make patch-top`, `make final-top`, `make check-clocks-top` | the top's clk_core trunk and trees, global and detailed routing, the ECO on the routed database with its reroute, the patch of the last misses on the rerouted database, final stage and GDS, and its insertion and skew |
 | `tests/xcheck/run.sh` | the four-state check of both levels in Icarus |
 | `make model` | the two Murphi models (about 12 minutes) |
