@@ -131,8 +131,9 @@ levels`` at bde36cb (``build/signoff/t12``)::
                        (pending); slew at FF, 20 pins, worst 329.1 ps
 
 The groups after corners (clocks, macros, routing, sdc, constrained,
-exceptions, levels) had not reported when this record was written: the
-clock audit of each mode at SS ran for over 25 minutes.
+exceptions, levels) did not report. The run was stopped after two hours,
+when the clock audit of rate50 at SS had run for an hour and the other two
+modes' audits had not started (T10's took about ten minutes each).
 
 Worst slack by mode and corner, from the sign-off reports, in ps:
 
@@ -217,8 +218,13 @@ Not done or not checked
 
 - DRC, gate-level simulation, mutants, bench and coverage are left out of
   the sign-off run, as in T10 and T11.
-- A second patch with a 20% slew margin (flow of 8c3b731) was started on
-  T11's database after this sign-off's electrical group; it is not part of
-  T12.
+- A second patch of T11's database with a 20% slew margin (flow of
+  8c3b731) repaired 69 slews (22 cells resized, 54 nets) and routed with no
+  violation, but the flow's extraction of its routed database reads the
+  same pins over: ``_136470_/A`` at 323.0 ps at SS and the BUFx10 net's
+  loads up to 325.9 ps at FF, with setup and hold as in T12 (+5.5 and
+  +2.5 ps). These pins lie under the margin on T11's wires and go over only
+  on the rerouted ones, so their repair has to follow the reroute. It was
+  not signed off, and the figures above are T12's.
 - The patch's hold repair reads rate100 at SS and FF. rate50 and shift are
   judged at FF by their lists alone, and at SS and TT only by sign-off.

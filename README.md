@@ -27,8 +27,9 @@ crossings, placement, grid, LVS, power, IR, parasitics, corners and slack:
 setup and hold are met in every mode and corner (worst +5.5 ps of setup
 at SS and +2.8 ps of hold at FF, rate100). Size is open, and electrical
 fails on slews just over 320 ps (one pin at SS, 20 at FF). The clocks,
-macros, routing, SDC, constrained, exceptions and levels groups had not
-reported at this commit; T10's results for clocks stand in the open items.
+macros, routing, SDC, constrained, exceptions and levels groups did not
+report: the run was stopped after two hours in its clock audits, and T10's
+results for clocks stand in the open items.
 Flat timing across both levels fails (see the open items), so the top's
 timing through the partition views is not yet its timing on silicon.
 
@@ -116,14 +117,16 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   on scan inputs into MAC-side chains in shift (-74.6 ps, cause not
   established). `doc/checks.rst`, flat timing of the routed levels.
 - Slews at the top: one pin at 323.1 ps at SS and 20 pins up to 329.1 ps
-  at FF, against 320 ps (T12). The patch stage now repairs with a 20%
-  margin; that patch has not been through sign-off.
+  at FF, against 320 ps (T12). These pins are under the repair's margin
+  on the wires before the patch's reroute and over it after; a patch with a
+  20% margin left them as they were (`runs/t12_top_patch.rst`), so the
+  repair has to follow the reroute.
 - The clock generator's lines are refitted from all three corners on the
   routed top (predicted within 23 ps of the mean clk_core arrival at SS, TT
   and FF for `src_phase`, where T10 was 60 and 76 ps off at TT and FF), and
   41 clock leaves over 50 ps at TT are split. The clocks group of T12's
-  sign-off had not reported at this commit, so the rows for T10's port skew
-  and clock slew stay. In rate50 and shift the clk_core registers are the
+  sign-off did not report, so the rows for T10's port skew and clock slew
+  stay. In rate50 and shift the clk_core registers are the
   clock generator's 16 alone, whose mean sits 82 ps below `src_phase` at
   SS (T10) because the root mux's and divider's registers stay at the port;
   raising it from the late line would break setup to `seed_load` and the
