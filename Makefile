@@ -301,7 +301,10 @@ eco-top: route-top
 # corners: repair of slews at SS, setup at each endpoint under
 # PATCH_SETUP_KEEP (the capturing flop's SLVT twin, then delay cells on its
 # clock pin), delay cells at the listed hold pins within rate100 setup,
-# rate100 hold, and incremental routing of the touched nets. On run T11 the
+# rate100 hold, and incremental routing of the touched nets. A second
+# session repairs slews, setup and hold again on the rerouted wires and
+# routes once more, since on run T12 a few slews went over 320 ps only on
+# the rerouted wires. On run T11 the
 # worst setup path ran between counters on two core-tree taps 88 ps apart,
 # and the reset release into u_port3 missed rate50 hold at FF by 11.2 ps with
 # 314 ps of rate100 setup to spare.
@@ -316,7 +319,8 @@ patch-top: eco-top
 	  -- "rm -rf $(PATCH_DIR) && \
 	      $(call top_patch_list,rate50) && \
 	      $(call top_patch_list,shift,ECO_SDC=rsync_shift_repair.sdc) && \
-	      $(call top_eco,rate100,,incremental design setup pins hold patch_route,$(TOP_FINAL)/5_4_eco_vt.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(PATCH_DIR)) && \
+	      $(call top_eco,rate100,,incremental design setup pins hold patch_route,$(TOP_FINAL)/5_4_eco_vt.odb,5_5_patch.odb,PATCH_DIR=$(CURDIR)/$(PATCH_DIR)) && \
+	      $(call top_eco,rate100,,incremental design setup hold patch_route,$(TOP_FINAL)/5_5_patch.odb,5_route.odb) && \
 	      cp $(TOP_FINAL)/5_4_eco_vt.sdc $(TOP_FINAL)/5_route.sdc"
 
 # Fill, the final database and the GDS of the top, with each partition's
