@@ -1,0 +1,41 @@
+T13: patch with a second session on the rerouted wires
+=====================================================
+
+Run T13 repeats the patch of run T12 on T11's rerouted top with the two
+changes that T12's slews called for, and ends with the final stage. After
+T12 one pin was over 320 ps at SS (``_136470_/A``, 323.1 ps, an OR3x1
+net) and 20 at FF (the loads of the BUFx10 ``place32051``, fanout 90, up
+to 329.1 ps). Both lay under the repair's margin on T11's wires and went
+over only after the patch's reroute.
+
+- The first session's slew repair takes a 20% margin (8c3b731). On its
+  own this repaired 69 slews (22 cells resized, 54 nets) and left the same
+  pins over after the reroute (323.0 ps at SS, 325.9 ps at FF, flow
+  extraction).
+- A second session (a898268) reads the rerouted database, repairs slews,
+  setup and rate100 hold again on its extracted wires, and routes the
+  touched nets again in the same way.
+
+The list sessions and the first session ran with the flow of 8c3b731,
+whose stage differs from a898268's only in the second session, which ran
+with the command that ``make patch-top`` gives at a898268.
+
+Second session
+--------------
+
+::
+
+    worst slack max 5.5     (the rerouted database as read)
+    worst slack min 2.1
+    [INFO RSZ-0034] Found 55 slew violations.        (4 cells resized, 51 nets repaired)
+    [INFO FLW-0976] 0 endpoints under 5 ps of setup
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    [INFO FLW-0983] 20 nets routed again globally
+
+Detailed routing along the kept global routes ended with no violation
+(38,252 after the first pass, 0 after the seventh), 1,197.3 mm of wire, and no antenna
+violation.
+
+PROBE_PLACEHOLDER
+
+SIGNOFF_PLACEHOLDER
