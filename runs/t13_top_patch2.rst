@@ -36,6 +36,29 @@ Detailed routing along the kept global routes ended with no violation
 (38,252 after the first pass, 0 after the seventh), 1,197.3 mm of wire, and no antenna
 violation.
 
-PROBE_PLACEHOLDER
+Timing on the routed database
+-----------------------------
+
+The flow's own extraction of the second session's database, one mode and
+corner a session with the sign-off constraints (a probe session outside
+the flow), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - slews over 320 ps
+   * - rate100, SS
+     - +7.0
+     - +23.9
+     - 1 (``_136470_/A``, 322.7)
+   * - rate100, FF
+     - +133.6
+     - +3.5
+     - none
+
+The slews at FF are gone. The OR3x1 net at SS is still over by 2.7 ps.
 
 SIGNOFF_PLACEHOLDER
