@@ -79,3 +79,4 @@ T10,rsync,869743d,threshold-voltage ECO,rate100,-3.3,-3.3,-3.6,0,0,17017.1,12211
 T11,rsync,869743d,routed ECO: hold and slew repair in five sessions and full reroute,rate100,-51.0,-910.0,-1.4,0,0,,,t11_top_routed_eco.rst,,
 T11,rsync,869743d,threshold-voltage ECO with hold cells,rate100,-12.3,-19.4,-1.4,0,0,,,t11_top_routed_eco.rst,,
 T12,rsync,869743d,patch of the rerouted top and reroute along the kept global routes,rate100,5.5,0.0,2.8,0,0,,,t12_top_patch.rst,,
+T13,rsync,869743d,patch with a second session on the rerouted wires,rate100,7.0,0.0,3.5,0,0,,,t13_top_patch2.rst,,

@@ -61,4 +61,55 @@ the flow), in ps:
 
 The slews at FF are gone. The OR3x1 net at SS is still over by 2.7 ps.
 
-SIGNOFF_PLACEHOLDER
+Sign-off
+--------
+
+``signoff run signoff/rsync.toml -j 8 --only lock,design,equiv,structure,
+parasitics,slack,electrical,corners`` at bb313fc (``build/signoff/t13``),
+in 31 minutes::
+
+    PASS  lock, design, equiv, structure, parasitics, corners
+    PASS  slack        60 of 60 items
+    OPEN  electrical   16 of 19 items; slew at SS, _136470_/A 322.7 ps
+                       against 320 ps (pending)
+    figures: setup_slack_ns=0.007002 hold_slack_ns=0.003537
+
+Worst slack by mode and corner, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - rate100
+     - +7.0
+     - +103.2
+     - +133.6
+     - +23.9
+     - +14.1
+     - +3.5
+   * - rate50
+     - +86.7
+     - +266.1
+     - +342.9
+     - +23.9
+     - +14.1
+     - +5.3
+   * - shift
+     - +86.7
+     - +298.0
+     - +335.3
+     - +23.9
+     - +14.1
+     - +5.3
+
+The other groups were not run on T13. Grid, LVS, power, IR, crossings and
+placement passed on T12, whose layout differs from T13's by the second
+session's 4 resized cells and 6 hold cells and its reroute. The clock
+groups did not report on T12 either. Flat timing and the scan flush were
+not run on T13.

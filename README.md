@@ -18,20 +18,21 @@ is hardened once and placed four times.
 `rsync_port` passes the whole sign-off (SIGNOFF PASS, run P11: layout of
 the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
 rate100, rate50 and shift at every corner. The top `rsync` is routed to GDS
-with no routing violation and the routed partition merged (run T12: T11's
-rerouted top through the patch stage of `make patch-top` and the final
-stage, flow of bfb6698; `runs/t12_top_patch.rst`). Its sign-off without
-DRC, gate-level simulation, mutants, bench and coverage (at bde36cb, in
-`build/signoff/t12`) passes lock, design, equivalence, structure,
-crossings, placement, grid, LVS, power, IR, parasitics, corners and slack:
-setup and hold are met in every mode and corner (worst +5.5 ps of setup
-at SS and +2.8 ps of hold at FF, rate100). Size is open, and electrical
-fails on slews just over 320 ps (one pin at SS, 20 at FF). The clocks,
-macros, routing, SDC, constrained, exceptions and levels groups did not
-report: the run was stopped after two hours in its clock audits, and T10's
-results for clocks stand in the open items.
-Flat timing across both levels fails (see the open items), so the top's
-timing through the partition views is not yet its timing on silicon.
+with no routing violation and the routed partition merged (run T13: T11's
+rerouted top through the two sessions of `make patch-top` and the final
+stage, flow of a898268; `runs/t13_top_patch2.rst`). Its sign-off of lock,
+design, equivalence, structure, parasitics, slack, electrical and corners
+(at bb313fc, in `build/signoff/t13`) passes slack in every mode and corner
+(worst +7.0 ps of setup at SS and +3.5 ps of hold at FF, rate100), and
+electrical fails only on one pin 2.7 ps over the 320 ps slew limit at SS.
+The other groups were last run on run T12, the same patch with one session
+(`runs/t12_top_patch.rst`, `build/signoff/t12`): grid, LVS, power, IR,
+crossings and placement pass there, size is open, and its clocks, macros,
+routing, SDC, constrained, exceptions and levels groups did not report, the
+run stopped after two hours in its clock audits, so T10's results for
+clocks stand in the open items. Flat timing across both levels fails on
+T12 (see the open items), so the top's timing through the partition views
+is not yet its timing on silicon.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -40,7 +41,7 @@ south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
 
-The routed top of run T12, 453 x 247 um: the SRAM band along the north
+The routed top of run T13, 453 x 247 um: the SRAM band along the north
 edge, the keep-out in the northeast corner with the three clock pins beside
 it, the four partitions along the south edge and the source and register
 pins on the west edge.
@@ -67,7 +68,7 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 309.2 ps, 53.4 ps; clk_core 188.8 ps, 44.4 ps (SS, extracted) | `make check-clocks-port`, P11 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
-| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off +5.5 ps of setup (rate100, SS) and +2.8 ps of hold (rate100, FF), every mode and corner met | run T12 | met through the partition views; flat timing open |
+| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off +7.0 ps of setup (rate100, SS) and +3.5 ps of hold (rate100, FF), every mode and corner met (T13; T12 +5.5 and +2.8 ps) | runs T12, T13 | met through the partition views; flat timing open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | rate100 into partitions met; the rest open |
 | top SLVT share | 28% of cells | 8.5% of 122,564 cells | `scripts/vt_share.tcl` on T12 (`make check-vt-top`) | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
@@ -116,11 +117,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   partition's fast view reads about 24 ps more hold than flat timing); and
   on scan inputs into MAC-side chains in shift (-74.6 ps, cause not
   established). `doc/checks.rst`, flat timing of the routed levels.
-- Slews at the top: one pin at 323.1 ps at SS and 20 pins up to 329.1 ps
-  at FF, against 320 ps (T12). These pins are under the repair's margin
-  on the wires before the patch's reroute and over it after; a patch with a
-  20% margin left them as they were (`runs/t12_top_patch.rst`), so the
-  repair has to follow the reroute.
+- Slews at the top: one pin (`_136470_/A`, an OR3x1 net) at 322.7 ps
+  against 320 ps at SS (T13). It goes over only after the patch's reroute,
+  and the second session's repair of the rerouted wires left it; the 20
+  pins over at FF in T12 were repaired there.
 - The clock generator's lines are refitted from all three corners on the
   routed top (predicted within 23 ps of the mean clk_core arrival at SS, TT
   and FF for `src_phase`, where T10 was 60 and 76 ps off at TT and FF), and
