@@ -24,7 +24,7 @@ TOP_CONFIG := flow/common.mk flow/scripts/icg_liberty.py flow/rsync/config.mk fl
 PORT_VIEWS := $(BUILD)/rsync_port/views
 
 .PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
-        cts-port grt-port route-port eco-port final-port route-top eco-top patch-top final-top views-final-port check-clocks-port check-vt-port check-vt-top \
+        cts-port grt-port route-port eco-port final-port route-top eco-top patch-top final-top views-final-port port-mac-latency check-clocks-port check-vt-port check-vt-top \
         top-views synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
         ci ci-bench-port ci-bench-top ci-layout ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
@@ -168,6 +168,13 @@ views-final-port: final-port
 	      $(call run_script,rsync_port,flow/scripts/port_views.tcl,views_final_fast) FLOW_VARIANT=final VIEW_CORNER=fast VIEW_DIR=$(CURDIR)/$(PORT_FINAL_VIEWS) && \
 	      $(call run_script,rsync_port,flow/scripts/port_views.tcl,views_final_typical) FLOW_VARIANT=final VIEW_CORNER=typical VIEW_DIR=$(CURDIR)/$(PORT_FINAL_VIEWS)"
 
+# MAC clock latency of the routed partition after its clock pins, for the
+# top's MAC budgets. It reads the parasitics of the partition's sign-off,
+# since the stock extraction rules leave out the via resistance, and is
+# committed with the constraints.
+port-mac-latency:
+	openroad -exit -no_init -threads 1 -no_splash scripts/port_mac_latency.tcl
+
 # Insertion and skew of every clock domain in every mode, and the SLVT share,
 # on the routed partition.
 check-clocks-port: final-port
@@ -190,7 +197,7 @@ top-views:
 
 synth-top: liberty top-views
 	$(STAGE) -s $(call stamp,rsync,synth) -k SYNTHESIS \
-	  -i "$(call rtl,rsync) $(TOP_CONFIG) constraints/rsync.sdc constraints/rsync_rate100.sdc $(SYNTH_SCAN_SCRIPTS) $(call stamp,rsync_port,$(TOP_VIEWS))" \
+	  -i "$(call rtl,rsync) $(TOP_CONFIG) constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc $(SYNTH_SCAN_SCRIPTS) $(call stamp,rsync_port,$(TOP_VIEWS))" \
 	  -o $(call results,rsync)/1_synth.odb \
 	  -- "$(call orfs,rsync) clean_synth do-yosys-canonicalize do-yosys do-1_synth"
 
@@ -225,7 +232,7 @@ place-top: gplace-top
 # corner's latency. The shift sessions leave the source inputs alone
 # (constraints/rsync_shift_repair.sdc).
 TOP_CTS_SCRIPTS := flow/scripts/top_lib.tcl flow/scripts/top_trunk.tcl flow/scripts/top_clock_lines.tcl flow/scripts/top_cts_pre.tcl \
-  flow/scripts/top_cts.tcl flow/scripts/mode_hold.tcl flow/scripts/read_corner.tcl constraints/rsync.sdc constraints/rsync_rate100.sdc \
+  flow/scripts/top_cts.tcl flow/scripts/mode_hold.tcl flow/scripts/read_corner.tcl constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc \
   constraints/rsync_rate50.sdc constraints/rsync_shift.sdc constraints/rsync_shift_repair.sdc
 top_hold = $(call run_script,rsync,flow/scripts/mode_hold.tcl,4_2_hold_$(1)$(if $(2),_$(2))) HOLD_DB=4_cts.odb HOLD_MODE=$(1) $(if $(2),TIMING_CORNER=$(2))
 
@@ -280,7 +287,7 @@ top_eco = $(call run_script,rsync,flow/scripts/top_eco.tcl,$(basename $(5))_$(1)
 eco-top: route-top
 	$(STAGE) -s $(call stamp,rsync,eco) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
 	  -i "$(call stamp,rsync,route) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl flow/scripts/eco_setup_vt.tcl flow/scripts/eco_vt_apply.tcl \
-	      constraints/rsync.sdc constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift.sdc constraints/rsync_shift_repair.sdc" \
+	      constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift.sdc constraints/rsync_shift_repair.sdc" \
 	  -o $(TOP_FINAL)/5_4_eco_vt.odb -o $(TOP_FINAL)/5_4_eco_vt.sdc \
 	  -- "mkdir -p $(TOP_FINAL) $(TOP_FINAL_DIRS) && rm -rf $(TOP_FINAL)/lines && \
 	      $(call top_eco,rate100,slow,ports measure design,$(call results,rsync)/5_route.odb,5_4_eco_1.odb) && \
@@ -314,7 +321,7 @@ top_patch_list = $(call top_eco,$(1),fast,list,$(TOP_FINAL)/5_4_eco_vt.odb,5_5_p
 patch-top: eco-top
 	$(STAGE) -s $(call stamp,rsync,patch) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
 	  -i "$(call stamp,rsync,eco) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl \
-	      constraints/rsync.sdc constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift_repair.sdc" \
+	      constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift_repair.sdc" \
 	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
 	  -- "rm -rf $(PATCH_DIR) && \
 	      $(call top_patch_list,rate50) && \
