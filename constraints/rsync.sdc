@@ -38,6 +38,19 @@ foreach n $ports {
   create_clock -name clk_mac50_$n -period $period(clk_mac50) [get_ports clk_mac50_$n]
 }
 
+# The MAC registers all sit inside the partitions, so where the partitions
+# are views the top has no register of a MAC clock to count the MAC budgets
+# from. Each port then gets a virtual copy of the mode's MAC clock, which
+# MAC INTERFACES places at the partition registers' mean arrival.
+set port_views [expr {![get_property [get_cells u_port0] is_hierarchical]}]
+set virtual_macs [expr {$mode ne "shift" && $port_views}]
+if {$virtual_macs} {
+  set mac_base [expr {$mode eq "rate100" ? "clk_mac100" : "clk_mac50"}]
+  foreach n $ports {
+    create_clock -name ${mac_base}_${n}_virtual -period $period($mac_base)
+  }
+}
+
 # One view of the partition serves every mode, so its MAC-side arcs name both
 # MAC clock pins. Its root mux passes only the mode's MAC clock, so the arcs of
 # the other pin are disabled, as the mux's case analysis does inside.
@@ -55,7 +68,7 @@ if {$mode eq "shift"} {
 
 # UNCERTAINTY
 foreach clock [get_clocks *] {
-  regsub {_[0-3]$} [get_name $clock] {} base
+  regsub {_[0-3](_virtual)?$} [get_name $clock] {} base
   set_clock_uncertainty -setup [share 3 $period($base)] $clock
   set_clock_uncertainty -hold 8 $clock
 }
@@ -131,6 +144,36 @@ set_output_delay {*}$outside -max [share 45 $period($ahb_clock)] $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # MAC INTERFACES
+# A virtual MAC clock arrives where the partition's registers see the real
+# one on average: the top's delivery to the partition's clock pin, then the
+# partition's own latency after the pin, which the routed partition gives
+# for each corner and pin slew. Before the tree the latency is 0, since
+# at_mean_arrival counts from the ideal edge then too.
+source [file join $constraints_dir rsync_port_mac_latency.tcl]
+
+proc port_mac_latency {corner clock side slew} {
+  set slews $::port_mac_slews
+  set times $::port_mac_latency($corner,$clock,$side)
+  set slew [expr {min(max($slew, [lindex $slews 0]), [lindex $slews end])}]
+  set i 1
+  while {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {
+    incr i
+  }
+  lassign [lrange $slews $i-1 $i] low high
+  lassign [lrange $times $i-1 $i] early late
+  expr {$early + ($late - $early) * ($slew - $low) / ($high - $low)}
+}
+
+# Sign-off times one corner a session, the flow one or both. With both, the
+# early arrival is the earlier corner's and the late one the later corner's.
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set mac_corners $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::env(TIMING_CORNER)] && $::env(TIMING_CORNER) ne ""} {
+  set mac_corners [dict get {slow SS fast FF typical TT} $::env(TIMING_CORNER)]
+} else {
+  set mac_corners {SS FF}
+}
+
 foreach n $ports {
   if {$mode eq "shift"} {
     set mac_clock scan_clk
@@ -142,7 +185,32 @@ foreach n $ports {
   }
   set mac_inputs [get_ports "mac${n}_rx_* mac${n}_tx_tready" -filter "direction == input"]
   set mac_outputs [get_ports "mac${n}_rx_tready mac${n}_tx_*" -filter "direction == output"]
-  set outside [at_mean_arrival $mac_clock]
+  if {$virtual_macs} {
+    set early 0.0
+    set late 0.0
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [get_clocks $mac_clock]
+      set pin [get_pins u_port$n/$base]
+      set first [get_property $pin arrival_min_rise]
+      set last [get_property $pin arrival_max_rise]
+      set slew [get_property $pin slew_max_rise]
+      if {![string is double -strict $first] || ![string is double -strict $last]} {
+        error "$mac_clock does not reach u_port$n/$base"
+      }
+      set early [tcl::mathfunc::min {*}[lmap mac_corner $mac_corners {
+        expr {$first + [port_mac_latency $mac_corner $base early $slew]}
+      }]]
+      set late [tcl::mathfunc::max {*}[lmap mac_corner $mac_corners {
+        expr {$last + [port_mac_latency $mac_corner $base late $slew]}
+      }]]
+    }
+    set mac_clock ${mac_clock}_virtual
+    set_clock_latency -source -early $early [get_clocks $mac_clock]
+    set_clock_latency -source -late $late [get_clocks $mac_clock]
+    set outside [list -clock $mac_clock]
+  } else {
+    set outside [at_mean_arrival $mac_clock]
+  }
   set_input_delay {*}$outside -max [share 40 $mac_period] $mac_inputs
   set_input_delay {*}$outside -min 0 $mac_inputs
   set_output_delay {*}$outside -max [share 40 $mac_period] $mac_outputs
