@@ -19,7 +19,10 @@ if {[info exists ::env(CLOCK_MODE)]} {
   set_propagated_clock [all_clocks]
 
   # PARASITICS
-  # A routed database is extracted, a placed one estimated with clock wires on M5.
+  # A routed database is extracted and its SPEF read back (extraction alone
+  # gives the timer no wires; up to run P11 the routed partition's figures
+  # here were so taken without wire delay). A placed one is estimated with
+  # clock wires on M5.
   set block [ord::get_db_block]
   set routed 0
   foreach net [$block getNets] {
@@ -31,6 +34,11 @@ if {[info exists ::env(CLOCK_MODE)]} {
   if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(OBJECTS_DIR)/${stem}_$mode.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5

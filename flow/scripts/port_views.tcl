@@ -17,6 +17,18 @@ foreach library $libraries {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# PARASITICS
+# extract_parasitics only fills the database: the timer sees the wires once
+# the SPEF is read back. Up to run P11 it was not, so the views held no wire
+# delay at all: the MAC tree's mean arrival read 253.6 ps at SS against the
+# 293.6 ps of the partition's sign-off. The SPEF is read before the
+# constraints, since port budgets take the clock arrival at reading time.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/views_final_$corner.spef
+write_spef $spef
+read_spef $spef
+
 # CONSTRAINTS WITHOUT DRIVERS AND DERATES
 # write_timing_model counts an input's driving cell into every arc, and the
 # top derates the block's arcs itself, so both are left out of the view.
@@ -49,16 +61,12 @@ unset_case_analysis [get_ports scan_en]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
 # VIEWS
 write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/$name.v
-  write_spef $views/$name.spef
+  file copy -force $spef $views/$name.spef
   write_sdc -no_timestamp $views/$name.sdc
   file copy -force $::env(RESULTS_DIR)/6_final.gds $views/$name.gds
 }
