@@ -24,7 +24,7 @@ TOP_CONFIG := flow/common.mk flow/scripts/icg_liberty.py flow/rsync/config.mk fl
 PORT_VIEWS := $(BUILD)/rsync_port/views
 
 .PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
-        cts-port grt-port route-port eco-port final-port route-top eco-top patch-top final-top views-final-port port-mac-latency check-clocks-port check-vt-port check-vt-top \
+        cts-port grt-port route-port eco-port final-port route-top eco-top patch-top boundary-top final-top views-final-port port-mac-latency check-clocks-port check-vt-port check-vt-top \
         top-views synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
         ci ci-bench-port ci-bench-top ci-layout ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
 
@@ -169,10 +169,9 @@ views-final-port: final-port
 	      $(call run_script,rsync_port,flow/scripts/port_views.tcl,views_final_typical) FLOW_VARIANT=final VIEW_CORNER=typical VIEW_DIR=$(CURDIR)/$(PORT_FINAL_VIEWS)"
 
 # MAC clock latency of the routed partition after its clock pins, for the
-# top's MAC budgets. It reads the parasitics of the partition's sign-off,
-# since the stock extraction rules leave out the via resistance, and is
-# committed with the constraints.
-port-mac-latency:
+# top's MAC budgets, from the hand-off views' parasitics. It is committed
+# with the constraints.
+port-mac-latency: views-final-port
 	openroad -exit -no_init -threads 1 -no_splash scripts/port_mac_latency.tcl
 
 # Insertion and skew of every clock domain in every mode, and the SLVT share,
@@ -322,13 +321,39 @@ patch-top: eco-top
 	$(STAGE) -s $(call stamp,rsync,patch) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
 	  -i "$(call stamp,rsync,eco) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl \
 	      constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift_repair.sdc" \
-	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
+	  -o $(TOP_FINAL)/5_5_patched.odb -o $(TOP_FINAL)/5_5_patched.sdc \
 	  -- "rm -rf $(PATCH_DIR) && \
 	      $(call top_patch_list,rate50) && \
 	      $(call top_patch_list,shift,ECO_SDC=rsync_shift_repair.sdc) && \
 	      $(call top_eco,rate100,,incremental design setup pins hold patch_route,$(TOP_FINAL)/5_4_eco_vt.odb,5_5_patch.odb,PATCH_DIR=$(CURDIR)/$(PATCH_DIR)) && \
-	      $(call top_eco,rate100,,incremental design setup hold patch_route,$(TOP_FINAL)/5_5_patch.odb,5_route.odb) && \
-	      cp $(TOP_FINAL)/5_4_eco_vt.sdc $(TOP_FINAL)/5_route.sdc"
+	      $(call top_eco,rate100,,incremental design setup hold patch_route,$(TOP_FINAL)/5_5_patch.odb,5_5_patched.odb) && \
+	      cp $(TOP_FINAL)/5_4_eco_vt.sdc $(TOP_FINAL)/5_5_patched.sdc"
+
+# The boundary stage brings the patched top to the partitions' hand-off
+# views with their wires (up to run P11 the views were written without
+# them: 69 ps of clock-to-output at SS and 12 ps at FF left out) and to MAC
+# budgets counted from the partition registers' mean arrival (a virtual MAC
+# clock per port, constraints/rsync.sdc), on the same routed database:
+# each session first takes out the hold cells that the earlier budgets put
+# on the MAC inputs (1,724 on run T13). Sessions of rate50 and shift alone
+# list hold at FF; a rate100 session at both corners repairs slews (with
+# each driver of a load within PATCH_SLEW_MARGIN of the limit one drive
+# strength up), setup, the listed pins and hold, and routes the touched
+# nets; a second session repeats the repairs on the rerouted wires.
+BOUNDARY_DIR := $(TOP_FINAL)/boundary
+top_boundary_list = $(call top_eco,$(1),fast,unhold list,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary_list.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR) $(2))
+
+boundary-top: patch-top views-final-port
+	$(STAGE) -s $(call stamp,rsync,boundary) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
+	  -i "$(call stamp,rsync,patch) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl \
+	      constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift_repair.sdc" \
+	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
+	  -- "rm -rf $(BOUNDARY_DIR) && \
+	      $(call top_boundary_list,rate50) && \
+	      $(call top_boundary_list,shift,ECO_SDC=rsync_shift_repair.sdc) && \
+	      $(call top_eco,rate100,,incremental unhold design drivers setup pins hold patch_route,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)) && \
+	      $(call top_eco,rate100,,incremental design drivers setup hold patch_route,$(TOP_FINAL)/5_6_boundary.odb,5_route.odb) && \
+	      cp $(TOP_FINAL)/5_5_patched.sdc $(TOP_FINAL)/5_route.sdc"
 
 # Fill, the final database and the GDS of the top, with each partition's
 # routed GDS merged in. The SRAMs have no GDS in the kit. The top's layout
@@ -337,9 +362,9 @@ patch-top: eco-top
 TOP_FINAL_VARS := ADDITIONAL_GDS=$(CURDIR)/$(PORT_FINAL_VIEWS)/rsync_port.gds GDS_ALLOW_EMPTY='fakeram.*' \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/top_final_pre.tcl
 
-final-top: patch-top views-final-port
+final-top: boundary-top views-final-port
 	$(STAGE) -s $(call stamp,rsync,final) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
-	  -i "$(call stamp,rsync,patch) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_final_pre.tcl flow/scripts/save_layout.tcl" \
+	  -i "$(call stamp,rsync,boundary) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_final_pre.tcl flow/scripts/save_layout.tcl" \
 	  -o $(TOP_FINAL)/6_final.odb -o $(TOP_FINAL)/6_final.gds \
 	  -- "QT_QPA_PLATFORM=offscreen $(call orfs,rsync) FLOW_VARIANT=final $(TOP_FINAL_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync,flow/scripts/save_layout.tcl,save_layout_final) FLOW_VARIANT=final IMAGE_DB=6_final.odb IMAGE_NAME=routed"

@@ -128,6 +128,8 @@ export ECO_CLOCK_SLEW = 50
 # by which flat timing can read a block's hold worse than alone.
 export PATCH_SETUP_KEEP = 5
 export PATCH_SLEW_MARGIN = 20
+# The libraries' slew limit on cell inputs (max_transition), in ps.
+export PATCH_SLEW_LIMIT = 320
 export PATCH_HOLD_MARGIN = 4
 export PATCH_CLOCK_DELAY = BUFx2_ASAP7_75t_R
 export PATCH_CLOCK_CELLS = 2

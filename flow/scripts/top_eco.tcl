@@ -24,6 +24,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 #            flop to its SLVT twin, then delay cells on its clock pin
 #   pins     delay cells at each listed hold endpoint, within its setup
 #   patch_route  the touched nets routed again, antennas, fill
+# and, in the boundary stage, also:
+#   unhold   the delay cells and hold buffers between each MAC input port
+#            and its partition pin taken out
+#   drivers  the driver of each net whose load slew lies within
+#            PATCH_SLEW_MARGIN of its limit one drive strength up
 # Cells that the sessions add stay unrouted until the routing session, so a
 # later session's extraction gives their nets no wire: hold is then judged
 # on less delay than the routed wire gives.
@@ -130,6 +135,93 @@ if {"incremental" in $steps} {
   foreach net [$block getNets] {
     dict set ::pins_before [$net getName] [llength [$net getITerms]]
   }
+}
+
+# A delay cell of master between a load pin (an STA pin) and its net, at
+# the pin's place; it returns the cell's name.
+proc patch_insert {master pin name} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  set source [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType [$source getSigType]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $source
+  set box [$iterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $name
+}
+
+# Takes a delay cell out again, its load back on the cell's input net.
+proc patch_remove {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# MAC INPUT HOLD CELLS
+# Up to run T13 the top counted its MAC budgets from the MAC clock's ideal
+# edge, since no register of a MAC clock sits at the top, while the
+# partitions capture 170 to 300 ps later. The tree stage's hold repair
+# therefore put 1,724 HB4 delay cells on the 592 MAC inputs, and flat timing
+# of run T12 read them as a 197 ps setup miss at SS on mac*_tx_tready. With
+# the budgets counted from the partition registers' mean arrival, every
+# delay cell and hold buffer that the repairs put between a MAC input port
+# and its partition pin comes out; the hold step and the listed pins put
+# back what the new budgets ask. Plain buffers on the way, the port's own
+# input buffer among them, stay.
+proc hold_cell {inst} {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {![string match HB*xp67_ASAP7_75t_* $master] && ![regexp {^(hold|patch_hold_)[0-9]+$} $name]} {
+    return 0
+  }
+  return [expr {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}]
+}
+if {"unhold" in $steps} {
+  set removed 0
+  set ports 0
+  foreach port [get_ports {mac*_rx_* mac*_tx_tready} -filter "direction == input"] {
+    incr ports
+    set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[hold_cell $inst]} {
+          patch_remove [$inst getName]
+          incr removed
+          lappend nets $net
+          break
+        }
+        if {[string match BUF* [[$inst getMaster] getName]] && [$inst findITerm Y] ne "NULL"} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  utl::info FLW 985 "$removed hold cells taken out between $ports MAC input ports and the partitions"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 
 # A clock pin's arrival as the mean of its early and late rising arrivals
@@ -509,6 +601,95 @@ if {"design" in $steps} {
   set margin [expr {"incremental" in $steps ? $::env(PATCH_SLEW_MARGIN) : $::env(ECO_SLEW_MARGIN)}]
   repair_design -slew_margin $margin -verbose
 }
+
+# SLEW DRIVERS
+# repair_design resizes or buffers only the nets over its margin that it
+# can mend, and on run T13 the second patch session left 51 load pins
+# within 20% of the 320 ps limit: one, on an OR3x1 net, came out at
+# 322.7 ps after the reroute. Each net with a load pin within
+# PATCH_SLEW_MARGIN of the limit (PATCH_SLEW_LIMIT, the libraries' on cell inputs)
+# has its driver stepped to the next drive strength of its function and
+# flavor; the step stays if the pin's slew falls and the driver's output
+# keeps PATCH_HOLD_MARGIN of hold and PATCH_SETUP_KEEP of setup, or at
+# least what it had.
+proc drive_strength {master} {
+  if {![regexp {^(.+)x(p?)([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base fraction digits suffix flavor]} {
+    return {}
+  }
+  set value [expr {$fraction eq "p" ? "0.$digits" : $digits}]
+  return [list $base $value $flavor]
+}
+proc pin_slew {name} {
+  set pin [get_pins $name]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+if {"drivers" in $steps} {
+  set limit $::env(PATCH_SLEW_LIMIT)
+  set threshold [expr {$limit * (1.0 - $::env(PATCH_SLEW_MARGIN) / 100.0)}]
+  set keep $::env(PATCH_SETUP_KEEP)
+  set margin $::env(PATCH_HOLD_MARGIN)
+  set_max_transition $threshold [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set worst {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name required slew slack] &&
+        [llength [get_pins -quiet $name]]} {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      set key [$driver getName]
+      if {![dict exists $worst $key] || [pin_slew [lindex [dict get $worst $key] 0]] < [pin_slew $name]} {
+        dict set worst $key [list $name [[$net getFirstOutput] getMTerm]]
+      }
+    }
+  }
+  utl::info FLW 986 [format "%d drivers with a load over %.1f ps" [dict size $worst] $threshold]
+  set stepped 0
+  dict for {key item} $worst {
+    lassign $item name mterm
+    set inst [$block findInst $key]
+    set master [[$inst getMaster] getName]
+    lassign [drive_strength $master] base value flavor
+    if {$base eq ""} {
+      utl::warn FLW 987 "$key ($master): no drive strength in the name, left"
+      continue
+    }
+    set next ""
+    set next_value 1e9
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavor] {
+      set cell_name [get_name $cell]
+      lassign [drive_strength $cell_name] cell_base cell_value
+      if {$cell_base eq $base && $cell_value > $value && $cell_value < $next_value && [$db findMaster $cell_name] ne "NULL"} {
+        set next $cell_name
+        set next_value $cell_value
+      }
+    }
+    if {$next eq ""} {
+      utl::warn FLW 988 [format "%s (%s): %s at %.1f ps, no stronger cell, left" $key $master $name [pin_slew $name]]
+      continue
+    }
+    set output [get_pins $key/[$mterm getName]]
+    set before [pin_slew $name]
+    set setup_before [get_property $output slack_max]
+    set hold_before [get_property $output slack_min]
+    replace_cell [get_cells $key] $next
+    set setup_after [get_property $output slack_max]
+    set hold_after [get_property $output slack_min]
+    if {[pin_slew $name] >= $before || $setup_after < min($keep, $setup_before) || $hold_after < min($margin, $hold_before)} {
+      replace_cell [get_cells $key] $master
+      utl::info FLW 989 [format "%s: %s undone (slew %.1f ps, setup %.1f, hold %.1f)" $key $next [pin_slew $name] $setup_after $hold_after]
+      continue
+    }
+    incr stepped
+    utl::info FLW 993 [format "%s: %s to %s, %s slew %.1f to %.1f ps" $key $master $next $name $before [pin_slew $name]]
+  }
+  utl::info FLW 994 "$stepped drivers stepped up"
+}
 # HOLD LISTS
 # Hold in rate50 and shift is judged in a session of that mode and corner
 # alone, as sign-off times it, while the patch session loads rate100 at both
@@ -526,44 +707,6 @@ if {"list" in $steps} {
   }
   close $file
   utl::info FLW 975 "$mode at $corner: $count endpoints under $margin ps of hold"
-}
-
-# A delay cell of master between a load pin (an STA pin) and its net, at
-# the pin's place; it returns the cell's name.
-proc patch_insert {master pin name} {
-  set block [ord::get_db_block]
-  set iterm [sta::sta_to_db_pin $pin]
-  set source [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType [$source getSigType]
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $source
-  set box [$iterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $name
-}
-
-# Takes a delay cell out again, its load back on the cell's input net.
-proc patch_remove {name} {
-  set block [ord::get_db_block]
-  set buffer [$block findInst $name]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
 }
 
 # The earlier of a pin's rising and falling arrivals at the fast corner's
@@ -711,7 +854,7 @@ if {"hold" in $steps} {
 # In the patch session the cells that were there before and keep their
 # master are locked, so that only new and resized cells move. A session
 # that only lists leaves the database as it is.
-if {$steps ne "list"} {
+if {"list" ni $steps} {
   global_connect
   set locked {}
   if {"incremental" in $steps} {
@@ -820,6 +963,6 @@ if {"patch_route" in $steps} {
   }
   detailed_route_and_fill
 }
-if {$steps ne "list"} {
+if {"list" ni $steps} {
   write_db $::env(ECO_OUT)
 }
