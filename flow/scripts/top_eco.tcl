@@ -776,6 +776,21 @@ if {"setup" in $steps} {
     utl::info FLW 979 [format "%s: setup %.1f to %.1f ps, %s, %d clock delay cells" \
       $name $start [setup_slack $name] [get_property $cell ref_name] $added]
   }
+  # Output ports under PATCH_SETUP_KEEP go to repair_timing, which resizes
+  # and buffers along their paths: with the partition views' wires, the
+  # scan outputs' 833 ps bound in rate100 came out 12 ps short at SS behind
+  # the partitions' clock-to-output.
+  set ports {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $keep] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} {
+      lappend ports [get_full_name $pin]
+    }
+  }
+  if {[llength $ports]} {
+    utl::info FLW 997 "[llength $ports] ports under $keep ps of setup: [lrange $ports 0 9]"
+    repair_timing -setup -setup_margin $keep -skip_gate_cloning -skip_pin_swap -repair_tns 100 -verbose
+  }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
@@ -785,7 +800,10 @@ if {"setup" in $steps} {
 # PATCH_HOLD_MASTERS, smallest first and grown one size at a time, until
 # the delay added at the fast corner covers what the list asked
 # (PATCH_HOLD_MARGIN less the listed slack), while rate100 setup at the pin
-# keeps PATCH_SETUP_KEEP; a size that breaks setup is stepped back.
+# keeps PATCH_SETUP_KEEP; a step that breaks setup is taken back and the
+# pin left as it stands. All pins take each step together, and the timer
+# is updated once a step: on the boundary stage's 684 listed pins, one pin
+# at a time took about two minutes a pin.
 if {"pins" in $steps} {
   set keep $::env(PATCH_SETUP_KEEP)
   set margin $::env(PATCH_HOLD_MARGIN)
@@ -806,42 +824,87 @@ if {"pins" in $steps} {
     close $file
   }
   utl::info FLW 980 "[dict size $needs] listed hold endpoints"
+  # Per pin: its need, its early arrival and setup before, its cells and the
+  # size of its last cell; open pins take further steps.
+  set pins {}
   dict for {name need} $needs {
     if {[get_property [get_pins $name] is_port]} {
       utl::warn FLW 981 [format "%s: a port, %.1f ps short, left" $name $need]
       continue
     }
-    set start_arrival [early_arrival $name]
-    set start_setup [setup_slack $name]
-    set cells {}
-    set added 0.0
-    set stop 0
-    while {$added < $need && [llength $cells] < $::env(PATCH_HOLD_CELLS) && !$stop} {
-      set buffer [patch_insert [lindex $masters 0] [get_pins $name] patch_hold_[incr ::patch_count]]
-      set size 0
-      if {[setup_slack $name] < $keep} {
-        patch_remove $buffer
-        break
-      }
-      lappend cells $buffer
-      set added [expr {[early_arrival $name] - $start_arrival}]
-      while {$added < $need && $size < [llength $masters] - 1} {
-        incr size
-        [$block findInst $buffer] swapMaster [$db findMaster [lindex $masters $size]]
-        if {[setup_slack $name] < $keep} {
-          incr size -1
-          [$block findInst $buffer] swapMaster [$db findMaster [lindex $masters $size]]
-          set stop 1
-          break
+    dict set pins $name [dict create need $need arrival [early_arrival $name] setup [setup_slack $name] cells {} size 0 open 1]
+  }
+  set round 0
+  while {1} {
+    # One step for every open pin still short: the last cell one size up,
+    # or, at the largest size, a further cell of the smallest.
+    # Every query first, then every edit, so that the timer updates once.
+    set short {}
+    dict for {name pin} $pins {
+      if {[dict get $pin open]} {
+        if {[early_arrival $name] - [dict get $pin arrival] >= [dict get $pin need]} {
+          dict set pins $name open 0
+        } else {
+          lappend short $name
         }
-        set added [expr {[early_arrival $name] - $start_arrival}]
       }
-      set added [expr {[early_arrival $name] - $start_arrival}]
+    }
+    set stepped {}
+    foreach name $short {
+      set pin [dict get $pins $name]
+      set cells [dict get $pin cells]
+      set size [dict get $pin size]
+      if {[llength $cells] && $size < [llength $masters] - 1} {
+        incr size
+        [$block findInst [lindex $cells end]] swapMaster [$db findMaster [lindex $masters $size]]
+        dict set pins $name size $size
+        dict set pins $name step swap
+      } elseif {[llength $cells] < $::env(PATCH_HOLD_CELLS)} {
+        lappend cells [patch_insert [lindex $masters 0] [get_pins $name] patch_hold_[incr ::patch_count]]
+        dict set pins $name cells $cells
+        dict set pins $name size 0
+        dict set pins $name step insert
+      } else {
+        dict set pins $name open 0
+        continue
+      }
+      lappend stepped $name
+    }
+    if {![llength $stepped]} {
+      break
+    }
+    incr round
+    # A step that breaks rate100 setup is taken back, and the pin closed.
+    set undone 0
+    set broken [lmap name $stepped {expr {[setup_slack $name] < $keep ? $name : [continue]}}]
+    foreach name $broken {
+      set cells [dict get $pins $name cells]
+      if {[dict get $pins $name step] eq "swap"} {
+        set size [expr {[dict get $pins $name size] - 1}]
+        [$block findInst [lindex $cells end]] swapMaster [$db findMaster [lindex $masters $size]]
+        dict set pins $name size $size
+      } else {
+        patch_remove [lindex $cells end]
+        dict set pins $name cells [lrange $cells 0 end-1]
+        dict set pins $name size [expr {[llength $cells] > 1 ? [llength $masters] - 1 : 0}]
+      }
+      dict set pins $name open 0
+      incr undone
+    }
+    utl::info FLW 995 "hold step $round: [llength $stepped] pins stepped, $undone taken back for rate100 setup"
+  }
+  set short 0
+  dict for {name pin} $pins {
+    set added [expr {[early_arrival $name] - [dict get $pin arrival]}]
+    set cells [dict get $pin cells]
+    if {$added < [dict get $pin need]} {
+      incr short
     }
     utl::info FLW 982 [format "%s: %.1f ps asked, %.1f ps added by %d cells (%s), rate100 setup %.1f to %.1f ps" \
-      $name $need $added [llength $cells] [join [lmap cell $cells {[[$block findInst $cell] getMaster] getName}] " "] \
-      $start_setup [setup_slack $name]]
+      $name [dict get $pin need] $added [llength $cells] [join [lmap cell $cells {[[$block findInst $cell] getMaster] getName}] " "] \
+      [dict get $pin setup] [setup_slack $name]]
   }
+  utl::info FLW 996 "[dict size $pins] listed pins in $round steps, $short still short"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
