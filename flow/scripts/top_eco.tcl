@@ -722,7 +722,14 @@ proc hold_slack {name} {
   return [get_property [get_pins $name] slack_min]
 }
 
+# Cell names go on from the highest number that earlier patches left, since
+# odb gives no cell or net a name that is taken.
 set ::patch_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^patch_(hold|clock)_([0-9]+)$} [$inst getName] -> kind number] && $number > $::patch_count} {
+    set ::patch_count $number
+  }
+}
 
 # SETUP
 # On the routed top of run T11 the worst setup paths ran between the
@@ -789,6 +796,9 @@ if {"setup" in $steps} {
   }
   if {[llength $ports]} {
     utl::info FLW 997 "[llength $ports] ports under $keep ps of setup: [lrange $ports 0 9]"
+    # The resizer estimates the wires of the cells it adds from the
+    # platform's RC settings; routed nets keep their extracted parasitics.
+    source $::env(PLATFORM_DIR)/setRC.tcl
     repair_timing -setup -setup_margin $keep -skip_gate_cloning -skip_pin_swap -repair_tns 100 -verbose
   }
   report_worst_slack -max -digits 1
