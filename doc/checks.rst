@@ -146,7 +146,10 @@ mode. Its misses are of four kinds, each read path by path:
        hold repair therefore put 1,724 HB4 cells on the 592 MAC inputs,
        three on most, and flat timing reads their delay as a setup miss.
        With the cells subtracted the path has +130 ps of setup and +40 ps
-       of hold at FF.
+       of hold at FF. The top now counts these budgets from a virtual MAC
+       clock at the partition registers' mean (``doc/spec.rst``, MAC
+       budgets at the top), and the boundary stage of run T14 takes the
+       cells out.
    * - configuration, setup at SS (``cfg_port_hash_mask`` into
        ``u_rx_hash``)
      - -170.4
@@ -157,11 +160,15 @@ mode. Its misses are of four kinds, each read path by path:
    * - core to partition, hold at FF (``txq_time`` into
        ``u_tx_fifo.input_time``)
      - -22.0
-     - The top's sign-off reads these +2.8 ps and more through the
-       partition's fast view, which reads about 24 ps less hold delay on
+     - The top's sign-off read these +2.8 ps and more through the
+       partition's fast view, which read about 24 ps less hold delay on
        that arc than the partition's own sign-off parasitics give. The
-       views are extracted with the flow's rules, not sign-off's; that this
-       is the whole cause is not shown.
+       cause was found on run T14: ``flow/scripts/port_views.tcl``
+       extracted the partition's wires but never read the SPEF back, so
+       every view of P11 was written without wire delay (the extracted
+       SPEF itself equals sign-off's byte for byte). With the wires read,
+       the fast view's clock-to-output of ``mac_tx_tdata[9]`` rises from
+       189.8 to 201.4 ps and the slow view's from 325.6 to 394.9 ps.
    * - scan inputs in shift, hold (``scan_in[21]`` into a MAC-side flop of
        u_port0)
      - -74.6

@@ -451,7 +451,7 @@ clk_core.
      - scan_clk
 
 Modes are set by case analysis on test_mode and the mux gate enables, so
-there are no virtual clocks and no generated clock besides clk_core_div2. At the
+there is no generated clock besides clk_core_div2. At the
 partition the clock on pin clk_core is called clk_core in rate100 and
 clk_core_div2 in rate50. The mux gates are plain AND and OR cells behind
 negative-edge enable flops rather than ICGs, because OpenSTA passes no rising
@@ -460,6 +460,33 @@ whenever clk_core runs, so the core root mux always sees both inputs toggle.
 Every crossing is bounded by a ``set_max_delay`` of at most 0.833 ns, one core
 period, so that the bits of a Gray-coded pointer arrive within one cycle of
 each other.
+
+MAC budgets at the top
+----------------------
+
+Each port budget counts from the mean clock arrival at the registers of its
+clock. Where the top reads the partitions through their hand-off views, it has
+no register on a MAC clock: ``at_mean_arrival`` then counts the MAC ports'
+budgets from the clock's edge at the port, about 295 ps at SS and 186 ps at FF
+ahead of the partition registers from which the partition's own sign-off and
+flat timing count. In rate100 and rate50 the top therefore times each port's
+MAC inputs and outputs against a virtual copy of the mode's MAC clock
+(``clk_mac100_N_virtual`` or ``clk_mac50_N_virtual``, same period and
+uncertainty). Its early and late source latency is the early and late arrival
+at the partition's MAC clock pin plus the partition's early and late mean
+latency behind that pin, at the session's corner and the pin's slew. The
+partition's latencies are generated from the routed partition and its
+extracted wires (``constraints/rsync_port_mac_latency.tcl``, written by
+``make port-mac-latency``); behind a BUFx4 driving cell they equal the means
+of the partition's sign-off: 293.6, 223.1 and 186.1 ps for clk_mac100 at SS,
+TT and FF. Flat timing keeps ``at_mean_arrival``, which there finds the
+partition registers.
+
+A virtual clock's hold check at an output captures at its late latency, where
+a ``-reference_pin`` budget captures at the reference register's early
+arrival, so the top reads MAC output hold about 26 ps (FF) stricter than the
+partition and flat timing do. In shift the MAC ports keep ``at_mean_arrival``
+of ``scan_clk``, which at the top finds only the top's own scan registers.
 
 Clock distribution
 ------------------
