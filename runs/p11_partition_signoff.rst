@@ -118,6 +118,13 @@ all within target; ``make check-vt-port`` gives 9.4% SLVT (1,803 of 19,209
 cells); ``make check-scan-port`` flushes all eight chains (3,872 flops, 783
 cycles).
 
+The clock figures above were taken without wire delay: the script
+extracted the routed database but did not read the SPEF back. On the same
+database with the wires read (0d90333, run on the day of run T14), clk_core
+arrives at 193.0 to 238.8 ps (skew 45.7 ps) and the MAC root at 298.9 to
+341.3 ps (42.4 ps) at SS, still within target. The hand-off views had the
+same fault (run T14).
+
 Not done or not checked
 -----------------------
 
