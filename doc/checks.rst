@@ -176,6 +176,12 @@ mode. Its misses are of four kinds, each read path by path:
        MAC root mux on its ``scan_clk`` pin, and the top's view passes the
        path.
 
+On run T14, after the boundary stage, the MAC input setup miss is -25.5 ps
+(the delay cells left for shift hold, which the views read 46 ps better),
+the transmit-queue hold at FF is met (+0.8 ps), the configuration
+crossing reads -146.1 ps and the shift scan inputs -74.7 ps at SS
+(``runs/t14_top_boundary.rst``).
+
 IR sum
 ------
 

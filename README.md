@@ -17,22 +17,34 @@ is hardened once and placed four times.
 **Status: the partition is signed off; the top is not.** The partition
 `rsync_port` passes the whole sign-off (SIGNOFF PASS, run P11: layout of
 the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
-rate100, rate50 and shift at every corner. The top `rsync` is routed to GDS
-with no routing violation and the routed partition merged (run T13: T11's
-rerouted top through the two sessions of `make patch-top` and the final
-stage, flow of a898268; `runs/t13_top_patch2.rst`). Its sign-off of lock,
-design, equivalence, structure, parasitics, slack, electrical and corners
-(at bb313fc, in `build/signoff/t13`) passes slack in every mode and corner
-(worst +7.0 ps of setup at SS and +3.5 ps of hold at FF, rate100), and
-electrical fails only on one pin 2.7 ps over the 320 ps slew limit at SS.
-The other groups were last run on run T12, the same patch with one session
-(`runs/t12_top_patch.rst`, `build/signoff/t12`): grid, LVS, power, IR,
-crossings and placement pass there, size is open, and its clocks, macros,
-routing, SDC, constrained, exceptions and levels groups did not report, the
-run stopped after two hours in its clock audits, so T10's results for
-clocks stand in the open items. Flat timing across both levels fails on
-T12 (see the open items), so the top's timing through the partition views
-is not yet its timing on silicon.
+rate100, rate50 and shift at every corner. Its hand-off views, through
+which the top is timed, were until now written without wire delay (the
+views script extracted the wires but never read them back); since 0d90333
+they carry them, which adds 69 ps to a MAC output's clock-to-output at SS.
+The partition's own sign-off, which extracts afresh, is not affected.
+
+The top `rsync` is routed to GDS with no routing violation and the routed
+partition merged (run T14: T13's routed top through the new boundary stage
+`make boundary-top` and the final stage, flow of 6b9c2bd;
+`runs/t14_top_boundary.rst`). The boundary stage times the partitions
+through the views with their wires, counts the MAC budgets from the
+partition registers' mean by a virtual MAC clock per port, takes out the
+1,724 hold cells that the earlier budgets had put on the MAC inputs, and
+repairs what the new timing asks. T14's sign-off of lock, design,
+equivalence, structure, parasitics, crossings, SDC, constrained,
+exceptions, slack, electrical and corners (`build/signoff/t14`) passes
+lock, design, equivalence, structure, parasitics, crossings and corners;
+its SDC, constrained and exceptions groups had not reported when
+this was written (the same SDC passed them on the placed top with
+`--early`); electrical passes once T13's three slew rows are removed; slack passes 58 of 60 items (worst setup +5.1 ps at SS in
+rate100, hold +1.8 ps at FF) and fails only shift hold on the four
+`mac*_tx_tready` inputs (-21.7 ps at FF, -7.1 ps at TT), and every slew is
+now within its limit. T13's earlier pass of slack stands no more: it was
+judged through the views without wires. Grid, LVS, power and IR passed on
+run T12 and were not run on T14; the clocks group ran on T13 (18 of 29
+items pass, the rest are open rows). Flat timing across both levels of
+T14 still fails (see the open items), so the top's timing through the
+partition views is not yet its timing on silicon.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -41,7 +53,7 @@ south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
 
-The routed top of run T13, 453 x 247 um: the SRAM band along the north
+The routed top of run T14, 453 x 247 um: the SRAM band along the north
 edge, the keep-out in the northeast corner with the three clock pins beside
 it, the four partitions along the south edge and the source and register
 pins on the west edge.
@@ -68,11 +80,11 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 341.3 ps, 42.4 ps; clk_core 238.8 ps, 45.7 ps (SS, extracted wires read back) | `make check-clocks-port` at 0d90333 on P11 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
-| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off +7.0 ps of setup (rate100, SS) and +3.5 ps of hold (rate100, FF), every mode and corner met (T13; T12 +5.5 and +2.8 ps) | runs T12, T13 | met through the partition views; flat timing open |
-| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | rate100 into partitions met; the rest open |
-| top SLVT share | 28% of cells | 8.5% of 122,564 cells | `scripts/vt_share.tcl` on T12 (`make check-vt-top`) | met |
+| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off through the views with wires +5.1 ps of setup (rate100, SS) and +1.8 ps of hold (rate100, FF); shift hold -21.7 ps at FF on the four `mac*_tx_tready` inputs (T14) | run T14 | open: shift hold; flat timing open |
+| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50, both with the partition's 188.8 ps without wires, so about 50 ps more with its 238.8 ps; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | open |
+| top SLVT share | 28% of cells | 8.4% of 124,158 cells | `scripts/vt_share.tcl` on T14 (`make check-vt-top`) | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,197.3 mm (T12); GDS with the partitions merged; equivalence and LVS pass (T12); IR drop 2.05% on VDD and 1.69% on VSS (T12, workload at TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.01% of 3% on T10 and P11 (`make check-ir`, not yet run on T12); DRC not run (about seven hours) | T12 sign-off | open |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,198.6 mm (T14); GDS with the partitions merged; equivalence passes (T14), LVS passed on T12; IR drop 2.05% on VDD and 1.69% on VSS (T12, workload at TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.01% of 3% on T10 and P11 (`make check-ir`, not yet run on T12 or T14); DRC not run (about seven hours) | T12 and T14 sign-off | open |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -100,38 +112,48 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- Flat timing of the routed top (T12) with P11 fails by -196.7 ps of
-  setup on the MAC `tx_tready` inputs. The top has no register on the MAC
-  clocks, so `at_mean_arrival` counts the top's MAC budgets from the
-  clock's edge at the port, about 295 ps (SS) ahead of the partition
-  registers from which the partition's own sign-off and flat timing count.
-  The tree stage's hold repair therefore put 1,724 HB4 cells on the 592
-  MAC inputs. Sign-off does not judge whether the levels' budgets match.
-  The fix is a top constraint that counts the MAC budgets from the
-  partition registers' mean, followed by a run from the tree stage without
-  those cells (`doc/checks.rst`, flat timing of the routed levels).
-- Flat timing also fails on the configuration crossing into the
-  partitions' hash (-170.4 ps at SS), whose two parts each meet their own
-  level's 833 ps bound while the whole crossing takes about 1,000 ps; on
-  the core-to-partition transmit queue inputs at FF (-22.0 ps, where the
-  partition's fast view reads about 24 ps more hold than flat timing); and
-  on scan inputs into MAC-side chains in shift (-74.6 ps, cause not
-  established). `doc/checks.rst`, flat timing of the routed levels.
-- Slews at the top: one pin (`_136470_/A`, an OR3x1 net) at 322.7 ps
-  against 320 ps at SS (T13). It goes over only after the patch's reroute,
-  and the second session's repair of the rerouted wires left it; the 20
-  pins over at FF in T12 were repaired there.
-- The clock generator's lines are refitted from all three corners on the
-  routed top (predicted within 23 ps of the mean clk_core arrival at SS, TT
-  and FF for `src_phase`, where T10 was 60 and 76 ps off at TT and FF), and
-  41 clock leaves over 50 ps at TT are split. The clocks group of T12's
-  sign-off did not report, so the rows for T10's port skew and clock slew
-  stay. In rate50 and shift the clk_core registers are the
-  clock generator's 16 alone, whose mean sits 82 ps below `src_phase` at
-  SS (T10) because the root mux's and divider's registers stay at the port;
-  raising it from the late line would break setup to `seed_load` and the
-  partitions' `rst_core_n` (`doc/spec.rst`, clock distribution), so those
-  six port-skew rows stay open.
+- Shift hold on the MAC inputs at the top (sign-off, T14): -21.7 ps at
+  FF and -7.1 ps at TT on the four `mac*_tx_tready` inputs. In rate100 and
+  rate50 the top now counts the MAC budgets from the partition registers'
+  mean; in shift it still counts them from `at_mean_arrival` of
+  `scan_clk`, which at the top finds only its own scan registers, about
+  100 ps (FF) ahead of the partitions' MAC-side registers. The boundary
+  stage put on each input the delay that rate100 setup at SS left room for
+  (53.8 of up to 80.6 ps asked on `tx_tready`; the other 680 pins that
+  the rate50 and shift sessions listed were met). The fix is the same virtual clock in
+  shift.
+- Flat timing of the routed top (T14, `build/checks/flat_t14`) with P11
+  fails in every mode. The MAC `tx_tready` setup miss at SS shrank from
+  -196.7 ps (T12) to -25.5 ps: the views' setup arcs carry no derate, and
+  flat timing reads the two delay cells left for shift hold about 46 ps
+  worse than the top reads them through the view (+20.7 ps in the flow).
+  The transmit-queue hold miss at FF (-22.0 ps on T12) is gone (+0.8 ps):
+  it came from the views without wires. Still failing: the configuration
+  crossing into the partitions' hash (-146.1 ps at SS), whose two parts
+  each meet their own level's 833 ps bound while the whole crossing takes
+  about 1,000 ps, and scan inputs into MAC-side chains in shift (-74.7 ps
+  at SS, -58.4 ps at FF; probably the same shift budget as above, not
+  shown). `doc/checks.rst`, flat timing of the routed levels.
+- The views carry no slew limit on their pins, so neither the repair nor
+  sign-off judges the slew that the top delivers to a partition input; the
+  boundary stage read `u_port3/txq_time[14]` at 801.2 ps at SS and stepped
+  up 113 drivers of loads over 256 ps in its two sessions, which left
+  `u_port3/txq_time[14]` at 736.5 ps and `u_port3/test_mode` at 675.8 ps. The partition's own sign-off assumes a BUFx4 at each input.
+- The flow's two-corner sessions cannot give a virtual clock a latency
+  per corner, so at FF they capture the MAC outputs at SS's late latency:
+  the boundary stage put 1,765 hold buffers on 673 MAC output endpoints
+  that one-corner timing does not ask for (area and power only).
+- The clocks group ran on T13 (`build/signoff/t13_clocks`, 18 of 29
+  items pass). The rate100 port skew rows of T10 pass there and are gone.
+  26 fabric clock leaves are over 60 ps at TT (74.3 ps, against 359 pins
+  and 98.6 ps on T10). In rate50 and shift the clk_core registers are the
+  clock generator's 16 alone, whose mean sits 133.5 ps below `src_phase`
+  at SS, since the routed ECO set the source phase line to the rate100
+  mean of the whole tree; the root mux's and divider's registers stay at
+  the port. Raising the clock generator's mean from the late line would
+  break setup to `seed_load` and the partitions' `rst_core_n`
+  (`doc/spec.rst`, clock distribution), so those six port-skew rows stay
+  open.
 - DRC (about seven hours) and gate-level simulation have not run on the
   top.
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
@@ -207,7 +229,8 @@ command, which is the project's sign-off: only SIGNOFF PASS is signed off.
 | `make place-port`, `make place-top` | the flow through placement of each level |
 | `make cts-port`, `make grt-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-final-port` | the partition's clock trees, global and detailed routing, the ECO on the routed database, final stage and hand-off views |
 | `make check-clocks-port`, `make check-vt-port`, `make check-vt-top` | insertion and skew per domain and mode, and the SLVT share, of the routed partition; the SLVT share of the routed top |
-| `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make patch-top`, `make final-top`, `make check-clocks-top` | the top's clk_core trunk and trees, global and detailed routing, the ECO on the routed database with its reroute, the patch of the last misses on the rerouted database, final stage and GDS, and its insertion and skew |
+| `make cts-top`, `make grt-top`, `make route-top`, `make eco-top`, `make patch-top`, `make boundary-top`, `make final-top`, `make check-clocks-top` | the top's clk_core trunk and trees, global and detailed routing, the ECO on the routed database with its reroute, the patch of the last misses on the rerouted database, the boundary stage against the partition views and MAC budgets, final stage and GDS, and its insertion and skew |
+| `make port-mac-latency` | the partition's MAC clock latency behind its clock pins for the top's MAC budgets (`constraints/rsync_port_mac_latency.tcl`, committed) |
 | `tests/xcheck/run.sh` | the four-state check of both levels in Icarus |
 | `make model` | the two Murphi models (about 12 minutes) |
 | `make bench` | the top-level bench with Verilator |
