@@ -485,7 +485,7 @@ partition registers.
 A virtual clock's hold check at an output captures at its late latency, where
 a ``-reference_pin`` budget captures at the reference register's early
 arrival, so the top reads MAC output hold about 26 ps (FF) stricter than the
-partition and flat timing do. In shift the MAC ports keep ``at_mean_arrival``
+partition and flat timing do (measured on run T11). In shift the MAC ports keep ``at_mean_arrival``
 of ``scan_clk``, which at the top finds only the top's own scan registers.
 
 Clock distribution

@@ -196,18 +196,24 @@ Flat timing
 
 The ``tx_tready`` setup miss is what is left of the shift-hold delay cells:
 the top reads that path +20.7 ps through the view, flat timing -25.5 ps.
-The views' setup arcs carry no derate, while flat timing derates the
-partition's data and clock paths by 5% each way, which is about the
-difference. That the virtual clock's mean reference differs from the
-capturing register's own arrival adds to it; the split was not measured.
+The views' check arcs carry no derate, while flat timing derates the
+partition's data and clock paths by 5% each way; on a path of some 300 ps
+inside the partition that is of the size of the difference, and is the
+likely cause. The virtual clock's mean reference, which differs from the
+capturing register's own arrival, may add to it. Neither was measured.
 
 Not done
 --------
 
-- Grid, LVS, power, IR, placement, routing, macros, clocks, levels and DRC
-  were not run on T14. The clocks group ran on T13 (2 hours 46 minutes,
+- A second run, ``signoff run signoff/rsync.toml -j 4 --only grid,lvs,
+  power,ir,placement,macros,routing`` (``build/signoff/t14b``, 52
+  minutes), passes all seven groups: wire 1,198.6 mm, power 166.5 mW at
+  TT (an estimate: the SRAM views are typical only), IR drop 2.07% of the
+  supply on the worst net; ``make check-ir`` with P11 sums 2.22% of 3%.
+- Clocks, levels and DRC were not run on T14. The clocks group ran on T13 (2 hours 46 minutes,
   ``build/signoff/t13_clocks``), whose clock trees T14 shares except for
   one clock delay cell and the resized drivers; its rows in
   ``signoff/pending`` name T13.
-- The scan flush was not run on T14. ``make check-vt-top`` gives 8.4%
+- ``make check-scan-top`` on T14: SCAN FLUSH PASS, 20 chains, 17,409
+  flops, 1,206 cycles. ``make check-vt-top`` gives 8.4%
   SLVT (10,402 of 124,158 cells; 8.5% of 122,564 on T12).

@@ -36,13 +36,15 @@ exceptions, slack, electrical and corners (`build/signoff/t14`) passes
 lock, design, equivalence, structure, parasitics, crossings and corners;
 its SDC, constrained and exceptions groups had not reported when
 this was written (the same SDC passed them on the placed top with
-`--early`); electrical passes once T13's three slew rows are removed; slack passes 58 of 60 items (worst setup +5.1 ps at SS in
-rate100, hold +1.8 ps at FF) and fails only shift hold on the four
+`--early`); electrical passes once T13's three slew rows are removed;
+slack passes 58 of 60 items (worst setup +5.1 ps at SS in rate100, hold
++1.8 ps at FF) and fails only shift hold on the four
 `mac*_tx_tready` inputs (-21.7 ps at FF, -7.1 ps at TT), and every slew is
 now within its limit. T13's earlier pass of slack stands no more: it was
-judged through the views without wires. Grid, LVS, power and IR passed on
-run T12 and were not run on T14; the clocks group ran on T13 (18 of 29
-items pass, the rest are open rows). Flat timing across both levels of
+judged through the views without wires. A second run
+(`build/signoff/t14b`) passes grid, LVS, power, IR, placement, routing and
+macros on T14; the clocks group ran on T13 (18 of 29 items pass, the rest
+are open rows), and DRC has not run. Flat timing across both levels of
 T14 still fails (see the open items), so the top's timing through the
 partition views is not yet its timing on silicon.
 
@@ -84,7 +86,7 @@ rest on the SRAMs' typical-only views are estimates.
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50, both with the partition's 188.8 ps without wires, so about 50 ps more with its 238.8 ps; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | open |
 | top SLVT share | 28% of cells | 8.4% of 124,158 cells | `scripts/vt_share.tcl` on T14 (`make check-vt-top`) | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,198.6 mm (T14); GDS with the partitions merged; equivalence passes (T14), LVS passed on T12; IR drop 2.05% on VDD and 1.69% on VSS (T12, workload at TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.01% of 3% on T10 and P11 (`make check-ir`, not yet run on T12 or T14); DRC not run (about seven hours) | T12 and T14 sign-off | open |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,198.6 mm (T14); GDS with the partitions merged; equivalence, LVS, grid, routing and macros pass (T14); IR drop 2.07% on the worst supply (T14, workload at TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.22% of 3% (`make check-ir` on T14 and P11); DRC not run (about seven hours) | T14 sign-off (`build/signoff/t14`, `t14b`) | open |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -120,13 +122,14 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   100 ps (FF) ahead of the partitions' MAC-side registers. The boundary
   stage put on each input the delay that rate100 setup at SS left room for
   (53.8 of up to 80.6 ps asked on `tx_tready`; the other 680 pins that
-  the rate50 and shift sessions listed were met). The fix is the same virtual clock in
-  shift.
+  the rate50 and shift sessions listed were met). The fix is the same
+  virtual clock in shift.
 - Flat timing of the routed top (T14, `build/checks/flat_t14`) with P11
   fails in every mode. The MAC `tx_tready` setup miss at SS shrank from
-  -196.7 ps (T12) to -25.5 ps: the views' setup arcs carry no derate, and
-  flat timing reads the two delay cells left for shift hold about 46 ps
-  worse than the top reads them through the view (+20.7 ps in the flow).
+  -196.7 ps (T12) to -25.5 ps, on the two delay cells left for shift
+  hold; the top reads the same path +20.7 ps through the view. The views'
+  check arcs carry no derate, the likely cause of the 46 ps between them
+  (not measured).
   The transmit-queue hold miss at FF (-22.0 ps on T12) is gone (+0.8 ps):
   it came from the views without wires. Still failing: the configuration
   crossing into the partitions' hash (-146.1 ps at SS), whose two parts
@@ -138,7 +141,8 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   sign-off judges the slew that the top delivers to a partition input; the
   boundary stage read `u_port3/txq_time[14]` at 801.2 ps at SS and stepped
   up 113 drivers of loads over 256 ps in its two sessions, which left
-  `u_port3/txq_time[14]` at 736.5 ps and `u_port3/test_mode` at 675.8 ps. The partition's own sign-off assumes a BUFx4 at each input.
+  `u_port3/txq_time[14]` at 736.5 ps and `u_port3/test_mode` at 675.8
+  ps. The partition's own sign-off assumes a BUFx4 at each input.
 - The flow's two-corner sessions cannot give a virtual clock a latency
   per corner, so at FF they capture the MAC outputs at SS's late latency:
   the boundary stage put 1,765 hold buffers on 673 MAC output endpoints
@@ -159,7 +163,8 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
   clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
-  stage).
+  stage, with the partition's own insertion taken without its wires;
+  about 50 ps more with them).
 - Line rate is 98.9% in the workload run. In that run a bank spends 24% of
   its cycles on lookups, 20% on intakes, 23% on write-backs and 13% on
   scrubs; with an ideal second write port (bench build only) every port
