@@ -41,11 +41,17 @@ foreach n $ports {
 # The MAC registers all sit inside the partitions, so where the partitions
 # are views the top has no register of a MAC clock to count the MAC budgets
 # from. Each port then gets a virtual copy of the mode's MAC clock, which
-# MAC INTERFACES places at the partition registers' mean arrival.
+# MAC INTERFACES places at the partition registers' mean arrival. In shift
+# the MAC ports are timed against scan_clk, which at the top finds only the
+# top's own scan registers, so they get a virtual copy of scan_clk too.
 set port_views [expr {![get_property [get_cells u_port0] is_hierarchical]}]
-set virtual_macs [expr {$mode ne "shift" && $port_views}]
+set virtual_macs $port_views
+set mac_base [dict get {rate100 clk_mac100 rate50 clk_mac50 shift scan_clk} $mode]
+# The partition pins through which that clock reaches the partition's
+# registers: in shift scan_clk clocks the MAC side through the scan_clk pin
+# and the core side through the clk_core pin.
+set mac_pins [dict get {rate100 clk_mac100 rate50 clk_mac50 shift {scan_clk clk_core}} $mode]
 if {$virtual_macs} {
-  set mac_base [expr {$mode eq "rate100" ? "clk_mac100" : "clk_mac50"}]
   foreach n $ports {
     create_clock -name ${mac_base}_${n}_virtual -period $period($mac_base)
   }
@@ -175,14 +181,9 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 }
 
 foreach n $ports {
-  if {$mode eq "shift"} {
-    set mac_clock scan_clk
-    set mac_period $period(scan_clk)
-  } else {
-    set base [expr {$mode eq "rate100" ? "clk_mac100" : "clk_mac50"}]
-    set mac_clock ${base}_$n
-    set mac_period $period($base)
-  }
+  set base $mac_base
+  set mac_clock [expr {$mode eq "shift" ? "scan_clk" : "${base}_$n"}]
+  set mac_period $period($base)
   set mac_inputs [get_ports "mac${n}_rx_* mac${n}_tx_tready" -filter "direction == input"]
   set mac_outputs [get_ports "mac${n}_rx_tready mac${n}_tx_*" -filter "direction == output"]
   if {$virtual_macs} {
@@ -190,13 +191,23 @@ foreach n $ports {
     set late 0.0
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       set_propagated_clock [get_clocks $mac_clock]
-      set pin [get_pins u_port$n/$base]
-      set first [get_property $pin arrival_min_rise]
-      set last [get_property $pin arrival_max_rise]
-      set slew [get_property $pin slew_max_rise]
-      if {![string is double -strict $first] || ![string is double -strict $last]} {
-        error "$mac_clock does not reach u_port$n/$base"
+      set firsts {}
+      set lasts {}
+      set slews {}
+      foreach name $mac_pins {
+        set pin [get_pins u_port$n/$name]
+        set first [get_property $pin arrival_min_rise]
+        set last [get_property $pin arrival_max_rise]
+        if {![string is double -strict $first] || ![string is double -strict $last]} {
+          error "$mac_clock does not reach u_port$n/$name"
+        }
+        lappend firsts $first
+        lappend lasts $last
+        lappend slews [get_property $pin slew_max_rise]
       }
+      set first [tcl::mathfunc::min {*}$firsts]
+      set last [tcl::mathfunc::max {*}$lasts]
+      set slew [tcl::mathfunc::max {*}$slews]
       set early [tcl::mathfunc::min {*}[lmap mac_corner $mac_corners {
         expr {$first + [port_mac_latency $mac_corner $base early $slew]}
       }]]
@@ -204,7 +215,7 @@ foreach n $ports {
         expr {$last + [port_mac_latency $mac_corner $base late $slew]}
       }]]
     }
-    set mac_clock ${mac_clock}_virtual
+    set mac_clock [expr {$mode eq "shift" ? "scan_clk_${n}_virtual" : "${mac_clock}_virtual"}]
     set_clock_latency -source -early $early [get_clocks $mac_clock]
     set_clock_latency -source -late $late [get_clocks $mac_clock]
     set outside [list -clock $mac_clock]

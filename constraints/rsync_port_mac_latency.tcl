@@ -9,11 +9,17 @@ set ::port_mac_latency(SS,clk_mac100,early) {256.9 261.3 264.1 265.9 267.7}
 set ::port_mac_latency(SS,clk_mac100,late) {299.8 304.5 307.7 309.6 311.5}
 set ::port_mac_latency(SS,clk_mac50,early) {255.6 259.9 262.7 264.5 266.3}
 set ::port_mac_latency(SS,clk_mac50,late) {298.8 303.5 306.6 308.6 310.5}
+set ::port_mac_latency(SS,scan_clk,early) {177.2 181.3 184.1 186.3 188.0}
+set ::port_mac_latency(SS,scan_clk,late) {209.7 214.1 217.2 219.6 221.5}
 set ::port_mac_latency(TT,clk_mac100,early) {197.5 201.1 203.2 204.4 205.7}
 set ::port_mac_latency(TT,clk_mac100,late) {228.8 232.7 235.0 236.4 237.7}
 set ::port_mac_latency(TT,clk_mac50,early) {196.6 200.2 202.2 203.5 204.7}
 set ::port_mac_latency(TT,clk_mac50,late) {228.2 232.0 234.2 235.6 236.9}
+set ::port_mac_latency(TT,scan_clk,early) {136.4 139.5 141.5 143.0 144.2}
+set ::port_mac_latency(TT,scan_clk,late) {159.9 163.3 165.5 167.1 168.4}
 set ::port_mac_latency(FF,clk_mac100,early) {166.3 169.1 170.7 171.7 172.6}
 set ::port_mac_latency(FF,clk_mac100,late) {191.6 194.6 196.4 197.5 198.5}
 set ::port_mac_latency(FF,clk_mac50,early) {165.6 168.3 169.9 170.9 171.8}
 set ::port_mac_latency(FF,clk_mac50,late) {191.0 194.0 195.7 196.8 197.9}
+set ::port_mac_latency(FF,scan_clk,early) {114.5 117.0 118.4 119.5 120.3}
+set ::port_mac_latency(FF,scan_clk,late) {133.4 136.1 137.6 138.8 139.7}

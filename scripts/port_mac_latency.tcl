@@ -4,7 +4,11 @@ set spef [expr {[info exists ::env(PORT_MAC_SPEF)] ? $::env(PORT_MAC_SPEF) : "bu
 set output [expr {[info exists ::env(PORT_MAC_OUT)] ? $::env(PORT_MAC_OUT) : "constraints/rsync_port_mac_latency.tcl"}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set corners {SS TT FF}
-set clocks {rate100 clk_mac100 rate50 clk_mac50}
+set clocks {rate100 clk_mac100 rate50 clk_mac50 shift scan_clk}
+# The ports that carry each clock into the partition: in shift scan_clk
+# reaches the MAC side through the scan_clk pin and the core side through
+# the clk_core pin, and the partition's budgets count from all of them.
+set clock_ports {clk_mac100 clk_mac100 clk_mac50 clk_mac50 scan_clk {scan_clk clk_core}}
 set slews {0 20 40 60 80}
 
 # ONE CORNER AND MODE
@@ -37,7 +41,7 @@ if {[info exists ::env(PORT_MAC_SESSION)]} {
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {
     set inputs [lmap port [lindex $args end] {
-      if {[get_name $port] in {clk_mac100 clk_mac50}} continue
+      if {[get_name $port] in {clk_mac100 clk_mac50 scan_clk clk_core}} continue
       set port
     }]
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $inputs
@@ -69,7 +73,7 @@ if {[info exists ::env(PORT_MAC_SESSION)]} {
   }
 
   foreach slew $slews {
-    set_input_transition $slew [get_ports $clock]
+    set_input_transition $slew [get_ports [dict get $clock_ports $clock]]
     lassign [mean_arrivals $clock] early late count
     set mean [mean_clock_arrival $clock]
     set spread [expr {($late - $early) / 2}]
@@ -77,7 +81,7 @@ if {[info exists ::env(PORT_MAC_SESSION)]} {
   }
 
   # Partition sign-off counts from behind the driving cell
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports $clock]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports [dict get $clock_ports $clock]]
   puts "driven $corner $clock [format %.1f [mean_clock_arrival $clock]]"
   exit
 }
