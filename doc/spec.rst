@@ -485,8 +485,19 @@ partition registers.
 A virtual clock's hold check at an output captures at its late latency, where
 a ``-reference_pin`` budget captures at the reference register's early
 arrival, so the top reads MAC output hold about 26 ps (FF) stricter than the
-partition and flat timing do (measured on run T11). In shift the MAC ports keep ``at_mean_arrival``
-of ``scan_clk``, which at the top finds only the top's own scan registers.
+partition and flat timing do (measured on run T11).
+
+In shift the MAC ports are timed against ``scan_clk``, which at the top
+reaches only the top's own scan registers, while the partition's MAC-side
+registers capture about 100 ps later at FF. The top gives each port a
+virtual copy of ``scan_clk`` (``scan_clk_N_virtual``) in the same way. In
+shift ``scan_clk`` enters a partition through two pins, ``scan_clk`` for its
+MAC side and ``clk_core`` for its core side, and the partition's own
+budgets count from the mean over all its registers; the virtual clock's
+early latency is the earlier of the two pins' early arrivals plus the
+partition's early mean behind them, its late latency the later of the
+late arrivals plus the late mean (181.3 and 214.1 ps at SS, 117.0 and
+136.1 ps at FF, at 20 ps of pin slew).
 
 Clock distribution
 ------------------

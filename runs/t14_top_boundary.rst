@@ -217,3 +217,28 @@ Not done
 - ``make check-scan-top`` on T14: SCAN FLUSH PASS, 20 chains, 17,409
   flops, 1,206 cycles. ``make check-vt-top`` gives 8.4%
   SLVT (10,402 of 124,158 cells; 8.5% of 122,564 on T12).
+
+Shift MAC budgets
+-----------------
+
+The shift hold miss on ``mac*_tx_tready`` came from the top's shift
+budgets, not from the layout. e5cb87b gives the MAC ports in shift a
+virtual ``scan_clk`` per port at the partition registers' mean behind their
+``scan_clk`` and ``clk_core`` pins (``doc/spec.rst``, MAC budgets at the
+top). A one-corner probe at FF on T14 read shift hold +2.2 ps and rate100
+unchanged (+134.2 ps setup, +1.8 ps hold). ``signoff run
+signoff/rsync.toml -j 6 --only lock,crossings,slack`` at e5cb87b on the
+same layout (``build/signoff/t14_shift``, 32 minutes)::
+
+    PASS  lock, crossings
+    slack  60 of 62 items; the two shift hold rows fail only as
+           "nothing fails under the pending row", and are removed
+    figures: setup_slack_ns=0.005145 hold_slack_ns=0.0018
+
+Shift worst slack: setup +86.1, +298.0, +335.6 ps and hold +16.5, +7.7,
++2.2 ps at SS, TT and FF. ``signoff run --early`` with that SDC on the
+placed top (``build/signoff/early_shiftmac``) passes lock, placement,
+SDC, constrained and exceptions. Flat timing, which counts from all
+``scan_clk`` registers of both levels, still reads -3.1 ps on
+``mac3_tx_tready`` at FF. The SDC, constrained and exceptions groups of the
+full sign-off were not run on the routed top with this SDC.

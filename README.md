@@ -36,11 +36,14 @@ exceptions, slack, electrical and corners (`build/signoff/t14`) passes
 lock, design, equivalence, structure, parasitics, crossings and corners;
 its SDC, constrained and exceptions groups had not reported when
 this was written (the same SDC passed them on the placed top with
-`--early`); electrical passes once T13's three slew rows are removed;
-slack passes 58 of 60 items (worst setup +5.1 ps at SS in rate100, hold
-+1.8 ps at FF) and fails only shift hold on the four
-`mac*_tx_tready` inputs (-21.7 ps at FF, -7.1 ps at TT), and every slew is
-now within its limit. T13's earlier pass of slack stands no more: it was
+`--early`); electrical passes once T13's three slew rows are removed,
+every slew now within its limit; slack passed 58 of 60 items and failed
+shift hold on the four `mac*_tx_tready` inputs (-21.7 ps at FF). With the
+shift MAC budgets also counted from the partition registers (e5cb87b), a
+second sign-off of lock, crossings and slack on the same layout
+(`build/signoff/t14_shift`) passes slack in every mode and corner (worst
+setup +5.1 ps at SS in rate100, hold +1.8 ps at FF), and early sign-off of
+that SDC on the placed top passes SDC, constrained and exceptions. T13's earlier pass of slack stands no more: it was
 judged through the views without wires. A second run
 (`build/signoff/t14b`) passes grid, LVS, power, IR, placement, routing and
 macros on T14; the clocks group ran on T13 (18 of 29 items pass, the rest
@@ -82,7 +85,7 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 341.3 ps, 42.4 ps; clk_core 238.8 ps, 45.7 ps (SS, extracted wires read back) | `make check-clocks-port` at 0d90333 on P11 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
-| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off through the views with wires +5.1 ps of setup (rate100, SS) and +1.8 ps of hold (rate100, FF); shift hold -21.7 ps at FF on the four `mac*_tx_tready` inputs (T14) | run T14 | open: shift hold; flat timing open |
+| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off through the views with wires +5.1 ps of setup (rate100, SS) and +1.8 ps of hold (rate100, FF), every mode and corner met (T14 with the SDC of e5cb87b) | run T14 | met through the partition views; flat timing open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50, both with the partition's 188.8 ps without wires, so about 50 ps more with its 238.8 ps; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | open |
 | top SLVT share | 28% of cells | 8.4% of 124,158 cells | `scripts/vt_share.tcl` on T14 (`make check-vt-top`) | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
@@ -114,16 +117,6 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- Shift hold on the MAC inputs at the top (sign-off, T14): -21.7 ps at
-  FF and -7.1 ps at TT on the four `mac*_tx_tready` inputs. In rate100 and
-  rate50 the top now counts the MAC budgets from the partition registers'
-  mean; in shift it still counts them from `at_mean_arrival` of
-  `scan_clk`, which at the top finds only its own scan registers, about
-  100 ps (FF) ahead of the partitions' MAC-side registers. The boundary
-  stage put on each input the delay that rate100 setup at SS left room for
-  (53.8 of up to 80.6 ps asked on `tx_tready`; the other 680 pins that
-  the rate50 and shift sessions listed were met). The fix is the same
-  virtual clock in shift.
 - Flat timing of the routed top (T14, `build/checks/flat_t14`) with P11
   fails in every mode. The MAC `tx_tready` setup miss at SS shrank from
   -196.7 ps (T12) to -25.5 ps, on the two delay cells left for shift
@@ -135,8 +128,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   crossing into the partitions' hash (-146.1 ps at SS), whose two parts
   each meet their own level's 833 ps bound while the whole crossing takes
   about 1,000 ps, and scan inputs into MAC-side chains in shift (-74.7 ps
-  at SS, -58.4 ps at FF; probably the same shift budget as above, not
-  shown). `doc/checks.rst`, flat timing of the routed levels.
+  at SS, -58.4 ps at FF; the scan inputs' budgets still count from the
+  top's scan registers, a likely cause, not shown), and shift hold on
+  `mac3_tx_tready` at FF (-3.1 ps), which sign-off through the views
+  passes with +2.2 ps. `doc/checks.rst`, flat timing of the routed levels.
 - The views carry no slew limit on their pins, so neither the repair nor
   sign-off judges the slew that the top delivers to a partition input; the
   boundary stage read `u_port3/txq_time[14]` at 801.2 ps at SS and stepped
