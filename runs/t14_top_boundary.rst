@@ -94,7 +94,8 @@ Findings of the stage
   53.8 ps before rate100 setup fell to 20.7 ps, and a third would have
   broken it. The other 680 listed pins were met. The fix is the same
   virtual clock in shift, counted from the partition registers' mean on
-  their ``scan_clk`` and ``clk_core`` pins.
+  their ``scan_clk`` and ``clk_core`` pins; it came in e5cb87b (Shift MAC
+  budgets, below).
 - **Hold buffers on the MAC outputs.** The two-corner session cannot give
   a virtual clock a latency per corner, so its early latency is FF's and
   its late one SS's. At FF it therefore captures the MAC outputs at SS's
