@@ -62,7 +62,46 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
 
 # VIEWS
-write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
+# write_timing_model sets the session's derates aside while it builds the
+# model (a second model written with the partition's derates applied came
+# out identical), so the view's check arcs hold the partition's clock and
+# data paths without derate, and the top derates only the delay arcs. Flat
+# timing of run T14 measured what this leaves out: the MAC tready setup read
+# -25.5 ps flat and +27.4 ps flat with the partitions' derates taken out.
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(OBJECTS_DIR)/views_final_${corner}_model.lib
+
+# SLEW LIMIT ON THE INPUTS
+# The check arcs are scalars, and the partition was closed with a BUFx4 at
+# each input, so a slower edge at a pin would be judged nowhere. Each input
+# pin carries the kit's slew limit of 320 ps, which the top's repair and
+# sign-off then hold it to.
+set input_slew_limit 320
+set file [open $::env(OBJECTS_DIR)/views_final_${corner}_model.lib]
+set lines [split [read $file] "\n"]
+close $file
+# The model also lists the supply pins as inputs; they get no limit.
+set inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  dict set inputs [get_full_name $port] 1
+}
+set target [open $views/${name}_$corner.lib w]
+set pin ""
+set limited 0
+foreach line $lines {
+  puts $target $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {[dict exists $inputs $pin] && [regexp {^(\s*)direction\s*:\s*input;} $line -> indent]} {
+    puts $target "${indent}max_transition : $input_slew_limit;"
+    incr limited
+  }
+}
+close $target
+if {$limited != [dict size $inputs]} {
+  error "slew limit on $limited pins of the view, but the partition has [dict size $inputs] inputs"
+}
+puts "VIEW $corner: slew limit of $input_slew_limit ps on $limited input pins"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/$name.v
