@@ -335,24 +335,31 @@ patch-top: eco-top
 # budgets counted from the partition registers' mean arrival (a virtual MAC
 # clock per port, constraints/rsync.sdc), on the same routed database:
 # each session first takes out the hold cells that the earlier budgets put
-# on the MAC inputs (1,724 on run T13). Sessions of rate50 and shift alone
-# list hold at FF; a rate100 session at both corners repairs slews (with
-# each driver of a load within PATCH_SLEW_MARGIN of the limit one drive
-# strength up), setup, the listed pins and hold, and routes the touched
-# nets; a second session repeats the repairs on the rerouted wires.
+# on the MAC inputs (1,724 on run T13). Sessions of one mode at FF list
+# hold, rate100 among them: a two-corner session gives a virtual clock one
+# latency, the slow corner's late one, so its own hold repair put 1,765
+# buffers on MAC outputs that one-corner timing does not ask for (run T14).
+# A rate100 session at both corners then repairs slews (with each driver of
+# a load within PATCH_SLEW_MARGIN of the limit one drive strength up),
+# setup and the listed pins, and routes the touched nets; on the rerouted
+# wires the modes are listed again and a second session repeats the
+# repairs.
 BOUNDARY_DIR := $(TOP_FINAL)/boundary
-top_boundary_list = $(call top_eco,$(1),fast,unhold list,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary_list.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR) $(2))
+top_boundary_list = $(call top_eco,$(1),fast,$(2),$(3),5_6_boundary_list$(4).odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)$(4) $(5))
+top_boundary_lists = $(call top_boundary_list,rate100,$(1),$(2),$(3)) && \
+  $(call top_boundary_list,rate50,$(1),$(2),$(3)) && \
+  $(call top_boundary_list,shift,$(1),$(2),$(3),ECO_SDC=rsync_shift_repair.sdc)
 
 boundary-top: patch-top views-final-port
 	$(STAGE) -s $(call stamp,rsync,boundary) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
 	  -i "$(call stamp,rsync,patch) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl \
 	      constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift_repair.sdc" \
 	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
-	  -- "rm -rf $(BOUNDARY_DIR) && \
-	      $(call top_boundary_list,rate50) && \
-	      $(call top_boundary_list,shift,ECO_SDC=rsync_shift_repair.sdc) && \
-	      $(call top_eco,rate100,,incremental unhold design drivers setup pins hold patch_route,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)) && \
-	      $(call top_eco,rate100,,incremental design drivers setup hold patch_route,$(TOP_FINAL)/5_6_boundary.odb,5_route.odb) && \
+	  -- "rm -rf $(BOUNDARY_DIR) $(BOUNDARY_DIR)_second && \
+	      $(call top_boundary_lists,unhold list,$(TOP_FINAL)/5_5_patched.odb,) && \
+	      $(call top_eco,rate100,,incremental unhold design drivers setup pins patch_route,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)) && \
+	      $(call top_boundary_lists,list,$(TOP_FINAL)/5_6_boundary.odb,_second) && \
+	      $(call top_eco,rate100,,incremental design drivers setup pins patch_route,$(TOP_FINAL)/5_6_boundary.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_second) && \
 	      cp $(TOP_FINAL)/5_5_patched.sdc $(TOP_FINAL)/5_route.sdc"
 
 # Fill, the final database and the GDS of the top, with each partition's
