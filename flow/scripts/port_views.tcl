@@ -60,6 +60,13 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
+# The database's constraints are rate100's, where scan_in is idle and only
+# bounded (a maximum delay and no hold). The view would then carry no hold
+# arc on scan_in, and the top's shift mode would not time hold into the
+# partition's chains at all: flat timing of run T14 read -74.7 ps there at
+# SS, where the top's sign-off had nothing to judge.
+unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -from [get_ports scan_in*]
 
 # VIEWS
 # write_timing_model sets the session's derates aside while it builds the
