@@ -722,6 +722,32 @@ proc hold_slack {name} {
   return [get_property [get_pins $name] slack_min]
 }
 
+# The delay that a listed pin's cells add: the change of its early arrival,
+# or, where the session's mode gives the pin no arrival (scan inputs into
+# the partitions have none in rate100, and their difference of infinities
+# stopped the first T15 session), the cells' own least arc delay.
+proc finite {value} {
+  return [expr {[string is double -strict $value] && $value == $value && abs($value) < 1e20}]
+}
+proc added_delay {name pin} {
+  set now [early_arrival $name]
+  set before [dict get $pin arrival]
+  if {[finite $now] && [finite $before]} {
+    return [expr {$now - $before}]
+  }
+  set sum 0.0
+  foreach cell [dict get $pin cells] {
+    set least Inf
+    foreach edge [get_timing_edges -of_objects [get_cells $cell]] {
+      foreach property {delay_min_rise delay_min_fall} {
+        set least [expr {min($least, [get_property $edge $property])}]
+      }
+    }
+    set sum [expr {$sum + $least}]
+  }
+  return $sum
+}
+
 # Cell names go on from the highest number that earlier patches left, since
 # odb gives no cell or net a name that is taken.
 set ::patch_count 0
@@ -852,7 +878,7 @@ if {"pins" in $steps} {
     set short {}
     dict for {name pin} $pins {
       if {[dict get $pin open]} {
-        if {[early_arrival $name] - [dict get $pin arrival] >= [dict get $pin need]} {
+        if {[added_delay $name $pin] >= [dict get $pin need]} {
           dict set pins $name open 0
         } else {
           lappend short $name
@@ -905,7 +931,7 @@ if {"pins" in $steps} {
   }
   set short 0
   dict for {name pin} $pins {
-    set added [expr {[early_arrival $name] - [dict get $pin arrival]}]
+    set added [added_delay $name $pin]
     set cells [dict get $pin cells]
     if {$added < [dict get $pin need]} {
       incr short
