@@ -42,10 +42,14 @@ foreach n $ports {
 # are views the top has no register of a MAC clock to count the MAC budgets
 # from. Each port then gets a virtual copy of the mode's MAC clock, which
 # MAC INTERFACES places at the partition registers' mean arrival. In shift
-# the MAC ports are timed against scan_clk, which at the top finds only the
-# top's own scan registers, so they get a virtual copy of scan_clk too.
+# the MAC ports are timed against scan_clk, which has registers at the top,
+# and the specification's budgets count from their mean arrival: a virtual
+# copy of scan_clk at the partition registers' mean (e5cb87b) sat 88.5 ps
+# later, and sign-off's SDC check judged the shift MAC budgets easier than
+# the specification on run T14 (minimum input delay +88.5 ps, maximum output
+# delay 3.911 ns against 4). Shift counts from at_mean_arrival again.
 set port_views [expr {![get_property [get_cells u_port0] is_hierarchical]}]
-set virtual_macs $port_views
+set virtual_macs [expr {$mode ne "shift" && $port_views}]
 set mac_base [dict get {rate100 clk_mac100 rate50 clk_mac50 shift scan_clk} $mode]
 # The partition pins through which that clock reaches the partition's
 # registers: in shift scan_clk clocks the MAC side through the scan_clk pin

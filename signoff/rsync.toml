@@ -130,15 +130,6 @@ modes = ["shift"]
 period_ns = 2.56
 uncertainty_ns = [0.008, 0.0768]
 
-# Where the partitions are views, the top times the MAC ports in shift
-# against a virtual copy of scan_clk per port, placed at the partition
-# registers' mean arrival (constraints/rsync.sdc, MAC INTERFACES).
-[[timing.clock]]
-name = "scan_clk_*_virtual"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.3]
-
 # PORTS IN SHIFT
 # Every port is timed against scan_clk in shift, at 40% of its period outside.
 [[timing.port]]
