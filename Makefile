@@ -343,7 +343,8 @@ patch-top: eco-top
 # a load within PATCH_SLEW_MARGIN of the limit one drive strength up),
 # setup and the listed pins, and routes the touched nets; on the rerouted
 # wires the modes are listed again and a second session repeats the
-# repairs.
+# repairs and puts repeaters on the long branches to partition pins whose
+# slew the first could not mend.
 BOUNDARY_DIR := $(TOP_FINAL)/boundary
 top_boundary_list = $(call top_eco,$(1),fast,$(2),$(3),5_6_boundary_list$(4).odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)$(4) $(5))
 top_boundary_lists = $(call top_boundary_list,rate100,$(1),$(2),$(3)) && \
@@ -359,7 +360,7 @@ boundary-top: patch-top views-final-port
 	      $(call top_boundary_lists,unhold list,$(TOP_FINAL)/5_5_patched.odb,) && \
 	      $(call top_eco,rate100,,incremental unhold design drivers setup pins patch_route,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)) && \
 	      $(call top_boundary_lists,list,$(TOP_FINAL)/5_6_boundary.odb,_second) && \
-	      $(call top_eco,rate100,,incremental design drivers setup pins patch_route,$(TOP_FINAL)/5_6_boundary.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_second) && \
+	      $(call top_eco,rate100,,incremental design drivers repeaters setup pins patch_route,$(TOP_FINAL)/5_6_boundary.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_second) && \
 	      cp $(TOP_FINAL)/5_5_patched.sdc $(TOP_FINAL)/5_route.sdc"
 
 # Fill, the final database and the GDS of the top, with each partition's

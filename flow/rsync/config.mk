@@ -135,3 +135,8 @@ export PATCH_CLOCK_DELAY = BUFx2_ASAP7_75t_R
 export PATCH_CLOCK_CELLS = 2
 export PATCH_HOLD_MASTERS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PATCH_HOLD_CELLS = 3
+# Repeaters on long branches to partition pins (boundary stage): one every
+# 100 um of the line from the driver; a BUFx6f drives the partition pin's
+# 0.8 fF and some 100 um of wire well within the limit.
+export PATCH_REPEATER = BUFx6f_ASAP7_75t_R
+export PATCH_REPEATER_SPACING = 100

@@ -29,6 +29,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 #            and its partition pin taken out
 #   drivers  the driver of each net whose load slew lies within
 #            PATCH_SLEW_MARGIN of its limit one drive strength up
+#   repeaters  a chain of repeaters on the branch to each partition pin
+#            whose slew lies within PATCH_SLEW_MARGIN of its limit
 # Cells that the sessions add stay unrouted until the routing session, so a
 # later session's extraction gives their nets no wire: hold is then judged
 # on less delay than the routed wire gives.
@@ -752,9 +754,86 @@ proc added_delay {name pin} {
 # odb gives no cell or net a name that is taken.
 set ::patch_count 0
 foreach inst [$block getInsts] {
-  if {[regexp {^patch_(hold|clock)_([0-9]+)$} [$inst getName] -> kind number] && $number > $::patch_count} {
+  if {[regexp {^patch_(hold|clock|repeater)_([0-9]+)$} [$inst getName] -> kind number] && $number > $::patch_count} {
     set ::patch_count $number
   }
+}
+
+# REPEATERS
+# repair_design on the routed top, which times it from the extracted SPEF,
+# mends no long wire (run T15: 54 slew violations found, no buffer put in),
+# and a stronger driver cannot carry some nets: the transmit queue's
+# u_port3/txq_time[14] ran 215 um on M2 from the release unit to the far
+# partition and read 759 ps against the views' limit of 320 ps, and
+# test_mode runs from the west edge to all four partitions. Each partition
+# input pin still within PATCH_SLEW_MARGIN of the limit gets a chain of
+# PATCH_REPEATER cells, one every PATCH_REPEATER_SPACING um on the line from
+# its driver, each on the pin's own branch. A chain that costs the pin
+# setup below PATCH_SETUP_KEEP or hold below PATCH_HOLD_MARGIN (taken
+# without the new wires, so hold reads low) is taken out again.
+if {"repeaters" in $steps} {
+  set limit $::env(PATCH_SLEW_LIMIT)
+  set threshold [expr {$limit * (1.0 - $::env(PATCH_SLEW_MARGIN) / 100.0)}]
+  set master $::env(PATCH_REPEATER)
+  set spacing [$block micronsToDbu $::env(PATCH_REPEATER_SPACING)]
+  set keep $::env(PATCH_SETUP_KEEP)
+  set margin $::env(PATCH_HOLD_MARGIN)
+  set core [$block getCoreArea]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[llength [get_pins -quiet $name]] && [pin_slew $name] > $threshold} {
+        lappend loads $name
+      }
+    }
+  }
+  utl::info FLW 1000 [format "%d partition pins over %.1f ps" [llength $loads] $threshold]
+  set chains 0
+  foreach name $loads {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    lassign [$driver getAvgXY] ok x0 y0
+    lassign [$iterm getAvgXY] ok x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil(double($length) / $spacing)) - 1)}]
+    set before [pin_slew $name]
+    set setup_before [setup_slack $name]
+    set hold_before [hold_slack $name]
+    # From the load back to the driver: each cell goes in ahead of the last
+    set cells {}
+    set pin [get_pins $name]
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set cell [patch_insert $master $pin patch_repeater_[incr ::patch_count]]
+      set x [expr {$x0 + ($x1 - $x0) * $k / ($count + 1)}]
+      set y [expr {$y0 + ($y1 - $y0) * $k / ($count + 1)}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+      [$block findInst $cell] setLocation [expr {int($x)}] [expr {int($y)}]
+      lappend cells $cell
+      set pin [get_pins $cell/A]
+    }
+    set setup_after [setup_slack $name]
+    set hold_after [hold_slack $name]
+    if {$setup_after < min($keep, $setup_before) || $hold_after < min($margin, $hold_before)} {
+      foreach cell $cells {
+        patch_remove $cell
+      }
+      utl::info FLW 1001 [format "%s: %d repeaters over %.1f um taken out (setup %.1f, hold %.1f ps)" $name $count [um $length] $setup_after $hold_after]
+      continue
+    }
+    incr chains
+    utl::info FLW 1002 [format "%s: %d repeaters over %.1f um, slew %.1f ps before (the new wires are not yet extracted), setup %.1f to %.1f, hold %.1f to %.1f ps" \
+      $name $count [um $length] $before $setup_before $setup_after $hold_before $hold_after]
+  }
+  utl::info FLW 1003 "$chains repeater chains put in"
 }
 
 # SETUP
