@@ -180,7 +180,24 @@ On run T14, after the boundary stage, the MAC input setup miss is -25.5 ps
 (the delay cells left for shift hold, which the views read 46 ps better),
 the transmit-queue hold at FF is met (+0.8 ps), the configuration
 crossing reads -146.1 ps and the shift scan inputs -74.7 ps at SS
-(``runs/t14_top_boundary.rst``).
+(``runs/t14_top_boundary.rst``). Two causes were then measured or found.
+The MAC input setup miss is the views' missing derate: with the
+partitions' derates taken out of the flat session it reads +27.4 ps, and
+``write_timing_model`` sets the session's derates aside, so the views'
+check arcs cannot carry them. The scan input miss is a missing arc: the
+views were written under rate100's constraints, whose hold false path on
+the idle scan_in left no hold arc, so the top timed no hold there; since
+735d4b3 the views carry it.
+
+On run T15 (``build/checks/flat_t15``, ``runs/t15_top_boundary2.rst``) the
+MAC input setup and scan input misses are gone; the configuration crossing
+reads -192.9 ps, the transmit FIFO input -13.1 ps of setup at SS and -5.2
+ps of hold at FF, the MAC inputs -60.3 ps of shift hold at FF (the hold
+cells that the boundary stage took out under the withdrawn virtual shift
+budgets), and a path inside u_port3 from a core-side to a MAC-side
+register -69.1 ps of shift hold at SS, which comes from the difference
+between the top's arrivals at the partition's clk_core and scan_clk pins
+in shift and which no view can carry.
 
 IR sum
 ------

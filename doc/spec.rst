@@ -487,17 +487,18 @@ a ``-reference_pin`` budget captures at the reference register's early
 arrival, so the top reads MAC output hold about 26 ps (FF) stricter than the
 partition and flat timing do (measured on run T11).
 
-In shift the MAC ports are timed against ``scan_clk``, which at the top
-reaches only the top's own scan registers, while the partition's MAC-side
-registers capture about 100 ps later at FF. The top gives each port a
-virtual copy of ``scan_clk`` (``scan_clk_N_virtual``) in the same way. In
-shift ``scan_clk`` enters a partition through two pins, ``scan_clk`` for its
-MAC side and ``clk_core`` for its core side, and the partition's own
-budgets count from the mean over all its registers; the virtual clock's
-early latency is the earlier of the two pins' early arrivals plus the
-partition's early mean behind them, its late latency the later of the
-late arrivals plus the late mean (181.3 and 214.1 ps at SS, 117.0 and
-136.1 ps at FF, at 20 ps of pin slew).
+In shift the MAC ports are timed against ``scan_clk``, which has registers at
+the top, and their budgets count from ``at_mean_arrival`` of ``scan_clk``
+over the top's own registers. The partition's MAC-side registers capture
+about 100 ps later at FF. A virtual copy of ``scan_clk`` per port at the
+partition registers' mean (e5cb87b) closed the shift hold on
+``mac*_tx_tready`` through the views, but it sat 88.5 ps after the top
+registers' mean at SS, and sign-off's SDC check judged those budgets
+easier than the specification (run T14, ``runs/t14_top_boundary.rst``),
+so shift uses ``at_mean_arrival`` again (4459112). The shift hold on
+``mac*_tx_tready`` that this leaves is open: the partition's tready path
+holds two HB4 cells for its own shift hold, and the delay that shift hold
+asks at the top takes rate100 setup at SS.
 
 Clock distribution
 ------------------

@@ -81,3 +81,4 @@ T11,rsync,869743d,threshold-voltage ECO with hold cells,rate100,-12.3,-19.4,-1.4
 T12,rsync,869743d,patch of the rerouted top and reroute along the kept global routes,rate100,5.5,0.0,2.8,0,0,,,t12_top_patch.rst,,
 T13,rsync,869743d,patch with a second session on the rerouted wires,rate100,7.0,0.0,3.5,0,0,,,t13_top_patch2.rst,,
 T14,rsync,869743d,boundary stage: views with wires and MAC budgets from the partition registers,rate100,5.1,0.0,1.8,0,0,,,t14_top_boundary.rst,,
+T15,rsync,869743d,boundary stage again: views with input slew limit and scan_in hold arcs; hold lists at FF in every mode; repeaters,rate100,7.6,0.0,3.6,0,0,,121163,t15_top_boundary2.rst,,

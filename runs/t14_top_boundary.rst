@@ -211,10 +211,51 @@ Not done
   minutes), passes all seven groups: wire 1,198.6 mm, power 166.5 mW at
   TT (an estimate: the SRAM views are typical only), IR drop 2.07% of the
   supply on the worst net; ``make check-ir`` with P11 sums 2.22% of 3%.
-- Clocks, levels and DRC were not run on T14. The clocks group ran on T13 (2 hours 46 minutes,
-  ``build/signoff/t13_clocks``), whose clock trees T14 shares except for
-  one clock delay cell and the resized drivers; its rows in
-  ``signoff/pending`` name T13.
+- The remaining groups ran on T14 in later runs of the same layout:
+
+  ``signoff run signoff/rsync.toml --only drc -j 6`` (``build/signoff/t14_drc``,
+  30 minutes): drc passes 3 of 3 items on 230 of the die's 1,150
+  windows; 154,981 markers lie in 19 rules that stock blocks break too and
+  are not judged; the SRAMs are black boxes with their LEF pins.
+
+  ``--only clocks -j 3`` (``build/signoff/t14_clocks2``, 2 hours 45
+  minutes): 18 of 27 items pass; the nine open rows are T13's, with T14's
+  figures (TT clock slew 74.2 ps on 26 hclk leaf pins; src_phase 133.3 ps
+  from the clk_core mean at SS in rate50 and shift).
+
+  ``--only gatesim,rtl -j 3`` (``build/signoff/t14_gate``, 71 minutes):
+  gatesim passes 24 of 24 items, every bench run on the synthesized and
+  the final netlist from three random starts and from all ones. rtl fails:
+  4,061 of 17,490 registers and 268 of 3,454 SRAM inputs are not matched
+  to the RTL. Synthesis flattens the names of packed two-dimensional and
+  unpacked arrays (``u_buffer...queue_data[0]`` to ``[383]`` for
+  ``[2:0][127:0]``; ``u_match.return_request[0][0]`` to ``[7]`` for two
+  entries of four bits), so 79 RTL registers have no partner and the
+  cones that read them are not proved. Whether that is all of it is not
+  shown; synthesis that keeps register names is the planned fix.
+
+  ``--only antenna,size,frozen,rebuilt,levels,goals,faults,sdc,constrained,exceptions -j 3``
+  (``build/signoff/t14_rest``, 2 hours 46 minutes): constrained and
+  exceptions pass, levels passes, size is open (103,270 cells), antenna,
+  frozen, rebuilt and faults are N/A, goals has no bench figures in a run
+  without the bench (the bench figures come from the bench runs), and sdc
+  fails in shift: the virtual scan_clk of e5cb87b puts the MAC budgets
+  88.5 ps after the mean scan_clk arrival over the top's registers, which
+  the check reads as easier than the specification (minimum input delay
+  +88.5 ps, maximum output delay 3.911 ns against 4 ns). 4459112 takes
+  that back; the current SDC then times every mode as that of 2a742c4,
+  with which the first sign-off of T14 (``build/signoff/t14``) passed sdc,
+  constrained and exceptions, and with which slack failed shift hold on
+  ``mac*_tx_tready`` by 21.7 ps at FF.
+
+  With the views of cfb735b, which carry a slew limit on their inputs but
+  not yet the scan_in hold arcs of 735d4b3, ``--only slack,electrical -j 3``
+  (``build/signoff/t14_views``, 30 minutes) passes slack 60 of 60 and
+  fails electrical on 22 partition pins at SS, the worst
+  ``u_port3/txq_time[14]`` at 742 ps against 320 ps.
+
+- Bench, coverage and mutants judge the RTL and bench, which are those of
+  c8d4853's runs (no change to ``rtl/`` or ``tests/`` since).
 - ``make check-scan-top`` on T14: SCAN FLUSH PASS, 20 chains, 17,409
   flops, 1,206 cycles. ``make check-vt-top`` gives 8.4%
   SLVT (10,402 of 124,158 cells; 8.5% of 122,564 on T12).
