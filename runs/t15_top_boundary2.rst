@@ -131,10 +131,14 @@ it keeps no path between two of its own clock pins. Whether T14 had it
 too is not known: flat timing reports one worst path a partition, and
 T14's was scan_in at -74.7 ps.
 
-Not run on T15 by the time of this record: drc, clocks, gatesim, rtl,
-placement, macros, grid, routing, power, IR, LVS, SDC, constrained and
-exceptions (started at 01:40 in ``build/signoff/t15b``, ``t15_drc``,
-``t15_gate``, ``t15_clocks`` and ``t15_audit``).
+Runs started at 01:40 on the same layout: ``--only drc -j 3``
+(``build/signoff/t15_drc``, 56 minutes) passes drc, 3 of 3 items on 230 of
+1,150 windows (155,028 markers in the 19 rules that stock blocks break
+too, not judged); ``--only placement,macros,grid,routing,power,ir,lvs -j 3``
+(``build/signoff/t15b``) had passed placement, grid, LVS, power, macros
+and IR (static, 45 pin shapes a supply on M9) at landing, with routing
+still running. Clocks, gatesim, rtl, SDC, constrained and exceptions
+(``t15_clocks``, ``t15_gate``, ``t15_audit``) had not reported.
 
 Verdict
 -------

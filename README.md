@@ -175,8 +175,8 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   the clock generator's mean from the late line would break setup to
   `seed_load` and the partitions' `rst_core_n` (`doc/spec.rst`, clock
   distribution), so those six port-skew rows stay open.
-- The groups on T15 other than those in its record (drc, clocks, gatesim,
-  rtl, the layout group, SDC, constrained, exceptions) had not reported
+- On T15, DRC, placement, grid, LVS, power, macros and IR pass; routing,
+  clocks, gatesim, rtl, SDC, constrained and exceptions had not reported
   when this was written.
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
