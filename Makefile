@@ -349,9 +349,17 @@ patch-top: eco-top
 # touched nets; on the rerouted wires the modes are listed again and a
 # second session repeats the repairs and puts repeaters on the long
 # branches to partition pins whose slew the first could not mend, with
-# delay cells behind them where the chain costs hold.
+# delay cells behind them where the chain costs hold. A third session
+# splits the nets of buffers with many loads near the slew limit and chains
+# one-load nets near it (run T16 left 23 pins over the limit at sign-off,
+# on one 90-load net and one scan input's branch).
 BOUNDARY_DIR := $(TOP_FINAL)/boundary
 BOUNDARY_LINES := ECO_LINES=scan
+# The third session splits high-fanout nets and chains one-load nets that
+# the flow's extraction reads within 20% of the slew limit, since it reads
+# long nets about 10% under sign-off's (run T16). It lists no hold: its
+# pins step mends only what its own chains cost.
+BOUNDARY_THIRD := PATCH_ONE_LOAD_MARGIN=20
 top_boundary_measure = $(call top_eco,rate100,$(1),measure,$(TOP_FINAL)/5_5_patched.odb,5_6_measure.odb,,boundary_lines)
 top_boundary_list = $(call top_eco,$(1),fast,$(2),$(3),5_6_boundary_list$(4).odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)$(4) $(BOUNDARY_LINES) $(5),boundary_lines)
 top_boundary_lists = $(call top_boundary_list,rate100,$(1),$(2),$(3)) && \
@@ -363,12 +371,13 @@ boundary-top: patch-top views-final-port
 	  -i "$(call stamp,rsync,patch) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl \
 	      constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift_repair.sdc" \
 	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
-	  -- "rm -rf $(BOUNDARY_DIR) $(BOUNDARY_DIR)_second $(TOP_FINAL)/boundary_lines && \
+	  -- "rm -rf $(BOUNDARY_DIR) $(BOUNDARY_DIR)_second $(BOUNDARY_DIR)_third $(TOP_FINAL)/boundary_lines && \
 	      $(call top_boundary_measure,slow) && $(call top_boundary_measure,typical) && $(call top_boundary_measure,fast) && \
 	      $(call top_boundary_lists,unhold lines list,$(TOP_FINAL)/5_5_patched.odb,) && \
 	      $(call top_eco,rate100,,incremental unhold lines design drivers setup pins patch_route,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR) $(BOUNDARY_LINES),boundary_lines) && \
 	      $(call top_boundary_lists,list,$(TOP_FINAL)/5_6_boundary.odb,_second) && \
-	      $(call top_eco,rate100,,incremental design drivers repeaters setup pins patch_route,$(TOP_FINAL)/5_6_boundary.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_second) && \
+	      $(call top_eco,rate100,,incremental design drivers repeaters setup pins patch_route,$(TOP_FINAL)/5_6_boundary.odb,5_7_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_second) && \
+	      $(call top_eco,rate100,,incremental split repeaters pins patch_route,$(TOP_FINAL)/5_7_boundary.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_third $(BOUNDARY_THIRD)) && \
 	      cp $(TOP_FINAL)/5_5_patched.sdc $(TOP_FINAL)/5_route.sdc"
 
 # Fill, the final database and the GDS of the top, with each partition's

@@ -146,3 +146,7 @@ export PATCH_HOLD_CELLS = 3
 # 0.8 fF and some 100 um of wire well within the limit.
 export PATCH_REPEATER = BUFx6f_ASAP7_75t_R
 export PATCH_REPEATER_SPACING = 100
+# One-load nets get a chain over the limit itself, unless a session asks
+# for a margin; buffers with 16 loads or more near the limit are split.
+export PATCH_ONE_LOAD_MARGIN ?= 0
+export PATCH_SPLIT_LOADS = 16

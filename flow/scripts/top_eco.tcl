@@ -30,7 +30,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 #   drivers  the driver of each net whose load slew lies within
 #            PATCH_SLEW_MARGIN of its limit one drive strength up
 #   repeaters  a chain of repeaters on the branch to each partition pin
-#            whose slew lies within PATCH_SLEW_MARGIN of its limit
+#            whose slew lies within PATCH_SLEW_MARGIN of its limit, and to
+#            the load of a one-load net within PATCH_ONE_LOAD_MARGIN of it
+#   split    a twin beside the far half of the loads of each buffer that
+#            drives PATCH_SPLIT_LOADS or more with one within
+#            PATCH_SLEW_MARGIN of the limit
 # Cells that the sessions add stay unrouted until the routing session, so a
 # later session's extraction gives their nets no wire: hold is then judged
 # on less delay than the routed wire gives.
@@ -777,9 +781,132 @@ proc added_delay {name pin} {
 # odb gives no cell or net a name that is taken.
 set ::patch_count 0
 foreach inst [$block getInsts] {
-  if {[regexp {^patch_(hold|clock|repeater)_([0-9]+)$} [$inst getName] -> kind number] && $number > $::patch_count} {
+  if {[regexp {^patch_(hold|clock|repeater|split)_([0-9]+)$} [$inst getName] -> kind number] && $number > $::patch_count} {
     set ::patch_count $number
   }
+}
+
+# SPLIT
+# A buffer whose net still has a load within PATCH_SLEW_MARGIN of the slew
+# limit after the drivers step, and at least PATCH_SPLIT_LOADS loads, gets a
+# twin of the same master beside its far loads, fed from its own input,
+# which takes the half of the loads farther from it along the net's longer
+# extent. On run T16 place32051, a BUFx10 driving 90 loads across the
+# SRAM read data, read 301.5 ps in the flow's extraction (a BUFx12 gained
+# too little to keep) and 333.5 ps at SS and 352.1 ps at FF at sign-off:
+# the flow's extraction reads long nets about 10% under sign-off's. A split
+# that costs a load setup below PATCH_SETUP_KEEP, or hold below
+# PATCH_HOLD_MARGIN where it had more, is taken back.
+# A slack as a number: an unconstrained pin's becomes 1e30.
+proc number {value} {
+  return [expr {[string is double -strict $value] ? $value : 1e30}]
+}
+if {"split" in $steps} {
+  set limit $::env(PATCH_SLEW_LIMIT)
+  set threshold [expr {$limit * (1.0 - $::env(PATCH_SLEW_MARGIN) / 100.0)}]
+  set keep $::env(PATCH_SETUP_KEEP)
+  set margin $::env(PATCH_HOLD_MARGIN)
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] < $::env(PATCH_SPLIT_LOADS) || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach sink $sinks {
+      set name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+      if {[llength [get_pins -quiet $name]]} {
+        set worst [expr {max($worst, [pin_slew $name])}]
+      }
+    }
+    if {$worst > $threshold} {
+      dict set drivers [$driver getName] $worst
+    }
+  }
+  utl::info FLW 1007 [format "%d buffers with %d loads or more and a load over %.1f ps" [dict size $drivers] $::env(PATCH_SPLIT_LOADS) $threshold]
+  set split 0
+  dict for {name worst} $drivers {
+    set inst [$block findInst $name]
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set pins {}
+    foreach sink $sinks {
+      set pin [[$sink getInst] getName]/[[$sink getMTerm] getName]
+      if {[llength [get_pins -quiet $pin]]} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set setup_before [tcl::mathfunc::min {*}[lmap pin $pins {number [setup_slack $pin]}]]
+    set hold_before [tcl::mathfunc::min {*}[lmap pin $pins {number [hold_slack $pin]}]]
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set by_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach sink $sinks x $xs y $ys {
+      lappend keyed [list [expr {$by_x ? $x : $y}] $x $y $sink]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    lassign [$inst getLocation] own_x own_y
+    set near [lrange $keyed 0 [expr {$half - 1}]]
+    set far [lrange $keyed $half end]
+    set near_distance [tcl::mathop::+ 0 {*}[lmap item $near {expr {abs([lindex $item 1] - $own_x) + abs([lindex $item 2] - $own_y)}}]]
+    set far_distance [tcl::mathop::+ 0 {*}[lmap item $far {expr {abs([lindex $item 1] - $own_x) + abs([lindex $item 2] - $own_y)}}]]
+    if {$near_distance > $far_distance} {
+      lassign [list $far $near] near far
+    }
+    set twin_name patch_split_[incr ::patch_count]
+    set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+    set twin_net [odb::dbNet_create $block ${twin_name}_net]
+    $twin_net setSigType SIGNAL
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+      lassign $item key x y sink
+      $sink disconnect
+      $sink connect $twin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    set setup_after [tcl::mathfunc::min {*}[lmap pin $pins {number [setup_slack $pin]}]]
+    set hold_after [tcl::mathfunc::min {*}[lmap pin $pins {number [hold_slack $pin]}]]
+    set slew_after [tcl::mathfunc::max {*}[lmap pin $pins {pin_slew $pin}]]
+    if {$setup_after < min($keep, $setup_before) || $hold_after < min($margin, $hold_before)} {
+      foreach item $far {
+        set sink [lindex $item 3]
+        $sink disconnect
+        $sink connect $net
+      }
+      odb::dbInst_destroy $twin
+      odb::dbNet_destroy $twin_net
+      utl::info FLW 1008 [format "%s: split taken back (setup %.1f, hold %.1f ps)" $name $setup_after $hold_after]
+      continue
+    }
+    incr split
+    utl::info FLW 1009 [format "%s (%s): %d loads split %d and %d, worst load slew %.1f to %.1f ps (the new wires are not yet extracted)" \
+      $name [[$inst getMaster] getName] [llength $sinks] [llength $near] [llength $far] $worst $slew_after]
+  }
+  utl::info FLW 1010 "$split nets split"
 }
 
 # REPEATERS
@@ -806,6 +933,7 @@ if {"repeaters" in $steps} {
   set threshold [expr {$limit * (1.0 - $::env(PATCH_SLEW_MARGIN) / 100.0)}]
   set master $::env(PATCH_REPEATER)
   set spacing [$block micronsToDbu $::env(PATCH_REPEATER_SPACING)]
+  set one_load [expr {$limit * (1.0 - $::env(PATCH_ONE_LOAD_MARGIN) / 100.0)}]
   set keep $::env(PATCH_SETUP_KEEP)
   set margin $::env(PATCH_HOLD_MARGIN)
   set core [$block getCoreArea]
@@ -835,11 +963,11 @@ if {"repeaters" in $steps} {
     }
     set iterm [lindex $sinks 0]
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {[llength [get_pins -quiet $name]] && [pin_slew $name] > $limit} {
+    if {[llength [get_pins -quiet $name]] && [pin_slew $name] > $one_load} {
       lappend loads $name
     }
   }
-  utl::info FLW 1000 [format "%d loads over %.1f ps (partition pins) or %.1f ps (one-load nets)" [llength $loads] $threshold $limit]
+  utl::info FLW 1000 [format "%d loads over %.1f ps (partition pins) or %.1f ps (one-load nets)" [llength $loads] $threshold $one_load]
   set chains 0
   foreach name $loads {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
