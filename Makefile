@@ -356,9 +356,11 @@ patch-top: eco-top
 BOUNDARY_DIR := $(TOP_FINAL)/boundary
 BOUNDARY_LINES := ECO_LINES=scan
 # The third session splits high-fanout nets and chains one-load nets that
-# the flow's extraction reads within 20% of the slew limit, since it reads
-# long nets about 10% under sign-off's (run T16). It lists no hold: its
-# pins step mends only what its own chains cost.
+# lie within 20% of the slew limit, since every session's detailed routing
+# routes every net again along the global routes, and a net that the
+# session left alone can come out slower (run T16: place32051's net read
+# 301.5 ps in the second session and 352.1 ps after its reroute). It lists
+# no hold: its pins step mends only what its own chains cost.
 BOUNDARY_THIRD := PATCH_ONE_LOAD_MARGIN=20
 top_boundary_measure = $(call top_eco,rate100,$(1),measure,$(TOP_FINAL)/5_5_patched.odb,5_6_measure.odb,,boundary_lines)
 top_boundary_list = $(call top_eco,$(1),fast,$(2),$(3),5_6_boundary_list$(4).odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)$(4) $(BOUNDARY_LINES) $(5),boundary_lines)

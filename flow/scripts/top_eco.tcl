@@ -792,9 +792,9 @@ foreach inst [$block getInsts] {
 # twin of the same master beside its far loads, fed from its own input,
 # which takes the half of the loads farther from it along the net's longer
 # extent. On run T16 place32051, a BUFx10 driving 90 loads across the
-# SRAM read data, read 301.5 ps in the flow's extraction (a BUFx12 gained
-# too little to keep) and 333.5 ps at SS and 352.1 ps at FF at sign-off:
-# the flow's extraction reads long nets about 10% under sign-off's. A split
+# SRAM read data, read 301.5 ps in the second session (a BUFx12 gained too
+# little to keep) and 352.1 ps at FF once that session had routed every net
+# again along the global routes, as sign-off read it too. A split
 # that costs a load setup below PATCH_SETUP_KEEP, or hold below
 # PATCH_HOLD_MARGIN where it had more, is taken back.
 # A slack as a number: an unconstrained pin's becomes 1e30.
