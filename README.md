@@ -24,40 +24,52 @@ they carry them, which adds 69 ps to a MAC output's clock-to-output at SS.
 The partition's own sign-off, which extracts afresh, is not affected.
 
 The top `rsync` is routed to GDS with no routing violation and the routed
-partition merged. Its layout of record is run T14 (`runs/t14_top_boundary.rst`):
-T13's routed top through the boundary stage `make boundary-top` (flow of
-6b9c2bd) and the final stage. Every sign-off group has now run on T14, in
-separate runs of the same layout (`build/signoff/t14`, `t14b`, `t14_shift`,
-`t14_drc`, `t14_clocks2`, `t14_gate`, `t14_rest`, `t14_views`; bench,
-coverage and mutants on the RTL and bench, unchanged since c8d4853). Lock,
-design, equivalence, structure, crossings, corners, parasitics, placement,
-macros, grid, routing, power, IR, DRC (230 of 1,150 windows), LVS, gate-level
-simulation (24 of 24 items), constrained, exceptions and levels pass. Open on
-T14: the rtl check (4,061 registers not matched to the RTL, where synthesis
-flattened the names of array registers), the clocks group (hclk leaf slew at
-TT and the source phase register's port skew in rate50 and shift), size,
-shift hold on `mac*_tx_tready` (-21.7 ps at FF) with the specification's
-shift budgets, and, with views that carry their inputs' slew limit, the slew
-at 22 partition pins (742 ps on a 215 um M2 branch). The top's mutants stay
-at 24 of 30. A virtual `scan_clk` for the shift MAC budgets (e5cb87b) had
-met that hold, but sign-off's SDC check judged it easier than the
-specification, and 4459112 takes it back.
+partition merged. Its layout of record is now run T16
+(`runs/t16_top_scanline.rst`): T13's patched top through the boundary
+stage of e53f4a4 (with the stage's commands of 6ceca0f, 32e6455 and
+e53f4a4, as the record says) and the final stage. On the layout that the
+boundary stage's second session left, sign-off of lock, design, equiv,
+structure, crossings, corners, parasitics, slack, electrical, size and
+levels (`build/signoff/t16`) passed every timing item through the views in
+every mode and corner: setup +6.9 ps at SS, hold +2.4 ps, and shift hold on
+the MAC inputs, open since T14, closed. It left 23 pins over the slew limit
+at SS (49 at FF) on two nets, which the stage's third session (split and
+repeaters) then mended in the flow's own timing. Sign-off of the final
+layout is reported under T16 in the record and in the open items below.
+What closed shift hold is the scan line: the partitions' `scan_clk` pins
+were aimed at the `clk_core` pins' rate100 arrival, about 50 ps later than
+their shift arrival, so in shift the partitions' MAC registers were
+clocked late and the MAC inputs asked for more hold delay than rate100
+setup could give. Refitted to the shift arrival, `mac*_tx_tready` needs
+35 to 54 ps of delay cells at FF and keeps 20.7 ps of rate100 setup at SS.
 
-Run T15 (`runs/t15_top_boundary2.rst`) ran the boundary stage again with
-corrected views (a slew limit on every input pin, and hold arcs on scan_in,
-which the views had lacked, so that the top's shift sign-off timed no hold
-into the partitions' chains), hold lists at FF in every mode and repeaters
-on long partition branches. It is not better at sign-off: its boundary
-stage ran with the virtual shift budgets and took out the MAC input hold
-cells that the specification's budgets need (shift hold -107.2 ps at SS on
-591 endpoints), and slew fails on 44 pins at SS. Its flat timing no longer
-shows the MAC tready setup miss or the scan_in hold miss of T14. Flat
-timing of both runs fails elsewhere (see the open items), so the top's
-timing through the partition views is not yet its timing on silicon.
+T14 (`runs/t14_top_boundary.rst`) stays recorded with every sign-off group
+run on it; T15 (`runs/t15_top_boundary2.rst`) was not better than T14.
 
-The flow at the head of this branch (views of 735d4b3, SDC of 4459112,
-boundary stage of 5e30b45) has not yet produced a layout: T14 and T15 were
-each built from an earlier state, as their records say.
+Three changes in the flow since T16 have not yet reached a layout:
+- **Register names.** The rtl check failed on T14 because synthesis
+  merged the words of small arrays (u_match.return_request, two words of
+  four bits, came out as one of eight) and the flip-flops lost the RTL's
+  word names. `flow/scripts/synth_names.tcl` maps each module's memories a
+  word at a time before synthesis (f29b87b). On the synthesized netlist
+  with scan flops, the rtl check then passes in 341 s (17,547 of 17,551
+  registers proved, 4 on 20,000 random cycles; a run of `signoff run
+  --only rtl` with the synthesized database in place of the final one,
+  `build/signoff/rtl_synth17` of the rebuild below). T16 keeps the old
+  names, so its rtl check fails as T14's did.
+- **Derated check arcs.** The partition views' setup and hold arcs now
+  carry the partition's derates (0281720), which `write_timing_model` had
+  set aside: up to 51.8 ps at SS. T16 was timed through views without
+  them, so its sign-off reads the partitions' inputs more kindly than flat
+  timing does.
+- **Hold chains where setup binds.** The pins step falls back to SLVT
+  buffers where rate100 setup stops the delay cells (a82a360).
+
+Run T17, the top rebuilt from synthesis with all of these, has passed
+synthesis, floorplan, placement, the clock trees, global routing (setup
+-2.6 ps at SS, hold +6.8 ps at FF, no overflow), detailed routing (no
+violation) and the routed ECO; its patch, boundary and final stages are
+still to run (`runs/t17_top_rebuild.rst`).
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -66,7 +78,7 @@ south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
 
-The routed top of run T14, 453 x 247 um: the SRAM band along the north
+The routed top of run T16, 453 x 247 um: the SRAM band along the north
 edge, the keep-out in the northeast corner with the three clock pins beside
 it, the four partitions along the south edge and the source and register
 pins on the west edge.
