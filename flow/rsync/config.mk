@@ -19,6 +19,7 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS) $(PORT_VIEWS)/rsync_port_fast.lib
 
 # SYNTHESIS
 export ABC_CLOCK_PERIOD_IN_PS = 833
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_names.tcl
 export SCAN_CLOCK_PORTS = scan_clk
 
 # FLOORPLAN
