@@ -281,7 +281,7 @@ TOP_FINAL_DIRS := $(BUILD)/rsync/logs/asap7/rsync/final $(BUILD)/rsync/reports/a
 # top of run T10 (-12.8 against -3.3 ps), so the swaps aim 20 ps over.
 TOP_ECO_SETUP_KEEP := 20
 top_eco = $(call run_script,rsync,flow/scripts/top_eco.tcl,$(basename $(5))_$(1)_$(2)) FLOW_VARIANT=final ECO_MODE=$(1) TIMING_CORNER=$(2) \
-  ECO_STEPS='$(3)' ECO_IN=$(CURDIR)/$(4) ECO_OUT=$(CURDIR)/$(TOP_FINAL)/$(5) ECO_LINES_DIR=$(CURDIR)/$(TOP_FINAL)/lines $(6)
+  ECO_STEPS='$(3)' ECO_IN=$(CURDIR)/$(4) ECO_OUT=$(CURDIR)/$(TOP_FINAL)/$(5) ECO_LINES_DIR=$(CURDIR)/$(TOP_FINAL)/$(if $(7),$(7),lines) $(6)
 
 eco-top: route-top
 	$(STAGE) -s $(call stamp,rsync,eco) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
@@ -339,14 +339,21 @@ patch-top: eco-top
 # hold, rate100 among them: a two-corner session gives a virtual clock one
 # latency, the slow corner's late one, so its own hold repair put 1,765
 # buffers on MAC outputs that one-corner timing does not ask for (run T14).
+# The scan line to the partitions' scan_clk pins is first measured at each
+# corner and refitted to the partitions' clk_core pins' arrival in shift;
+# the first lists and the first session refit it the same way, from the
+# same measurements, before they list or repair.
 # A rate100 session at both corners then repairs slews (with each driver of
-# a load within PATCH_SLEW_MARGIN of the limit one drive strength up),
-# setup and the listed pins, and routes the touched nets; on the rerouted
-# wires the modes are listed again and a second session repeats the
-# repairs and puts repeaters on the long branches to partition pins whose
-# slew the first could not mend.
+# a load within PATCH_SLEW_MARGIN of the limit one drive strength up, where
+# that gains PATCH_DRIVER_GAIN), setup and the listed pins, and routes the
+# touched nets; on the rerouted wires the modes are listed again and a
+# second session repeats the repairs and puts repeaters on the long
+# branches to partition pins whose slew the first could not mend, with
+# delay cells behind them where the chain costs hold.
 BOUNDARY_DIR := $(TOP_FINAL)/boundary
-top_boundary_list = $(call top_eco,$(1),fast,$(2),$(3),5_6_boundary_list$(4).odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)$(4) $(5))
+BOUNDARY_LINES := ECO_LINES=scan
+top_boundary_measure = $(call top_eco,rate100,$(1),measure,$(TOP_FINAL)/5_5_patched.odb,5_6_measure.odb,,boundary_lines)
+top_boundary_list = $(call top_eco,$(1),fast,$(2),$(3),5_6_boundary_list$(4).odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)$(4) $(BOUNDARY_LINES) $(5),boundary_lines)
 top_boundary_lists = $(call top_boundary_list,rate100,$(1),$(2),$(3)) && \
   $(call top_boundary_list,rate50,$(1),$(2),$(3)) && \
   $(call top_boundary_list,shift,$(1),$(2),$(3),ECO_SDC=rsync_shift_repair.sdc)
@@ -356,9 +363,10 @@ boundary-top: patch-top views-final-port
 	  -i "$(call stamp,rsync,patch) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl \
 	      constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift_repair.sdc" \
 	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
-	  -- "rm -rf $(BOUNDARY_DIR) $(BOUNDARY_DIR)_second && \
-	      $(call top_boundary_lists,unhold list,$(TOP_FINAL)/5_5_patched.odb,) && \
-	      $(call top_eco,rate100,,incremental unhold design drivers setup pins patch_route,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)) && \
+	  -- "rm -rf $(BOUNDARY_DIR) $(BOUNDARY_DIR)_second $(TOP_FINAL)/boundary_lines && \
+	      $(call top_boundary_measure,slow) && $(call top_boundary_measure,typical) && $(call top_boundary_measure,fast) && \
+	      $(call top_boundary_lists,unhold lines list,$(TOP_FINAL)/5_5_patched.odb,) && \
+	      $(call top_eco,rate100,,incremental unhold lines design drivers setup pins patch_route,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR) $(BOUNDARY_LINES),boundary_lines) && \
 	      $(call top_boundary_lists,list,$(TOP_FINAL)/5_6_boundary.odb,_second) && \
 	      $(call top_eco,rate100,,incremental design drivers repeaters setup pins patch_route,$(TOP_FINAL)/5_6_boundary.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_second) && \
 	      cp $(TOP_FINAL)/5_5_patched.sdc $(TOP_FINAL)/5_route.sdc"

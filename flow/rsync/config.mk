@@ -121,6 +121,9 @@ export ECO_SLEW_MARGIN = 10
 # The clock lines' fit spreads its error on both sides of the mean.
 export ECO_LINE_LEAD = 0
 export ECO_LINE_CELLS = 60
+# The lines that the lines step refits; the boundary stage refits the scan
+# line alone.
+export ECO_LINES ?= phase scan late
 # Sign-off holds clock pins to 60 ps at TT.
 export ECO_CLOCK_SLEW = 50
 # The patch stage (flow/scripts/top_eco.tcl, steps list to patch_route). The
@@ -129,6 +132,9 @@ export ECO_CLOCK_SLEW = 50
 # by which flat timing can read a block's hold worse than alone.
 export PATCH_SETUP_KEEP = 5
 export PATCH_SLEW_MARGIN = 20
+# A driver goes one strength up only for at least this much slew at its
+# load, in ps.
+export PATCH_DRIVER_GAIN = 10
 # The libraries' slew limit on cell inputs (max_transition), in ps.
 export PATCH_SLEW_LIMIT = 320
 export PATCH_HOLD_MARGIN = 4

@@ -8,8 +8,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 #   ports    a buffer between each clock port and its logic (first session)
 #   measure  the clock lines' per-cell delays and targets at this corner,
 #            written to ECO_LINES_DIR/lines_CORNER.txt
-#   lines    the clock lines' delay cells chosen from every corner's
-#            measurement and put in
+#   lines    the delay cells of the clock lines named in ECO_LINES chosen
+#            from every corner's measurement and put in
 #   leaves   clock leaf nets whose sinks' slew is over ECO_CLOCK_SLEW split
 #   design   repair_design (slew, capacitance, long wires)
 #   hold     repair_timing -hold
@@ -312,7 +312,7 @@ proc line_sink {name} {
   utl::error FLW 965 "Clock line $name has no sink"
 }
 
-if {"measure" in $steps || "lines" in $steps} {
+if {"measure" in $steps} {
   # The mean over every register clocked by clk_core, to which the port
   # budgets and sign-off's port skew refer (457.1 ps at SS on the routed top
   # of run T10, as sign-off read it).
@@ -363,16 +363,33 @@ if {"measure" in $steps} {
   foreach name $line_names {
     set cells [line_cells $name]
     if {$name eq "scan"} {
+      # test_mode high sends scan_clk down the core trunk as in shift, so
+      # that the partitions' clk_core pins show their shift arrival: the
+      # partition is closed with both pins at one arrival, and the scan
+      # line aims at it. Up to run T15 it aimed at their rate100 arrival,
+      # which the clk_core port's way into the root mux makes about 80 ps
+      # later at SS: the scan_clk pins then came 90 ps after the clk_core
+      # pins in shift, flat timing read -69 ps of hold inside u_port3 from
+      # core to MAC registers, and the top's MAC input budgets, counted
+      # from the core registers, asked hold delay on mac*_tx_tready that
+      # rate100 setup could not give (-21.7 ps at FF on run T14).
+      if {$mode ne "rate100"} {
+        utl::error FLW 1004 "The clock lines are measured in rate100, not $mode"
+      }
       unset_case_analysis [get_ports scan_clk]
+      set_case_analysis 1 [get_ports test_mode]
       create_clock -name scan_line -period 10000 [get_ports scan_clk]
       set_propagated_clock [get_clocks scan_line]
       set arrivals {}
+      set core_pins {}
       foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
           lappend arrivals [rise_arrival [$inst getName]/scan_clk]
+          lappend core_pins [rise_arrival [$inst getName]/clk_core]
         }
       }
       set arrival [tcl::mathfunc::max {*}$arrivals]
+      dict set record shift_partition_mean [expr {[tcl::mathop::+ {*}$core_pins] / [llength $core_pins]}]
     } else {
       set arrival [rise_arrival [line_sink $name]]
     }
@@ -401,11 +418,12 @@ if {"measure" in $steps} {
     if {$name eq "scan"} {
       delete_clock [get_clocks scan_line]
       set_case_analysis 0 [get_ports scan_clk]
+      set_case_analysis 0 [get_ports test_mode]
     }
     utl::info FLW 967 [format "Line %s at %s: %.1f ps with %s; cell delays %s" $name $corner $arrival $counts $delays]
   }
-  utl::info FLW 968 [format "At %s: source port registers' mean %.1f ps, partitions' clk_core mean %.1f ps, %d early and %d late clock generator registers" \
-    $corner $port_mean $partition_mean [llength $early] $late_count]
+  utl::info FLW 968 [format "At %s: source port registers' mean %.1f ps, partitions' clk_core mean %.1f ps (%.1f ps in shift), %d early and %d late clock generator registers" \
+    $corner $port_mean $partition_mean [dict get $record shift_partition_mean] [llength $early] $late_count]
   file mkdir $::env(ECO_LINES_DIR)
   set file [open $::env(ECO_LINES_DIR)/lines_$corner.txt w]
   puts $file $record
@@ -422,7 +440,7 @@ if {"lines" in $steps} {
   set lead $::env(ECO_LINE_LEAD)
   set scan_lead $::env(CLOCK_SCAN_LEAD)
   set limit $::env(ECO_LINE_CELLS)
-  foreach name {phase scan late} {
+  foreach name $::env(ECO_LINES) {
     # Arrival without any delay cell, and the target, at each corner
     set bases {}
     set targets {}
@@ -436,7 +454,7 @@ if {"lines" in $steps} {
       set port_mean [dict get $record port_mean]
       switch $name {
         phase {set target [expr {$port_mean - $lead}]}
-        scan {set target [expr {min([dict get $record partition_mean], $port_mean - $scan_lead)}]}
+        scan {set target [expr {min([dict get $record shift_partition_mean], $port_mean - $scan_lead)}]}
         late {set target [expr {$port_mean - $lead}]}
       }
       dict set bases $each $base
@@ -625,7 +643,12 @@ proc pin_slew {name} {
   set pin [get_pins $name]
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
+# A step must gain PATCH_DRIVER_GAIN ps at the load, since a resized driver's
+# net is routed again: on run T15 place24566 went from BUFx12 to BUFx16f
+# for 3.8 ps (275.9 to 272.1 ps at _148069_/B), and its 97-load net, routed
+# anew, read up to 367 ps at sign-off.
 if {"drivers" in $steps} {
+  set gain $::env(PATCH_DRIVER_GAIN)
   set limit $::env(PATCH_SLEW_LIMIT)
   set threshold [expr {$limit * (1.0 - $::env(PATCH_SLEW_MARGIN) / 100.0)}]
   set keep $::env(PATCH_SETUP_KEEP)
@@ -682,7 +705,7 @@ if {"drivers" in $steps} {
     replace_cell [get_cells $key] $next
     set setup_after [get_property $output slack_max]
     set hold_after [get_property $output slack_min]
-    if {[pin_slew $name] >= $before || $setup_after < min($keep, $setup_before) || $hold_after < min($margin, $hold_before)} {
+    if {[pin_slew $name] > $before - $gain || $setup_after < min($keep, $setup_before) || $hold_after < min($margin, $hold_before)} {
       replace_cell [get_cells $key] $master
       utl::info FLW 989 [format "%s: %s undone (slew %.1f ps, setup %.1f, hold %.1f)" $key $next [pin_slew $name] $setup_after $hold_after]
       continue
@@ -768,9 +791,16 @@ foreach inst [$block getInsts] {
 # test_mode runs from the west edge to all four partitions. Each partition
 # input pin still within PATCH_SLEW_MARGIN of the limit gets a chain of
 # PATCH_REPEATER cells, one every PATCH_REPEATER_SPACING um on the line from
-# its driver, each on the pin's own branch. A chain that costs the pin
-# setup below PATCH_SETUP_KEEP or hold below PATCH_HOLD_MARGIN (taken
-# without the new wires, so hold reads low) is taken out again.
+# its driver, each on the pin's own branch; so does the one load of a net
+# over the limit itself (scan_in[36] ran from its port buffer, a BUFx24,
+# to a hold cell at 369 ps on run T15). A chain that costs the pin setup
+# below PATCH_SETUP_KEEP is taken out again. One that leaves hold below
+# PATCH_HOLD_MARGIN (taken without the new wires, so hold reads low) stays,
+# and the pin joins the pins step's list with what it lacks: on run T15
+# the chains of six u_port3/txq_time pins came out for hold of -7.6 to
+# +3.6 ps with 550 ps of setup to spare, and four of them then missed slew
+# at sign-off by up to 309 ps.
+set ::repeater_needs {}
 if {"repeaters" in $steps} {
   set limit $::env(PATCH_SLEW_LIMIT)
   set threshold [expr {$limit * (1.0 - $::env(PATCH_SLEW_MARGIN) / 100.0)}]
@@ -793,6 +823,20 @@ if {"repeaters" in $steps} {
       if {[llength [get_pins -quiet $name]] && [pin_slew $name] > $threshold} {
         lappend loads $name
       }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1 || [llength [$net getBTerms]] > 0 || [[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set iterm [lindex $sinks 0]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[llength [get_pins -quiet $name]] && [pin_slew $name] > $limit} {
+      lappend loads $name
     }
   }
   utl::info FLW 1000 [format "%d partition pins over %.1f ps" [llength $loads] $threshold]
@@ -822,12 +866,15 @@ if {"repeaters" in $steps} {
     }
     set setup_after [setup_slack $name]
     set hold_after [hold_slack $name]
-    if {$setup_after < min($keep, $setup_before) || $hold_after < min($margin, $hold_before)} {
+    if {$setup_after < min($keep, $setup_before)} {
       foreach cell $cells {
         patch_remove $cell
       }
       utl::info FLW 1001 [format "%s: %d repeaters over %.1f um taken out (setup %.1f, hold %.1f ps)" $name $count [um $length] $setup_after $hold_after]
       continue
+    }
+    if {$hold_after < min($margin, $hold_before)} {
+      dict set ::repeater_needs $name [expr {$margin - $hold_after}]
     }
     incr chains
     utl::info FLW 1002 [format "%s: %d repeaters over %.1f um, slew %.1f ps before (the new wires are not yet extracted), setup %.1f to %.1f, hold %.1f to %.1f ps" \
@@ -938,7 +985,12 @@ if {"pins" in $steps} {
     }
     close $file
   }
-  utl::info FLW 980 "[dict size $needs] listed hold endpoints"
+  dict for {name need} $::repeater_needs {
+    if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
+      dict set needs $name $need
+    }
+  }
+  utl::info FLW 980 "[dict size $needs] listed hold endpoints, [dict size $::repeater_needs] of them behind repeaters"
   # Per pin: its need, its early arrival and setup before, its cells and the
   # size of its last cell; open pins take further steps.
   set pins {}
