@@ -35,10 +35,16 @@ read_spef $spef
 set source [open $::env(RESULTS_DIR)/6_final.sdc]
 set sdc $::env(OBJECTS_DIR)/views_final_$corner.sdc
 set target [open $sdc w]
+set derates {}
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*(set_driving_cell|set_timing_derate)} $line]} {
+  if {[regexp {^\s*set_timing_derate} $line]} {
+    lappend derates $line
+  } elseif {![regexp {^\s*set_driving_cell} $line]} {
     puts $target $line
   }
+}
+if {![llength $derates]} {
+  error "the partition's constraints hold no derate"
 }
 close $source
 close $target
@@ -69,13 +75,62 @@ unset_path_exceptions -hold -from [get_ports scan_in*]
 unset_path_exceptions -from [get_ports scan_in*]
 
 # VIEWS
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(OBJECTS_DIR)/views_final_${corner}_model.lib
+
+# DERATES ON THE CHECK ARCS
 # write_timing_model sets the session's derates aside while it builds the
 # model (a second model written with the partition's derates applied came
 # out identical), so the view's check arcs hold the partition's clock and
-# data paths without derate, and the top derates only the delay arcs. Flat
-# timing of run T14 measured what this leaves out: the MAC tready setup read
-# -25.5 ps flat and +27.4 ps flat with the partitions' derates taken out.
-write_timing_model -library_name ${name}_$corner -cell_name $name $::env(OBJECTS_DIR)/views_final_${corner}_model.lib
+# data paths without derate, while the top derates only the delay arcs.
+# Flat timing of run T14 measured what this left out: the MAC tready setup
+# read -25.5 ps flat and +27.4 ps flat with the partitions' derates taken
+# out. Each input's setup and hold arcs against each clock pin are
+# therefore raised by what the partition's derates take from the worst
+# path of that input to that clock's registers: its slack without them
+# less its slack with them, found here in this corner's timing.
+set clock_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict lappend clock_pins [get_full_name $source] $clock
+  }
+}
+proc input_slacks {clock_pins} {
+  set slacks {}
+  foreach port [get_ports -filter "direction == input"] {
+    set pin [get_full_name $port]
+    dict for {clock_pin clocks} $clock_pins {
+      foreach kind {max min} {
+        set worst Inf
+        foreach clock $clocks {
+          foreach end [find_timing_paths -from $port -to $clock -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            if {[string is double -strict $slack] && $slack < $worst} {
+              set worst $slack
+            }
+          }
+        }
+        if {$worst ne "Inf"} {
+          dict set slacks [list $pin $clock_pin [expr {$kind eq "max" ? "setup" : "hold"}]] $worst
+        }
+      }
+    }
+  }
+  return $slacks
+}
+set plain [input_slacks $clock_pins]
+foreach line $derates {
+  eval $line
+}
+set derated [input_slacks $clock_pins]
+if {[dict size $plain] == 0 || [dict size $plain] != [dict size $derated]} {
+  error "input slacks: [dict size $plain] without derates, [dict size $derated] with them"
+}
+set raises {}
+dict for {key slack} $plain {
+  dict set raises $key [expr {max(0.0, $slack - [dict get $derated $key])}]
+}
+puts [format "VIEW %s: derates take up to %.1f ps from %d check arcs of the inputs" $corner \
+  [tcl::mathfunc::max {*}[dict values $raises]] [dict size $raises]]
 
 # SLEW LIMIT ON THE INPUTS
 # The check arcs are scalars, and the partition was closed with a BUFx4 at
@@ -93,18 +148,39 @@ foreach port [get_ports -filter "direction == input"] {
 }
 set target [open $views/${name}_$corner.lib w]
 set pin ""
+set related ""
+set check ""
 set limited 0
+set raised 0
 foreach line $lines {
-  puts $target $line
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set related ""
+    set check ""
   } elseif {[regexp {^\s*bus\(} $line]} {
     set pin ""
-  } elseif {[dict exists $inputs $pin] && [regexp {^(\s*)direction\s*:\s*input;} $line -> indent]} {
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    set check ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_} $line -> check]} {
+  } elseif {[regexp {^\s*timing_type\s*:} $line]} {
+    set check ""
+  } elseif {$check ne "" && [regexp {values\(} $line] && [dict exists $raises [list $pin $related $check]]} {
+    if {![regexp {^(\s*)values\("([-0-9.eE+]+)"\);\s*$} $line -> indent value]} {
+      error "$pin against $related: a $check arc that is not a scalar: $line"
+    }
+    set line [format {%svalues("%.5f");} $indent [expr {$value + [dict get $raises [list $pin $related $check]]}]]
+    incr raised
+  }
+  puts $target $line
+  if {[dict exists $inputs $pin] && [regexp {^(\s*)direction\s*:\s*input;} $line -> indent]} {
     puts $target "${indent}max_transition : $input_slew_limit;"
     incr limited
   }
 }
 close $target
+if {$raised == 0} {
+  error "no check arc of the view was raised for the derates"
+}
+puts "VIEW $corner: $raised check values raised for the derates"
 if {$limited != [dict size $inputs]} {
   error "slew limit on $limited pins of the view, but the partition has [dict size $inputs] inputs"
 }
