@@ -142,6 +142,10 @@ export PATCH_CLOCK_DELAY = BUFx2_ASAP7_75t_R
 export PATCH_CLOCK_CELLS = 2
 export PATCH_HOLD_MASTERS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PATCH_HOLD_CELLS = 3
+# Where rate100 setup binds, up to eight SLVT buffers in place of the delay
+# cells: less setup at SS for each ps of hold at FF.
+export PATCH_HOLD_FALLBACK = BUFx2_ASAP7_75t_SL
+export PATCH_HOLD_FALLBACK_CELLS = 8
 # Repeaters on long branches to partition pins (boundary stage): one every
 # 100 um of the line from the driver; a BUFx6f drives the partition pin's
 # 0.8 fF and some 100 um of wire well within the limit.

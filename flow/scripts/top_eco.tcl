@@ -1060,6 +1060,58 @@ if {"pins" in $steps} {
     }
     utl::info FLW 995 "hold step $round: [llength $stepped] pins stepped, $undone taken back for rate100 setup"
   }
+  # Where rate100 setup stops the delay cells short, the pin's cells give
+  # way to a chain of PATCH_HOLD_FALLBACK buffers, up to
+  # PATCH_HOLD_FALLBACK_CELLS of them, if the chain adds more. An HB4 keeps
+  # a third of its SS delay at FF (100.7 and 32.8 ps on mac3_tx_tready in
+  # run T14) and an SLVT BUFx2 about 60% (16.0 and 9.5 ps), so per ps of
+  # hold at FF the chain costs about half the setup at SS. With the views'
+  # check arcs derated, shift hold on mac*_tx_tready asks more at FF than
+  # delay cells can give within rate100 setup.
+  set fallback $::env(PATCH_HOLD_FALLBACK)
+  set rescued 0
+  dict for {name pin} $pins {
+    set kept [added_delay $name $pin]
+    if {$kept >= [dict get $pin need]} {
+      continue
+    }
+    set masters_kept [lmap cell [dict get $pin cells] {[[$block findInst $cell] getMaster] getName}]
+    foreach cell [dict get $pin cells] {
+      patch_remove $cell
+    }
+    set cells {}
+    dict set pins $name cells $cells
+    while {[llength $cells] < $::env(PATCH_HOLD_FALLBACK_CELLS)} {
+      lappend cells [patch_insert $fallback [get_pins $name] patch_hold_[incr ::patch_count]]
+      dict set pins $name cells $cells
+      if {[setup_slack $name] < $keep} {
+        patch_remove [lindex $cells end]
+        set cells [lrange $cells 0 end-1]
+        dict set pins $name cells $cells
+        break
+      }
+      if {[added_delay $name [dict get $pins $name]] >= [dict get $pin need]} {
+        break
+      }
+    }
+    set chained [added_delay $name [dict get $pins $name]]
+    set links [llength $cells]
+    if {$chained <= $kept} {
+      foreach cell $cells {
+        patch_remove $cell
+      }
+      set cells {}
+      foreach master $masters_kept {
+        lappend cells [patch_insert $master [get_pins $name] patch_hold_[incr ::patch_count]]
+      }
+      dict set pins $name cells $cells
+    } else {
+      incr rescued
+    }
+    utl::info FLW 1005 [format "%s: %.1f ps asked; delay cells gave %.1f ps, a chain of %d %s %.1f ps; %s kept" $name [dict get $pin need] $kept \
+      $links $fallback $chained [expr {$chained > $kept ? "the chain" : "the delay cells"}]]
+  }
+  utl::info FLW 1006 "$rescued pins take a chain of $fallback instead of delay cells"
   set short 0
   dict for {name pin} $pins {
     set added [added_delay $name $pin]
