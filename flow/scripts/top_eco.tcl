@@ -830,7 +830,7 @@ if {"repeaters" in $steps} {
       continue
     }
     set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $sinks] != 1 || [llength [$net getBTerms]] > 0 || [[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    if {[llength $sinks] != 1 || [llength [$net getBTerms]] > 0 || [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
       continue
     }
     set iterm [lindex $sinks 0]
@@ -839,7 +839,7 @@ if {"repeaters" in $steps} {
       lappend loads $name
     }
   }
-  utl::info FLW 1000 [format "%d partition pins over %.1f ps" [llength $loads] $threshold]
+  utl::info FLW 1000 [format "%d loads over %.1f ps (partition pins) or %.1f ps (one-load nets)" [llength $loads] $threshold $limit]
   set chains 0
   foreach name $loads {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
