@@ -199,6 +199,21 @@ register -69.1 ps of shift hold at SS, which comes from the difference
 between the top's arrivals at the partition's clk_core and scan_clk pins
 in shift and which no view can carry.
 
+Two of these causes are now mended in the flow. The scan line, which
+feeds the partitions' scan_clk pins, aimed at the clk_core pins' rate100
+arrival, about 50 ps later at SS than their arrival in shift; the routed
+ECO now measures the target in shift, and the boundary stage refits the
+line (run T16, ``doc/spec.rst``, clock distribution). The views' check
+arcs now carry the partition's derates: ``flow/scripts/port_views.tcl``
+times each input's worst path to each clock's registers with and without
+the partition's derates, in the corner's own session, and raises that
+input's setup and hold arcs against the clock's pin by the difference (up
+to 51.8 ps at SS, 37.9 ps at TT and 30.6 ps at FF on P11's routed
+partition, commit 0281720; the hold arc of ``mac_tx_tready`` against
+``scan_clk`` at FF goes from 65.9 to 88.1 ps). Run T16 was built with the
+earlier views; the rebuild of the top from synthesis (run T17) reads the
+new ones.
+
 IR sum
 ------
 

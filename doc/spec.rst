@@ -547,9 +547,20 @@ Three more clock paths leave the clock generator:
 - In shift the partitions' MAC registers run on their ``scan_clk`` pins and
   their core registers on their ``clk_core`` pins. The ``scan_clk`` pins are
   reached on a branch like that of the ``clk_core`` pins, delayed to the
-  ``clk_core`` pins' arrival, so that the partition's crossings between its
-  two sides see what its own sign-off saw, and no later than 40 ps ahead of
-  the mean, which the MAC inputs need in shift.
+  ``clk_core`` pins' arrival in shift, so that the partition's crossings
+  between its two sides see what its own sign-off saw (both pins at one
+  arrival), and no later than 40 ps ahead of the mean, which the MAC inputs
+  need in shift. In shift ``scan_clk`` reaches the core trunk through the
+  root mux's scan leg, which is faster than the ``clk_core`` port's way in:
+  on the patched top of runs T13 to T16 the ``clk_core`` pins' mean is
+  381.8 ps at SS in rate100 and 329.4 ps in shift (268.3 and 236.3 ps at
+  TT and FF). Up to run T15 the routed ECO aimed the scan line at the
+  rate100 arrival, so the ``scan_clk`` pins came about 50 ps late at SS in
+  shift; flat timing then read -69.1 ps of hold inside u_port3 from a
+  core-side to a MAC-side register, and the MAC inputs' shift hold asked
+  for more delay at the top than rate100 setup could give. The ECO now
+  measures the line's target with ``test_mode`` high, and the boundary
+  stage refits the line (run T16).
 - The fabric root (hclk, or ``scan_clk`` in shift) runs on a trunk from the
   clock generator to a buffer at the centre of the fabric's registers, where
   the stock builder starts their tree. hclk and ``scan_clk`` enter beside
