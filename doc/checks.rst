@@ -214,6 +214,14 @@ partition, commit 0281720; the hold arc of ``mac_tx_tready`` against
 earlier views; the rebuild of the top from synthesis (run T17) reads the
 new ones.
 
+On run T16 (``build/checks/flat_t16``, ``runs/t16_top_scanline.rst``) the
+configuration crossing reads -169.1 ps at SS, the MAC tready setup -26.7
+ps at SS (the views' missing derate: T16's views are the earlier ones),
+the transmit FIFO's inputs -4.9 ps of hold at FF, and the path inside a
+partition from a core-side to a MAC-side register -26.1 ps of shift hold
+at SS and -14.2 ps at FF (u_port2; -69.1 ps on T15). The MAC inputs meet
+shift hold flat, 24.7 ps at FF.
+
 IR sum
 ------
 

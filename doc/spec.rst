@@ -496,9 +496,16 @@ partition registers' mean (e5cb87b) closed the shift hold on
 registers' mean at SS, and sign-off's SDC check judged those budgets
 easier than the specification (run T14, ``runs/t14_top_boundary.rst``),
 so shift uses ``at_mean_arrival`` again (4459112). The shift hold on
-``mac*_tx_tready`` that this leaves is open: the partition's tready path
-holds two HB4 cells for its own shift hold, and the delay that shift hold
-asks at the top takes rate100 setup at SS.
+``mac*_tx_tready`` that this left (-21.7 ps at FF on run T14) came from the
+scan line, which reached the partitions' ``scan_clk`` pins about 50 ps late
+in shift (see Clock distribution). With the line refitted, run T16 meets
+it with one HB4, or an HB4 and an HB2, at the top (35.2 and 53.8 ps at FF)
+and keeps 20.7 ps of rate100 setup at SS, timed through views whose check
+arcs carry no derate. With the derated views of 0281720 the hold arc of
+``mac_tx_tready`` against ``scan_clk`` grows by 22 ps at FF; where delay
+cells cannot give that within rate100 setup, the pins step puts in a chain
+of SLVT buffers, which keeps about 60% of its SS delay at FF against a
+third for an HB4.
 
 Clock distribution
 ------------------

@@ -111,3 +111,62 @@ or more and a load over 256 ps, all 11 split (``place32051``: 90 loads
 into 45 and 45, worst load 352.1 ps before), 7 one-load or partition
 loads over 256 ps chained (``patch_hold_1211/A``, the ``scan_in[36]``
 branch: two repeaters over 258.4 um), no hold lost below the margin.
+The session's detailed routing ends with 0 violations. A first try of
+this session was stopped by the kernel for memory, with the rebuild's
+patch session (run T17) and four sign-off runs beside it; it was run again
+alone.
+
+Final layout
+------------
+
+122,091 cells, SLVT 8.5% (``make check-vt-top``). Sign-off with the same
+groups as above on the final layout (``build/signoff/t16c``, 31
+minutes)::
+
+    PASS  lock, design, equiv, structure, crossings, corners, parasitics, levels
+    OPEN  size
+    FAIL  slack        60 of 63: every timing item passes; the three pending
+                       rows for shift hold have nothing left under them
+    FAIL  electrical   19 of 28: every slew, capacitance and fanout item
+                       passes; the nine pending rows for slew have nothing
+                       left under them
+    figures: setup_slack_ns=0.009265 hold_slack_ns=0.000576
+
+Both failures are the pending rows, which sign-off asks to remove since
+nothing fails under them; they are removed. Setup meets with +9.3 ps and
+hold with +0.6 ps over every mode and corner, through the views of
+735d4b3. ``--only placement,macros,grid,routing,power,ir,lvs`` had passed
+grid when this was written; DRC, clocks and the SDC audits were started
+again after a first try on the second session's layout stopped when the
+disk filled, and had not reported.
+
+Flat timing (``scripts/flat_timing.sh`` with T16's and P11's sign-off
+parasitics, ``build/checks/flat_t16``):
+
+=========  =====  ==============================================  ==========
+mode       corner worst path                                      slack (ps)
+=========  =====  ==============================================  ==========
+rate100    SS     configuration crossing into u_port3's hash      -169.1
+rate100    SS     mac2_tx_tready into u_port2's pacer             -26.7
+rate100    FF     u_release txq_time into u_port0's transmit FIFO -4.9 (hold)
+rate50     SS/FF  as rate100                                      -169.1, -4.9
+shift      SS     u_port2 transmit FIFO to its pacer, inside      -26.1 (hold)
+shift      FF     as at SS                                        -14.2 (hold)
+=========  =====  ==============================================  ==========
+
+The MAC inputs meet shift hold flat (24.7 ps at FF on u_port3). The
+internal shift hold miss from a core-side to a MAC-side register, -69.1
+ps on T15, is down to -26.1 ps with the scan line refitted; the line lands
+about 10 ps after the target at SS, and its target is the mean of the
+four ``clk_core`` pins against the latest ``scan_clk`` pin. The tready
+setup miss is the views' missing derate, which the views of 0281720 carry.
+
+Verdict
+-------
+
+T16 is the top's layout of record: the first top layout whose slack and
+electrical groups pass at sign-off in every mode and corner. What it does
+not close is in the views and the flat timing: its views' check arcs
+carry no derate, and flat timing still fails on the configuration
+crossing, the tready setup and the internal shift hold. Its synthesis is
+T9's, so the rtl check fails as on T14.

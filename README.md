@@ -33,9 +33,13 @@ structure, crossings, corners, parasitics, slack, electrical, size and
 levels (`build/signoff/t16`) passed every timing item through the views in
 every mode and corner: setup +6.9 ps at SS, hold +2.4 ps, and shift hold on
 the MAC inputs, open since T14, closed. It left 23 pins over the slew limit
-at SS (49 at FF) on two nets, which the stage's third session (split and
-repeaters) then mended in the flow's own timing. Sign-off of the final
-layout is reported under T16 in the record and in the open items below.
+at SS (49 at FF) on two nets, and the stage's third session (split and
+repeaters) mended them: on the final layout (`build/signoff/t16c`) slack
+and electrical pass in every mode and corner (setup +9.3 ps, hold +0.6
+ps, no slew, capacitance or fanout violation), with lock, design, equiv,
+structure, crossings, corners, parasitics and levels. The other groups
+had not reported on the final layout when this was written (see the open
+items).
 What closed shift hold is the scan line: the partitions' `scan_clk` pins
 were aimed at the `clk_core` pins' rate100 arrival, about 50 ps later than
 their shift arrival, so in shift the partitions' MAC registers were
@@ -105,9 +109,9 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 341.3 ps, 42.4 ps; clk_core 238.8 ps, 45.7 ps (SS, extracted wires read back) | `make check-clocks-port` at 0d90333 on P11 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
-| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off through the views, setup +5.1 ps (rate100, SS) and hold +1.8 ps (rate100, FF) on T14; shift hold -21.7 ps at FF on `mac*_tx_tready` with the specification's shift budgets (T14, `build/signoff/t14`); T15: setup +7.6 ps, rate modes' hold +3.6 ps, shift hold -107.2 ps | runs T14, T15 | open (shift hold; flat timing) |
+| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off through the views, T16: setup +9.3 ps and hold +0.6 ps over every mode and corner, shift hold on the MAC inputs met (`build/signoff/t16c`); T14: shift hold -21.7 ps at FF | run T16 | met through the views; open flat (see open items) |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50, both with the partition's 188.8 ps without wires, so about 50 ps more with its 238.8 ps; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | open |
-| top SLVT share | 28% of cells | 8.4% of 124,158 cells | `scripts/vt_share.tcl` on T14 (`make check-vt-top`) | met |
+| top SLVT share | 28% of cells | 8.5% of 122,091 cells | `scripts/vt_share.tcl` on T16 (`make check-vt-top`) | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
 | top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,198.6 mm (T14); GDS with the partitions merged; equivalence, LVS, grid, routing and macros pass (T14); DRC passes on 230 of 1,150 windows (T14, 30 minutes; the SRAMs are black boxes); IR drop 2.07% on the worst supply (T14, workload at TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.22% of 3% (`make check-ir` on T14 and P11) | T14 sign-off (`build/signoff/t14`, `t14b`, `t14_drc`) | met |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
@@ -137,59 +141,42 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- Flat timing of the routed top with P11 (`scripts/flat_timing.sh`) fails
-  on T14 (`build/checks/flat_t14`) and on T15 (`build/checks/flat_t15`).
-  The views' check arcs carry no derate: `write_timing_model` sets the
-  session's derates aside (a model written with them came out identical),
-  so the top reads a partition's own clock and data paths without their
-  5%. Flat timing of T14 measures it on the MAC tready setup: -25.5 ps,
-  and +27.4 ps with the partitions' derates taken out of the flat
-  session. On T15 that path meets, having lost its shift hold cells. The
-  configuration crossing into the partitions' hash fails on both (-146.1
-  ps on T14, -192.9 ps on T15 at SS): each level bounds its own part by
-  833 ps and meets it, while the whole crossing takes about 1,000 ps. On
-  T15 the transmit FIFO's input from the release unit misses setup by
-  13.1 ps at SS in rate100 and hold by 5.2 ps at FF (flat timing reads
-  hold inside a block 4 to 6 ps worse than the views), the MAC inputs miss
-  shift hold by 60.3 ps (the cells taken out, as in sign-off), and a path
-  inside u_port3 from a core-side register to a MAC-side one misses shift
-  hold by 69.1 ps at SS: the top's arrivals at the partition's clk_core
-  and scan_clk pins differ in shift, which no view can show. Whether T14
-  has that path too is not known (flat timing reports one worst path a
-  partition, and T14's was the scan_in miss, now closed by the views'
-  scan_in hold arcs). `doc/checks.rst`, flat timing of the routed levels.
-- Slew at partition pins: the views carry the kit's 320 ps on their
-  inputs since cfb735b. T14 then fails on 22 pins at SS (742 ps on
-  `u_port3/txq_time[14]`, a 215 um M2 branch). T15's repeaters bring 29 of
-  33 partition pins within the limit; four chains were taken out for hold
-  read before extraction (629 ps left), and a 97-load net whose driver was
-  stepped up reads 367 ps after its reroute: 44 pins at SS.
-- Shift hold on the MAC inputs: with the specification's shift budgets,
-  counted from the top registers' mean `scan_clk` arrival, T14 misses hold
-  on `mac*_tx_tready` by 21.7 ps at FF. The delay that asks for takes
-  rate100 setup at SS, since the partition's tready path already holds two
-  HB4 cells for its own shift hold; closing both needs a change inside the
-  partition. T15 misses it on 591 MAC inputs, as its boundary stage ran
-  with the withdrawn virtual budgets.
-- The rtl check fails on T14: 4,061 of 17,490 registers and 268 SRAM
-  inputs are not matched to the RTL. Synthesis flattens the names of
-  packed two-dimensional and unpacked arrays (`queue_data[0]` to `[383]`
-  for `[2:0][127:0]`), so 79 RTL registers have no partner and the cones
-  that read them are not proved; gate-level simulation of both netlists
-  passes, which does not stand in for the check. Synthesis that keeps
-  register names is the planned fix, not yet run.
-- The clocks group on T14 (`build/signoff/t14_clocks2`, 18 of 27 items
-  pass). 26 hclk fabric clock leaves are over 60 ps at TT (74.2 ps). In
-  rate50 and shift the clk_core registers are the clock generator's 16
-  alone, whose mean sits 133.3 ps below `src_phase` at SS, since the
-  routed ECO set the source phase line to the rate100 mean of the whole
-  tree; the root mux's and divider's registers stay at the port. Raising
-  the clock generator's mean from the late line would break setup to
-  `seed_load` and the partitions' `rst_core_n` (`doc/spec.rst`, clock
-  distribution), so those six port-skew rows stay open.
-- On T15, DRC, placement, grid, LVS, power, macros and IR pass; routing,
-  clocks, gatesim, rtl, SDC, constrained and exceptions had not reported
-  when this was written.
+- Flat timing of the routed top with P11 (`scripts/flat_timing.sh`,
+  `build/checks/flat_t16` with T16's sign-off parasitics) fails. The
+  configuration crossing into the partitions' hash reads -169.1 ps at SS
+  (-146.1 on T14, -192.9 on T15): each level bounds its own part by 833 ps
+  and meets it, while the whole crossing takes about 1,000 ps. The MAC
+  tready setup reads -26.7 ps at SS, where the views read it met: T16 was
+  timed through views whose check arcs carry no derate (the views of
+  0281720 carry them, and reach a layout with T17). The transmit FIFO's
+  inputs miss hold at FF by up to 4.9 ps (flat timing reads hold inside a
+  block 4 to 6 ps worse than the views). In shift a path inside u_port2
+  from a core-side to a MAC-side register misses hold by 26.1 ps at SS and
+  14.2 ps at FF (69.1 ps on T15): the scan line now lands within about 10
+  ps of the partitions' clk_core pins' shift arrival, and the rest of the
+  skew between the two pins is not closed. The MAC inputs meet shift hold
+  flat too (24.7 ps at FF). `doc/checks.rst`, flat timing of the routed
+  levels.
+- The rtl check: T16 keeps the synthesis of T9, whose merged array words
+  failed the check on T14 (4,061 registers not proved, 79 RTL registers
+  without partner). The fix in the flow (f29b87b) passes the check on the
+  synthesized netlist; the top rebuilt from it (run T17) has not reached
+  its final netlist.
+- The clocks group, last complete on T14 (`build/signoff/t14_clocks2`, 18
+  of 27 items pass). 26 hclk fabric clock leaves are over 60 ps at TT
+  (74.2 ps). In rate50 and shift the clk_core registers are the clock
+  generator's 16 alone, whose mean sits 133.3 ps below `src_phase` at SS,
+  since the routed ECO set the source phase line to the rate100 mean of
+  the whole tree; the root mux's and divider's registers stay at the port.
+  Raising the clock generator's mean from the late line would break setup
+  to `seed_load` and the partitions' `rst_core_n` (`doc/spec.rst`, clock
+  distribution), so those six port-skew rows stay open. T16's clocks run
+  (`build/signoff/t16_clocks`) had not reported when this was written.
+- On T16's final layout, slack and electrical pass with the pending rows
+  for shift hold and slew removed, and grid passes; DRC, placement,
+  routing, power, IR, LVS, gatesim, rtl, SDC, constrained and exceptions
+  had not reported on it when this was written (a first DRC, clocks and
+  SDC run stopped when the disk filled).
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
   clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
