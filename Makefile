@@ -196,7 +196,7 @@ top-views:
 
 synth-top: liberty top-views
 	$(STAGE) -s $(call stamp,rsync,synth) -k SYNTHESIS \
-	  -i "$(call rtl,rsync) $(TOP_CONFIG) constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc $(SYNTH_SCAN_SCRIPTS) $(call stamp,rsync_port,$(TOP_VIEWS))" \
+	  -i "$(call rtl,rsync) $(TOP_CONFIG) flow/scripts/synth_names.tcl constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc $(SYNTH_SCAN_SCRIPTS) $(call stamp,rsync_port,$(TOP_VIEWS))" \
 	  -o $(call results,rsync)/1_synth.odb \
 	  -- "$(call orfs,rsync) clean_synth do-yosys-canonicalize do-yosys do-1_synth"
 
