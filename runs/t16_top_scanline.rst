@@ -135,10 +135,15 @@ minutes)::
 Both failures are the pending rows, which sign-off asks to remove since
 nothing fails under them; they are removed. Setup meets with +9.3 ps and
 hold with +0.6 ps over every mode and corner, through the views of
-735d4b3. ``--only placement,macros,grid,routing,power,ir,lvs`` had passed
-grid when this was written; DRC, clocks and the SDC audits were started
-again after a first try on the second session's layout stopped when the
-disk filled, and had not reported.
+735d4b3. ``--only placement,macros,grid,routing,power,ir,lvs -j 3``
+(``build/signoff/t16b``, 65 minutes) passes grid, placement, LVS, macros
+and routing (1,198.1 mm of wire); power and IR stopped with an error, the
+bench's activity build having failed to write an object file while the
+disk was full, and were started again alone (``build/signoff/t16_power``).
+DRC and clocks were started again after a first try on the second
+session's layout stopped when the disk filled; they, gatesim and rtl had
+not reported when this was written, and the SDC audits were not started
+again.
 
 Flat timing (``scripts/flat_timing.sh`` with T16's and P11's sign-off
 parasitics, ``build/checks/flat_t16``):

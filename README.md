@@ -37,7 +37,8 @@ at SS (49 at FF) on two nets, and the stage's third session (split and
 repeaters) mended them: on the final layout (`build/signoff/t16c`) slack
 and electrical pass in every mode and corner (setup +9.3 ps, hold +0.6
 ps, no slew, capacitance or fanout violation), with lock, design, equiv,
-structure, crossings, corners, parasitics and levels. The other groups
+structure, crossings, corners, parasitics and levels; grid, placement,
+LVS, macros and routing pass too (`build/signoff/t16b`). The other groups
 had not reported on the final layout when this was written (see the open
 items).
 What closed shift hold is the scan line: the partitions' `scan_clk` pins
@@ -173,10 +174,14 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   distribution), so those six port-skew rows stay open. T16's clocks run
   (`build/signoff/t16_clocks`) had not reported when this was written.
 - On T16's final layout, slack and electrical pass with the pending rows
-  for shift hold and slew removed, and grid passes; DRC, placement,
-  routing, power, IR, LVS, gatesim, rtl, SDC, constrained and exceptions
-  had not reported on it when this was written (a first DRC, clocks and
-  SDC run stopped when the disk filled).
+  for shift hold and slew removed (`build/signoff/t16c`), and grid,
+  placement, LVS, macros and routing pass (`build/signoff/t16b`). Power
+  and IR stopped there with an error: the bench's activity build could not
+  write an object file (the disk had filled during the run); they were
+  started again alone (`build/signoff/t16_power`). DRC, gatesim, rtl and
+  clocks (`t16_drc`, `t16_gate`, `t16_clocks`) had not reported when this
+  was written, and the SDC audits, stopped when the disk filled, were not
+  started again.
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
   clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
