@@ -141,9 +141,11 @@ and routing (1,198.1 mm of wire); power and IR stopped with an error, the
 bench's activity build having failed to write an object file while the
 disk was full, and were started again alone (``build/signoff/t16_power``).
 DRC and clocks were started again after a first try on the second
-session's layout stopped when the disk filled; they, gatesim and rtl had
-not reported when this was written, and the SDC audits were not started
-again.
+session's layout stopped when the disk filled. ``--only drc -j 3``
+(``build/signoff/t16_drc``, 56 minutes) passes, 3 of 3 items on 230 of
+1,150 windows (155,107 markers in the 19 rules that stock blocks break
+too, not judged). Clocks, gatesim and rtl had not reported when this was
+written, and the SDC audits were not started again.
 
 Flat timing (``scripts/flat_timing.sh`` with T16's and P11's sign-off
 parasitics, ``build/checks/flat_t16``):

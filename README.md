@@ -38,7 +38,8 @@ repeaters) mended them: on the final layout (`build/signoff/t16c`) slack
 and electrical pass in every mode and corner (setup +9.3 ps, hold +0.6
 ps, no slew, capacitance or fanout violation), with lock, design, equiv,
 structure, crossings, corners, parasitics and levels; grid, placement,
-LVS, macros and routing pass too (`build/signoff/t16b`). The other groups
+LVS, macros and routing pass too (`build/signoff/t16b`), and DRC on 230
+of 1,150 windows (`build/signoff/t16_drc`). The other groups
 had not reported on the final layout when this was written (see the open
 items).
 What closed shift hold is the scan line: the partitions' `scan_clk` pins
@@ -178,9 +179,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   placement, LVS, macros and routing pass (`build/signoff/t16b`). Power
   and IR stopped there with an error: the bench's activity build could not
   write an object file (the disk had filled during the run); they were
-  started again alone (`build/signoff/t16_power`). DRC, gatesim, rtl and
-  clocks (`t16_drc`, `t16_gate`, `t16_clocks`) had not reported when this
-  was written, and the SDC audits, stopped when the disk filled, were not
+  started again alone (`build/signoff/t16_power`). DRC passes on 230 of
+  1,150 windows (`build/signoff/t16_drc`, 56 minutes). Gatesim, rtl and
+  clocks (`t16_gate`, `t16_clocks`) had not reported when this was
+  written, and the SDC audits, stopped when the disk filled, were not
   started again.
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
