@@ -144,8 +144,13 @@ DRC and clocks were started again after a first try on the second
 session's layout stopped when the disk filled. ``--only drc -j 3``
 (``build/signoff/t16_drc``, 56 minutes) passes, 3 of 3 items on 230 of
 1,150 windows (155,107 markers in the 19 rules that stock blocks break
-too, not judged). Clocks, gatesim and rtl had not reported when this was
-written, and the SDC audits were not started again.
+too, not judged). ``--only gatesim,rtl -j 2`` (``build/signoff/t16_gate``,
+96 minutes): rtl is open against its pending rows, with the same 4,062
+registers as T14 (T16 keeps T9's synthesis); gatesim stopped with an
+error after 12 of 13 items had passed, the build of the synthesized
+netlist's bench having failed while the disk was full, and was started
+again alone (``build/signoff/t16_gatesim``). Clocks had not reported when
+this was written, and the SDC audits were not started again.
 
 Flat timing (``scripts/flat_timing.sh`` with T16's and P11's sign-off
 parasitics, ``build/checks/flat_t16``):

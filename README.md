@@ -180,10 +180,14 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   and IR stopped there with an error: the bench's activity build could not
   write an object file (the disk had filled during the run); they were
   started again alone (`build/signoff/t16_power`). DRC passes on 230 of
-  1,150 windows (`build/signoff/t16_drc`, 56 minutes). Gatesim, rtl and
-  clocks (`t16_gate`, `t16_clocks`) had not reported when this was
-  written, and the SDC audits, stopped when the disk filled, were not
-  started again.
+  1,150 windows (`build/signoff/t16_drc`, 56 minutes). The rtl check
+  fails on T16 as on T14 (4,062 registers, `build/signoff/t16_gate`),
+  against its pending rows. Gate-level simulation stopped there with an
+  error, its synthesized netlist's build having failed while the disk was
+  full (12 of 13 items had passed), and was started again alone
+  (`build/signoff/t16_gatesim`). Clocks (`t16_clocks`) had not reported
+  when this was written, and the SDC audits, stopped when the disk
+  filled, were not started again.
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
   clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
