@@ -139,7 +139,11 @@ hold with +0.6 ps over every mode and corner, through the views of
 (``build/signoff/t16b``, 65 minutes) passes grid, placement, LVS, macros
 and routing (1,198.1 mm of wire); power and IR stopped with an error, the
 bench's activity build having failed to write an object file while the
-disk was full, and were started again alone (``build/signoff/t16_power``).
+disk was full, and were started again alone: ``--only power,ir -j 2``
+(``build/signoff/t16_power``, 65 minutes) passes both, 166.3 mW in the
+workload at TT and an IR drop of 2.03% on VDD and 1.69% on VSS, both
+estimates since the SRAMs' views are typical only; ``make check-ir`` with
+that run and P11's gives 2.19% of 3%.
 DRC and clocks were started again after a first try on the second
 session's layout stopped when the disk filled. ``--only drc -j 3``
 (``build/signoff/t16_drc``, 56 minutes) passes, 3 of 3 items on 230 of

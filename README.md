@@ -179,7 +179,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   placement, LVS, macros and routing pass (`build/signoff/t16b`). Power
   and IR stopped there with an error: the bench's activity build could not
   write an object file (the disk had filled during the run); they were
-  started again alone (`build/signoff/t16_power`). DRC passes on 230 of
+  started again alone: they pass (`build/signoff/t16_power`; 166.3 mW in
+  the workload at TT, IR drop 2.03% on VDD, both estimates since the SRAM
+  views are typical only; IR sum of both levels 2.19% of 3%, `make
+  check-ir`). DRC passes on 230 of
   1,150 windows (`build/signoff/t16_drc`, 56 minutes). The rtl check
   fails on T16 as on T14 (4,062 registers, `build/signoff/t16_gate`),
   against its pending rows. Gate-level simulation stopped there with an
