@@ -38,8 +38,9 @@ repeaters) mended them: on the final layout (`build/signoff/t16c`) slack
 and electrical pass in every mode and corner (setup +9.3 ps, hold +0.6
 ps, no slew, capacitance or fanout violation), with lock, design, equiv,
 structure, crossings, corners, parasitics and levels; grid, placement,
-LVS, macros and routing pass too (`build/signoff/t16b`), and DRC on 230
-of 1,150 windows (`build/signoff/t16_drc`). The other groups
+LVS, macros and routing pass too (`build/signoff/t16b`), DRC on 230
+of 1,150 windows (`build/signoff/t16_drc`), and power and IR
+(`build/signoff/t16_power`). The other groups
 had not reported on the final layout when this was written (see the open
 items).
 What closed shift hold is the scan line: the partitions' `scan_clk` pins
