@@ -48,9 +48,19 @@ of 6ceca0f, without the third session of e53f4a4):
   267.3 and 235.5 ps), 44 clock leaf nets split at TT, the full reroute
   with no violation, and the threshold-voltage swaps.
 
+- the patch stage (``make patch-top``, third try, with the flow of
+  79a0884, which adds only the boundary stage's third session and
+  comments to what the earlier stages ran): 27 endpoints under 4 ps of
+  hold in rate50 and 21 in shift at FF, 28 listed pins met; setup -22.2 ps
+  and hold +0.4 ps in the flow's own timing after the second session's
+  reroute, with no routing violation. The setup miss is read through the
+  views whose check arcs now carry the partition's derates; the boundary
+  stage, which repairs setup again, had started when this was written.
+
 The patch stage's first session was started twice and stopped twice: the
 first time by hand, after the kernel had stopped T16's third session for
 memory (two sessions of the top, about 22 GB each, and sign-off beside
 them, on a machine of 47 GB), and the second time when the disk filled
-and it was stopped by hand again. The patch, boundary and final stages are
-still to run; nothing of T17 has been signed off.
+and it was stopped by hand again. The eco stamp was then set by hand to
+79a0884's inputs (its steps' code is unchanged there). The boundary and
+final stages are still to run; nothing of T17 has been signed off.

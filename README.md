@@ -75,8 +75,9 @@ Three changes in the flow since T16 have not yet reached a layout:
 Run T17, the top rebuilt from synthesis with all of these, has passed
 synthesis, floorplan, placement, the clock trees, global routing (setup
 -2.6 ps at SS, hold +6.8 ps at FF, no overflow), detailed routing (no
-violation) and the routed ECO; its patch, boundary and final stages are
-still to run (`runs/t17_top_rebuild.rst`).
+violation), the routed ECO and the patch (setup -22.2 ps in the flow's
+own timing, through the derated views); its boundary and final stages
+are still to run (`runs/t17_top_rebuild.rst`).
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
