@@ -118,6 +118,15 @@ set ::clock_lines [list \
 # (top_cts.tcl): reached straight from the port in run T9, the MAC outputs
 # missed hold by up to 436 ps in shift, and flat timing showed the
 # partitions' own crossings 674 ps short.
+# The branch copies the clk_core pins' branch cell for cell, drops and
+# branch buffers alike, so that both pins of each partition move together
+# from corner to corner and from partition to partition, and one line of
+# delay cells can set them level. Up to run T17 its drops and branch
+# buffers were the lines' BUFx4f: on run T16 its two branch levels took
+# 85 and 81 ps at SS against 59 and 51 ps on the clk_core branch, so
+# u_port2's scan_clk pin came about 64 ps after its clk_core pin at SS
+# with a single delay cell left in the line, and flat timing read -26.1 ps
+# of shift hold inside u_port2.
 # The branch starts behind the port's input buffer, and the buffers that
 # placement put on the old wires to the pins go.
 set ::trunk_root [[$block findBTerm scan_clk] getNet]
@@ -160,9 +169,9 @@ set inputs {}
 foreach pin $scan_pins {
   set x [lindex [iterm_xy $pin] 0]
   lappend pin_xs $x
-  lappend inputs [list [hang_buffer $line_master clk_scan_drop_[[$pin getInst] getName] $x $scan_y [list $pin]]]
+  lappend inputs [list [hang_buffer $masters(DROP_BUFFER) clk_scan_drop_[[$pin getInst] getName] $x $scan_y [list $pin]]]
 }
-lassign [pair_levels $line_master clk_scan_partition_branch $pin_xs $inputs $scan_y] scan_root_x input
+lassign [pair_levels $masters(TRUNK_BUFFER) clk_scan_partition_branch $pin_xs $inputs $scan_y] scan_root_x input
 lay_trunk $masters(TRUNK_BUFFER) clk_scan_partition_trunk $fence_x [expr {$fence_ly - 1.0}] $scan_root_x $scan_y $input
 lappend ::clock_lines [list scan [lindex $::trunk_buffers end] $scan_pins $fence_x [expr {$fence_ly - 1.0}]]
 

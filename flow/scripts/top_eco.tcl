@@ -270,8 +270,14 @@ proc rise_arrival {name} {
 #
 # Targets: the source phase line and the late line ECO_LINE_LEAD ps ahead
 # of the mean clk_core arrival, since the fit spreads its error on both
-# sides of the target; the scan line at the partitions' clk_core pins or
-# CLOCK_SCAN_LEAD ahead of the mean, whichever is earlier.
+# sides of the target; the scan line where the offsets of the partitions'
+# scan_clk pins from their clk_core pins in shift centre on zero, or
+# CLOCK_SCAN_LEAD ahead of the mean, whichever is earlier. Each partition is
+# closed with both pins at one arrival, so an offset either way costs hold
+# inside it (core to MAC registers when scan_clk is late, MAC to core when
+# it is early); up to run T17 the line's latest pin aimed at the clk_core
+# pins' mean, and flat timing of run T16 read -26.1 ps of shift hold from
+# core to MAC registers inside u_port2.
 #
 # In rate50 and shift the clk_core registers are the clock generator's
 # alone, and their mean includes the root mux's and divider's five
@@ -394,6 +400,12 @@ if {"measure" in $steps} {
       }
       set arrival [tcl::mathfunc::max {*}$arrivals]
       dict set record shift_partition_mean [expr {[tcl::mathop::+ {*}$core_pins] / [llength $core_pins]}]
+      # How far each partition's scan_clk pin comes after its clk_core pin.
+      # One line feeds all four, so it can only move these together.
+      set offsets [lmap scan_pin $arrivals core_pin $core_pins {expr {$scan_pin - $core_pin}}]
+      dict set record scan_offsets $offsets
+      utl::info FLW 1013 [format "scan_clk after clk_core at the partitions at %s: %s ps" $corner \
+        [join [lmap offset $offsets {format %.1f $offset}] " "]]
     } else {
       set arrival [rise_arrival [line_sink $name]]
     }
@@ -458,7 +470,11 @@ if {"lines" in $steps} {
       set port_mean [dict get $record port_mean]
       switch $name {
         phase {set target [expr {$port_mean - $lead}]}
-        scan {set target [expr {min([dict get $record shift_partition_mean], $port_mean - $scan_lead)}]}
+        scan {
+          set offsets [dict get $record scan_offsets]
+          set centre [expr {([tcl::mathfunc::max {*}$offsets] + [tcl::mathfunc::min {*}$offsets]) / 2.0}]
+          set target [expr {min([dict get $line arrival] - $centre, $port_mean - $scan_lead)}]
+        }
         late {set target [expr {$port_mean - $lead}]}
       }
       dict set bases $each $base
