@@ -561,7 +561,8 @@ if {"lines" in $steps} {
 # Sign-off limits the slew at clock pins. A leaf net whose sinks go over
 # ECO_CLOCK_SLEW ps at this corner gets a second driver of the same master
 # beside the first, fed from the same net, which takes the sinks on the
-# far side of the net's longer extent.
+# far side of the net's longer extent; a net of fewer than four sinks gets a
+# repeater halfway to them.
 if {"leaves" in $steps} {
   set limit $::env(ECO_CLOCK_SLEW)
   set drivers {}
@@ -586,6 +587,33 @@ if {"leaves" in $steps} {
     set net [[$inst findITerm Y] getNet]
     set sinks [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm Y]]
     if {[llength $sinks] < 4} {
+      # A net of one to three sinks is slow by its wire alone: a repeater of
+      # the driver's master halfway to the sinks' centre takes them all.
+      # The fabric's registers beside the partitions hung on such nets
+      # (u_regs.cfg_port_pace_en[3]/CLK, 74.2 ps at TT on run T14, alone on
+      # a max_length buffer of the tree's repair).
+      lassign [$inst getLocation] own_x own_y
+      set sum_x 0
+      set sum_y 0
+      foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set mid_x [expr {($own_x + $sum_x / [llength $sinks]) / 2}]
+      set mid_y [expr {($own_y + $sum_y / [llength $sinks]) / 2}]
+      set new_net [odb::dbNet_create $block ${name}_repeat_net]
+      $new_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block [$inst getMaster] ${name}_repeat]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $new_net
+      }
+      $buffer setLocation $mid_x $mid_y
+      $buffer setPlacementStatus PLACED
+      incr split
       continue
     }
     set xs {}
@@ -628,7 +656,7 @@ if {"leaves" in $steps} {
     $buffer setPlacementStatus PLACED
     incr split
   }
-  utl::info FLW 970 "Clock leaves over $limit ps at $corner: $split leaf nets split"
+  utl::info FLW 970 "Clock leaves over $limit ps at $corner: $split leaf nets split or repeated"
   global_connect
 }
 
