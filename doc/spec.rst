@@ -567,7 +567,21 @@ Three more clock paths leave the clock generator:
   core-side to a MAC-side register, and the MAC inputs' shift hold asked
   for more delay at the top than rate100 setup could give. The ECO now
   measures the line's target with ``test_mode`` high, and the boundary
-  stage refits the line (run T16).
+  stage refits the line (run T16). On run T16 the line still left
+  u_port2's ``scan_clk`` pin about 64 ps after its ``clk_core`` pin at SS,
+  and flat timing read -26.1 ps of shift hold inside u_port2: the scan
+  branch was built of the lines' BUFx4f, whose two branch levels took 85
+  and 81 ps at SS against 59 and 51 ps on the ``clk_core`` branch's
+  BUFx16f, so the two branches drifted apart from corner to corner and
+  between partitions, and on run T17 the line with no delay cell at all
+  came 27 ps after the target at SS. Since run T18 the scan branch copies
+  the ``clk_core`` branch cell for cell (BUFx24 drops, BUFx16f branch
+  buffers), and the ECO measures, at each corner, how far each partition's
+  ``scan_clk`` pin comes after its ``clk_core`` pin, and aims the line so
+  that the earliest and latest of these offsets centre on zero: each
+  partition is closed with both pins at one arrival, so an offset either
+  way costs it hold, core to MAC registers when ``scan_clk`` is late and
+  MAC to core registers when it is early.
 - The fabric root (hclk, or ``scan_clk`` in shift) runs on a trunk from the
   clock generator to a buffer at the centre of the fabric's registers, where
   the stock builder starts their tree. hclk and ``scan_clk`` enter beside
