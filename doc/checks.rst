@@ -222,6 +222,18 @@ partition from a core-side to a MAC-side register -26.1 ps of shift hold
 at SS and -14.2 ps at FF (u_port2; -69.1 ps on T15). The MAC inputs meet
 shift hold flat, 24.7 ps at FF.
 
+On run T17 (``build/checks/flat_t17``, ``runs/t17_top_rebuild.rst``), timed
+through the derated views, the MAC tready setup and the transmit FIFO's
+hold at FF are met, and every path across a partition's boundary meets
+(setup +0.8 ps, hold +16.8 ps at worst). Two misses are left. The
+configuration crossing reads -233.4 ps at SS; the partition's hash mask
+now enters a synchronizer (run P12), which ends the crossing at the
+partition's input. A path inside u_port2 from a core-side to a MAC-side
+register misses shift hold by 21.7 ps at SS and 19.6 ps at FF; T17's
+scan branch, built of BUFx4f, left the partitions' ``scan_clk`` pins
+after their ``clk_core`` pins at SS with no delay cell in the line, and
+since run T18 the branch is built like the ``clk_core`` branch.
+
 IR sum
 ------
 

@@ -83,5 +83,5 @@ T13,rsync,869743d,patch with a second session on the rerouted wires,rate100,7.0,
 T14,rsync,869743d,boundary stage: views with wires and MAC budgets from the partition registers,rate100,5.1,0.0,1.8,0,0,,,t14_top_boundary.rst,,
 T15,rsync,869743d,boundary stage again: views with input slew limit and scan_in hold arcs; hold lists at FF in every mode; repeaters,rate100,7.6,0.0,3.6,0,0,,121163,t15_top_boundary2.rst,,
 T16,rsync,869743d,boundary stage with the scan line at the shift arrival and a split and repeater session,rate100,9.3,0.0,0.6,0,0,,122091,t16_top_scanline.rst,,
-T17,rsync,869743d,global route of the top rebuilt from synthesis with word names,rate100,-2.6,-9.8,6.8,0,,,125365,t17_top_rebuild.rst,,
+T17,rsync,869743d,final layout of the top rebuilt from synthesis with word names (sign-off slack; global route -2.6 ps),rate100,12.2,0.0,1.5,0,0,,125350,t17_top_rebuild.rst,,
 T18,rsync,869743d,detailed route of the top rebuilt with the SRAM band inside the core and the scan branch matched to clk_core (timing at global route),rate100,-14.5,-541.7,8.0,0,0,,125107,t18_top_band_scan.rst,,

@@ -1,5 +1,5 @@
-T17: the top rebuilt from synthesis (in progress)
-==================================================
+T17: the top rebuilt from synthesis
+===================================
 
 Run T17 builds the top again from its RTL, stage by stage with the
 committed commands and no stamp set by hand, in a build folder of its own.
@@ -54,8 +54,18 @@ of 6ceca0f, without the third session of e53f4a4):
   hold in rate50 and 21 in shift at FF, 28 listed pins met; setup -22.2 ps
   and hold +0.4 ps in the flow's own timing after the second session's
   reroute, with no routing violation. The setup miss is read through the
-  views whose check arcs now carry the partition's derates; the boundary
-  stage, which repairs setup again, had started when this was written.
+  views whose check arcs now carry the partition's derates.
+
+- the boundary stage (``make final-top`` at 79a0884, three sessions) and
+  the final stage. The first session took out the 1,747 hold cells on the
+  592 MAC inputs, found no delay cell to remove from the scan line (its
+  branch alone came 27.3 ps after the target at SS, see below), stepped up
+  17 drivers and fixed 607 listed hold pins, of which two
+  (``mac_tx_tready`` of u_port2 and u_port3, 61 ps asked, 35 ps from delay
+  cells) took chains of seven SLVT buffers. The second stepped up six
+  drivers and put in one repeater chain; the third split nine nets with
+  16 loads or more and put in three repeater chains. The flow's own
+  timing after the last reroute: setup +12.1 ps, hold +4.4 ps.
 
 The patch stage's first session was started twice and stopped twice: the
 first time by hand, after the kernel had stopped T16's third session for
@@ -63,4 +73,87 @@ memory (two sessions of the top, about 22 GB each, and sign-off beside
 them, on a machine of 47 GB), and the second time when the disk filled
 and it was stopped by hand again. The eco stamp was then set by hand to
 79a0884's inputs (its steps' code is unchanged there). The boundary and
-final stages are still to run; nothing of T17 has been signed off.
+final stages ran with the committed commands, at 8 threads.
+
+Sign-off
+--------
+
+One complete run, ``signoff run signoff/rsync.toml -j 6`` at 44d83f7
+(``build/signoff/t17``), in which the pending rows of the rtl check were
+taken out beforehand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - lock, design, structure, crossings, equiv, parasitics, corners
+     - pass
+   * - bench, coverage, gatesim
+     - pass (25 of 25, 3 of 3, 24 of 24)
+   * - rtl
+     - pass, 7 of 7 (failed on T14 and T16 with 4,061 and 4,062 registers)
+   * - slack
+     - pass, 60 of 60: setup +12.2 ps (rate100, SS), hold +1.5 ps (shift, FF)
+   * - electrical
+     - fail, slew: 44 pins over 320 ps at SS (347.0 ps), 44 at TT, 50 at
+       FF (360.0 ps)
+   * - placement, grid, power, IR, LVS, DRC
+     - pass; IR drop 2.22% on VSS and 1.29% on VDD (estimates)
+   * - size, mutants
+     - open on their rows (104,860 cells; 24 of 30 mutants)
+   * - antenna, frozen, rebuilt
+     - not applicable
+SIGNOFF_REST
+
+Every slew violation is a load of net31946: 99 loads within 17 x 13 um,
+driven by place31947 (BUFx10_ASAP7_75t_L). In the boundary stage's second
+session the flow read 291.1 ps at that net and undid a step to BUFx12
+that gained less than 10 ps; the third session's split step, which takes
+buffers of 16 loads or more with a load over 256 ps, did not list it. The
+56 ps between the flow's extracted slew and sign-off's on this net is not
+explained yet; T16's sign-off found no slew violation. The rows stand in
+``signoff/pending``.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on the final layout with the sign-off run's
+parasitics of both levels (``build/checks/flat_t17``, P11's partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - T16
+     - T17
+   * - configuration crossing, setup SS
+     - -169.1 ps
+     - -233.4 ps (``cfg_port_hash_mask[15]`` to u_port3)
+   * - ``mac*_tx_tready`` setup SS
+     - -26.7 ps
+     - met
+   * - transmit FIFO inputs, hold FF
+     - -4.9 ps
+     - met (worst hold of the design +4.9 ps in rate100)
+   * - inside u_port2, core to MAC registers, shift hold SS and FF
+     - -26.1 and -14.2 ps
+     - -21.7 and -19.6 ps
+   * - partition boundary paths, worst
+     - not recorded
+     - setup +0.8 ps, hold +16.8 ps
+
+The derated views closed the tready miss. The other two are structural.
+The configuration crossing spans both levels and is bounded by 833 ps at
+each (run P12 ends it at the partition's input). The shift hold inside
+u_port2 comes from the scan branch, whose BUFx4f stages left the
+partitions' ``scan_clk`` pins after their ``clk_core`` pins at SS even
+with no delay cell in the line (run T18 builds that branch like the
+``clk_core`` branch).
+
+T17's floorplan has seven upper SRAMs 24 nm above the core's top edge,
+inside the die: ``place_macro`` snapped them onto their pin tracks, and
+the die of this synthesis put the core's top on the M4 pitch. Sign-off's
+macros check holds macros to the die; CI's flow check holds them to the
+core and failed. The floorplan script was corrected after this run
+(run T18), so T17 does not rebuild from the later commits.

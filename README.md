@@ -17,67 +17,62 @@ is hardened once and placed four times.
 **Status: the partition is signed off; the top is not.** The partition
 `rsync_port` passes the whole sign-off (SIGNOFF PASS, run P11: layout of
 the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
-rate100, rate50 and shift at every corner. Its hand-off views, through
-which the top is timed, were until now written without wire delay (the
-views script extracted the wires but never read them back); since 0d90333
-they carry them, which adds 69 ps to a MAC output's clock-to-output at SS.
-The partition's own sign-off, which extracts afresh, is not affected.
+rate100, rate50 and shift at every corner. Its hand-off views carry the
+extracted wires (0d90333) and, since 0281720, check arcs raised by the
+partition's derates.
 
-The top `rsync` is routed to GDS with no routing violation and the routed
-partition merged. Its layout of record is now run T16
-(`runs/t16_top_scanline.rst`): T13's patched top through the boundary
-stage of e53f4a4 (with the stage's commands of 6ceca0f, 32e6455 and
-e53f4a4, as the record says) and the final stage. On the layout that the
-boundary stage's second session left, sign-off of lock, design, equiv,
-structure, crossings, corners, parasitics, slack, electrical, size and
-levels (`build/signoff/t16`) passed every timing item through the views in
-every mode and corner: setup +6.9 ps at SS, hold +2.4 ps, and shift hold on
-the MAC inputs, open since T14, closed. It left 23 pins over the slew limit
-at SS (49 at FF) on two nets, and the stage's third session (split and
-repeaters) mended them: on the final layout (`build/signoff/t16c`) slack
-and electrical pass in every mode and corner (setup +9.3 ps, hold +0.6
-ps, no slew, capacitance or fanout violation), with lock, design, equiv,
-structure, crossings, corners, parasitics and levels; grid, placement,
-LVS, macros and routing pass too (`build/signoff/t16b`), DRC on 230
-of 1,150 windows (`build/signoff/t16_drc`), and power and IR
-(`build/signoff/t16_power`). The other groups
-had not reported on the final layout when this was written (see the open
-items).
-What closed shift hold is the scan line: the partitions' `scan_clk` pins
-were aimed at the `clk_core` pins' rate100 arrival, about 50 ps later than
-their shift arrival, so in shift the partitions' MAC registers were
-clocked late and the MAC inputs asked for more hold delay than rate100
-setup could give. Refitted to the shift arrival, `mac*_tx_tready` needs
-35 to 54 ps of delay cells at FF and keeps 20.7 ps of rate100 setup at SS.
+The top `rsync` was rebuilt from synthesis stage by stage (run T17,
+`runs/t17_top_rebuild.rst`, flow of 79a0884, on P11), with a synthesis
+that keeps the RTL's word names, views with derated check arcs and the
+boundary stage of T16. Its complete sign-off run (`signoff run
+signoff/rsync.toml -j 6`, `build/signoff/t17`, configuration of 44d83f7)
+gives, so far:
+- pass: lock, design, bench (25 of 25), coverage, gatesim (24 of 24),
+  equiv, **rtl** (7 of 7: the final netlist matches the RTL, which failed
+  on T14 and T16), structure, crossings, placement, grid, power and IR
+  (estimates: the SRAM views are typical only), LVS, DRC (3 of 3
+  items), parasitics, corners and **slack** (60 of 60 items, every mode
+  and corner, through the derated views);
+- open on its pending rows: size (104,860 cells against 54,000 allowed)
+  and mutants (24 of 30 against 26);
+- fail: electrical, 44 pins over the 320 ps slew limit at SS (50 at FF,
+  worst 360.0 ps), all loads of one net of 99 loads behind a BUFx10,
+  which the boundary stage read at 291 ps and left; now on the pending
+  list (`signoff/pending`) with that cause;
+- not applicable: antenna (no rules in the kit), frozen, rebuilt.
+REMAINING_GROUPS
+The SLVT share is 7.3% of 125,350 cells (`make check-vt-top`).
 
-T14 (`runs/t14_top_boundary.rst`) stays recorded with every sign-off group
-run on it; T15 (`runs/t15_top_boundary2.rst`) was not better than T14.
+What T17 still misses is in flat timing (`build/checks/flat_t17`): the
+configuration crossing reads -233.4 ps at SS and a path inside u_port2
+from a core-side to a MAC-side register -21.7 ps of shift hold, while the
+MAC tready setup miss of T16 is gone. Both causes are mended in the flow
+and RTL but not yet in a signed-off layout:
+- **Configuration crossing** (run P12, branch p12 at 7d96728; see the
+  open items): `cfg_hash_mask` now enters a two-stage synchronizer in the
+  partition, so the crossing ends at the partition's input instead of
+  running through the hash trees (up to 727 ps of the partition's 833).
+- **Scan branch** (a07d497): the partitions' `scan_clk` branch is built
+  like their `clk_core` branch, and the ECO centres the pins' offsets. Its
+  BUFx4f stages had left each `scan_clk` pin after its `clk_core` pin at
+  SS even with no delay cell in the line (27.3 ps on T17).
 
-Three changes in the flow since T16 have not yet reached a layout:
-- **Register names.** The rtl check failed on T14 because synthesis
-  merged the words of small arrays (u_match.return_request, two words of
-  four bits, came out as one of eight) and the flip-flops lost the RTL's
-  word names. `flow/scripts/synth_names.tcl` maps each module's memories a
-  word at a time before synthesis (f29b87b). On the synthesized netlist
-  with scan flops, the rtl check then passes in 341 s (17,547 of 17,551
-  registers proved, 4 on 20,000 random cycles; a run of `signoff run
-  --only rtl` with the synthesized database in place of the final one,
-  `build/signoff/rtl_synth17` of the rebuild below). T16 keeps the old
-  names, so its rtl check fails as T14's did.
-- **Derated check arcs.** The partition views' setup and hold arcs now
-  carry the partition's derates (0281720), which `write_timing_model` had
-  set aside: up to 51.8 ps at SS. T16 was timed through views without
-  them, so its sign-off reads the partitions' inputs more kindly than flat
-  timing does.
-- **Hold chains where setup binds.** The pins step falls back to SLVT
-  buffers where rate100 setup stops the delay cells (a82a360).
+CI failed on 6943174: T17's synthesis grew the die by two rows, the
+core's top fell on the M4 pitch, and `place_macro`, which moves each
+mirrored upper SRAM 24 nm up onto its pin tracks, left seven of them 24
+nm above the core (inside the die, which is what sign-off's macros check
+holds them to). The floorplan now places the band again lower where
+needed and stops on any macro outside the core (25b1c79). Run T18
+(`runs/t18_top_band_scan.rst`) rebuilt the top at e9174b1 through
+detailed routing with that floorplan and the new scan branch (no routing
+violation); CI's layout checks pass on its CI placement. T17's layout
+keeps the 24 nm overhang, so it does not rebuild from the commits after
+it.
 
-Run T17, the top rebuilt from synthesis with all of these, has passed
-synthesis, floorplan, placement, the clock trees, global routing (setup
--2.6 ps at SS, hold +6.8 ps at FF, no overflow), detailed routing (no
-violation), the routed ECO and the patch (setup -22.2 ps in the flow's
-own timing, through the derated views); its boundary and final stages
-are still to run (`runs/t17_top_rebuild.rst`).
+Run T16 (`runs/t16_top_scanline.rst`) was the layout of record before
+T17: slack and electrical pass on it through the views without derated
+arcs, and its rtl check fails on the old synthesis. T14
+(`runs/t14_top_boundary.rst`) stays recorded with every group run on it.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
@@ -86,7 +81,7 @@ south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
 
-The routed top of run T16, 453 x 247 um: the SRAM band along the north
+The routed top of run T17, 453 x 247 um: the SRAM band along the north
 edge, the keep-out in the northeast corner with the three clock pins beside
 it, the four partitions along the south edge and the source and register
 pins on the west edge.
@@ -113,11 +108,11 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 341.3 ps, 42.4 ps; clk_core 238.8 ps, 45.7 ps (SS, extracted wires read back) | `make check-clocks-port` at 0d90333 on P11 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
-| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off through the views, T16: setup +9.3 ps and hold +0.6 ps over every mode and corner, shift hold on the MAC inputs met (`build/signoff/t16c`); T14: shift hold -21.7 ps at FF | run T16 | met through the views; open flat (see open items) |
+| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off through the views, T17: setup +12.2 ps (rate100, SS) and hold +1.5 ps (shift, FF), 60 of 60 items (`build/signoff/t17`); T16: +9.3 ps and +0.6 ps | run T17 | met through the views; open flat (see open items) |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50, both with the partition's 188.8 ps without wires, so about 50 ps more with its 238.8 ps; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | open |
-| top SLVT share | 28% of cells | 8.5% of 122,091 cells | `scripts/vt_share.tcl` on T16 (`make check-vt-top`) | met |
-| top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 113,633 synthesized; 103,270 logic cells in sign-off's count | T9 flow synthesis and sign-off size check | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | routed with no violation, 1,198.6 mm (T14); GDS with the partitions merged; equivalence, LVS, grid, routing and macros pass (T14); DRC passes on 230 of 1,150 windows (T14, 30 minutes; the SRAMs are black boxes); IR drop 2.07% on the worst supply (T14, workload at TT; an estimate, since the SRAM views are typical only), IR sum of both levels 2.22% of 3% (`make check-ir` on T14 and P11) | T14 sign-off (`build/signoff/t14`, `t14b`, `t14_drc`) | met |
+| top SLVT share | 28% of cells | 7.3% of 125,350 cells | `scripts/vt_share.tcl` on T17 (`make check-vt-top`) | met |
+| top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 115,246 synthesized with word names (T17); 104,860 cells in sign-off's count, buffers and ties aside | T17 synthesis and sign-off size check | open |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | T17: routed with no violation, GDS with the partitions merged; equivalence, LVS, grid, DRC (its 3 items) pass; IR drop 2.22% on VSS and 1.29% on VDD (workload at TT; estimates, since the SRAM views are typical only) | T17 sign-off (`build/signoff/t17`) | met |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -145,54 +140,37 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- Flat timing of the routed top with P11 (`scripts/flat_timing.sh`,
-  `build/checks/flat_t16` with T16's sign-off parasitics) fails. The
-  configuration crossing into the partitions' hash reads -169.1 ps at SS
-  (-146.1 on T14, -192.9 on T15): each level bounds its own part by 833 ps
-  and meets it, while the whole crossing takes about 1,000 ps. The MAC
-  tready setup reads -26.7 ps at SS, where the views read it met: T16 was
-  timed through views whose check arcs carry no derate (the views of
-  0281720 carry them, and reach a layout with T17). The transmit FIFO's
-  inputs miss hold at FF by up to 4.9 ps (flat timing reads hold inside a
-  block 4 to 6 ps worse than the views). In shift a path inside u_port2
-  from a core-side to a MAC-side register misses hold by 26.1 ps at SS and
-  14.2 ps at FF (69.1 ps on T15): the scan line now lands within about 10
-  ps of the partitions' clk_core pins' shift arrival, and the rest of the
-  skew between the two pins is not closed. The MAC inputs meet shift hold
-  flat too (24.7 ps at FF). `doc/checks.rst`, flat timing of the routed
-  levels.
-- The rtl check: T16 keeps the synthesis of T9, whose merged array words
-  failed the check on T14 (4,061 registers not proved, 79 RTL registers
-  without partner). The fix in the flow (f29b87b) passes the check on the
-  synthesized netlist; the top rebuilt from it (run T17) has not reached
-  its final netlist.
-- The clocks group, last complete on T14 (`build/signoff/t14_clocks2`, 18
-  of 27 items pass). 26 hclk fabric clock leaves are over 60 ps at TT
-  (74.2 ps). In rate50 and shift the clk_core registers are the clock
-  generator's 16 alone, whose mean sits 133.3 ps below `src_phase` at SS,
-  since the routed ECO set the source phase line to the rate100 mean of
-  the whole tree; the root mux's and divider's registers stay at the port.
-  Raising the clock generator's mean from the late line would break setup
-  to `seed_load` and the partitions' `rst_core_n` (`doc/spec.rst`, clock
-  distribution), so those six port-skew rows stay open. T16's clocks run
-  (`build/signoff/t16_clocks`) had not reported when this was written.
-- On T16's final layout, slack and electrical pass with the pending rows
-  for shift hold and slew removed (`build/signoff/t16c`), and grid,
-  placement, LVS, macros and routing pass (`build/signoff/t16b`). Power
-  and IR stopped there with an error: the bench's activity build could not
-  write an object file (the disk had filled during the run); they were
-  started again alone: they pass (`build/signoff/t16_power`; 166.3 mW in
-  the workload at TT, IR drop 2.03% on VDD, both estimates since the SRAM
-  views are typical only; IR sum of both levels 2.19% of 3%, `make
-  check-ir`). DRC passes on 230 of
-  1,150 windows (`build/signoff/t16_drc`, 56 minutes). The rtl check
-  fails on T16 as on T14 (4,062 registers, `build/signoff/t16_gate`),
-  against its pending rows. Gate-level simulation stopped there with an
-  error, its synthesized netlist's build having failed while the disk was
-  full (12 of 13 items had passed), and was started again alone
-  (`build/signoff/t16_gatesim`). Clocks (`t16_clocks`) had not reported
-  when this was written, and the SDC audits, stopped when the disk
-  filled, were not started again.
+- Flat timing of the routed top (`scripts/flat_timing.sh`,
+  `build/checks/flat_t17`, T17 with P11 and both levels' sign-off
+  parasitics) fails on two paths. The configuration crossing
+  `u_regs.cfg_port_hash_mask` to u_port3's hash registers reads -233.4 ps
+  at SS (-169.1 on T16): each level bounds its own part by 833 ps and
+  meets it, while the whole crossing takes about 1,050 ps. In shift a
+  path inside u_port2 from a core-side to a MAC-side register misses hold
+  by 21.7 ps at SS and 19.6 ps at FF (26.1 and 14.2 on T16). The MAC
+  tready setup (-26.7 ps on T16) and the transmit FIFO's hold at FF (-4.9
+  ps on T16) are met; every path across the partitions' boundary meets
+  (setup +0.8 ps, hold +16.8 ps at worst). `doc/checks.rst`, flat timing
+  of the routed levels.
+- Electrical on T17: 44 pins over the 320 ps slew limit at SS (347.0
+  ps; 50 pins and 360.0 ps at FF), all on one net of 99 loads behind a
+  BUFx10 that the boundary stage read at 291 ps and left. The gap to
+  sign-off's reading is not explained (`runs/t17_top_rebuild.rst`).
+- The RTL change of run P12 (configuration mask synchronizer, the first
+  RTL change since the freeze, for the flat timing report above) is on
+  branch p12 and not yet on this branch: P12_STATE. The top rebuilt on it
+  (run T19) had started synthesis at landing.
+- The clocks group: CLOCKS_STATE. On T14 (`build/signoff/t14_clocks2`)
+  18 of 27 items passed: 26 hclk fabric clock leaves were over 60 ps at TT
+  (74.2 ps, leaves alone on the tree repair's max_length buffers, which the
+  routed ECO now repeats, e9174b1), and in rate50 and shift the clk_core
+  registers are the clock generator's 16 alone, whose mean sits 133.3 ps
+  below `src_phase` at SS, since the routed ECO sets the source phase
+  line to the rate100 mean of the whole tree; the root mux's and
+  divider's registers stay at the port. Raising the clock generator's
+  mean from the late line would break setup to `seed_load` and the
+  partitions' `rst_core_n` (`doc/spec.rst`, clock distribution), so those
+  six port-skew rows stay open.
 - Register insertion at the top is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
   clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
@@ -237,11 +215,13 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 
 ## RTL freeze
 
-The RTL is frozen at 869743d, the last change to `rtl/`. Since then an RTL
-change needs a reason from a report, a review finding or a failing test,
-written in its commit. Both levels have been routed to GDS and through
-sign-off on this RTL: the partition completely (P11), the top in every
-group on T14, over several runs of the same layout. The outlines follow from the starting utilizations:
+The RTL was frozen at 869743d. Since then an RTL change needs a reason
+from a report, a review finding or a failing test, written in its commit.
+Both levels have been routed to GDS and through sign-off on that RTL: the
+partition completely (P11), the top in one complete run on T17. One
+change has been made since, for the flat timing report: the partition's
+hash mask enters a synchronizer (ca352b3, run P12), so that the
+configuration crossing ends at the partition's input. The outlines follow from the starting utilizations:
 
 | level | synthesized standard cells | starting utilization | die (width x height) | die area |
 |---|---|---|---|---|
