@@ -112,7 +112,7 @@ if {$mode eq "shift"} {
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_mac_n]
 # The MAC reset enters through its own synchronizer, so no hold check applies.
 set_false_path -hold -from [get_ports rst_mac_n]
-# Quasi-static configuration is written only while traffic is stopped and is synchronized where it steers control.
+# Quasi-static configuration enters a synchronizer in each MAC clock that reads it, so only the wire to the first stage is bounded.
 set_max_delay 833 -ignore_clock_latency -from [get_ports cfg_*]
 # Quasi-static configuration has no hold relation to any clock.
 set_false_path -hold -from [get_ports cfg_*]

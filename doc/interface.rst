@@ -286,6 +286,11 @@ The descriptor leaves the partition as soon as the word that holds the last
 vector byte is in, or at tlast if the frame ends first. The frame's end status
 follows it separately and only reaches the counters.
 
+Software changes HASH_MASKn only while no traffic flows on port n. The port's
+hash stage takes the new mask within one hclk cycle and three MAC clock cycles
+after the register reads it back (under 12 ns in rate50). A frame hashed
+during a change can see the old or the new value of each mask bit.
+
 Hold and release rules
 ----------------------
 
@@ -438,7 +443,7 @@ Partition ports (``rsync_port``)
      - 1, 1, 4
      - asynchronous
      - quasi-static configuration, from registers of the top that serve this
-       partition alone
+       partition alone, each bit synchronized into the MAC clock
 
 Registers
 ---------

@@ -231,10 +231,14 @@ Signature
 The hash stage assembles the vector from the captured bytes: byte 0 from the
 kind, bytes 40 and 41 as total length less 4 x IHL for IPv4, L4 bytes zeroed
 when not valid, sequence to flags zeroed unless TCP, and the masked fields
-zeroed by vector byte position, for every kind of frame. ``cfg_hash_mask`` is
-quasi-static and used without a synchronizer. A frame hashed while a mask
-changes may see either value of each bit, and software changes masks only
-with traffic stopped.
+zeroed by vector byte position, for every kind of frame. The masks come from
+``cfg_hash_mask`` through a two-stage synchronizer in the MAC clock
+(``u_mask_sync``), so the hash logic reads a register of its own clock and the
+crossing ends at the first stage. Used raw, the masks reached the partial
+signatures through up to 727 ps of logic at SS, and that left the top's part
+of the crossing from its registers too little of the 833 ps bound. Software changes masks only with traffic
+stopped. The bits are synchronized one by one, so a frame hashed while a mask
+changes may see either value of each bit.
 
 CRC-32C is linear, so the signature is a constant, the CRC of 52 zero bytes
 with the initial value and final XOR, XORed with a fixed function of each

@@ -62,6 +62,7 @@ module port_rx_hash (
   localparam logic [32*VECTOR_BITS-1:0] ROWS = crc_rows();
   localparam logic [31:0] ZERO_SIGNATURE = crc_zero();
 
+  logic [3:0] hash_mask;
   logic [51:0][7:0] vector;
   logic [15:0] payload_length;
   logic [31:0] lower_partial;
@@ -72,10 +73,16 @@ module port_rx_hash (
   logic status_stage;
   logic bad_stage;
 
+  // MASK
+  // The mask is synchronized a bit at a time, so the bits of one write can
+  // arrive a cycle apart. Software changes it only while no traffic flows.
+  rsync_sync #(.WIDTH(4), .STAGES(2)) u_mask_sync (
+    .clk (clk),
+    .d   (cfg_hash_mask),
+    .q   (hash_mask)
+  );
+
   // VECTOR ASSEMBLY
-  // cfg_hash_mask is quasi-static and changes only while no traffic flows,
-  // so it is used here without a synchronizer. A frame hashed during a
-  // change can see either value of each bit.
   assign payload_length = {fields[40], fields[41]} - {10'd0, header_length, 2'd0};
 
   always_comb begin
@@ -95,21 +102,21 @@ module port_rx_hash (
         vector[k] = 8'h00;
       end
     end
-    if (cfg_hash_mask[0]) begin
+    if (hash_mask[0]) begin
       for (int k = 2; k <= 17; k++) begin
         vector[k] = 8'h00;
       end
     end
-    if (cfg_hash_mask[1]) begin
+    if (hash_mask[1]) begin
       for (int k = 18; k <= 33; k++) begin
         vector[k] = 8'h00;
       end
     end
-    if (cfg_hash_mask[2]) begin
+    if (hash_mask[2]) begin
       vector[34] = 8'h00;
       vector[35] = 8'h00;
     end
-    if (cfg_hash_mask[3]) begin
+    if (hash_mask[3]) begin
       vector[36] = 8'h00;
       vector[37] = 8'h00;
     end

@@ -83,7 +83,7 @@ reason = "timeout and lifetime registers change only while no traffic flows, and
 scheme = "static"
 from = ["u_regs.cfg_port_hash_mask", "u_regs.cfg_port_pace_en", "u_regs.cfg_port_rate50"]
 to = ["u_port*.cfg_*"]
-reason = "partition configuration, written only while no traffic flows; the rate bit enters each partition's MAC clock mux through that mux's own synchronizers"
+reason = "partition configuration, written only while no traffic flows; each partition synchronizes every bit in its MAC clocks, the rate bit inside its MAC clock mux"
 
 [[crossing]]
 scheme = "static"

@@ -156,9 +156,10 @@ from = ["cfg_pace_en"]
 reason = "pacing enable, synchronized in the MAC root"
 
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["cfg_hash_mask"]
-reason = "signature field masks are written only while no traffic flows and feed the hash directly"
+stages = 2
+reason = "signature field masks, written only while no traffic flows, each bit into a two-stage synchronizer of the MAC root ahead of the hash"
 
 [[crossing]]
 scheme = "reset"
