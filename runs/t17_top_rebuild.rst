@@ -104,7 +104,9 @@ taken out beforehand:
      - open on their rows (104,860 cells; 24 of 30 mutants)
    * - antenna, frozen, rebuilt
      - not applicable
-SIGNOFF_REST
+
+Clocks, sdc, constrained, exceptions, routing, macros, levels, goals,
+faults and record were still running when this was written.
 
 Every slew violation is a load of net31946: 99 loads within 17 x 13 um,
 driven by place31947 (BUFx10_ASAP7_75t_L). In the boundary stage's second

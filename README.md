@@ -17,7 +17,8 @@ is hardened once and placed four times.
 **Status: the partition is signed off; the top is not.** The partition
 `rsync_port` passes the whole sign-off (SIGNOFF PASS, run P11: layout of
 the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
-rate100, rate50 and shift at every corner. Its hand-off views carry the
+rate100, rate50 and shift at every corner, on the RTL before the hash
+mask synchronizer of run P12. Its hand-off views carry the
 extracted wires (0d90333) and, since 0281720, check arcs raised by the
 partition's derates.
 
@@ -40,7 +41,9 @@ gives, so far:
   which the boundary stage read at 291 ps and left; now on the pending
   list (`signoff/pending`) with that cause;
 - not applicable: antenna (no rules in the kit), frozen, rebuilt.
-REMAINING_GROUPS
+- still running when this was written: clocks, sdc, constrained,
+  exceptions, routing, macros, levels, goals, faults and record.
+
 The SLVT share is 7.3% of 125,350 cells (`make check-vt-top`).
 
 What T17 still misses is in flat timing (`build/checks/flat_t17`): the
@@ -48,8 +51,8 @@ configuration crossing reads -233.4 ps at SS and a path inside u_port2
 from a core-side to a MAC-side register -21.7 ps of shift hold, while the
 MAC tready setup miss of T16 is gone. Both causes are mended in the flow
 and RTL but not yet in a signed-off layout:
-- **Configuration crossing** (run P12, branch p12 at 7d96728; see the
-  open items): `cfg_hash_mask` now enters a two-stage synchronizer in the
+- **Configuration crossing** (run P12, merged at 7d27c1d; see the open
+  items): `cfg_hash_mask` now enters a two-stage synchronizer in the
   partition, so the crossing ends at the partition's input instead of
   running through the hash trees (up to 727 ps of the partition's 833).
 - **Scan branch** (a07d497): the partitions' `scan_clk` branch is built
@@ -158,10 +161,14 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   sign-off's reading is not explained (`runs/t17_top_rebuild.rst`).
 - The RTL change of run P12 (configuration mask synchronizer, the first
   RTL change since the freeze, for the flat timing report above) is on
-  branch p12 and not yet on this branch: P12_STATE. The top rebuilt on it
-  (run T19) had started synthesis at landing.
-- The clocks group: CLOCKS_STATE. On T14 (`build/signoff/t14_clocks2`)
-  18 of 27 items passed: 26 hclk fabric clock leaves were over 60 ps at TT
+  this branch since 7d27c1d. On it the bench and coverage checks pass at
+  both levels and the partition's mutant check catches 30 of 30 (control
+  18 of 20). The partition was rebuilt from synthesis through its final
+  stage and views (`make final-port views-final-port`); its complete
+  sign-off run had not reported at landing, and the top rebuilt on it
+  (run T19) was in placement.
+- The clocks group: its run on T17 had not reported at landing. On T14
+  (`build/signoff/t14_clocks2`) 18 of 27 items passed: 26 hclk fabric clock leaves were over 60 ps at TT
   (74.2 ps, leaves alone on the tree repair's max_length buffers, which the
   routed ECO now repeats, e9174b1), and in rate50 and shift the clk_core
   registers are the clock generator's 16 alone, whose mean sits 133.3 ps
@@ -218,15 +225,17 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 The RTL was frozen at 869743d. Since then an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit.
 Both levels have been routed to GDS and through sign-off on that RTL: the
-partition completely (P11), the top in one complete run on T17. One
-change has been made since, for the flat timing report: the partition's
-hash mask enters a synchronizer (ca352b3, run P12), so that the
-configuration crossing ends at the partition's input. The outlines follow from the starting utilizations:
+partition completely (P11), the top on T17 in one complete run whose last
+groups were still running at landing. One change has been made since,
+for the flat timing report: the partition's hash mask enters a
+synchronizer (ca352b3, run P12), so that the configuration crossing ends
+at the partition's input. The outlines follow from the starting
+utilizations:
 
 | level | synthesized standard cells | starting utilization | die (width x height) | die area |
 |---|---|---|---|---|
 | rsync_port | 2,618.7 um2 (P11) | 58% of the core | 102.176 x 52.168 um | 5,330.3 um2 |
-| rsync | 14,380.1 um2, with 19,994.1 um2 of SRAM and 4 x 3,161.7 um2 of partition in the Liberty views (T10) | 52.97% of the core less the keep-out (core 450.738 x 244.620 um) | 452.898 x 246.780 um | 111,766 um2 |
+| rsync | 15,780.6 um2 (T17 synthesis, word names kept), with 20,412.8 um2 of SRAM and 21,321.3 um2 of partitions in their LEF outlines | 52.97% of the core less the keep-out (core 450.738 x 245.160 um) | 452.898 x 247.320 um | 112,011 um2 |
 
 The SRAMs' LEF outlines cover 20,412.8 um2 and the four partitions
 21,321.3 um2 of the top's core.
