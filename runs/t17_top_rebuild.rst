@@ -113,9 +113,12 @@ driven by place31947 (BUFx10_ASAP7_75t_L). In the boundary stage's second
 session the flow read 291.1 ps at that net and undid a step to BUFx12
 that gained less than 10 ps; the third session's split step, which takes
 buffers of 16 loads or more with a load over 256 ps, did not list it. The
-56 ps between the flow's extracted slew and sign-off's on this net is not
-explained yet; T16's sign-off found no slew violation. The rows stand in
-``signoff/pending``.
+flow's own extraction of the final layout (``6_final.spef``, one slow
+corner session) reads 346.95 ps at ``_163761_/A`` and 44 violators, as
+sign-off does, so the flow and sign-off agree: the net's slew rose in the
+reroutes after it was last measured, and the boundary stage checks no
+slew after its last reroute. T16's sign-off found no slew violation. The
+rows stand in ``signoff/pending``.
 
 Flat timing
 -----------

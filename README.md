@@ -157,8 +157,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   of the routed levels.
 - Electrical on T17: 44 pins over the 320 ps slew limit at SS (347.0
   ps; 50 pins and 360.0 ps at FF), all on one net of 99 loads behind a
-  BUFx10 that the boundary stage read at 291 ps and left. The gap to
-  sign-off's reading is not explained (`runs/t17_top_rebuild.rst`).
+  BUFx10 that the boundary stage read at 291 ps and left. The flow's own
+  extraction of the final layout reads 347 ps there, as sign-off does:
+  the slew rose in the last reroutes, after which the boundary stage
+  checks no slew (`runs/t17_top_rebuild.rst`).
 - The RTL change of run P12 (configuration mask synchronizer, the first
   RTL change since the freeze, for the flat timing report above) is on
   this branch since 7d27c1d. On it the bench and coverage checks pass at
