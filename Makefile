@@ -362,6 +362,11 @@ BOUNDARY_LINES := ECO_LINES=scan
 # 301.5 ps in the second session and 352.1 ps after its reroute). It lists
 # no hold: its pins step mends only what its own chains cost.
 BOUNDARY_THIRD := PATCH_ONE_LOAD_MARGIN=20
+# A fourth session repeats the third on the third's wires, since its reroute
+# can again leave a net slower than it was measured (run T17: net31946, 99
+# loads, read 291.1 ps in the second session, was not over 256 ps before the
+# third session's reroute, and came out at 347.0 ps, by the flow's own
+# extraction as by sign-off's).
 top_boundary_measure = $(call top_eco,rate100,$(1),measure,$(TOP_FINAL)/5_5_patched.odb,5_6_measure.odb,,boundary_lines)
 top_boundary_list = $(call top_eco,$(1),fast,$(2),$(3),5_6_boundary_list$(4).odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)$(4) $(BOUNDARY_LINES) $(5),boundary_lines)
 top_boundary_lists = $(call top_boundary_list,rate100,$(1),$(2),$(3)) && \
@@ -373,13 +378,14 @@ boundary-top: patch-top views-final-port
 	  -i "$(call stamp,rsync,patch) $(call stamp,rsync_port,views_final) $(TOP_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl \
 	      constraints/rsync.sdc constraints/rsync_port_mac_latency.tcl constraints/rsync_rate100.sdc constraints/rsync_rate50.sdc constraints/rsync_shift_repair.sdc" \
 	  -o $(TOP_FINAL)/5_route.odb -o $(TOP_FINAL)/5_route.sdc \
-	  -- "rm -rf $(BOUNDARY_DIR) $(BOUNDARY_DIR)_second $(BOUNDARY_DIR)_third $(TOP_FINAL)/boundary_lines && \
+	  -- "rm -rf $(BOUNDARY_DIR) $(BOUNDARY_DIR)_second $(BOUNDARY_DIR)_third $(BOUNDARY_DIR)_fourth $(TOP_FINAL)/boundary_lines && \
 	      $(call top_boundary_measure,slow) && $(call top_boundary_measure,typical) && $(call top_boundary_measure,fast) && \
 	      $(call top_boundary_lists,unhold lines list,$(TOP_FINAL)/5_5_patched.odb,) && \
 	      $(call top_eco,rate100,,incremental unhold lines design drivers setup pins patch_route,$(TOP_FINAL)/5_5_patched.odb,5_6_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR) $(BOUNDARY_LINES),boundary_lines) && \
 	      $(call top_boundary_lists,list,$(TOP_FINAL)/5_6_boundary.odb,_second) && \
 	      $(call top_eco,rate100,,incremental design drivers repeaters setup pins patch_route,$(TOP_FINAL)/5_6_boundary.odb,5_7_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_second) && \
-	      $(call top_eco,rate100,,incremental split repeaters pins patch_route,$(TOP_FINAL)/5_7_boundary.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_third $(BOUNDARY_THIRD)) && \
+	      $(call top_eco,rate100,,incremental split repeaters pins patch_route,$(TOP_FINAL)/5_7_boundary.odb,5_8_boundary.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_third $(BOUNDARY_THIRD)) && \
+	      $(call top_eco,rate100,,incremental split repeaters pins patch_route,$(TOP_FINAL)/5_8_boundary.odb,5_route.odb,PATCH_DIR=$(CURDIR)/$(BOUNDARY_DIR)_fourth $(BOUNDARY_THIRD)) && \
 	      cp $(TOP_FINAL)/5_5_patched.sdc $(TOP_FINAL)/5_route.sdc"
 
 # Fill, the final database and the GDS of the top, with each partition's
