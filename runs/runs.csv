@@ -85,3 +85,4 @@ T15,rsync,869743d,boundary stage again: views with input slew limit and scan_in 
 T16,rsync,869743d,boundary stage with the scan line at the shift arrival and a split and repeater session,rate100,9.3,0.0,0.6,0,0,,122091,t16_top_scanline.rst,,
 T17,rsync,869743d,final layout of the top rebuilt from synthesis with word names (sign-off slack; global route -2.6 ps),rate100,12.2,0.0,1.5,0,0,,125350,t17_top_rebuild.rst,,
 T18,rsync,869743d,detailed route of the top rebuilt with the SRAM band inside the core and the scan branch matched to clk_core (timing at global route),rate100,-14.5,-541.7,8.0,0,0,,125107,t18_top_band_scan.rst,,
+P12,rsync_port,ca352b3,routed with ECO and extracted (sign-off),rate100,7.0,0.0,5.2,0,0,3177.4,19389,p12_partition_cfg_sync.rst,,

@@ -166,9 +166,14 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   this branch since 7d27c1d. On it the bench and coverage checks pass at
   both levels and the partition's mutant check catches 30 of 30 (control
   18 of 20). The partition was rebuilt from synthesis through its final
-  stage and views (`make final-port views-final-port`); its complete
-  sign-off run had not reported at landing, and the top rebuilt on it
-  (run T19) was in placement.
+  stage and views (`make final-port views-final-port`), and its complete
+  sign-off (`build/signoff/p12`, `runs/p12_partition_cfg_sync.rst`)
+  passes every check but `record`: the excepted endpoints fell from 1,626
+  to 1,266 with the mask's bound now ending at the synchronizer, and the
+  run was not repeated with `--record`, so `runs/signoff.csv` still holds
+  P11's figures (setup +7.0 ps, hold +5.2 ps, 19,389 cells, 5.70 mW). The
+  top rebuilt on it (run T19) was in detailed routing at the end of the
+  session.
 - The clocks group: its run on T17 had not reported at landing. On T14
   (`build/signoff/t14_clocks2`) 18 of 27 items passed: 26 hclk fabric clock leaves were over 60 ps at TT
   (74.2 ps, leaves alone on the tree repair's max_length buffers, which the
