@@ -104,9 +104,17 @@ taken out beforehand:
      - open on their rows (104,860 cells; 24 of 30 mutants)
    * - antenna, frozen, rebuilt
      - not applicable
+   * - sdc, constrained, exceptions, macros, routing
+     - pass
+   * - clocks
+     - fail, 14 of 27: the nine pending rows, clock slew at TT 113.1 ps
+       (16 pins, ``u_regs.cfg_port_rate50[3]/CLK``), port skew in
+       rate100 92.8 ps at SS (``u_ingress.capture_user[61]``, 5 of 647)
+   * - levels, goals, record
+     - fail: the partition's run was not in this build folder, line rate
+       98.9% against 100%, no top row in ``runs/signoff.csv``
 
-Clocks, sdc, constrained, exceptions, routing, macros, levels, goals,
-faults and record were still running when this was written.
+The verdict is SIGNOFF FAIL (16,581 s).
 
 Every slew violation is a load of net31946: 99 loads within 17 x 13 um,
 driven by place31947 (BUFx10_ASAP7_75t_L). In the boundary stage's second

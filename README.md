@@ -27,7 +27,7 @@ The top `rsync` was rebuilt from synthesis stage by stage (run T17,
 that keeps the RTL's word names, views with derated check arcs and the
 boundary stage of T16. Its complete sign-off run (`signoff run
 signoff/rsync.toml -j 6`, `build/signoff/t17`, configuration of 44d83f7)
-gives, so far:
+gives:
 - pass: lock, design, bench (25 of 25), coverage, gatesim (24 of 24),
   equiv, **rtl** (7 of 7: the final netlist matches the RTL, which failed
   on T14 and T16), structure, crossings, placement, grid, power and IR
@@ -41,8 +41,17 @@ gives, so far:
   which the boundary stage read at 291 ps and left; now on the pending
   list (`signoff/pending`) with that cause;
 - not applicable: antenna (no rules in the kit), frozen, rebuilt.
-- still running when this was written: clocks, sdc, constrained,
-  exceptions, routing, macros, levels, goals, faults and record.
+- also pass: sdc, constrained, exceptions, macros, routing; power
+  143.5 mW in the workload at TT (an estimate);
+- fail: clocks, 14 of 27 items: besides the nine pending rows, clock
+  slew at TT is 113.1 ps at `u_regs.cfg_port_rate50[3]/CLK` (16 pins
+  over 60 ps), and port skew in rate100 is 92.8 ps at SS on
+  `u_ingress.capture_user[61]` against 41.7 ps (5 of 647 port
+  registers; 92.8 ps against 83.3 in rate50 on clk_core_div2), both new
+  since T14;
+- fail: levels (the partition's own sign-off run was not in this build
+  folder), goals (line rate 98.9% against 100%), record (no top row in
+  `runs/signoff.csv` yet); verdict SIGNOFF FAIL.
 
 The SLVT share is 7.3% of 125,350 cells (`make check-vt-top`).
 
@@ -174,7 +183,7 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   P11's figures (setup +7.0 ps, hold +5.2 ps, 19,389 cells, 5.70 mW). The
   top rebuilt on it (run T19) was in detailed routing at the end of the
   session.
-- The clocks group: its run on T17 had not reported at landing. On T14
+- The clocks group fails on T17 as listed above. On T14
   (`build/signoff/t14_clocks2`) 18 of 27 items passed: 26 hclk fabric clock leaves were over 60 ps at TT
   (74.2 ps, leaves alone on the tree repair's max_length buffers, which the
   routed ECO now repeats, e9174b1), and in rate50 and shift the clk_core
