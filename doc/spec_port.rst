@@ -418,7 +418,10 @@ register loads with the valid flag and is cleared with it, so every keep bit
 is a register output and all keep bits are zero on idle cycles. When
 the core side asks for a flush, a frame that has started is ended with the
 next word: data zero, keep all ones, ``tlast`` and ``tuser`` high. A word
-already presented is not changed.
+already presented is not changed. The request is held in a register until
+the output register takes the ending word, so a MAC that holds ``tready``
+low through the whole flush still receives it next, and the next frame
+starts a frame of its own.
 
 Frame events
 ~~~~~~~~~~~~
@@ -454,7 +457,8 @@ reset leaves it known. A MAC reset alone never moves it, because the core side
 is then still reporting the frames sent before it. The core side follows the
 count without raising ``txq_sent`` during its own flush and for 15 cycles
 after it, long enough for a clear made while the MAC side still saw the
-request. A frame waiting in the output register across a core reset and
+request. ``txq_ready`` stays low until those 15 cycles have passed, so
+every frame taken after a core reset is reported. A frame waiting in the output register across a core reset and
 taken later is reported as sent, although the core reset cleared the frames
 held.
 
@@ -486,7 +490,7 @@ before the handshake signal that releases it.
        ``mac_rx_tready`` low during the flush, receive entries made during the
        flush dropped
      - ``desc_valid`` and ``txq_ready`` low, pointers cleared on the
-       acknowledge
+       acknowledge, ``txq_ready`` low for 15 cycles after the flush
 
 The receive side keeps an in-packet flag that a MAC reset alone does not
 clear. If a frame was being received when the MAC reset came, its remaining
@@ -507,7 +511,8 @@ asserted together.
        4 MAC + 6 core (20.2 ns)
    * - rst_core_n alone
      - 6 core + 6 MAC, 25.4 ns
-     - MAC side after 1 core + 5 MAC, 14.5 ns
+     - MAC side after 1 core + 5 MAC, 14.5 ns; ``txq_ready`` after
+       17 core, 28.3 ns
 
 We count an N-stage synchronizer as N + 1 cycles of its clock (up to one
 cycle of phase, N - 1 further stages and one cycle for a first stage that

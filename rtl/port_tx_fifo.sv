@@ -222,8 +222,10 @@ module port_tx_fifo #(
   assign space_now = distance(commit_pointer, read_seen) < POINTER_W'(DEPTH);
   assign space_next = distance(advance(commit_pointer), read_seen) < POINTER_W'(DEPTH);
 
+  // After the port's own flush, txq_ready stays low until settle has reached
+  // 15, so that every frame taken is reported by txq_sent.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || core_flush) begin
+    if (!core_reset_n || core_flush || settle != 4'd15) begin
       txq_ready <= 1'b0;
     end
     else begin

@@ -34,6 +34,7 @@ module port_tx_pace (
 
   logic sending;
   logic output_free;
+  logic abort_held;
   logic abort;
   logic start;
   logic load;
@@ -76,11 +77,23 @@ module port_tx_pace (
   // FRAME START AND WORDS
   // A frame starts only with its last word readable or enough words to
   // cover the credit loop, so tvalid stays high to tlast.
+  // A core reset asks for the abort word only while its flush lasts, and the
+  // MAC can hold tready low through all of it, so the request is held until
+  // the output register takes the abort word.
   assign output_free = !mac_tx_tvalid || mac_tx_tready;
-  assign abort = sending && core_down;
+  assign abort = sending && (core_down || abort_held);
   assign start = !sending && !mac_flush && head_valid && start_ready && due;
   assign pop = output_free && !abort && !mac_flush && head_valid && (sending || start);
   assign load = output_free && (abort || pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_held <= 1'b0;
+    end
+    else begin
+      abort_held <= abort && !output_free;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
