@@ -26,7 +26,7 @@ PORT_VIEWS := $(BUILD)/rsync_port/views
 .PHONY: all liberty synth-port floorplan-port gplace-port place-port views-port \
         cts-port grt-port route-port eco-port final-port route-top eco-top patch-top boundary-top final-top views-final-port port-mac-latency check-clocks-port check-vt-port check-vt-top \
         top-views synth-top floorplan-top gplace-top place-top cts-top grt-top check-clocks-top \
-        ci ci-bench-port ci-bench-top ci-layout ci-flow ci-flow-top check-floorplan model bench signoff clean-flow
+        ci ci-bench-port ci-bench-top ci-layout ci-flow ci-flow-top check-floorplan check-xcheck model bench signoff clean-flow
 
 all: place-top
 
@@ -468,12 +468,23 @@ model:
 bench:
 	tests/bench/run.sh
 
-# Both levels are built to GDS, the partition with its hand-off views and
-# own checks.
-signoff: final-port views-final-port check-clocks-port check-vt-port final-top
-	signoff run signoff/rsync_port.toml
-	$(MAKE) check-scan-port
-	signoff run signoff/rsync.toml
+# Both levels are built to GDS, the partition with its hand-off views, and
+# signed off. Every own check then runs, whatever the verdicts, and the target
+# fails when a sign-off run or any own check fails.
+OWN_CHECKS := check-scan-port check-scan-faults check-scan-top check-flat-timing check-ir check-ir-faults \
+  check-clocks-port check-clocks-top check-vt-port check-vt-top check-xcheck
+
+check-xcheck:
+	tests/xcheck/run.sh
+
+signoff: final-port views-final-port final-top
+	failed=""; \
+	signoff run signoff/rsync_port.toml || failed="$$failed rsync_port"; \
+	signoff run signoff/rsync.toml || failed="$$failed rsync"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean-flow:
 	rm -rf $(BUILD)

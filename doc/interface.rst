@@ -24,11 +24,13 @@ Clocks and resets
    * - clk_mac100_N / clk_mac100
      - top / partition
      - 1.28 ns
-     - per MAC, asynchronous to every other clock
+     - per MAC, asynchronous to every other clock. Both MAC clocks of a port
+       must run, whatever the rate, from before the port's reset ends
    * - clk_mac50_N / clk_mac50
      - top / partition
      - 2.56 ns
-     - per MAC, asynchronous
+     - per MAC, asynchronous. Both MAC clocks of a port must run, whatever
+       the rate, from before the port's reset ends
    * - hclk
      - top
      - 4.0 ns
@@ -65,6 +67,9 @@ What a reset of one domain alone does:
   is dropped from its release queue, its cells are freed, and the queue starts
   again at the next packet. A frame being received is discarded through its
   ``tlast`` after the reset ends, so its payload is never parsed as a header.
+  When ``rst_macN_n`` and ``rst_core_n`` are low together, the receive side
+  forgets a frame in progress, and the MAC must start a new frame after the
+  reset.
 - ``rst_hclk_n`` clears the AHB-Lite slave and the counter crossings. The
   configuration registers, the rate bit among them, keep their values.
 - The configuration registers are reset only when ``rst_hclk_n`` and
@@ -327,7 +332,8 @@ Packets are released to their egress port's queue and leave in release order.
    arrive together. Either order releases the packet exactly once.
 8. CLEAR.TABLES invalidates every returned record and every flow-state word.
    Software uses it before a capture is replayed again, after the last return
-   of the previous pass.
+   of the previous pass. A return that meets a clear releases what waits for
+   it; whether its record survives the clear is free.
 
 Bank and set of a signature: bank = sig[0], set = sig[8:1]. Flow-state bank =
 flow[1:0], row = flow[9:2].
@@ -450,7 +456,8 @@ Registers
 
 AHB-Lite, 32-bit words, little endian. Only word accesses are defined. Byte and
 halfword writes are ignored, and every read returns the whole word. Addresses
-not listed read zero and ignore writes. Every response is OKAY. A read of a
+not listed read zero and ignore writes. Bits outside a register's fields read
+zero, and writes to them are ignored. Every response is OKAY. A read of a
 counter may add wait states while the value crosses from the core domain.
 
 .. list-table::
