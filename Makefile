@@ -438,6 +438,7 @@ check-floorplan: place-port place-top
 	$(call run_script,rsync,scripts/check_floorplan.tcl,check_floorplan) CHECK_DB=3_place.odb
 
 # CI: the bench and coverage checks and the four-state check of both levels,
+# the partition's unit benches,
 # the partition through global placement with its flow, floorplan and early
 # sign-off checks, and the top's early sign-off checks on its CI placement.
 # The top's mutant check stays out (31 min on three threads). The three
@@ -448,6 +449,7 @@ ci:
 
 ci-bench-port:
 	signoff run signoff/rsync_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_port_bench
+	tests/unit/run_port.sh
 
 ci-bench-top:
 	signoff run signoff/rsync.toml --only lock,design,bench,coverage --out build/signoff/ci_top_bench

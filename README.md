@@ -267,7 +267,7 @@ command, which is the project's sign-off: only SIGNOFF PASS is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: both levels through global placement with their flow checks, sign-off lock, design, bench and coverage at both levels and mutants at the partition, the four-state check, the floorplan checks, early sign-off at both levels |
+| `make ci` | the CI checks: both levels through global placement with their flow checks, sign-off lock, design, bench and coverage at both levels and mutants at the partition, the partition's unit benches (`tests/unit/run_port.sh`), the four-state check, the floorplan checks, early sign-off at both levels |
 | `make check-scan-port`, `make check-scan-top`, `make check-flat-timing`, `make check-ir` | the own checks of `doc/checks.rst` |
 | `make place-port`, `make place-top` | the flow through placement of each level |
 | `make cts-port`, `make grt-port`, `make route-port`, `make eco-port`, `make final-port`, `make views-final-port` | the partition's clock trees, global and detailed routing, the ECO on the routed database, final stage and hand-off views |
@@ -277,7 +277,7 @@ command, which is the project's sign-off: only SIGNOFF PASS is signed off.
 | `tests/xcheck/run.sh` | the four-state check of both levels in Icarus |
 | `make model` | the two Murphi models (about 12 minutes) |
 | `make bench` | the top-level bench with Verilator |
-| `make signoff` | the whole sign-off of both levels |
+| `make signoff` | both levels built to GDS, both sign-off runs, then every own check (scan at both levels with its fault cases, flat timing, IR sum with its fault cases, clocks and SLVT share at both levels, the four-state check); it fails when a sign-off run or any own check fails |
 
 The test command that CI runs is `make ci` (`.ci/run`).
 
