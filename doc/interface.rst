@@ -69,7 +69,12 @@ What a reset of one domain alone does:
   ``tlast`` after the reset ends, so its payload is never parsed as a header.
   When ``rst_macN_n`` and ``rst_core_n`` are low together, the receive side
   forgets a frame in progress, and the MAC must start a new frame after the
-  reset.
+  reset. A MAC reset also clears the port's descriptor FIFO. A frame whose
+  header word (the word that holds the last byte of the signature's field
+  vector, at most the sixth) was taken less than 7 ns before ``rst_macN_n``
+  falls (3.5 ns in rate100) may give no return, and so may a frame whose
+  descriptor still waits behind others when the reset reaches the core side,
+  at most 18.6 ns after it falls (9.3 ns in rate100).
 - ``rst_hclk_n`` clears the AHB-Lite slave and the counter crossings. The
   configuration registers, the rate bit among them, keep their values.
 - The configuration registers are reset only when ``rst_hclk_n`` and
@@ -324,8 +329,13 @@ Packets are released to their egress port's queue and leave in release order.
    precedence: a waiting insert into a full set replaces the set's oldest
    returned record. With four waiting entries, or with an overflow entry
    already waiting for the same predecessor, the packet takes one of 16
-   overflow entries. With all 16 in use the source is stalled (src_tready low)
-   until one frees. A returned record for a set with four waiting entries is
+   overflow entries. With all 16 in use the packet waits until one frees, and
+   so does every packet with a predecessor taken after it, even one that its
+   flow word would release at once. Packets without a predecessor pass the
+   waiting intakes and are released at once. src_tready falls once the intake
+   queues are full, at most 10 packets with a predecessor after the waiting
+   one. A shortage of buffer cells or of egress queue room can lower it
+   earlier. A returned record for a set with four waiting entries is
    dropped and counted in RET_DROPPED.
 7. An intake and a return that name the same (S, P) are ordered by the cycle in
    which each reaches the signature's table bank: the return wins when both

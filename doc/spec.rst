@@ -318,11 +318,16 @@ writes one word a cycle, so the first word leaves DEPTH - 7 core cycles later
 than it could. The transmit FIFO depth therefore costs latency as well as
 area. At the planned depth of 12 the margin is 2.6 ns at 100G and 5.3 ns at
 50G, and at depth 13 it is 1.8 ns and 3.6 ns. A minimum-size successor (four
-words) starts at its last word, three core cycles after its first.
+words) starts at its last word, three core cycles after its first, so it
+leaves DEPTH - 10 cycles earlier than the budget counts. A successor of seven
+words (97 bytes) or more waits for the whole start level, as the budget
+counts.
 
 The top-level testbench measures the latency (``latency_100g_ns`` and
 ``latency_50g_ns``) as the worst of at least 64 trials with random clock
-phases, on both egress ports of the pair.
+phases, on both egress ports of the pair, with minimum-size successors. Its
+figure therefore covers short successors, and the budget's 28.19 ns and
+56.37 ns at depth 13 stand for longer ones.
 
 Transmit credit loop
 ====================

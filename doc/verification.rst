@@ -163,7 +163,11 @@ every wire busy reads exactly 100.0, and one that leaves gaps reads less.
 The figure is rounded down to one decimal.
 
 Latency runs one trial at a time on each pair, the two pairs 45 ns apart. A
-successor waits in the table with its egress port idle. The predecessor's
+successor of 60 bytes (four words) waits in the table with its egress port
+idle. Since a frame starts at its last word or at DEPTH - 6 readable words,
+the run measures short successors only. A successor of seven words or more
+starts three core cycles later, which the specification's latency budget
+counts (28.19 ns and 56.37 ns at depth 13). The predecessor's
 frame then arrives at port A, and the latency is from the rising edge that
 takes its header word to the rising edge that takes the successor's first
 word at port B, B being A or its pair. Before every trial the clocks of both
@@ -200,8 +204,8 @@ Runs
      - R3, S5
    * - latency
      - ``+test=latency``
-     - 64 trials in rate100 and 64 in rate50, long predecessors included.
-       Prints ``latency_100g_ns`` and ``latency_50g_ns``. Fails if a long
+     - 64 trials in rate100 and 64 in rate50, long predecessors included,
+       60-byte successors. Prints ``latency_100g_ns`` and ``latency_50g_ns``. Fails if a long
        predecessor adds more than 10 ns (20 ns at 50G).
      - R11
    * - rate_switch

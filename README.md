@@ -109,8 +109,8 @@ rest on the SRAMs' typical-only views are estimates.
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | line rate, four ports of 60-byte frames | 100.0% | 98.9% | bench `+test=workload`, P11 sign-off | open |
-| latency at 100G | 30 ns | 24.4 ns | bench `+test=latency`, P11 sign-off | met on RTL |
-| latency at 50G | 60 ns | 48.7 ns | bench `+test=latency`, P11 sign-off | met on RTL |
+| latency at 100G | 30 ns | 24.4 ns measured with 60-byte successors; 28.19 ns in the specification's budget for successors of seven words or more | bench `+test=latency`, P11 sign-off; latency budget (`doc/spec.rst`) | met on RTL |
+| latency at 50G | 60 ns | 48.7 ns measured with 60-byte successors; 56.37 ns in the budget for successors of seven words or more | bench `+test=latency`, P11 sign-off; latency budget | met on RTL |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, ca66055; P11 sign-off (18 of 18 items) | met |
 | coverage, lines and branches | 90% | top 99.6% and 99.0%; partition 100% and 100% | signoff `--only coverage`, ca66055; P11 sign-off | met |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 24 and 18 on the bench of c8d4853 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
