@@ -105,6 +105,11 @@ if build port_reset_tb port_reset_tb tests/unit/port_bench_pkg.sv tests/unit/por
   run port_reset_tb +seed=2 +rate50=1
 fi
 
+if build port_flush_tb port_flush_tb tests/unit/port_flush_tb.sv "${rtl[@]}"; then
+  run port_flush_tb +seed=1
+  run port_flush_tb +seed=2 +rate50=1
+fi
+
 # FOUR-STATE CHECK
 if iverilog -g2012 -o "$out/port_xcheck_tb.vvp" -y tb/models -s port_xcheck_tb tests/unit/port_xcheck_tb.sv "${rtl[@]}" \
      > "$out/port_xcheck_tb.build.log" 2>&1; then
