@@ -132,7 +132,9 @@ Checks that run all the time
 - Frames are whole: a frame that starts anywhere but at a packet's first byte
   matches no packet and fails (headless or merged frames).
 - An aborted frame (``tuser`` on the last word) is accepted only right after
-  a core reset, and its words must be the start of a packet caught by it.
+  a core reset, or in the cycle after the MAC takes a word that it held with
+  ``tready`` low through the reset, and its words must be the start of a
+  packet caught by it.
   Every IPv4 packet of a port has the same first 16 bytes, so the model
   matches such a frame, and a frame cut by a MAC reset, to a packet flushed by
   an earlier core reset only when no packet of the current reset or epoch has
@@ -217,8 +219,14 @@ Runs
        traffic. A MAC reset at every word of a ten-word frame, and inside a
        received frame whose tail would give the signatures of waiting packets
        if parsed. rst_core_n at words 0 to 5 of a frame leaving a MAC while a
-       source packet is cut, and in traffic. A core reset and then a MAC
-       reset inside one received frame, which is held between the two, and
+       source packet is cut, and in traffic. rst_core_n while the MAC holds
+       ``tready`` low with a word of a 1,500-byte frame presented after its first
+       160 bytes, raised
+       100 ns after the reset and inside it: the held word stays as it was,
+       the abort word follows it in the next cycle, and the next packet,
+       released while ``tready`` is low, leaves as a frame of its own. A core
+       reset and then a MAC reset inside one received frame, which is held
+       between the two, and
        a MAC reset after returns that CLEAR.TABLES has forgotten, whose
        successors must keep waiting. Source and MAC accesses stand in the
        first cycle after each reset.
@@ -253,9 +261,14 @@ Runs
        pair holds line rate, and 60 successors of one predecessor that stall
        the source until the return. Then a return that lands as its
        successors time out (6 of them, and 60 with the overflow full), after
-       which later successors must find its record and leave at once. Last,
+       which later successors must find its record and leave at once. Then
        an intake that stalls as the release of the entry it waits for leaves
-       (30 trials, below).
+       (30 trials, below). Last, with RET_LIFE 5 us, a packet whose flow word
+       names its predecessor 1.4 us after a return wrote it, while its set
+       holds four waiting entries and every overflow entry is in use, alone
+       and behind an older packet of another flow waiting on that predecessor
+       in an overflow entry: released at once after the older packet, RELEASED
+       up by one or two, OVF_STALLS unchanged.
      - R1
    * - flows
      - ``+test=flows``

@@ -615,8 +615,10 @@ package rsync_model;
       end
       set_index = set_of(packet.key);
       held = !from_stall && needs_overflow(packet, set_index) && overflow_busy(bank_min);
+      if (sure || maybe) release_older(packet, bank_min, bank_max, sure);
+
+      // Evidence releases at once and takes no overflow entry, so it never stalls
       if (sure) begin
-        if (held) count_ovf_max++;
         packet.may_once = 1;
         packet.state = PK_RELEASED;
         packet.release_min = bank_min;
@@ -678,6 +680,31 @@ package rsync_model;
       end
       waiting_list.push_back(packet);
       note($sformatf("wait %s%s", packet.describe(), maybe ? " (record may be live)" : ""));
+    endfunction
+
+    // Evidence for a key first releases the older packets waiting on it, in
+    // intake order. Evidence that may be live lets them leave at once.
+    function void release_older(model_packet packet, realtime bank_min, realtime bank_max, bit sure);
+      model_packet older[$];
+      foreach (waiting_list[index]) begin
+        if (waiting_list[index].key == packet.key && waiting_list[index].intake_order < packet.intake_order) begin
+          older.push_back(waiting_list[index]);
+        end
+      end
+      foreach (older[index]) begin
+        model_packet other;
+        other = older[index];
+        other.may_once = 1;
+        if (!sure) continue;
+        remove_waiting(other);
+        remove_entry_of(other);
+        other.state = PK_RELEASED;
+        if (other.timeout_min <= bank_max) other.may_timeout = 1;
+        other.release_min = (other.timeout_min < bank_min) ? other.timeout_min : bank_min;
+        other.release_max = bank_max + d_release;
+        check_droppable(other);
+        note($sformatf("release by evidence of a younger packet %s", other.describe()));
+      end
     endfunction
 
     function void insert_waiting(model_packet packet, int set_index, bit to_overflow, realtime now);

@@ -424,6 +424,10 @@ module rsync_tb;
   int          tx_frames_seen [4] = '{default: 0};
   bit          trace_words = 0;
   int          tx_aborts_seen [4] = '{default: 0};
+  bit          tx_hold [4] = '{default: 0};             // tready held low by a test
+  bit          held_through_reset [4] = '{default: 0};  // a word presented across a core reset
+  bit          abort_next [4] = '{default: 0};          // the word after the held one must abort
+  int          abort_checked [4] = '{default: 0};
   realtime     delivered_at [int];
 
   // line-rate measurement, frame counts since rate_base
@@ -559,7 +563,7 @@ module rsync_tb;
       // an aborted frame: the words before this one are the evidence
       void'(scoreboard.deliver(port, tx_bytes[port], tx_first[port], rise, 1));
       tx_aborts_seen[port]++;
-      if ($realtime > core_reset_start + 200.0 && !core_reset_active) begin
+      if ($realtime > core_reset_start + 200.0 && !core_reset_active && !held_through_reset[port]) begin
         scoreboard.fail($sformatf("port %0d: frame aborted with tuser outside a core reset", port));
       end
       tx_in_frame[port] = 0;
@@ -578,7 +582,7 @@ module rsync_tb;
   endfunction
 
   function automatic bit tx_ready_next(int port, real period);
-    if (mac_reset_active[port]) return 0;
+    if (mac_reset_active[port] || tx_hold[port]) return 0;
     case (tx_policy[port])
       READY_LINE: begin
         if (tx_in_frame[port]) return 1;
@@ -591,9 +595,14 @@ module rsync_tb;
 
   function automatic void tx_step(int port, realtime rise, real period);
     bit flush_window;
-    flush_window = core_reset_active || ($realtime < core_reset_start + 400.0);
+    bit check_abort;
+    // A word held across a core reset stays as it was, and the frame ends
+    // with the abort word in the cycle after the MAC takes it.
+    flush_window = (core_reset_active || ($realtime < core_reset_start + 400.0)) && !held_through_reset[port];
+    check_abort = 0;
     if (monitors_on && !mac_reset_active[port]) begin
       if (tx_valid_seen[port] && mac_tx_tready[port]) begin
+        check_abort = abort_next[port] && !tx_user_seen[port];
         tx_word(port, rise);
       end else if (tx_valid_seen[port]) begin
         if (!flush_window && (!mac_tx_tvalid[port] || mac_tx_tdata[port] != tx_data_seen[port] ||
@@ -614,6 +623,16 @@ module rsync_tb;
     tx_keep_seen[port] = mac_tx_tkeep[port];
     tx_last_seen[port] = mac_tx_tlast[port];
     tx_user_seen[port] = mac_tx_tuser[port];
+    if (check_abort) begin
+      abort_next[port] = 0;
+      abort_checked[port]++;
+      if (!mac_tx_tvalid[port] || mac_tx_tdata[port] != 0 || mac_tx_tkeep[port] != 16'hFFFF || !mac_tx_tlast[port] ||
+          !mac_tx_tuser[port]) begin
+        scoreboard.fail($sformatf("port %0d: after the word held across the core reset, valid %0d data %032h keep %04h last %0d user %0d, not the abort word",
+                                  port, mac_tx_tvalid[port], mac_tx_tdata[port], mac_tx_tkeep[port],
+                                  mac_tx_tlast[port], mac_tx_tuser[port]));
+      end
+    end
     mac_tx_tready[port] = tx_ready_next(port, period);
   endfunction
 
@@ -1779,6 +1798,57 @@ module rsync_tb;
     wait_released_out();
   endtask
 
+  // The MAC holds tready low with a word of a long frame presented, through a
+  // whole core reset, and raises it ready_delay after the reset ends (a
+  // negative delay raises it inside the reset). The next packet of the port
+  // is released while tready is still low and must leave as its own frame.
+  task automatic core_reset_held(int port, real ready_delay);
+    source_item long_frame;
+    source_item next;
+    realtime start;
+    int aborts;
+    int checked;
+    long_frame = free_packet(port, 1500);
+    send(long_frame);
+    start = $realtime;
+    while (!(tx_in_frame[port] && tx_bytes[port].size() >= 160) && $realtime < start + 4000.0) wait_mac_fall(port);
+    tx_hold[port] = 1;
+    repeat (2) wait_mac_fall(port);
+    if (!mac_tx_tvalid[port] || !tx_in_frame[port]) begin
+      scoreboard.fail($sformatf("port %0d: no word presented when tready fell", port));
+    end
+    held_through_reset[port] = 1;
+    abort_next[port] = 1;
+    aborts = tx_aborts_seen[port];
+    checked = abort_checked[port];
+    #(30.0);
+    if (ready_delay < 0.0) begin
+      fork
+        pulse_core_reset();
+        begin
+          #(RESET_NS + ready_delay);
+          tx_hold[port] = 0;
+        end
+      join
+    end else begin
+      pulse_core_reset();
+    end
+    next = free_packet(port, 200);
+    send(next);
+    if (ready_delay >= 0.0) begin
+      #(ready_delay);
+      tx_hold[port] = 0;
+    end
+    wait_delivered(next, 2000.0);
+    held_through_reset[port] = 0;
+    if (abort_checked[port] != checked + 1 || tx_aborts_seen[port] != aborts + 1 || !long_frame.packet.aborted) begin
+      scoreboard.fail($sformatf("port %0d: frame held across the core reset not ended by one abort word (%0d checked, %0d aborted)",
+                                port, abort_checked[port] - checked, tx_aborts_seen[port] - aborts));
+    end
+    abort_next[port] = 0;
+    wait_released_out();
+  endtask
+
   task automatic test_reset_alone();
     bit [31:0] ignored;
     watchdog_ns = 150000.0;
@@ -1813,6 +1883,12 @@ module rsync_tb;
     wait_quiet();
     check_config("after rst_core_n");
     check_counters("core resets");
+
+    // core reset while the MAC holds tready low, raised after it and inside it
+    core_reset_held(2, 100.0);
+    core_reset_held(1, -64.0);
+    wait_quiet();
+    check_counters("core resets under a held tready");
 
     // a core reset then a MAC reset in a received frame, and a MAC reset after
     // cleared returns, on port 0, whose tails give signatures not yet used
@@ -2348,7 +2424,81 @@ module rsync_tb;
 
     // an intake that stalls as the release of its overflow entry leaves
     stall_sweep();
+
+    // a flow word releases its intake at once with every overflow entry in use
+    set_ret_life(5);
+    flow_word_full_overflow(900, 0);
+    flow_word_full_overflow(930, 1);
     check_counters("sets");
+  endtask
+
+  // FLOW WORD WITH THE OVERFLOW FULL
+  // The return of S releases the first packet of the flow and writes S into
+  // its flow word. Four waiting entries then push the record of S out of its
+  // set and sixteen more take every overflow entry, one of them an older
+  // packet of another flow naming S when older_waiting is set. A packet of
+  // the flow naming S, 1.4 us after the word was written, must leave at once
+  // behind that older packet, with no overflow stall.
+  task automatic flow_word_full_overflow(int flow, bit older_waiting);
+    rx_item named;
+    rx_item fillers [$];
+    source_item first;
+    source_item waiting [$];
+    source_item older;
+    source_item next;
+    bit [8:0] set_bits;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
+    bit [31:0] released_before;
+    bit [31:0] released_after;
+    set_bits = 9'($urandom());
+    named = make_return(1, set_bits);
+    first = successor(0, named, 1, flow);
+    send(first);
+    wait_taken(first);
+    #(100.0);
+    send_rx(1, named);
+    wait_delivered(first, 2000.0);
+
+    older = null;
+    for (int index = 0; index < 20; index++) begin
+      if (older_waiting && index == 10) begin
+        older = successor(0, named, 1, flow + 1);
+        send(older);
+      end else begin
+        fillers.push_back(make_return(1, set_bits));
+        waiting.push_back(successor(0, fillers[fillers.size() - 1], 1, flow + 2 + index));
+        send(waiting[waiting.size() - 1]);
+      end
+    end
+    wait_taken(waiting[waiting.size() - 1]);
+    #(100.0);
+    reg_read(REG_OVF_STALLS, stalls_before);
+    reg_read(REG_RELEASED, released_before);
+
+    if ($realtime < named.t_header + 1400.0) #(named.t_header + 1400.0 - $realtime);
+    next = successor(0, named, 1, flow);
+    send(next);
+    wait_delivered(next, 1000.0);
+    #(100.0);
+    reg_read(REG_OVF_STALLS, stalls_after);
+    reg_read(REG_RELEASED, released_after);
+    if (stalls_after != stalls_before) begin
+      scoreboard.fail($sformatf("flow %0d: intake with a live flow word stalled for an overflow entry (OVF_STALLS %0d to %0d)",
+                                flow, stalls_before, stalls_after));
+    end
+    if (released_after - released_before != (older_waiting ? 2 : 1)) begin
+      scoreboard.fail($sformatf("flow %0d: RELEASED rose by %0d, expected %0d", flow, released_after - released_before,
+                                older_waiting ? 2 : 1));
+    end
+    if (older != null) begin
+      if (older.packet.state != PK_DELIVERED || !delivered_at.exists(older.packet.id) ||
+          !delivered_at.exists(next.packet.id) || delivered_at[older.packet.id] > delivered_at[next.packet.id]) begin
+        scoreboard.fail($sformatf("flow %0d: older packet waiting on the same predecessor not sent first", flow));
+      end
+    end
+    foreach (fillers[index]) send_rx(1, fillers[index]);
+    wait_quiet();
   endtask
 
   // STALL AGAINST THE RELEASE THAT FREES ITS ENTRY
