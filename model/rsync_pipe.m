@@ -26,6 +26,7 @@ const
   NOTICE_BYPASS : true;
   EXPIRING_MATCHES : true;  -- an overflow entry marked by the scan still waits on its key
   STALL_SEES_FREED : true;  -- an entry freed in the cycle of a stall wakes the head
+  STALL_SEES_FLOW : true;   -- flow evidence judged in C exempts an intake from the stall
 
 -- TYPES
 type
@@ -894,7 +895,8 @@ begin
   -- DECIDE
   -- Cancelled when the batch is still busy after this cycle, or for an
   -- intake that is squashed or finds no overflow entry. The stall is judged
-  -- before the flow evidence.
+  -- from the flow evidence of C but not from a record in the set, which
+  -- never stands beside an overflow entry of its key.
   if d_stage.valid then
     view := BankView(WAY_BYPASS);
     after := view;
@@ -906,7 +908,13 @@ begin
       if !squash & p != taken then
         error "intake reached the table out of intake order";
       end;
-      stall := ToSpill(view, packet[p].key, EXPIRING_MATCHES) & !FreeSpill();
+      stall := (!STALL_SEES_FLOW | !d_stage.flow_hit)
+               & ToSpill(view, packet[p].key, EXPIRING_MATCHES) & !FreeSpill();
+      if stall & !squash
+         & (LiveRecord(reference, packet[p].key)
+            | FlowNames(reference, packet[p].flow, packet[p].key)) then
+        error "intake with evidence stalled";
+      end;
       if !stall & FreeSpill() then
         s_insert := LowestFreeSpill();
       end;
@@ -936,7 +944,9 @@ begin
         undefine return_in.key;
       case IntakeOp:
         if ToSpill(reference, packet[p].key, true)
-           & !(exists r : Spill do reference.spill[r].kind = Free end) then
+           & !(exists r : Spill do reference.spill[r].kind = Free end)
+           & !LiveRecord(reference, packet[p].key)
+           & !FlowNames(reference, packet[p].flow, packet[p].key) then
           error "missed stall";
         end;
         TakeIntake(after, p, packet[p].key, packet[p].flow, d_stage.flow_hit, s_insert,

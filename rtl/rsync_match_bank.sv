@@ -712,9 +712,11 @@ module rsync_match_bank #(
   // COMMIT
   // The commit is kept an early signal: an operation is cancelled when its
   // bank's batch is still busy after this cycle, whether or not it turns out
-  // to release, and the overflow stall is decided before the flow-state
-  // check. The issue guards make both cancels rare.
-  assign stall = is_intake && to_overflow && !overflow_room;
+  // to release. The overflow stall takes the registered flow-state evidence
+  // but not a record match, which needs the bypass. A live record of the key
+  // never meets a stall, because a set with a record has room and a lookup
+  // that leaves the record takes every overflow entry of its key.
+  assign stall = is_intake && !d_flow_hit && to_overflow && !overflow_room;
   assign cancel = !batch_free || (is_intake && (intake_squash || stall));
   assign commit = d_valid && !cancel;
 
