@@ -265,11 +265,13 @@ set_max_delay 833 -ignore_clock_latency -to $partition_async
 set_false_path -hold -to $partition_async
 
 # CLOCK CROSSINGS
-# Registers, counters and the rate bit cross between hclk and the core by
-# synchronizers and handshakes.
+# The rate bit crosses between hclk and the core by synchronizers, and
+# counter reads, CLEAR.TABLES and the TIMEOUT and RET_LIFE words by
+# four-phase handshakes. The words of a handshake are held while its
+# request crosses, so one bound serves them and the request alike.
 if {$mode ne "shift"} {
   foreach {from to} {hclk clk_core clk_core hclk hclk clk_core_div2 clk_core_div2 hclk} {
-    # Handshake and synchronizer crossings between hclk and the core: bound the wire to the first stage
+    # Handshake and synchronizer crossings between hclk and the core: bound the wire to the first stage and the held words alike
     set_max_delay 833 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     # Handshake and synchronizer crossings between hclk and the core: no hold relation
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]

@@ -120,9 +120,9 @@ module rsync
   logic [3:0]      cfg_port_rate50;
   logic [3:0]      cfg_port_pace_en;
   logic [3:0][3:0] cfg_port_hash_mask;
-  logic [9:0]      cfg_timeout_us;
-  logic [9:0]      cfg_ret_life_us;
   logic            rate50_core;
+  logic [9:0]      timeout_us_core;
+  logic [9:0]      ret_life_us_core;
   logic            clear_tables;
   logic            clear_busy;
 
@@ -396,8 +396,8 @@ module rsync
     .flow_time_low        (flow_time_low),
     .flow_dead_high       (flow_dead_high),
     .flow_dead_wrap       (flow_dead_wrap),
-    .cfg_timeout_us       (cfg_timeout_us),
-    .cfg_ret_life_us      (cfg_ret_life_us),
+    .cfg_timeout_us       (timeout_us_core),
+    .cfg_ret_life_us      (ret_life_us_core),
     .cfg_rate50           (rate50_core),
     .clear_tables         (clear_tables),
     .clear_busy           (clear_busy),
@@ -491,14 +491,14 @@ module rsync
     .ahb_hrdata           (ahb_hrdata),
     .ahb_hresp            (ahb_hresp),
     .cfg_rate50           (cfg_rate50),
-    .cfg_timeout_us       (cfg_timeout_us),
-    .cfg_ret_life_us      (cfg_ret_life_us),
     .cfg_port_rate50      (cfg_port_rate50),
     .cfg_port_pace_en     (cfg_port_pace_en),
     .cfg_port_hash_mask   (cfg_port_hash_mask),
     .clk                  (clk),
     .rst_n                (rst_n),
     .rate50_core          (rate50_core),
+    .timeout_us_core      (timeout_us_core),
+    .ret_life_us_core     (ret_life_us_core),
     .clear_tables         (clear_tables),
     .clear_busy           (clear_busy),
     .event_rx_frame       (event_rx_frame),

@@ -18,8 +18,6 @@ module rsync_regs (
 
   // CONFIGURATION, QUASI-STATIC
   output logic            cfg_rate50,
-  output logic [9:0]      cfg_timeout_us,
-  output logic [9:0]      cfg_ret_life_us,
   output logic [3:0]      cfg_port_rate50,      // one copy a partition
   output logic [3:0]      cfg_port_pace_en,     // one copy a partition
   output logic [3:0][3:0] cfg_port_hash_mask,
@@ -28,6 +26,8 @@ module rsync_regs (
   input  logic            clk,
   input  logic            rst_n,
   output logic            rate50_core,
+  output logic [9:0]      timeout_us_core,
+  output logic [9:0]      ret_life_us_core,
   output logic            clear_tables,
   input  logic            clear_busy,
   input  logic [3:0]      event_rx_frame,
@@ -53,6 +53,8 @@ module rsync_regs (
 
   logic        config_reset;
   logic        rate50_written;
+  logic [9:0]  cfg_timeout_us;
+  logic [9:0]  cfg_ret_life_us;
   logic [3:0]  rate_hold;
   logic        pace_en;
   logic [3:0][3:0] hash_mask;
@@ -77,9 +79,14 @@ module rsync_regs (
   logic        clear_acknowledge;
   logic        clear_done;
   logic        rate50_status;
+  logic        limit_request;
+  logic        limit_acknowledge;
+  logic [9:0]  limit_timeout_us;    // held while limit_request is high
+  logic [9:0]  limit_ret_life_us;
   logic [31:0] register_value;
   logic        core_read_acknowledge;
   logic        core_clear_acknowledge;
+  logic        core_limit_acknowledge;
 
   // Configuration survives a reset of either domain alone
   assign config_reset = !hclk_rst_n && !core_rst_hclk_n;
@@ -225,6 +232,34 @@ module rsync_regs (
     end
   end
 
+  // TIMEOUT AND RET_LIFE TO THE CORE
+  // The core takes both words whole through a four-phase handshake that
+  // runs without pause, so a write reaches the core within two rounds and
+  // a reset of either side alone is followed by a fresh copy. The held
+  // words load only while request and acknowledge are both low.
+  always_ff @(posedge hclk) begin
+    if (!hclk_rst_n) begin
+      limit_request <= 1'b0;
+    end else if (!limit_request && !limit_acknowledge) begin
+      limit_request <= 1'b1;
+    end else if (limit_request && limit_acknowledge) begin
+      limit_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!limit_request && !limit_acknowledge) begin
+      limit_timeout_us <= cfg_timeout_us;
+      limit_ret_life_us <= cfg_ret_life_us;
+    end
+  end
+
+  rsync_sync #(.WIDTH(1), .STAGES(2)) u_limit_sync (
+    .clk (hclk),
+    .d   (core_limit_acknowledge),
+    .q   (limit_acknowledge)
+  );
+
   // TABLE CLEAR
   // A write while a clear runs starts one more clear after it.
   assign clear_done = clear_request && clear_acknowledge;
@@ -297,6 +332,12 @@ module rsync_regs (
     .read_value           (read_value),
     .clear_request        (clear_request),
     .clear_acknowledge    (core_clear_acknowledge),
+    .limit_request        (limit_request),
+    .limit_timeout_us     (limit_timeout_us),
+    .limit_ret_life_us    (limit_ret_life_us),
+    .limit_acknowledge    (core_limit_acknowledge),
+    .timeout_us           (timeout_us_core),
+    .ret_life_us          (ret_life_us_core),
     .clear_tables         (clear_tables),
     .clear_busy           (clear_busy),
     .cfg_rate50           (cfg_rate50),

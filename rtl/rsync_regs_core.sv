@@ -27,6 +27,14 @@ module rsync_regs_core (
   output logic        clear_tables,
   input  logic        clear_busy,
 
+  // TIMEOUT AND RET_LIFE, FOUR-PHASE HANDSHAKE FROM HCLK
+  input  logic        limit_request,     // asynchronous
+  input  logic [9:0]  limit_timeout_us,  // stable while limit_request is high
+  input  logic [9:0]  limit_ret_life_us,
+  output logic        limit_acknowledge,
+  output logic [9:0]  timeout_us,
+  output logic [9:0]  ret_life_us,
+
   // RATE AS SEEN AT THE CORE ROOT
   input  logic        cfg_rate50,        // asynchronous
   output logic        rate50
@@ -40,6 +48,7 @@ module rsync_regs_core (
   logic [COUNTERS-1:0][31:0] counter;
   logic        read_seen;
   logic        clear_seen;
+  logic        limit_seen;
   logic [1:0]  clear_state;
 
   localparam logic [1:0] CLEAR_IDLE = 2'd0;
@@ -137,6 +146,29 @@ module rsync_regs_core (
           end
         end
       endcase
+    end
+  end
+
+  // TIMEOUT AND RET_LIFE
+  // A core reset alone returns both to their register reset values until
+  // the next round of the handshake, while the tables are empty.
+  rsync_sync #(.WIDTH(1), .STAGES(2)) u_limit_sync (
+    .clk (clk),
+    .d   (limit_request),
+    .q   (limit_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_acknowledge <= 1'b0;
+      timeout_us <= 10'd100;
+      ret_life_us <= 10'd100;
+    end else begin
+      limit_acknowledge <= limit_seen;
+      if (limit_seen && !limit_acknowledge) begin
+        timeout_us <= limit_timeout_us;
+        ret_life_us <= limit_ret_life_us;
+      end
     end
   end
 

@@ -66,30 +66,32 @@ reason = "the widest writable field is ten bits (TIMEOUT and RET_LIFE), so write
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_rate50", "u_regs.u_core.u_rate_sync.q", "u_regs.read_request", "u_regs.clear_request",
-        "u_regs.u_core.read_acknowledge", "u_regs.u_core.clear_acknowledge"]
-reason = "rate bit into the core root mux, the source phase and the core, each in its own synchronizer, its state back to STATUS, and the four-phase handshakes of counter reads and table clears between hclk and the core"
+        "u_regs.limit_request", "u_regs.u_core.read_acknowledge", "u_regs.u_core.clear_acknowledge",
+        "u_regs.u_core.limit_acknowledge"]
+reason = "rate bit into the core root mux, the source phase and the core, each in its own synchronizer, its state back to STATUS, and the four-phase handshakes of counter reads, table clears and the TIMEOUT and RET_LIFE words between hclk and the core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.read_index", "u_regs.u_core.read_value"]
-reason = "counter index and value, held while the read handshake that samples them is open"
+from = ["u_regs.read_index", "u_regs.u_core.read_value", "u_regs.limit_timeout_us", "u_regs.limit_ret_life_us"]
+reason = "counter index and value, held while the read handshake that samples them is open, and the TIMEOUT and RET_LIFE words, loaded in hclk only while request and acknowledge are both low and taken by the core in the cycle in which its synchronized request first shows high"
 
 [[crossing]]
 scheme = "static"
-from = ["u_regs.cfg_timeout_us", "u_regs.cfg_ret_life_us"]
-reason = "timeout and lifetime registers change only while no traffic flows, and are converted to ticks in the core directly"
+from = ["u_regs.cfg_port_hash_mask", "u_regs.cfg_port_rate50"]
+to = ["u_port*.cfg_hash_mask", "u_port*.cfg_rate50"]
+reason = "hash masks and rate bit of each partition, which software changes only while no traffic flows (interface, Modes and Signature); each partition takes every bit into a synchronizer of its MAC clocks, the rate bit inside its MAC clock mux, which the partition's own sign-off checks"
 
 [[crossing]]
-scheme = "static"
-from = ["u_regs.cfg_port_hash_mask", "u_regs.cfg_port_pace_en", "u_regs.cfg_port_rate50"]
-to = ["u_port*.cfg_*"]
-reason = "partition configuration, written only while no traffic flows; each partition synchronizes every bit in its MAC clocks, the rate bit inside its MAC clock mux"
+scheme = "other"
+from = ["u_regs.cfg_port_pace_en"]
+to = ["u_port*.cfg_pace_en"]
+reason = "pacing enable, one bit a partition that software may change at any time; it ends at the partition pin, behind which a two-stage synchronizer of the MAC clock takes it, which the partition's own sign-off checks"
 
 [[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_port*.scan_in"]
-reason = "scan_in is idle outside shift, and the partitions' chains take it only with scan_en high"
+reason = "scan_in reaches the partitions only at the scan inputs of their scan flops, which take it only with scan_en high, in shift, where it is timed to scan_clk; in the rate modes scan_en is held low and no register samples it"
 
 [[crossing]]
 scheme = "other"
