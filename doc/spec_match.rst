@@ -63,6 +63,9 @@ Time base
 ---------
 
 Stamps count ticks of 1/24 us: 50 core cycles in rate100 and 25 in rate50.
+The limits come from the core's copies of TIMEOUT and RET_LIFE, which the
+registers refresh by a handshake (Top-level datapath, section Counters and
+registers).
 The 15-bit stamp wraps after 32,768 ticks (1,365 us). Ages are taken modulo
 2^15. Each decision is a cyclic range compare of the stamp against a boundary
 registered each cycle in ``rsync_match_time``, so no subtraction follows an
@@ -187,8 +190,9 @@ and scrubs are issued only while their bank's batch holds at most one release.
 
 The commit of D is an early signal. An operation is cancelled when its bank's
 batch is still busy after this cycle, whether or not it would release, and the
-overflow stall is decided from the flags and the overflow entries, before the
-flow-state check. Whether the batch is free comes from occupancy registers
+overflow stall is decided from the flags, the overflow entries and the
+flow-state evidence, which is a register of C. A record of the key in the set
+would need the bypass, and it is not needed (Stall and replay). Whether the batch is free comes from occupancy registers
 kept beside the batch (empty, exactly one release, and whether that one writes
 a flow word), updated from each load and emit, so no population count of the
 batch lies ahead of the commit. Only w_valid, w_write, the release flags of a
@@ -377,13 +381,19 @@ An operation is cancelled in D, with no effect on any state, when:
 - its bank's batch still holds releases after this cycle,
 - it is an intake that is not the oldest of its ring, or that is younger
   than the other ring's head waiting for an overflow entry (squashed),
-- it is an intake whose set holds four waiting entries, or whose key already
-  waits in an overflow entry, and no overflow entry is free.
+- it is an intake without flow-state evidence whose set holds four waiting
+  entries, or whose key already waits in an overflow entry, and no overflow
+  entry is free.
 
-The last case pulses event_overflow_stall once for the packet. It is decided
-before the flow-state check, so such an intake stalls even when its flow word
-would have released it at once. It is released at once when it resumes, if
-the word is still live then.
+The last case pulses event_overflow_stall once for the packet. An intake with
+evidence takes no overflow entry, so it never stalls. Its flow word releases
+it at once, after the waiting packets of its key, also while every overflow
+entry is in use. A live record of the key is not checked for the stall,
+because it never meets one. A set that holds a record is not full of waiting
+entries, and no overflow entry waits on a key with a live record: the lookup
+that leaves the record takes every overflow entry of its key, and an intake
+that finds the record does not wait. The pipeline model checks both
+(Model checking of the hold and release rules).
 
 A cancelled return or intake keeps its place in its queue and is issued again
 as a whole. An intake cancelled for want of an overflow entry is not issued

@@ -397,13 +397,12 @@ reading below.
   and from its last beat for the latest.
 - The source may take a few more packets after an intake operation stalls,
   but it must stop.
-- An intake whose set holds four waiting entries, or whose key waits in an
-  overflow entry, may stall while every overflow entry is in use even when a
-  record or flow word releases it at once, since the table decides the
-  stall first (Expected-packet table and flow state, Stall and replay). An
-  entry that a return frees may still be in use for an intake that reaches
-  the table within the return and release allowances after that return.
-  OVF_STALLS may count either.
+- An intake that a record or flow word releases at once takes no overflow
+  entry, so it neither stalls nor counts in OVF_STALLS while every overflow
+  entry is in use, and it counts in RELEASED. An entry that a return frees
+  may still be in use for an intake without such evidence that reaches the
+  table within the return and release allowances after that return, and
+  OVF_STALLS may count that intake or not.
 - An entry whose packet has passed TIMEOUT since its first beat may already
   be free, since the design may release it at any time up to TIMEOUT + 2 us.
   An intake counts as surely stalled only while no waiting entry of its set
