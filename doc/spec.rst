@@ -461,6 +461,15 @@ Every crossing is bounded by a ``set_max_delay`` of at most 0.833 ns, one core
 period, so that the bits of a Gray-coded pointer arrive within one cycle of
 each other.
 
+Between hclk and the core the rate bit crosses through synchronizers.
+Counter reads, CLEAR.TABLES and the TIMEOUT and RET_LIFE words cross through
+four-phase handshakes whose words are held while the request crosses
+(Top-level datapath, section Counters and registers). The partitions'
+configuration crosses into each partition's MAC clock through a
+synchronizer for every bit. That holds the pacing enable, which is one bit a
+partition, and the hash masks and the rate bit, which software changes only
+while no traffic flows.
+
 MAC budgets at the top
 ----------------------
 
@@ -710,7 +719,8 @@ works as follows:
        The receive input keeps its in-packet flag and discards through
        ``tlast``.
    * - rst_hclk_n
-     - AHB-Lite slave, hclk halves of the counter crossings
+     - AHB-Lite slave, hclk halves of the counter and configuration
+       handshakes
      - configuration registers, the rate bit among them, which are reset only
        together with rst_core_n
 

@@ -357,6 +357,20 @@ handshake, and its acknowledge waits for ``clear_busy`` of the match to fall.
 A write to CLEAR while a clear runs starts one more clear after it, and
 STATUS.CLEAR busy stays high until both are done.
 
+TIMEOUT and RET_LIFE reach the core by a third four-phase handshake, which
+runs without pause. The hclk side copies both registers into holding
+registers (``limit_timeout_us``, ``limit_ret_life_us``) only while its
+request and the synchronized acknowledge are both low, and raises the
+request at the same edge. The core loads its own copies in the cycle in
+which the synchronized request first shows high, and ``rsync_match_time``
+derives its limits and age boundaries from those copies. A written value
+therefore reaches the core whole, at worst at the end of the round after the
+one that was under way. ``scripts/latency_budget.py`` counts 58.7 ns for
+that in rate50, against the interface's 64 ns. A reset of the core alone
+returns the core copies to 100 us until the first round after it, a few
+core cycles after the reset ends, while the tables are empty and the ports
+are still closed for the flow-state sweep.
+
 Counter events are registered once and added to 32-bit counters in the core
 domain. RX_FRAMES and RX_BAD count the partitions' status entries, which
 ``rsync.sv`` routes to the counters while match descriptors go to the match's
@@ -371,7 +385,10 @@ copies pass along the partition row from port 0 to port 3, so that synthesis
 cannot merge them. A partition therefore changes rate up to 4 hclk cycles
 after the core root. A CTRL.RATE50 change reaches the clock muxes only once
 the previous change is 16 hclk cycles old, so that every mux select is held
-longer than the slower input's eight cycles.
+longer than the slower input's eight cycles. Each partition takes every
+bit of its copies into a synchronizer of its MAC clock. Single bits need no
+more, and the hash mask and the rate bit change only while no traffic flows,
+so a frame never sees a mix of two masks.
 
 Clocks and resets
 -----------------
@@ -406,10 +423,12 @@ for its scan mux, so that hclk has one clock root like the core.
      - clears
    * - ``rst_core_n``
      - raw clk_core, then the core root and each partition's clk_core
-     - core pipeline, buffer state, release queues, counters
+     - core pipeline, buffer state, release queues, counters, core copies
+       of TIMEOUT and RET_LIFE
    * - ``rst_hclk_n``
      - hclk root
-     - AHB-Lite slave, hclk side of the counter and clear handshakes
+     - AHB-Lite slave, hclk side of the counter, clear and TIMEOUT and
+       RET_LIFE handshakes
    * - both together
      - hclk root (``rst_core_n`` synchronized there too)
      - configuration registers, the rate bit among them
