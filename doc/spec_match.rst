@@ -192,10 +192,11 @@ The commit of D is an early signal. An operation is cancelled when its bank's
 batch is still busy after this cycle, whether or not it would release, and the
 overflow stall is decided from the flags, the overflow entries and the
 flow-state evidence, which is a register of C. A record of the key in the set
-would need the bypass, and it is not needed (Stall and replay). Whether the batch is free comes from occupancy registers
-kept beside the batch (empty, exactly one release, and whether that one writes
-a flow word), updated from each load and emit, so no population count of the
-batch lies ahead of the commit. Only w_valid, w_write, the release flags of a
+would need the bypass, and it is not needed (Stall and replay). Whether the
+batch is free comes from occupancy registers kept beside the batch (empty,
+exactly one release, and whether that one writes a flow word), updated from
+each load and emit, so no population count of the batch lies ahead of the
+commit. Only w_valid, w_write, the release flags of a
 batch and the overflow states take the commit. The rest of W, the batch fields
 and the fields of a free overflow entry load whenever they may be used.
 

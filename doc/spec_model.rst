@@ -32,7 +32,8 @@ pipeline model follows the RTL as it stands, apart from the details listed
 under Pipeline model. Two of the switches, ``EXPIRING_MATCHES`` and
 ``STALL_SEES_FREED``, were false in the RTL of 716193e, and the model found
 the faults that they stand for (C14 and C15 below). The RTL takes the first
-fix in 1c0337f and the second in 9dc283c. ``run.sh`` keeps the RTL's earlier
+fix in 1c0337f and the second in 9dc283c. A third, ``STALL_SEES_FLOW``, was
+false in the RTL up to 63fcdc4 (C16). ``run.sh`` keeps the RTL's earlier
 behaviour as counterexamples, as it does for the earlier designs.
 
 Sizes
@@ -257,7 +258,8 @@ Checks, after every cycle:
   carries its key and flow.
 - Each commit releases the same packets, in the same order and of the same
   kind (hit or not), as the reference operation. An intake that commits must
-  not stall in the reference.
+  not stall in the reference, and an intake that stalls must find neither a
+  live record nor a flow word of its key in the reference.
 - At the release port, the checks of the message model: never twice, intake
   order, the packet's own key and flow.
 - Intakes reach the table in intake order.
@@ -302,9 +304,12 @@ state in full.
   of a key older than its overflow entries.
 - D8. An intake decides whether it stalls and whether it goes to an overflow
   entry from the set as it was before its own timeouts are released. It then
-  takes a free way or one whose entry times out in this intake. A stalled
-  intake changes nothing, so its timeouts wait for the next operation or
-  scrub that commits on the set.
+  takes a free way or one whose entry times out in this intake. Only an
+  intake without evidence stalls, as rule 6 gives overflow entries to
+  waiting packets alone. The stall takes the flow evidence judged in C. A
+  live record of the key never meets a stall, as the invariant that no
+  packet waits on a live record shows. A stalled intake changes nothing, so
+  its timeouts wait for the next operation or scrub that commits on the set.
 - D9. CLEAR is atomic in the message model. The chapter makes it so by waiting
   for empty pipelines and holding intake and returns while ``clear_busy`` is
   high. Software issues CLEAR after the last return of the previous pass.
@@ -455,10 +460,12 @@ keys K0 to K2 and flows F0 and F1.
        stalled: every packet leaves by its timeout.
    * - C12
      - ``LOOKUP_GUARDS_INTAKE``: bank releases differ from the rules
-     - p1 (K1) waits in the single way and p2 (K0, F0) in the overflow entry.
-       A return of K0 finds no room for its record and releases p2 as a hit.
-       p3 (K0, F0) is issued while the lookup is in D, before the hit is in
-       the batch. Its C comes before the hit's notice, and it waits.
+     - p0 (K1) waits in the single way and p1 (K0, F0) in the overflow entry.
+       A return of K0 finds no room for its record and releases p1 as a hit.
+       p2 (K0, F0) is issued while the lookup is in D, before the hit is in
+       the batch. Its C comes before the hit's notice, so it finds no
+       evidence and stalls for the overflow entry that p1 still holds, where
+       the rules release it at once.
      - None. An intake is not issued while a lookup of its set is in C or D.
      - A return and, in the next two cycles, a successor in the hit's flow,
        in a set with no room for the record: released at once.
@@ -505,18 +512,35 @@ keys K0 to K2 and flows F0 and F1.
      - Every overflow entry in use, the last release timed to leave while
        the next intake of a full set is in D: the intake commits within a few
        cycles.
+   * - C16
+     - ``STALL_SEES_FLOW``: bank releases differ from the rules
+     - A return of K1 leaves a record in the single way, and p0 (K0, F0)
+       takes its place. A return of K0 releases p0 as a hit, and the release
+       writes K0 into F0. The kept record dies, p1 (K1, F0) takes the way and
+       p2 (K1, F0) the overflow entry. p3 (K0, F0) finds F0 naming K0 but
+       stalls, since the set holds only a waiting entry and the overflow
+       entry is in use.
+     - Rule 2 ahead of rule 6: an intake with evidence takes no overflow
+       entry. The RTL up to 63fcdc4 decided the stall before the flow-state
+       check. The RTL from cc4b16b on takes the registered flow evidence
+       into the stall.
+     - Set full of waiting entries and every overflow entry in use, then a
+       successor whose flow word names its returned predecessor: released
+       at once and counted in RELEASED, not in OVF_STALLS.
 
-C4, C5, C10, C11, C14 and C15 were found by these models. C1 to C3 are the
-second review's cases S1 and S2 of the design review, which the models
-reproduce. C6 to C9, C12 and C13 show that each bypass, guard and cancel of
-the chapter is needed.
+C4, C5, C10, C11, C14 and C15 were found by these models. C16 was in the
+RTL up to 63fcdc4 and went unseen because the model then checked only that
+a committed intake would not stall in the reference, and not the converse.
+C1 to C3 are the second review's cases S1 and S2 of the design review, which
+the models reproduce. C6 to C9, C12 and C13 show that each bypass, guard and
+cancel of the chapter is needed.
 
 Results
 -------
 
-A run of ``model/run.sh`` with two threads. The model files are those of
-f0a1dd0, so the passing models reach the same state counts as there. Only
-the run times and the counterexamples' state counts differ from run to run.
+A run of ``model/run.sh`` with two threads on the model files of the
+current RTL. Only the run times and the counterexamples' state counts differ
+from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -530,34 +554,34 @@ the run times and the counterexamples' state counts differ from run to run.
      - pass
      - 2,015,176
      - 5,945,267
-     - 35 s
+     - 48 s
    * - pipe_ways
      - pass
      - 1,249,291
      - 4,369,363
-     - 125 s
+     - 175 s
    * - pipe_stall
      - pass
-     - 1,098,907
-     - 4,282,897
-     - 105 s
-   * - C1 to C9 and C12 to C15
+     - 1,100,227
+     - 4,287,192
+     - 100 s
+   * - C1 to C9 and C12 to C16
      - fail as expected
-     - 58 to 282,759
-     - 88 to 842,576
-     - 6 s or less each
+     - 58 to 349,057
+     - 88 to 1,202,117
+     - 8 s or less each
    * - C10 (pipe_ways size)
      - fails as expected
      - 1,375,267
      - 4,791,327
-     - 149 s
+     - 134 s
    * - C11 (one way, five packets)
      - fails as expected
      - 114,671
      - 341,261
-     - 11 s
+     - 10 s
 
-A whole run takes about twelve minutes. C10 and C11 fail a liveness check,
+A whole run takes about fourteen minutes. C10 and C11 fail a liveness check,
 which Rumur decides only after the whole state space. At the C11 size the
 model passes with only ``SCRUB_WHEN_DUE`` false and fails with only
 ``STALL_WAITS_FOR_ROOM`` false.

@@ -913,7 +913,7 @@ begin
       if stall & !squash
          & (LiveRecord(reference, packet[p].key)
             | FlowNames(reference, packet[p].flow, packet[p].key)) then
-        error "intake with evidence stalled";
+        error "bank releases differ from the rules";
       end;
       if !stall & FreeSpill() then
         s_insert := LowestFreeSpill();

@@ -125,7 +125,7 @@ if [ "${1:-}" != "--no-counterexamples" ]; then
     rsync_pipe.m $stall EXPIRING_MATCHES=false
   counterexample pipe_stall_misses_free "a stalled intake waits only while every overflow entry is in use" \
     rsync_pipe.m $stall STALL_SEES_FREED=false
-  counterexample pipe_stall_ignores_flow "intake with evidence stalled" \
+  counterexample pipe_stall_ignores_flow "bank releases differ from the rules" \
     rsync_pipe.m $stall STALL_SEES_FLOW=false
   rumur_flags="--pack-state off --scalarset-schedules off"
   counterexample pipe_squash_chain "liveness property" \
