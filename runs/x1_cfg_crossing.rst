@@ -62,6 +62,9 @@ At c3e01f9 (``x1_after``)::
    * - all crossings
      - 419
      - 291
+   * - cells synthesized
+     - 115,246
+     - 115,428
    * - verdict
      - FAIL
      - PASS
