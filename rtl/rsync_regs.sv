@@ -236,7 +236,9 @@ module rsync_regs (
   // The core takes both words whole through a four-phase handshake that
   // runs without pause, so a write reaches the core within two rounds and
   // a reset of either side alone is followed by a fresh copy. The held
-  // words load only while request and acknowledge are both low.
+  // words load only while request and acknowledge are both low, and not
+  // during a reset of hclk, which can cut a request short while the core
+  // is still taking the words.
   always_ff @(posedge hclk) begin
     if (!hclk_rst_n) begin
       limit_request <= 1'b0;
@@ -248,7 +250,7 @@ module rsync_regs (
   end
 
   always_ff @(posedge hclk) begin
-    if (!limit_request && !limit_acknowledge) begin
+    if (hclk_rst_n && !limit_request && !limit_acknowledge) begin
       limit_timeout_us <= cfg_timeout_us;
       limit_ret_life_us <= cfg_ret_life_us;
     end
