@@ -11,9 +11,10 @@ with the reason that they change only while no traffic flows, which the
 interface does not say.
 
 Both words now cross by a four-phase handshake that runs without pause
-(c3e01f9). The hclk side holds ``limit_timeout_us`` and
-``limit_ret_life_us`` while its request is open, and the core loads its own
-copies in the first cycle in which the synchronized request shows high. The
+(c3e01f9, 8f689b7). The hclk side holds ``limit_timeout_us`` and
+``limit_ret_life_us`` while its request is open and during its own reset,
+and the core loads its own copies in the first cycle in which the
+synchronized request shows high. The
 crossing entries name the request and acknowledge as synchroniser and the
 held words as qualified. The hclk and core clock pairs keep their 833 ps
 bound, which now also bounds the held words. ``scripts/latency_budget.py``
@@ -39,9 +40,10 @@ At 63fcdc4 (``x1_before``)::
             fail unlisted/rate100: 150 crossings with no [[crossing]] entry: u_regs.cfg_ret_life_us[6] (hclk) to u_match.u_time.dead_ticks[9] (clk_core), u_regs.cfg_timeout_us[6] (hclk) to u_match.u_time.timeout_ticks[9] (clk_core).
             fail unlisted/rate50: 150 crossings with no [[crossing]] entry: ...
 
-At c3e01f9 (``x1_after``)::
+At 8f689b7 (``x1_after_final``; c3e01f9 gave the same items in
+``x1_after``)::
 
-    PASS  crossings    11 of 11 items passed, 178 s
+    PASS  crossings    11 of 11 items passed, 228 s
             note: listed with a reason, and not verified: static/u_regs.cfg_port_hash_mask, other/u_regs.cfg_port_pace_en, static/scan_in, other/rst_mac0_n
 
 .. list-table::
@@ -49,7 +51,7 @@ At c3e01f9 (``x1_after``)::
 
    * - item
      - 63fcdc4, static entry removed
-     - c3e01f9
+     - 8f689b7
    * - unlisted, rate100 and rate50
      - 150 crossings each
      - 0
@@ -64,7 +66,7 @@ At c3e01f9 (``x1_after``)::
      - 291
    * - cells synthesized
      - 115,246
-     - 115,428
+     - 115,523
    * - verdict
      - FAIL
      - PASS
