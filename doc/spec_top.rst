@@ -361,7 +361,8 @@ TIMEOUT and RET_LIFE reach the core by a third four-phase handshake, which
 runs without pause. The hclk side copies both registers into holding
 registers (``limit_timeout_us``, ``limit_ret_life_us``) only while its
 request and the synchronized acknowledge are both low, and raises the
-request at the same edge. The core loads its own copies in the cycle in
+request at the same edge. It loads nothing during its own reset, which can
+cut a request short while the core is still taking the words. The core loads its own copies in the cycle in
 which the synchronized request first shows high, and ``rsync_match_time``
 derives its limits and age boundaries from those copies. A written value
 therefore reaches the core whole, at worst at the end of the round after the
