@@ -362,9 +362,10 @@ runs without pause. The hclk side copies both registers into holding
 registers (``limit_timeout_us``, ``limit_ret_life_us``) only while its
 request and the synchronized acknowledge are both low, and raises the
 request at the same edge. It loads nothing during its own reset, which can
-cut a request short while the core is still taking the words. The core loads its own copies in the cycle in
-which the synchronized request first shows high, and ``rsync_match_time``
-derives its limits and age boundaries from those copies. A written value
+cut a request short while the core is still taking the words. The core
+loads its own copies in the cycle in which the synchronized request first
+shows high, and ``rsync_match_time`` derives its limits and age boundaries
+from those copies. A written value
 therefore reaches the core whole, at worst at the end of the round after the
 one that was under way. ``scripts/latency_budget.py`` counts 58.7 ns for
 that in rate50, against the interface's 64 ns. A reset of the core alone
@@ -389,7 +390,7 @@ the previous change is 16 hclk cycles old, so that every mux select is held
 longer than the slower input's eight cycles. Each partition takes every
 bit of its copies into a synchronizer of its MAC clock. Single bits need no
 more, and the hash mask and the rate bit change only while no traffic flows,
-so a frame never sees a mix of two masks.
+so no frame depends on the order in which their bits arrive.
 
 Clocks and resets
 -----------------
