@@ -482,7 +482,7 @@ counter may add wait states while the value crosses from the core domain.
      - 100
      - [9:0] waiting-packet timeout in us, 1 to 1,023; a packet is released
        between TIMEOUT and TIMEOUT + 2 us after its intake. A new value
-       applies, within 64 ns of the write, to packets already waiting and to
+       applies, within 80 ns of the write, to packets already waiting and to
        records and flow-state words already written, counted from their own
        intake or return. A record or word that has died and been cleared
        stays gone.
@@ -491,7 +491,7 @@ counter may add wait states while the value crosses from the core domain.
      - RW
      - 100
      - [9:0] returned-record lifetime in us, 1 to 1,023, with the same
-       resolution. A new value applies, within 64 ns of the write, to
+       resolution. A new value applies, within 80 ns of the write, to
        packets already waiting and to records and flow-state words already
        written, counted from their own intake or return. A record or word
        that has died and been cleared stays gone.

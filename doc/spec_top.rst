@@ -367,8 +367,9 @@ loads its own copies in the cycle in which the synchronized request first
 shows high, and ``rsync_match_time`` derives its limits and age boundaries
 from those copies. A written value
 therefore reaches the core whole, at worst at the end of the round after the
-one that was under way. ``scripts/latency_budget.py`` counts 58.7 ns for
-that in rate50, against the interface's 64 ns. A reset of the core alone
+one that was under way. ``scripts/latency_budget.py`` counts 72.5 ns for
+that in rate50 with every first stage resolving a cycle late, against the
+interface's 80 ns. A reset of the core alone
 returns the core copies to 100 us until the first round after it, a few
 core cycles after the reset ends, while the tables are empty and the ports
 are still closed for the flow-state sweep.

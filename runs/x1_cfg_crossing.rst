@@ -18,8 +18,8 @@ synchronized request shows high. The
 crossing entries name the request and acknowledge as synchroniser and the
 held words as qualified. The hclk and core clock pairs keep their 833 ps
 bound, which now also bounds the held words. ``scripts/latency_budget.py``
-gives 58.7 ns from a write to the time base in rate50, which the interface
-states as 64 ns. The other static entries were checked too. The partition's
+gives 72.5 ns from a write to the time base in rate50, which the interface
+states as 80 ns. The other static entries were checked too. The partition's
 hash masks and rate bit change only while no traffic flows and stay static.
 The pacing enable does not, and is now an entry of its own (other), one bit
 a partition into the partition's own synchronizer. The reason for
@@ -72,6 +72,6 @@ At 8f689b7 (``x1_after_final``; c3e01f9 gave the same items in
      - PASS
 
 The check reads structure only. That the held words stay put while the
-request is open, and the 58.7 ns figure, rest on the RTL and the script,
+request is open, and the 72.5 ns figure, rest on the RTL and the script,
 not on this run. The layout, its timing and the top's other sign-off groups
 were not rerun for this change.

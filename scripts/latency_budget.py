@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--pipeline-cycles", type=int, default=8, help="top pipeline, core cycles")
     parser.add_argument("--tx-depth", type=int, default=8, help="smallest transmit FIFO depth that must hold line rate")
     parser.add_argument("--reset-hclk-cycles", type=int, default=32, help="minimum reset length")
-    parser.add_argument("--limit-ns", type=float, default=64.0, help="stated bound from a TIMEOUT or RET_LIFE write to the core")
+    parser.add_argument("--limit-ns", type=float, default=80.0, help="stated bound from a TIMEOUT or RET_LIFE write to the core")
     args = parser.parse_args()
 
     # A synchronizer shows a change after its stages plus up to one cycle of phase
@@ -125,7 +125,8 @@ def main():
     # The handshake runs without pause, so in the worst case a write lands in
     # the hclk edge at which the old words were taken for a round. That round
     # ends and the next one carries the new words. Each crossing wire may take
-    # one core period of its set_max_delay on top.
+    # one core period of its set_max_delay on top, and each first stage may
+    # resolve a cycle late.
     limit_terms = [
         ("old request seen, acknowledge raised", 0, sync + 1),
         ("acknowledge seen, request lowered", sync + 1, 0),
@@ -133,15 +134,16 @@ def main():
         ("low acknowledge seen, new words held, request raised", sync + 1, 0),
         ("request seen, core copies loaded", 0, sync + 1),
         ("ticks and age boundaries registered", 0, 2),
+        ("a first stage late in each of the five crossings", 2, 3),
     ]
-    wires_ns = 4 * rate100["core_ns"]
+    wires_ns = 5 * rate100["core_ns"]
     rows = []
     limit_total = wires_ns
     for name, hclk_cycles, core_cycles in limit_terms:
         term_ns = hclk_cycles * HCLK_NS + core_cycles * rate50["core_ns"]
         limit_total += term_ns
         rows.append([name, f"{hclk_cycles} hclk + {core_cycles} core", f"{term_ns:.1f}"])
-    rows.append(["four crossing wires", "", f"{wires_ns:.1f}"])
+    rows.append(["five crossing wires", "", f"{wires_ns:.1f}"])
     rows.append(["total", "", f"{limit_total:.1f}"])
     rows.append(["stated bound", "", f"{args.limit_ns:.1f}"])
     show("TIMEOUT or RET_LIFE write to the core's time base, rate50", ["step", "cycles", "ns"], rows)
