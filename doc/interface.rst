@@ -458,8 +458,10 @@ Partition ports (``rsync_port``)
      - in
      - 1, 1, 4
      - asynchronous
-     - quasi-static configuration, from registers of the top that serve this
-       partition alone, each bit synchronized into the MAC clock
+     - configuration from registers of the top that serve this partition
+       alone, each bit synchronized into the MAC clock. cfg_rate50 and
+       cfg_hash_mask change only while no traffic flows, cfg_pace_en at any
+       time
 
 Registers
 ---------
