@@ -38,7 +38,7 @@ run() {
   else
     echo "pass $name"
   fi
-  grep -E "^(ERROR|frames|grants|latency|late|rate|BENCH)" "$log" | head -n 12 | sed 's/^/    /'
+  grep -E "^(ERROR|frames|grants|latency|late|limits|rate|BENCH)" "$log" | head -n 12 | sed 's/^/    /'
 }
 
 only=${1:-all}
@@ -70,6 +70,8 @@ if [ "$only" = all ] || [ "$only" = regs ]; then
   build top_regs_tb
   run top_regs_tb +test=access
   run top_regs_tb +test=resets
+  run top_regs_tb +test=limits +seed=1
+  run top_regs_tb +test=limits +seed=2
 fi
 
 exit $status

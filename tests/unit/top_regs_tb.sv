@@ -23,9 +23,9 @@ module top_regs_tb;
   logic [3:0]      cfg_port_rate50;
   logic [3:0]      cfg_port_pace_en;
   logic [3:0][3:0] cfg_port_hash_mask;
-  logic [9:0]      cfg_timeout_us;
-  logic [9:0]      cfg_ret_life_us;
   logic            rate50_core;
+  logic [9:0]      timeout_us_core;
+  logic [9:0]      ret_life_us_core;
   logic            clear_tables;
   logic            clear_busy = 1'b0;
 
@@ -48,10 +48,11 @@ module top_regs_tb;
     .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr), .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite),
     .ahb_hsize (ahb_hsize), .ahb_hwdata (ahb_hwdata), .ahb_hready (ahb_hreadyout),
     .ahb_hreadyout (ahb_hreadyout), .ahb_hrdata (ahb_hrdata), .ahb_hresp (ahb_hresp),
-    .cfg_rate50 (cfg_rate50), .cfg_timeout_us (cfg_timeout_us), .cfg_ret_life_us (cfg_ret_life_us),
+    .cfg_rate50 (cfg_rate50),
     .cfg_port_rate50 (cfg_port_rate50), .cfg_port_pace_en (cfg_port_pace_en),
     .cfg_port_hash_mask (cfg_port_hash_mask),
     .clk (clk), .rst_n (rst_n), .rate50_core (rate50_core),
+    .timeout_us_core (timeout_us_core), .ret_life_us_core (ret_life_us_core),
     .clear_tables (clear_tables), .clear_busy (clear_busy),
     .event_rx_frame (event_rx_frame), .event_rx_bad (event_rx_bad), .event_tx_frame (event_tx_frame),
     .event_tx_dropped (event_tx_dropped), .event_tx_cut (event_tx_cut), .event_released (event_released), .event_timeout (event_timeout),
@@ -104,6 +105,59 @@ module top_regs_tb;
     rate_seen = rate_now;
   end
 
+  // TIMEOUT AND RET_LIFE CORE COPIES
+  // Each copy may show only the value before a change or the value after it,
+  // and must show the latter from the change's bound on.
+  logic [9:0] limit_before [2] = '{default: 10'd100};
+  logic [9:0] limit_after [2] = '{default: 10'd100};
+  realtime    limit_since [2] = '{default: 0.0};
+  realtime    limit_bound [2] = '{default: 0.0};
+  bit         limit_arrived [2] = '{default: 1'b1};
+  realtime    limit_worst = 0.0;
+  int         limit_changes = 0;
+  bit         limit_checking = 1'b0;
+
+  task automatic limit_settle(int index);
+    if (!limit_arrived[index] && $realtime < limit_since[index] + limit_bound[index]) begin
+      #(limit_since[index] + limit_bound[index] - $realtime);
+    end
+  endtask
+
+  task automatic limit_change(int index, logic [9:0] value, realtime since, realtime bound);
+    limit_settle(index);
+    limit_before[index] = limit_after[index];
+    limit_after[index] = value;
+    limit_since[index] = since;
+    limit_bound[index] = bound;
+    limit_arrived[index] = (limit_before[index] == value);
+  endtask
+
+  always @(negedge clk) begin
+    if (limit_checking) begin
+      for (int index = 0; index < 2; index++) begin
+        logic [9:0] copy;
+        string name;
+        copy = index ? ret_life_us_core : timeout_us_core;
+        name = index ? "RET_LIFE" : "TIMEOUT";
+        if (copy === limit_after[index]) begin
+          if (!limit_arrived[index]) begin
+            limit_arrived[index] = 1'b1;
+            limit_changes++;
+            if ($realtime - limit_since[index] > limit_worst) limit_worst = $realtime - limit_since[index];
+          end
+        end else if (limit_arrived[index] || copy !== limit_before[index]) begin
+          fail($sformatf("%s core copy shows %0d, expected %0d%s", name, copy, limit_after[index],
+                         limit_arrived[index] ? "" : $sformatf(" or %0d", limit_before[index])));
+          limit_arrived[index] = 1'b1;
+        end else if ($realtime > limit_since[index] + limit_bound[index]) begin
+          fail($sformatf("%s core copy still %0d %.1f ns after the change to %0d", name, copy,
+                         $realtime - limit_since[index], limit_after[index]));
+          limit_arrived[index] = 1'b1;
+        end
+      end
+    end
+  end
+
   // AHB MASTER
   // Signals change at the falling edge; hready is looked at there, before the
   // rising edge that uses it.
@@ -134,9 +188,16 @@ module top_regs_tb;
     read_data = ahb_hrdata;
   endtask
 
+  // A write takes effect at the rising edge after the transfer returns. A
+  // second write to TIMEOUT or RET_LIFE waits until the core copy has taken
+  // the first, because the handshake may skip a value held for one round.
   task automatic write_word(logic [11:0] address, logic [31:0] data);
     logic [31:0] unused;
+    if (address == 12'h00C) limit_settle(0);
+    if (address == 12'h010) limit_settle(1);
     transfer(1'b1, address, data, 3'b010, unused);
+    if (address == 12'h00C) limit_change(0, data[9:0], $realtime + 2.0, 80.0);
+    if (address == 12'h010) limit_change(1, data[9:0], $realtime + 2.0, 80.0);
   endtask
 
   task automatic expect_word(logic [11:0] address, logic [31:0] value);
@@ -187,6 +248,25 @@ module top_regs_tb;
   endfunction
 
   // RESETS
+  // A core reset returns both core copies to 100 at its first edge, and the
+  // written values come back within 80 ns of its end. The configuration
+  // returns to 100 only when both resets are asserted together.
+  task automatic core_reset_assert();
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int index = 0; index < 2; index++) limit_change(index, 10'd100, $realtime, 1.0);
+  endtask
+
+  task automatic core_reset_release(bit configuration_reset);
+    logic [9:0] written [2];
+    for (int index = 0; index < 2; index++) begin
+      written[index] = configuration_reset ? 10'd100 : limit_before[index];
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int index = 0; index < 2; index++) limit_change(index, written[index], $realtime, 80.0);
+  endtask
+
   // Each reset is held for the specification's minimum of 32 hclk cycles; the
   // synchronized versions change at their own clock edges.
   task automatic reset(bit fabric, bit core);
@@ -194,14 +274,13 @@ module top_regs_tb;
     if (fabric) hclk_rst_n = 1'b0;
     if (core) begin
       core_rst_hclk_n = 1'b0;
-      @(negedge clk);
-      rst_n = 1'b0;
+      core_reset_assert();
     end
     repeat (32) @(negedge hclk);
     hclk_rst_n = 1'b1;
     core_rst_hclk_n = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
+    if (core) core_reset_release(fabric);
+    else @(negedge clk);
   endtask
 
   task automatic check_defaults();
@@ -224,7 +303,7 @@ module top_regs_tb;
     expect_word(12'h00C, 32'd517);
     expect_word(12'h010, 32'd33);
     for (int port = 0; port < 4; port++) expect_word(12'(12'h020 + 4 * port), 32'(port + 9));
-    if (cfg_timeout_us != 10'd517 || cfg_ret_life_us != 10'd33 || cfg_port_pace_en != 4'hF) begin
+    if (timeout_us_core != 10'd517 || ret_life_us_core != 10'd33 || cfg_port_pace_en != 4'hF) begin
       fail("configuration outputs do not follow the registers");
     end
     for (int port = 0; port < 4; port++) begin
@@ -245,6 +324,7 @@ module top_regs_tb;
     repeat (4) @(negedge hclk);
     if (ahb_hreadyout) fail("hreadyout high in reset");
     reset(1'b1, 1'b1);
+    limit_checking = 1'b1;
 
     case (test)
       "access": begin
@@ -335,10 +415,9 @@ module top_regs_tb;
         fork
           expect_word(12'h084, 32'd0);
           begin
-            @(negedge clk);
-            rst_n = 1'b0;
+            core_reset_assert();
             repeat (200) @(negedge clk);
-            rst_n = 1'b1;
+            core_reset_release(1'b0);
           end
         join
 
@@ -366,6 +445,41 @@ module top_regs_tb;
         // Both together reset the configuration
         reset(1'b1, 1'b1);
         check_defaults();
+      end
+      "limits": begin
+        int seed;
+        logic [9:0] value;
+        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+        // Writes at random points of the free-running handshake
+        for (int trial = 0; trial < 60; trial++) begin
+          repeat ($urandom_range(0, 23)) @(negedge hclk);
+          value = 10'($urandom_range(1, 1023));
+          if (trial % 3 != 1) write_word(12'h00C, {$urandom()} << 10 | 32'(value));
+          value = 10'($urandom_range(1, 1023));
+          if (trial % 3 != 0) write_word(12'h010, {$urandom()} << 10 | 32'(value));
+        end
+        #(100.0);
+        $display("limits: %0d copy changes, slowest %.1f ns after its write", limit_changes, limit_worst);
+        if (limit_changes < 75) fail($sformatf("only %0d of at least 75 copy changes seen", limit_changes));
+
+        // Resets of one side alone at random points of the handshake
+        limit_worst = 0.0;
+        for (int trial = 0; trial < 12; trial++) begin
+          repeat ($urandom_range(0, 23)) @(negedge hclk);
+          if (trial % 2 == 0) reset(1'b0, 1'b1);
+          else reset(1'b1, 1'b0);
+          #(100.0);
+          if (timeout_us_core !== limit_after[0] || ret_life_us_core !== limit_after[1]) begin
+            fail("core copies do not hold the written values after a reset of one side");
+          end
+        end
+        $display("limits: slowest %.1f ns after the end of a core reset", limit_worst);
+
+        // Both together return the copies to 100
+        reset(1'b1, 1'b1);
+        #(100.0);
+        if (timeout_us_core !== 10'd100 || ret_life_us_core !== 10'd100) fail("core copies not 100 after both resets");
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
