@@ -1069,8 +1069,26 @@ package rsync_model;
       return overflow.size() < 16 || sets[set_index].items.size() < 4 || count_records(set_index) > 0;
     endfunction
 
+    // An operation held behind a stalled one needs no entry when live
+    // evidence releases it at once.
+    function bit evidence_sure(model_packet packet, realtime now);
+      realtime bank_max;
+      bank_max = now + d_return + d_intake;
+      if (history.exists(packet.key)) begin
+        foreach (history[packet.key].items[index]) begin
+          if (record_sure(history[packet.key].items[index], now, bank_max)) return 1;
+        end
+      end
+      foreach (flow_history[packet.flow][index]) begin
+        flow_word word;
+        word = flow_history[packet.flow][index];
+        if (word.key == packet.key && flow_sure(word, now, bank_max)) return 1;
+      end
+      return 0;
+    endfunction
+
     function void unstall(realtime now);
-      while (stalled_list.size() > 0 && can_place(stalled_list[0], now)) begin
+      while (stalled_list.size() > 0 && (can_place(stalled_list[0], now) || evidence_sure(stalled_list[0], now))) begin
         model_packet packet;
         packet = stalled_list.pop_front();
         packet.stalled = 0;
@@ -1130,8 +1148,28 @@ package rsync_model;
     endfunction
 
     // SETTINGS
-    function void set_timeout_us(int value);
+    // A new TIMEOUT reaches the packets already waiting within 80 ns of its
+    // write, and until then either value can release them. A packet whose new
+    // deadline has passed by then leaves within the resolution.
+    function void set_timeout_us(int value, realtime now = -1.0);
+      realtime applied;
       timeout_ns = 1000.0 * value;
+      if (now < 0.0) return;
+      applied = now + 80.0;
+      foreach (waiting_list[index]) retime(waiting_list[index], now, applied);
+      foreach (stalled_list[index]) retime(stalled_list[index], now, applied);
+    endfunction
+
+    function void retime(model_packet packet, realtime now, realtime applied);
+      realtime earliest;
+      realtime latest;
+      earliest = packet.t_first_beat + timeout_ns;
+      if (earliest < now) earliest = now;
+      if (packet.timeout_min < applied && packet.timeout_min < earliest) earliest = packet.timeout_min;
+      latest = packet.t_bank + timeout_ns + resolution_ns;
+      if (latest < applied) latest = applied + resolution_ns;
+      packet.timeout_min = earliest;
+      packet.timeout_max = latest;
     endfunction
 
     function void set_ret_life_us(int value);

@@ -770,7 +770,7 @@ module rsync_tb;
   // SETTINGS THROUGH THE REGISTERS
   task automatic set_timeout(int microseconds);
     reg_write(REG_TIMEOUT, 32'(microseconds));
-    scoreboard.set_timeout_us(microseconds);
+    scoreboard.set_timeout_us(microseconds, $realtime);
   endtask
 
   task automatic set_ret_life(int microseconds);
@@ -2184,7 +2184,47 @@ module rsync_tb;
 
     // timeouts while the fast scrubber sweeps most sets of bank 0
     long_sweeps();
+
+    // a new TIMEOUT, shorter and then longer, reaches packets already waiting
+    timeout_change(10, 2);
+    timeout_change(2, 5);
+    set_timeout(2);
     check_counters("hold");
+  endtask
+
+  // TIMEOUT WRITTEN WHILE PACKETS WAIT
+  // Six packets wait for predecessors that never return when TIMEOUT changes
+  // 500 ns after their intake. Each must leave between the new TIMEOUT and the
+  // new TIMEOUT + 2 us after its intake, counted in TIMEOUTS.
+  task automatic timeout_change(int before_us, int after_us);
+    source_item waiting [$];
+    bit [31:0] timeouts_before;
+    bit [31:0] timeouts_after;
+    real held;
+    set_timeout(before_us);
+    reg_read(REG_TIMEOUTS, timeouts_before);
+    for (int index = 0; index < 6; index++) begin
+      waiting.push_back(successor(index % 4, make_return(index % 4), index % 4, 200 + index));
+      send(waiting[index]);
+    end
+    wait_taken(waiting[5]);
+    if ($realtime < waiting[5].packet.t_intake + 500.0) #(waiting[5].packet.t_intake + 500.0 - $realtime);
+    set_timeout(after_us);
+    foreach (waiting[index]) begin
+      wait_delivered(waiting[index], 1000.0 * after_us + 3000.0);
+      if (!delivered_at.exists(waiting[index].packet.id)) continue;
+      held = delivered_at[waiting[index].packet.id] - waiting[index].packet.t_intake;
+      if (held < 1000.0 * after_us || held > 1000.0 * after_us + 2000.0 + 100.0) begin
+        scoreboard.fail($sformatf("TIMEOUT %0d to %0d us: %s left %.1f ns after its intake", before_us, after_us,
+                                  waiting[index].packet.describe(), held));
+      end
+    end
+    wait_quiet();
+    reg_read(REG_TIMEOUTS, timeouts_after);
+    if (timeouts_after - timeouts_before != 6) begin
+      scoreboard.fail($sformatf("TIMEOUT %0d to %0d us: TIMEOUTS rose by %0d, expected 6", before_us, after_us,
+                                timeouts_after - timeouts_before));
+    end
   endtask
 
   // TIMEOUTS ACROSS LONG SCRUB SWEEPS
@@ -2502,12 +2542,17 @@ module rsync_tb;
   endtask
 
   // STALL AGAINST THE RELEASE THAT FREES ITS ENTRY
-  // The stalled packet is released at once by its flow word when it resumes.
-  // It must start within 16 core cycles and two MAC cycles of the packet
-  // whose release freed the entry, or of its own latency when it did not
-  // stall, which the first four trials measure.
+  // The stalled intake names a key of a full set that has not returned, so it
+  // has no evidence and must wait for an overflow entry. A packet of flow 640,
+  // which its flow word releases at once, follows it and is held behind it.
+  // The follower must start within 16 core cycles and two MAC cycles of the
+  // packet whose release freed the entry, or of its own latency when nothing
+  // stalled, which the first four trials measure. In the last four trials the
+  // stalled intake arrives 300 ns before the return, so each must count
+  // exactly one overflow stall.
   task automatic stall_sweep();
     localparam int TRIALS = 30;
+    localparam int SURE = 4;
     rx_item holder;
     rx_item partner;
     rx_item named;
@@ -2515,10 +2560,13 @@ module rsync_tb;
     source_item seed;
     bit [8:0] set_low;
     bit [8:0] set_high;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
     real unstalled;
     real allowed;
     int late;
-    set_timeout(20);
+    int sweep_stalls;
+    set_timeout(60);
     set_low = 9'($urandom()) & 9'h1FE;
     set_high = (set_low ^ 9'h0A4) | 9'h001;
     holder = make_return(0, set_low);
@@ -2543,44 +2591,74 @@ module rsync_tb;
     unstalled = 0.0;
     allowed = 16.0 * core_period + 2.0 * MAC100_PERIOD;
     late = 0;
-    for (int trial = 0; trial < 4 + TRIALS; trial++) begin
+    sweep_stalls = 0;
+    for (int trial = 0; trial < 4 + TRIALS + SURE; trial++) begin
       rx_item frame;
+      rx_item blocker;
       source_item freed;
       source_item stalled;
+      source_item follower;
       realtime base;
       real latency;
       realtime bound;
+      bit sure;
+      sure = (trial >= 4 + TRIALS);
       frame = make_return(3, set_high);
+      blocker = make_return(3, set_high);
       freed = successor(2, frame, 3, 650 + trial % 100);
       send(freed);
       wait_taken(freed);
       #(100.0);
-      base = $realtime + 30.0;
+      reg_read(REG_OVF_STALLS, stalls_before);
+      base = $realtime + (sure ? 400.0 : 30.0);
       frame.not_before = base;
-      stalled = successor(3, named, 2, 640);
-      stalled.not_before = base + ((trial < 4) ? 200.0 : -3.0 + 0.6 * (trial - 4));
+      stalled = successor(2, blocker, 3, 760 + trial % 100);
+      follower = successor(3, named, 2, 640);
+      if (trial < 4) stalled.not_before = base + 200.0;
+      else if (sure) stalled.not_before = base - 300.0;
+      else stalled.not_before = base - 3.0 + 0.6 * (trial - 4);
+      follower.not_before = stalled.not_before;
       send_rx(3, frame);
       send(stalled);
+      send(follower);
       wait_delivered(freed, 2000.0);
+      wait_delivered(follower, 2000.0);
+      #(100.0);
+      send_rx(3, blocker);
       wait_delivered(stalled, 2000.0);
-      if (!delivered_at.exists(freed.packet.id) || !delivered_at.exists(stalled.packet.id)) continue;
-      latency = delivered_at[stalled.packet.id] - stalled.packet.t_intake;
+      reg_read(REG_OVF_STALLS, stalls_after);
+      if (!delivered_at.exists(freed.packet.id) || !delivered_at.exists(follower.packet.id)) continue;
+      if (sure) begin
+        if (stalls_after - stalls_before != 1) begin
+          scoreboard.fail($sformatf("intake 300 ns ahead of the free raised OVF_STALLS by %0d, expected 1",
+                                    stalls_after - stalls_before));
+        end
+        if (delivered_at[follower.packet.id] < frame.t_header) begin
+          scoreboard.fail($sformatf("%s passed the stalled intake before the return that frees the entry",
+                                    follower.packet.describe()));
+        end
+      end else if (trial >= 4) begin
+        sweep_stalls += int'(stalls_after - stalls_before);
+      end
+      latency = delivered_at[follower.packet.id] - follower.packet.t_intake;
       if (trial < 4) begin
+        if (stalls_after != stalls_before) scoreboard.fail("intake 200 ns after the free stalled");
         if (latency > unstalled) unstalled = latency;
         continue;
       end
       bound = delivered_at[freed.packet.id];
-      if (stalled.packet.t_intake + unstalled > bound) bound = stalled.packet.t_intake + unstalled;
+      if (follower.packet.t_intake + unstalled > bound) bound = follower.packet.t_intake + unstalled;
       bound = bound + allowed;
-      if (delivered_at[stalled.packet.id] > bound) begin
+      if (delivered_at[follower.packet.id] > bound) begin
         late++;
-        scoreboard.fail($sformatf("stalled intake %s started %.1f ns after its entry's packet, %.1f ns late",
-                                  stalled.packet.describe(),
-                                  delivered_at[stalled.packet.id] - delivered_at[freed.packet.id],
-                                  delivered_at[stalled.packet.id] - bound));
+        scoreboard.fail($sformatf("%s behind a stalled intake started %.1f ns after the entry's packet, %.1f ns late",
+                                  follower.packet.describe(),
+                                  delivered_at[follower.packet.id] - delivered_at[freed.packet.id],
+                                  delivered_at[follower.packet.id] - bound));
       end
     end
-    $display("stall: %0d of %0d trials resumed late (unstalled latency %.1f ns)", late, TRIALS, unstalled);
+    $display("stall: %0d of %0d sweep trials stalled, %0d resumed late (unstalled latency %.1f ns)",
+             sweep_stalls, TRIALS, late, unstalled);
     send_rx(0, holder);
     send_rx(1, partner);
     wait_quiet();
@@ -2882,7 +2960,7 @@ module rsync_tb;
     set_timeout(1);
     reg_expect(REG_TIMEOUT, 1, "TIMEOUT");
     reg_write(REG_TIMEOUT, 32'hFFFFFEAA);
-    scoreboard.set_timeout_us(10'h2AA);
+    scoreboard.set_timeout_us(10'h2AA, $realtime);
     reg_expect(REG_TIMEOUT, 32'h2AA, "TIMEOUT field");
     set_timeout(1023);
     reg_expect(REG_TIMEOUT, 1023, "TIMEOUT");
@@ -2957,7 +3035,7 @@ module rsync_tb;
 
     // a write followed at once by a read
     ahb_back_to_back(REG_TIMEOUT, 32'd37, REG_TIMEOUT, value);
-    scoreboard.set_timeout_us(37);
+    scoreboard.set_timeout_us(37, $realtime);
     if (value != 37) scoreboard.fail($sformatf("read right after a write gives %0d", value));
     ahb_back_to_back(REG_HASH_MASK + 12'd12, 32'd6, REG_ID, value);
     bench_mask[3] = 4'd6;
