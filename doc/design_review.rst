@@ -29,6 +29,10 @@ covering test names its bench run and its state at commit f530bb7.
      - ``make model`` (pipeline model passes, C11 covers a full overflow).
        Bench: 20 successors of one predecessor, some predecessors dropped,
        other pair at line rate (bench ``+test=hold`` and ``+test=sets``; both pass).
+       An intake with no evidence that stalls for an overflow entry, with a
+       packet that its flow word releases held behind it, against the release
+       that frees the entry, and OVF_STALLS up by one for each certain stall
+       (bench ``+test=sets``, passes).
    * - R2
      - A return that arrives before its successor is kept only in a ring of
        16, which line-rate traffic overruns in about 54 ns. A return between an
@@ -87,6 +91,9 @@ covering test names its bench run and its state at commit f530bb7.
        when ``rst_hclk_n`` and ``rst_core_n`` are low together.
      - Bench: ``rst_hclk_n`` alone in mid-traffic in each mode, then an AHB
        access in the first cycle after it (bench ``+test=reset_alone``, passes).
+       The core copies of TIMEOUT and RET_LIFE keep their values through an
+       hclk reset alone (unit bench top_regs_tb, run limits in
+       ``tests/unit/run_top.sh``, passes).
    * - R8
      - A reset of one side of the transmit crossing cuts a frame. After a
        core reset the MAC side lacks the tail; after a MAC reset the core
@@ -96,6 +103,10 @@ covering test names its bench run and its state at commit f530bb7.
        reset ends a started frame at once with ``tlast`` and ``tuser``.
      - Bench: each reset alone in every cycle of a frame transfer, with a
        checker for headless and gapped frames (bench ``+test=reset_alone``, passes).
+       A core reset while the MAC holds ``tready`` low, which must give the
+       abort word after the held word (bench ``+test=reset_alone``, and the
+       partition's unit bench port_flush_tb in ``tests/unit/run_port.sh``,
+       both pass).
    * - R9
      - A 2x2 cluster of 256x64 macros is 84 um tall and does not fit the
        55 um centre band. A taller die falls below 53%.

@@ -591,6 +591,14 @@ output goes to ``build/port``, or to the folder that ``PORT_BUILD`` names.
        that did not leave; then 16 MAC resets alone over one-word frames, in
        which at least one last word must be taken in the first cycle of a
        flush
+   * - port_flush_tb
+     - 2 (one in rate50)
+     - ten frames cut by a core reset while the MAC holds ``tready`` low
+       through it: the word presented before the reset, then the abort word
+       in the next cycle that ``tready`` is high, then the next frame whole
+       and alone with one ``txq_sent``; 40 one-word frames offered as
+       ``txq_ready`` opens after a core reset, each sent whole with one
+       ``txq_sent``
    * - port_xcheck_tb
      - 6 (Icarus)
      - no control output unknown after minimum-length resets from an unknown
@@ -603,7 +611,11 @@ without the start level (gap after a supply pause), a late flag ignored
 alone (spurious descriptor), no cut-frame word (gap in a cut frame), an
 unreset ``tlast`` or ``desc_status`` (unknown output), a MAC frame count
 cleared only while both resets overlap (``txq_sent`` unknown after either
-sequence of single resets) and an SRAM model that ORs writes. So were these broken copies of the boundary registers:
+sequence of single resets) and an SRAM model that ORs writes. The flush
+bench fails on the partition of 635e48c, whose abort word was not held until
+the output register took it and whose ``txq_ready`` opened before the 15
+settle cycles ended (8 of 10 cut frames without the abort word, 40 of 40
+frames without ``txq_sent``). So were these broken copies of the boundary registers:
 ``txq_ready`` that leaves no room for the word in the input register (words
 overwritten), a start level of ``TX_FIFO_DEPTH`` - 7 (gap after a supply
 pause at depth 8) or - 5 (first word latency), ``txq_drop`` taken straight

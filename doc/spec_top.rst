@@ -471,7 +471,12 @@ behavioral kit models:
        bench file that releases after a delay and flags holds of 805,400
        cycles
    * - top_regs_tb
-     - access, resets
+     - access, resets, limits (two seeds)
      - register map, ignored byte writes, counters and wait states, clear
        handshake with a repeat, each reset alone and both together at the
-       minimum length, resets during counter reads
+       minimum length, resets during counter reads; in every run the core
+       copies of TIMEOUT and RET_LIFE show only the old or the new value
+       and the new one within 80 ns of a write, 100 from the first cycle of
+       a core reset, the written value again within 80 ns of its end, and
+       no change through an hclk reset alone; limits writes 80 values at
+       random points of the handshake and resets each side alone six times

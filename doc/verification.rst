@@ -97,9 +97,15 @@ release falls. It keeps the expected table set by set with four ways,
 waiting entries ahead of returned records, the oldest returned record pushed
 out by a waiting insert, 16 overflow entries and the stall of intake when
 they are full, and returned records dropped for a set of four waiting
-entries. Records and flow-state words live for RET_LIFE and are gone by
-RET_LIFE + 2 us. A waiting packet may leave no earlier than TIMEOUT after its
-first beat and must be released by TIMEOUT + 2 us.
+entries. An intake held behind a stalled one goes as soon as the stall ends
+when live evidence releases it, since it then needs no entry. Records and
+flow-state words live for RET_LIFE and are gone by RET_LIFE + 2 us. A waiting
+packet may leave no earlier than TIMEOUT after its first beat and must be
+released by TIMEOUT + 2 us. When TIMEOUT is written, the model holds packets
+already waiting to either value for 80 ns and to the new one after that. A
+new RET_LIFE applies in the model only to records and flow-state words
+written after it, although the interface applies it to those already
+written as well.
 
 On every frame at a MAC the model checks:
 
@@ -254,8 +260,11 @@ Runs
        timeout of five overflow entries of their key (18 trials, below),
        six rounds of chains that fill the overflow and time out with no
        return (below), a second hit in one flow followed by late
-       successors of the first, and 15 us of timeouts in rate50 with about
-       400 entries waiting in bank 0 (below).
+       successors of the first, 15 us of timeouts in rate50 with about
+       400 entries waiting in bank 0 (below), and TIMEOUT written from 10 to
+       2 us and from 2 to 5 us while six packets wait. Each of the six must
+       leave between the new TIMEOUT and the new TIMEOUT + 2 us after its
+       intake, and TIMEOUTS must rise by six.
      - R1, R2, S2
    * - sets
      - ``+test=sets``
@@ -266,8 +275,10 @@ Runs
        the source until the return. Then a return that lands as its
        successors time out (6 of them, and 60 with the overflow full), after
        which later successors must find its record and leave at once. Then
-       an intake that stalls as the release of the entry it waits for leaves
-       (30 trials, below). Last, with RET_LIFE 5 us, a packet whose flow word
+       an intake without evidence that stalls as the release of the entry it
+       waits for leaves, with a packet that its flow word releases held
+       behind it (30 trials, and four in which OVF_STALLS must rise by one,
+       below). Last, with RET_LIFE 5 us, a packet whose flow word
        names its predecessor 1.4 us after a return wrote it, while its set
        holds four waiting entries and every overflow entry is in use, alone
        and behind an older packet of another flow waiting on that predecessor
@@ -326,10 +337,9 @@ Overflow entries at their timeout and at a stall
 
 Two sweeps aim at the overflow entries where their release meets other
 operations in the same few cycles, and a third phase lets full chains of
-overflow entries time out alone. All three pass on the RTL of 869743d. The
-two sweeps failed on the RTL of 0ceeb18, and the timeout sweep kept failing
-one trial until the timeout scan took the oldest waiting entry in place of
-stepping through the indices (869743d).
+overflow entries time out alone. The timeout sweep failed on the RTL of
+0ceeb18 and kept failing one trial until the timeout scan took the oldest
+waiting entry in place of stepping through the indices (869743d).
 
 The hold run sends, in each of 18 trials, four successors of a return that
 is held back, which fill a set of their own, and 200 ns later five more,
@@ -374,19 +384,26 @@ The sets run holds 19 successors of one predecessor in a set of bank 0 and
 15 overflow entries, and four in a set of bank 1. Each trial puts a
 successor of a key of the bank 1 set into the last overflow entry and sends
 that key's return, which frees the entry when its release leaves. A
-successor of a key of the bank 0 set then arrives at offsets from 3 ns
-before to 14.4 ns after the return frame starts, in 0.6 ns steps. Its flow
-word names its key, so it is released at once, but it needs an overflow entry
-and therefore stalls while all 16 are in use. The bound on its resumption
-comes from the chapter Expected-packet table and flow state: a stalled intake
-is issued again once an overflow entry is freed (Stall and replay), and an
-intake held in its ring commits within 16 cycles once the cause is gone
-(Unit bench). Both frames leave through identical port paths on idle ports,
-so the stalled packet must start at its MAC within 16 core cycles and two
-MAC cycles (15.9 ns at 100G) of the freed packet's first word. Where it
-arrives after the entry is free, it is held to its own unstalled latency
-instead, which the first four trials measure by sending it 200 ns after the
-return (19.9 ns on the RTL of 0ceeb18 and with the fixes).
+successor of another key of the bank 1 set, which has not returned, then
+arrives at offsets from 3 ns before to 14.4 ns after the return frame
+starts, in 0.6 ns steps. It has no evidence, so it needs an overflow entry
+and stalls while all 16 are in use. A packet of flow 640 follows it at once.
+Its flow word names its predecessor, but rule 6 holds it behind the stalled
+intake. The bound on its release comes from the chapter Expected-packet
+table and flow state: a stalled intake is issued again once an overflow
+entry is freed (Stall and replay), and an intake held in its ring commits
+within 16 cycles once the cause is gone (Unit bench). The follower must
+therefore start at its MAC within 16 core cycles and two MAC cycles (15.9 ns
+at 100G) of the freed packet's first word. Where the stalled intake arrives
+after the entry is free, the follower is held to its own unstalled latency
+instead, which the first four trials measure by sending both 200 ns after
+the return, with OVF_STALLS unchanged. In the last four trials both arrive
+300 ns before the return. Each of these must raise OVF_STALLS by exactly
+one, and the follower must not start before the return frame. After each
+trial the stalled packet's own predecessor returns, which releases it and
+frees its entry for the next trial. On the RTL of f2a479d, 16 of the 30
+sweep trials stall, no follower starts late, the unstalled latency is
+19.5 ns and each of the four certain stalls counts once.
 
 Readings of the specification
 -----------------------------
@@ -1037,5 +1054,5 @@ The hold run failed at both levels from the bench of 6e5ae3b until 869743d.
 Its timeout sweep sent the third entry of a chain ahead of the first two
 (port 1, packet 1080 ahead of 1078 at 27,052 ns), because the timeout scan
 marked expired overflow entries in index order. On the RTL of 0ceeb18 the
-timeout sweep failed in five of 18 trials and the stall sweep of the sets run
-in two of 30, until the match fixes of 1c0337f and 9dc283c.
+timeout sweep failed in five of 18 trials and the earlier stall sweep of the
+sets run in two of 30, until the match fixes of 1c0337f and 9dc283c.
