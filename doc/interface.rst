@@ -501,19 +501,17 @@ counter may add wait states while the value crosses from the core domain.
      - 100
      - [9:0] waiting-packet timeout in us, 1 to 1,023; a packet is released
        between TIMEOUT and TIMEOUT + 2 us after its intake. A new value
-       applies, within 80 ns of the write, to packets already waiting and to
-       records and flow-state words already written, counted from their own
-       intake or return. A record or word that has died and been cleared
-       stays gone.
+       applies, within 80 ns of the write, to packets already waiting,
+       counted from their own intake.
    * - 0x010
      - RET_LIFE
      - RW
      - 100
      - [9:0] returned-record lifetime in us, 1 to 1,023, with the same
        resolution. A new value applies, within 80 ns of the write, to
-       packets already waiting and to records and flow-state words already
-       written, counted from their own intake or return. A record or word
-       that has died and been cleared stays gone.
+       records and flow-state words already written, counted from their own
+       return or release. A record or word that has died and been cleared
+       stays gone.
    * - 0x014
      - CLEAR
      - WO
