@@ -14,81 +14,61 @@ SRAMs, the registers and the clock generator. The port partition `rsync_port`
 (header parser, CRC-32C signature, descriptor and transmit crossings, pacing)
 is hardened once and placed four times.
 
-**Status: the partition is signed off; the top is not.** The partition
-`rsync_port` passes the whole sign-off (SIGNOFF PASS, run P11: layout of
-the flow at commit 042c718, views at ce662dc, sign-off at 4633023), in
-rate100, rate50 and shift at every corner, on the RTL before the hash
-mask synchronizer of run P12. Its hand-off views carry the
-extracted wires (0d90333) and, since 0281720, check arcs raised by the
-partition's derates.
+**Status: neither level is signed off on the present RTL.** Four faults
+found after the last layouts are repaired in the RTL, each with a test that
+fails on the RTL before the repair and passes after it:
 
-The top `rsync` was rebuilt from synthesis stage by stage (run T17,
-`runs/t17_top_rebuild.rst`, flow of 79a0884, on P11), with a synthesis
-that keeps the RTL's word names, views with derated check arcs and the
-boundary stage of T16. Its complete sign-off run (`signoff run
-signoff/rsync.toml -j 6`, `build/signoff/t17`, configuration of 44d83f7)
-gives:
-- pass: lock, design, bench (25 of 25), coverage, gatesim (24 of 24),
-  equiv, **rtl** (7 of 7: the final netlist matches the RTL, which failed
-  on T14 and T16), structure, crossings, placement, grid, power and IR
-  (estimates: the SRAM views are typical only), LVS, DRC (3 of 3
-  items), parasitics, corners and **slack** (60 of 60 items, every mode
-  and corner, through the derated views);
-- open on its pending rows: size (104,860 cells against 54,000 allowed)
-  and mutants (24 of 30 against 26);
-- fail: electrical, 44 pins over the 320 ps slew limit at SS (50 at FF,
-  worst 360.0 ps), all loads of one net of 99 loads behind a BUFx10,
-  which the boundary stage read at 291 ps and left; now on the pending
-  list (`signoff/pending`) with that cause;
-- not applicable: antenna (no rules in the kit), frozen, rebuilt.
-- also pass: sdc, constrained, exceptions, macros, routing; power
-  143.5 mW in the workload at TT (an estimate);
-- fail: clocks, 14 of 27 items: besides the nine pending rows, clock
-  slew at TT is 113.1 ps at `u_regs.cfg_port_rate50[3]/CLK` (16 pins
-  over 60 ps), and port skew in rate100 is 92.8 ps at SS on
-  `u_ingress.capture_user[61]` against 41.7 ps (5 of 647 port
-  registers; 92.8 ps against 83.3 in rate50 on clk_core_div2), both new
-  since T14;
-- fail: levels (the partition's own sign-off run was not in this build
-  folder), goals (line rate 98.9% against 100%), record (no top row in
-  `runs/signoff.csv` yet); verdict SIGNOFF FAIL.
+| repair | level | commit | tests |
+|---|---|---|---|
+| a core reset's abort word waits until the output register takes it, so a MAC that holds `tready` low through the flush still gets it next, and the next frame stands alone | partition | 63fcdc4 | unit bench `port_flush_tb` (in CI), top run `reset_alone` |
+| `txq_ready` opens only after the 15 settle cycles that follow a core reset, so every frame taken then gets its `txq_sent` | partition | 63fcdc4 | `port_flush_tb` |
+| an intake whose flow-state word names its returned predecessor is released at once instead of stalling for an overflow entry | top | cc4b16b | top run `sets`; pipeline model (check C16) |
+| TIMEOUT and RET_LIFE reach the core whole by a four-phase handshake, within 80 ns of a write | top | c3e01f9, 8f689b7 | the crossings check without the old static entry fails on the earlier RTL and passes now (`runs/x1_cfg_crossing.rst`); unit bench `top_regs_tb` run `limits`; top run `hold` |
 
-The SLVT share is 7.3% of 125,350 cells (`make check-vt-top`).
+P13STATUS
 
-What T17 still misses is in flat timing (`build/checks/flat_t17`): the
-configuration crossing reads -233.4 ps at SS and a path inside u_port2
-from a core-side to a MAC-side register -21.7 ps of shift hold, while the
-MAC tready setup miss of T16 is gone. Both causes are mended in the flow
-and RTL but not yet in a signed-off layout:
-- **Configuration crossing** (run P12, merged at 7d27c1d; see the open
-  items): `cfg_hash_mask` now enters a two-stage synchronizer in the
-  partition, so the crossing ends at the partition's input instead of
-  running through the hash trees (up to 727 ps of the partition's 833).
-- **Scan branch** (a07d497): the partitions' `scan_clk` branch is built
-  like their `clk_core` branch, and the ECO centres the pins' offsets. Its
-  BUFx4f stages had left each `scan_clk` pin after its `clk_core` pin at
-  SS even with no delay cell in the line (27.3 ps on T17).
+T20STATUS
 
-CI failed on 6943174: T17's synthesis grew the die by two rows, the
-core's top fell on the M4 pitch, and `place_macro`, which moves each
-mirrored upper SRAM 24 nm up onto its pin tracks, left seven of them 24
-nm above the core (inside the die, which is what sign-off's macros check
-holds them to). The floorplan now places the band again lower where
-needed and stops on any macro outside the core (25b1c79). Run T18
-(`runs/t18_top_band_scan.rst`) rebuilt the top at e9174b1 through
-detailed routing with that floorplan and the new scan branch (no routing
-violation); CI's layout checks pass on its CI placement. T17's layout
-keeps the 24 nm overhang, so it does not rebuild from the commits after
-it.
+`make signoff` now runs every own check after the two sign-off runs and
+fails when any of them fails; the present misses of those checks stand in
+`signoff/pending` under keys without a colon (`flat_timing`,
+`clocks_top`).
 
-Run T16 (`runs/t16_top_scanline.rst`) was the layout of record before
-T17: slack and electrical pass on it through the views without derated
-arcs, and its rtl check fails on the old synthesis. T14
-(`runs/t14_top_boundary.rst`) stays recorded with every group run on it.
+The last routed top, run T17 (`runs/t17_top_rebuild.rst`, flow of
+79a0884, on partition P11), is on the RTL before these repairs and before
+the hash mask synchronizer of run P12, and its build did not survive, so
+its figures are a record only. Its complete sign-off run (`signoff run
+signoff/rsync.toml -j 6`, configuration of 44d83f7) passed lock, design,
+bench, coverage, gatesim (24 of 24), equiv, rtl (7 of 7), structure,
+crossings, placement, grid, power and IR (estimates: the SRAM views are
+typical only), LVS, DRC, parasitics, corners, slack (60 of 60: setup
++12.2 ps, hold +1.5 ps), sdc, constrained, exceptions, macros and
+routing. Size and mutants were open on their pending rows. It failed:
+- electrical, 44 pins over the 320 ps slew limit at SS (worst 360.0 ps
+  at FF), all loads of one net of 99 loads behind a BUFx10 whose slew rose
+  in the boundary stage's last reroute, after its last measurement (a
+  fourth boundary session, 692320b, now splits again after that reroute);
+- clocks, 14 of 27 items: the nine pending rows, clock slew at TT of
+  113.1 ps at `u_regs.cfg_port_rate50[3]/CLK` (16 pins over 60 ps; the
+  routed ECO now repeats such leaves, e9174b1), and port skew in rate100
+  of 92.8 ps on `u_ingress.capture_user[61]` against 41.7 ps (5 of 647
+  port registers);
+- levels (the partition's run was not in its build folder), goals (line
+  rate 98.9% against 100%) and record (no top row in `runs/signoff.csv`).
+
+Flat timing of T17 (`make check-flat-timing`) failed on the configuration
+crossing (-233.4 ps at SS), which the partition's hash mask synchronizer
+(run P12) ends at the partition's input, and on shift hold inside u_port2
+(-21.7 ps at SS), since its `scan_clk` branch reached the partitions late;
+that branch is now built like the `clk_core` branch (a07d497). Neither
+mend has reached a routed top yet. Run T18 (`runs/t18_top_band_scan.rst`)
+routed the top with the floorplan that keeps every SRAM inside the core
+(25b1c79) and the new scan branch, with no routing violation. T16 and T14
+stay recorded in their run records.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
-The routed partition of run P11, 102 x 52 um, with the MAC pins on the
+The routed partition of run P13, 102 x 52 um, with the MAC pins on the
 south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
@@ -113,7 +93,7 @@ rest on the SRAMs' typical-only views are estimates.
 | latency at 50G | 60 ns | 48.7 ns measured with 60-byte successors; 56.37 ns in the budget for successors of seven words or more | bench `+test=latency`, P11 sign-off; latency budget | met on RTL |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, ca66055; P11 sign-off (18 of 18 items) | met |
 | coverage, lines and branches | 90% | top 99.6% and 99.0%; partition 100% and 100% | signoff `--only coverage`, ca66055; P11 sign-off | met |
-| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 24 and 18 on the bench of c8d4853 | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
+| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 24 and 18 on the bench of c8d4853 and on that of 73a7a5e | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
 | partition setup, SS | -42 ps at placement, 0 at sign-off | +9.9 ps placed; +5.5 ps rate100, +82.4 ps rate50, +127.8 ps shift, extracted | P11 | met |
 | partition hold | 0 at sign-off | +1.6 ps rate100 and rate50 (FF); shift +15.3, +13.0 and +7.8 ps (SS, TT, FF) | P11 | met |
@@ -132,18 +112,22 @@ rest on the SRAMs' typical-only views are estimates.
 Closed:
 - The specification (`doc/spec.rst` with its chapters), the interface
   (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
-- The whole RTL at full size. All twelve runs of the bench pass at both
-  levels, the partition tested where it stands in the top's bench. The
-  overflow timeout scan marks the oldest waiting entry (869743d), so that
-  overflow timeouts of one tick leave in age order; the hold run's sweep
-  and its chains of up to ten entries timing out together fail on the
-  earlier index-order scan and pass now.
+- The whole RTL at full size, with the four repairs listed under Status.
+  All twelve runs of the bench pass at both levels, the partition tested
+  where it stands in the top's bench (bench of adfed82: 25 of 25 items,
+  coverage 3 of 3), and the unit benches pass (`tests/unit/run_port.sh`,
+  `run_top.sh`, `run_match.sh`). The overflow timeout scan marks the
+  oldest waiting entry (869743d), so that overflow timeouts of one tick
+  leave in age order; the hold run's sweep and its chains of up to ten
+  entries timing out together fail on the earlier index-order scan and
+  pass now.
 - Constraints for both levels in all three modes. Early sign-off passes on
   the placed partition and on the top's CI placement.
 - Both levels are placed on their designed floorplans in CI, held to the
   flow checks, the floorplan check and early sign-off.
 - The partition: routed to GDS through a scripted ECO stage on the routed
-  database and a threshold-voltage step, and signed off (P11). The flow's
+  database and a threshold-voltage step, and signed off on the RTL of its
+  time (P11); P13STATE The flow's
   timing sessions read flop libraries whose clock gates pass the clock in
   every mode, as sign-off does, and repair shift hold one corner a session;
   that closed the shift-mode hold miss of P10 (-66.0 ps). Its own checks
@@ -152,9 +136,11 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
+- A routed and signed-off top on the present RTL (run T20 under way, see
+  Status).
 - Flat timing of the routed top (`scripts/flat_timing.sh`,
   `build/checks/flat_t17`, T17 with P11 and both levels' sign-off
-  parasitics) fails on two paths. The configuration crossing
+  parasitics; pending row `flat_timing`) fails on two paths. The configuration crossing
   `u_regs.cfg_port_hash_mask` to u_port3's hash registers reads -233.4 ps
   at SS (-169.1 on T16): each level bounds its own part by 833 ps and
   meets it, while the whole crossing takes about 1,050 ps. In shift a
@@ -170,19 +156,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   extraction of the final layout reads 347 ps there, as sign-off does:
   the slew rose in the last reroutes, after which the boundary stage
   checks no slew (`runs/t17_top_rebuild.rst`).
-- The RTL change of run P12 (configuration mask synchronizer, the first
-  RTL change since the freeze, for the flat timing report above) is on
-  this branch since 7d27c1d. On it the bench and coverage checks pass at
-  both levels and the partition's mutant check catches 30 of 30 (control
-  18 of 20). The partition was rebuilt from synthesis through its final
-  stage and views (`make final-port views-final-port`), and its complete
-  sign-off (`build/signoff/p12`, `runs/p12_partition_cfg_sync.rst`)
-  passes every check but `record`: the excepted endpoints fell from 1,626
-  to 1,266 with the mask's bound now ending at the synchronizer, and the
-  run was not repeated with `--record`, so `runs/signoff.csv` still holds
-  P11's figures (setup +7.0 ps, hold +5.2 ps, 19,389 cells, 5.70 mW). The
-  top rebuilt on it (run T19) was in detailed routing at the end of the
-  session.
+- The bench checks a TIMEOUT change on waiting packets (run `hold`), but
+  no run changes RET_LIFE while records live, and the bench's model still
+  applies a new RET_LIFE only to records written after it. A packet taken
+  within 80 ns of a TIMEOUT write is not exercised either.
 - The clocks group fails on T17 as listed above. On T14
   (`build/signoff/t14_clocks2`) 18 of 27 items passed: 26 hclk fabric clock leaves were over 60 ps at TT
   (74.2 ps, leaves alone on the tree repair's max_length buffers, which the
@@ -194,7 +171,7 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   mean from the late line would break setup to `seed_load` and the
   partitions' `rst_core_n` (`doc/spec.rst`, clock distribution), so those
   six port-skew rows stay open.
-- Register insertion at the top is 536.9 ps against 420 ps, register skew
+- Register insertion at the top (pending row `clocks_top`) is 536.9 ps against 420 ps, register skew
   84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
   clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
   stage, with the partition's own insertion taken without its wires;
@@ -215,7 +192,9 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   their estimates; none of them reaches the bar.
 - The top's mutant check catches 24 of 30 mutants against the bar of 26
   (control 18 of 20) with the bench of c8d4853 (bench 25.6 s, coverage
-  99.6% of lines and 99.0% of branches). One survivor is shown equivalent,
+  99.6% of lines and 99.0% of branches), and again with the RTL and bench
+  of 73a7a5e, the same six surviving (`signoff run signoff/rsync.toml
+  --only lock,design,mutants -j 3`, 2,627 s). One survivor is shown equivalent,
   one changes only a scrubber's wait counter, one needs a hold that would
   put the runs about 20 s past their 40 s, and three need inputs or bounds
   that the interface does not define, so 24 is the most that this draw
@@ -240,17 +219,17 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 
 The RTL was frozen at 869743d. Since then an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit.
-Both levels have been routed to GDS and through sign-off on that RTL: the
-partition completely (P11), the top on T17 in one complete run whose last
-groups were still running at landing. One change has been made since,
-for the flat timing report: the partition's hash mask enters a
-synchronizer (ca352b3, run P12), so that the configuration crossing ends
-at the partition's input. The outlines follow from the starting
+Both levels were routed to GDS and through sign-off on that RTL: the
+partition completely (P11), the top in one complete run (T17). Changes
+since then, each with its reason in its commit: the partition's hash mask
+enters a synchronizer (ca352b3, run P12, for the flat timing report), and
+the four repairs listed under Status (63fcdc4, cc4b16b, c3e01f9,
+8f689b7), each for a failing case. The outlines follow from the starting
 utilizations:
 
 | level | synthesized standard cells | starting utilization | die (width x height) | die area |
 |---|---|---|---|---|
-| rsync_port | 2,618.7 um2 (P11) | 58% of the core | 102.176 x 52.168 um | 5,330.3 um2 |
+| rsync_port | 2,617.5 um2 (P13) | 58% of the core | 102.176 x 52.168 um | 5,330.3 um2 |
 | rsync | 15,780.6 um2 (T17 synthesis, word names kept), with 20,412.8 um2 of SRAM and 21,321.3 um2 of partitions in their LEF outlines | 52.97% of the core less the keep-out (core 450.738 x 245.160 um) | 452.898 x 247.320 um | 112,011 um2 |
 
 The SRAMs' LEF outlines cover 20,412.8 um2 and the four partitions
