@@ -403,10 +403,9 @@ final-top: boundary-top views-final-port
 	      QT_QPA_PLATFORM=offscreen $(call run_script,rsync,flow/scripts/save_layout.tcl,save_layout_final) FLOW_VARIANT=final IMAGE_DB=6_final.odb IMAGE_NAME=routed"
 
 # Insertion and skew at the top in each mode. Insertion into the partitions
-# adds the partition's own clk_core insertion, 238.8 ps at SS on P11's
-# database with its wires read (make check-clocks-port since 0d90333; the
-# 188.8 ps taken before had no wire delay).
-PARTITION_CLOCK_LATENCY := 239
+# adds the partition's own clk_core insertion, 226.4 ps at SS on P13's
+# database with its wires read (make check-clocks-port).
+PARTITION_CLOCK_LATENCY := 226
 
 check-clocks-top: cts-top
 	$(call run_script,rsync,scripts/clock_report_top.tcl,clock_rate100) CLOCK_DB=4_cts.odb CLOCK_MODE=rate100 PARTITION_CLOCK_LATENCY=$(PARTITION_CLOCK_LATENCY)

@@ -25,9 +25,20 @@ fails on the RTL before the repair and passes after it:
 | an intake whose flow-state word names its returned predecessor is released at once instead of stalling for an overflow entry | top | cc4b16b | top run `sets`; pipeline model (check C16) |
 | TIMEOUT and RET_LIFE reach the core whole by a four-phase handshake, within 80 ns of a write | top | c3e01f9, 8f689b7 | the crossings check without the old static entry fails on the earlier RTL and passes now (`runs/x1_cfg_crossing.rst`); unit bench `top_regs_tb` run `limits`; top run `hold` |
 
-P13STATUS
+The partition was rebuilt on the repaired RTL (run P13,
+`runs/p13_partition_reset_repairs.rst`, flow and RTL of 63fcdc4) and
+**passes the whole sign-off** (`signoff run signoff/rsync_port.toml -j 4
+--record` on main at ea9cab5: SIGNOFF PASS, 26 checks passed): setup +15.4
+ps at SS in rate100, hold +5.9 ps at FF, 19,334 cells, 5.70 mW, IR drop
+0.164%, mutants 30 of 30 (control 18 of 20). Its own checks pass: clock
+insertion and skew, SLVT share 8.1%, scan flush through all eight chains.
 
-T20STATUS
+The top is being rebuilt from synthesis on the repaired RTL and on P13
+(run T20, `runs/t20_top_repairs.rst`, `make final-top` on main at
+ea9cab5). At landing it had been routed with no violation (global route:
+setup -23.1 ps, hold +6.8 ps, 124,848 cells) and was in its routed ECO
+stage; its later stages, its sign-off and flat timing on it are still to
+run. Until then the top is not signed off on any RTL.
 
 `make signoff` now runs every own check after the two sign-off runs and
 fails when any of them fails; the present misses of those checks stand in
@@ -80,7 +91,7 @@ pins on the west edge.
 
 ## Targets and results
 
-Partition figures come from the sign-off run of P11 (`runs/signoff.csv`),
+Partition figures come from the sign-off run of P13 (`runs/signoff.csv`),
 top bench figures from `signoff run signoff/rsync.toml --only
 lock,design,bench,coverage` on the bench of ca66055 and the RTL of 869743d.
 Layout figures name their run in `runs/runs.csv`. Figures at the top that
@@ -88,20 +99,20 @@ rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| line rate, four ports of 60-byte frames | 100.0% | 98.9% | bench `+test=workload`, P11 sign-off | open |
-| latency at 100G | 30 ns | 24.4 ns measured with 60-byte successors; 28.19 ns in the specification's budget for successors of seven words or more | bench `+test=latency`, P11 sign-off; latency budget (`doc/spec.rst`) | met on RTL |
-| latency at 50G | 60 ns | 48.7 ns measured with 60-byte successors; 56.37 ns in the budget for successors of seven words or more | bench `+test=latency`, P11 sign-off; latency budget | met on RTL |
-| bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, ca66055; P11 sign-off (18 of 18 items) | met |
-| coverage, lines and branches | 90% | top 99.6% and 99.0%; partition 100% and 100% | signoff `--only coverage`, ca66055; P11 sign-off | met |
+| line rate, four ports of 60-byte frames | 100.0% | 98.9% | bench `+test=workload`, P13 sign-off | open |
+| latency at 100G | 30 ns | 24.4 ns measured with 60-byte successors; 28.19 ns in the specification's budget for successors of seven words or more | bench `+test=latency`, P13 sign-off; latency budget (`doc/spec.rst`) | met on RTL |
+| latency at 50G | 60 ns | 48.7 ns measured with 60-byte successors; 56.37 ns in the budget for successors of seven words or more | bench `+test=latency`, P13 sign-off; latency budget | met on RTL |
+| bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, adfed82 (top); P13 sign-off (18 of 18 items) | met |
+| coverage, lines and branches | 90% | top 99.6% and 99.0% (ca66055), 3 of 3 items at adfed82; partition 100% and 100% | signoff `--only coverage`; P13 sign-off | met |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 24 and 18 on the bench of c8d4853 and on that of 73a7a5e | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
-| partition setup, SS | -42 ps at placement, 0 at sign-off | +9.9 ps placed; +5.5 ps rate100, +82.4 ps rate50, +127.8 ps shift, extracted | P11 | met |
-| partition hold | 0 at sign-off | +1.6 ps rate100 and rate50 (FF); shift +15.3, +13.0 and +7.8 ps (SS, TT, FF) | P11 | met |
-| partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 341.3 ps, 42.4 ps; clk_core 238.8 ps, 45.7 ps (SS, extracted wires read back) | `make check-clocks-port` at 0d90333 on P11 | met |
-| partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,864 synthesized (2,618.7 um2), 19,209 routed, 63.7% of the core | P11 | within |
-| partition power, IR, SLVT | 0.7% IR | 5.71 mW (workload, TT), IR 0.155%, SLVT 9.4% | P11 | met |
+| partition setup, SS | -42 ps at placement, 0 at sign-off | +15.4 ps rate100, +39.8 ps rate50, +170.3 ps shift, extracted | P13 | met |
+| partition hold | 0 at sign-off | +5.9 ps rate100 and rate50 (FF); shift +16.7, +12.9 and +6.2 ps (SS, TT, FF) | P13 | met |
+| partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 332.5 ps, 31.8 ps; clk_core 226.4 ps, 23.4 ps (SS, extracted wires read back) | `make check-clocks-port` on P13 | met |
+| partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,863 synthesized (2,617.5 um2), 19,334 routed, 64.0% of the core | P13 | within |
+| partition power, IR, SLVT | 0.7% IR | 5.70 mW (workload, TT), IR 0.164%, SLVT 8.1% | P13 | met |
 | top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off through the views, T17: setup +12.2 ps (rate100, SS) and hold +1.5 ps (shift, FF), 60 of 60 items (`build/signoff/t17`); T16: +9.3 ps and +0.6 ps | run T17 | met through the views; open flat (see open items) |
-| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 452.3 to 536.9 ps (84.6 ps skew), 604.8 ps into partitions in rate100, 746.0 ps in rate50, both with the partition's 188.8 ps without wires, so about 50 ps more with its 238.8 ps; hclk skew 105.3 ps (tree stage, SS) | run T10, `scripts/clock_report_top.tcl` | open |
+| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 460.9 to 546.9 ps (86.0 ps skew), 657.4 ps into partitions in rate100, 798.6 ps in rate50, with the partition's insertion taken as 239 ps; hclk skew 101.5 ps, scan_clk skew 124.7 ps (tree stage, SS) | run T20, `scripts/clock_report_top.tcl` | open |
 | top SLVT share | 28% of cells | 7.3% of 125,350 cells | `scripts/vt_share.tcl` on T17 (`make check-vt-top`) | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 115,246 synthesized with word names (T17); 104,860 cells in sign-off's count, buffers and ties aside | T17 synthesis and sign-off size check | open |
 | top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | T17: routed with no violation, GDS with the partitions merged; equivalence, LVS, grid, DRC (its 3 items) pass; IR drop 2.22% on VSS and 1.29% on VDD (workload at TT; estimates, since the SRAM views are typical only) | T17 sign-off (`build/signoff/t17`) | met |
@@ -127,7 +138,7 @@ Closed:
   flow checks, the floorplan check and early sign-off.
 - The partition: routed to GDS through a scripted ECO stage on the routed
   database and a threshold-voltage step, and signed off on the RTL of its
-  time (P11); P13STATE The flow's
+  time (P11), and again on the present RTL (P13, SIGNOFF PASS). The flow's
   timing sessions read flop libraries whose clock gates pass the clock in
   every mode, as sign-off does, and repair shift hold one corner a session;
   that closed the shift-mode hold miss of P10 (-66.0 ps). Its own checks
@@ -171,11 +182,12 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   mean from the late line would break setup to `seed_load` and the
   partitions' `rst_core_n` (`doc/spec.rst`, clock distribution), so those
   six port-skew rows stay open.
-- Register insertion at the top (pending row `clocks_top`) is 536.9 ps against 420 ps, register skew
-  84.6 ps and hclk skew 105.3 ps against 80 ps, and the partitions'
-  clk_core in rate50 arrives 746.0 ps into them against 700 ps (T10, tree
-  stage, with the partition's own insertion taken without its wires;
-  about 50 ps more with them).
+- Register insertion at the top (pending row `clocks_top`) is 546.9 ps
+  against 420 ps, register skew 86.0 ps and hclk skew 101.5 ps against
+  80 ps, the partitions' clk_core_div2 in rate50 arrives 798.6 ps into them
+  against 700 ps, and scan_clk register skew in shift is 124.7 ps (tree
+  stage of T20 at SS, the partition's own insertion taken as 239 ps; 536.9,
+  84.6, 105.3 and 746.0 ps on T10).
 - Line rate is 98.9% in the workload run. In that run a bank spends 24% of
   its cycles on lookups, 20% on intakes, 23% on write-backs and 13% on
   scrubs; with an ideal second write port (bench build only) every port
