@@ -51,7 +51,7 @@ Stages run
      - no violation (39,629 after the first iteration)
 
 Clock insertion and skew at the tree stage (``scripts/clock_report_top.tcl``
-on ``4_cts.odb``, SS, the partition's insertion taken as 239 ps):
+on ``4_cts.odb``, SS, the partition's insertion taken as 226 ps (P13)):
 
 .. list-table::
    :header-rows: 1
@@ -64,21 +64,23 @@ on ``4_cts.odb``, SS, the partition's insertion taken as 239 ps):
    * - rate100 (clk_core)
      - 460.9 to 546.9 ps
      - 86.0 ps
-     - 657.4 ps
+     - 644.4 ps
      - 101.5 ps
    * - rate50 (clk_core_div2)
      - 602.0 to 688.1 ps
      - 86.0 ps
-     - 798.6 ps
+     - 785.6 ps
      - 101.5 ps
    * - shift (scan_clk)
      - 411.5 to 536.2 ps
      - 124.7 ps
-     - 608.0 ps
+     - 595.0 ps
      - 
 
 The targets are 420 ps of insertion, 80 ps of skew and 700 ps into the
 partitions. The routed ECO's line and leaf steps act after this stage, so
 these figures are the tree's, not the routed top's.
 
-T20LATER
+Still to run at landing: the routed ECO (in its hold sessions), the patch,
+boundary and final stages, the top's sign-off, and flat timing and the
+other own checks on the routed top.

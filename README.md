@@ -111,8 +111,8 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 332.5 ps, 31.8 ps; clk_core 226.4 ps, 23.4 ps (SS, extracted wires read back) | `make check-clocks-port` on P13 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,863 synthesized (2,617.5 um2), 19,334 routed, 64.0% of the core | P13 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.70 mW (workload, TT), IR 0.164%, SLVT 8.1% | P13 | met |
-| top setup and hold | -42 ps at placement, 0 at sign-off | -32.7 ps placed (T10); at sign-off through the views, T17: setup +12.2 ps (rate100, SS) and hold +1.5 ps (shift, FF), 60 of 60 items (`build/signoff/t17`); T16: +9.3 ps and +0.6 ps | run T17 | met through the views; open flat (see open items) |
-| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 460.9 to 546.9 ps (86.0 ps skew), 657.4 ps into partitions in rate100, 798.6 ps in rate50, with the partition's insertion taken as 239 ps; hclk skew 101.5 ps, scan_clk skew 124.7 ps (tree stage, SS) | run T20, `scripts/clock_report_top.tcl` | open |
+| top setup and hold | -42 ps at placement, 0 at sign-off | -12.6 ps placed and -23.1 ps at global route (T20, on the present RTL); at sign-off through the views, T17 (earlier RTL): setup +12.2 ps (rate100, SS) and hold +1.5 ps (shift, FF), 60 of 60 items (`build/signoff/t17`); T16: +9.3 ps and +0.6 ps | run T17 | met through the views; open flat (see open items) |
+| top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 460.9 to 546.9 ps (86.0 ps skew), 644.4 ps into partitions in rate100, 785.6 ps in rate50, with the partition's insertion taken as 226 ps (P13); hclk skew 101.5 ps, scan_clk skew 124.7 ps (tree stage, SS) | run T20, `scripts/clock_report_top.tcl` | open |
 | top SLVT share | 28% of cells | 7.3% of 125,350 cells | `scripts/vt_share.tcl` on T17 (`make check-vt-top`) | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 115,246 synthesized with word names (T17); 104,860 cells in sign-off's count, buffers and ties aside | T17 synthesis and sign-off size check | open |
 | top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | T17: routed with no violation, GDS with the partitions merged; equivalence, LVS, grid, DRC (its 3 items) pass; IR drop 2.22% on VSS and 1.29% on VDD (workload at TT; estimates, since the SRAM views are typical only) | T17 sign-off (`build/signoff/t17`) | met |
@@ -184,9 +184,9 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   six port-skew rows stay open.
 - Register insertion at the top (pending row `clocks_top`) is 546.9 ps
   against 420 ps, register skew 86.0 ps and hclk skew 101.5 ps against
-  80 ps, the partitions' clk_core_div2 in rate50 arrives 798.6 ps into them
+  80 ps, the partitions' clk_core_div2 in rate50 arrives 785.6 ps into them
   against 700 ps, and scan_clk register skew in shift is 124.7 ps (tree
-  stage of T20 at SS, the partition's own insertion taken as 239 ps; 536.9,
+  stage of T20 at SS, the partition's own insertion taken as 226 ps (P13); 536.9,
   84.6, 105.3 and 746.0 ps on T10).
 - Line rate is 98.9% in the workload run. In that run a bank spends 24% of
   its cycles on lookups, 20% on intakes, 23% on write-backs and 13% on
