@@ -14,9 +14,11 @@ SRAMs, the registers and the clock generator. The port partition `rsync_port`
 (header parser, CRC-32C signature, descriptor and transmit crossings, pacing)
 is hardened once and placed four times.
 
-**Status: neither level is signed off on the present RTL.** Four faults
-found after the last layouts are repaired in the RTL, each with a test that
-fails on the RTL before the repair and passes after it:
+**Status: the partition is signed off on the present RTL (run P13); the
+top is not.** Every figure below names its run and the commit it was made
+at; the latest are those of P13 and T20, on the RTL and flow of ea9cab5.
+Four faults found after the last layouts are repaired in the RTL, each with
+a test that fails on the RTL before the repair and passes after it:
 
 | repair | level | commit | tests |
 |---|---|---|---|
