@@ -795,6 +795,28 @@ proc hold_slack {name} {
   return [get_property [get_pins $name] slack_min]
 }
 
+# The input pin of the buffer that alone drives an output port, or nothing.
+proc port_buffer_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+    return ""
+  }
+  set drivers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  set inst [[lindex $drivers 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [$inst getName]/A
+}
+
 # The delay that a listed pin's cells add: the change of its early arrival,
 # or, where the session's mode gives the pin no arrival (scan inputs into
 # the partitions have none in rate100, and their difference of infinities
@@ -1165,11 +1187,20 @@ if {"pins" in $steps} {
   utl::info FLW 980 "[dict size $needs] listed hold endpoints, [dict size $::repeater_needs] of them behind repeaters"
   # Per pin: its need, its early arrival and setup before, its cells and the
   # size of its last cell; open pins take further steps.
+  # An output port takes its delay cells ahead of the buffer that drives it.
   set pins {}
   dict for {name need} $needs {
-    if {[get_property [get_pins $name] is_port]} {
-      utl::warn FLW 981 [format "%s: a port, %.1f ps short, left" $name $need]
-      continue
+    if {[llength [get_ports -quiet $name]]} {
+      set driver [port_buffer_input $name]
+      if {$driver eq ""} {
+        utl::warn FLW 981 [format "%s: a port with no buffer ahead of it, %.1f ps short, left" $name $need]
+        continue
+      }
+      utl::info FLW 1014 [format "%s: a port, %.1f ps asked at %s" $name $need $driver]
+      set name $driver
+      if {[dict exists $pins $name] && [dict get $pins $name need] >= $need} {
+        continue
+      }
     }
     dict set pins $name [dict create need $need arrival [early_arrival $name] setup [setup_slack $name] cells {} size 0 open 1]
   }
