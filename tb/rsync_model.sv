@@ -272,45 +272,117 @@ package rsync_model;
     endfunction
   endclass
 
+  // LIFE OF A RETURNED RECORD OR FLOW-STATE WORD
+  // The design stamps the record or word somewhere in [born_min, born_max] and
+  // judges its age against the RET_LIFE in force, so the life bounds move with
+  // every RET_LIFE write. Evictions, newer returns and CLEAR.TABLES end it
+  // regardless of RET_LIFE, and gone_min and gone_max take the earlier of both.
+  class aged_item;
+    bit            aged;
+    realtime       born_min;
+    realtime       born_max;
+    realtime       life_min;          // may be judged dead from here
+    realtime       life_max;          // judged dead by here
+    realtime       cut_min;
+    realtime       cut_max;
+    realtime       gone_min;
+    realtime       gone_max;
+
+    function new();
+      aged = 0;
+      born_min = 0;
+      born_max = 0;
+      life_min = NEVER;
+      life_max = NEVER;
+      cut_min = NEVER;
+      cut_max = NEVER;
+      gone_min = NEVER;
+      gone_max = NEVER;
+    endfunction
+
+    function void settle();
+      gone_min = (cut_min < life_min) ? cut_min : life_min;
+      gone_max = (cut_max < life_max) ? cut_max : life_max;
+    endfunction
+
+    function void start_life(realtime first, realtime last, realtime life_ns, realtime resolution_ns);
+      aged = 1;
+      born_min = first;
+      born_max = last;
+      life_min = first + life_ns;
+      life_max = last + life_ns + resolution_ns;
+      settle();
+    endfunction
+
+    function void end_from(realtime at);
+      if (at < cut_min) cut_min = at;
+      settle();
+    endfunction
+
+    function void end_by(realtime at);
+      if (at < cut_max) cut_max = at;
+      settle();
+    endfunction
+
+    // A RET_LIFE write reaches the design between now and applied. Either
+    // value may judge the item until then, and only the new one after it. An
+    // item that may already have died may also have been cleared, and is
+    // never sure again. One that surely died more than a scrubber sweep ago
+    // has surely been cleared and stays gone. Any other dead item can live
+    // again under a longer life until its scrubber reaches it.
+    function void relife(realtime life_ns, realtime resolution_ns, realtime now, realtime applied,
+                         realtime scrub_ns);
+      realtime new_min;
+      realtime new_max;
+      if (!aged) return;
+      new_min = born_min + life_ns;
+      if (new_min < now) new_min = now;
+      if (life_min < applied && life_min < new_min) new_min = life_min;
+      if (life_max + scrub_ns <= now) begin
+        new_max = life_max;
+      end else begin
+        new_max = born_max + life_ns + resolution_ns;
+        if (new_max < applied && life_max > new_max) new_max = (life_max < applied) ? life_max : applied;
+      end
+      life_min = new_min;
+      life_max = new_max;
+      settle();
+    endfunction
+  endclass
+
   // EXPECTED-TABLE ENTRY: WAITING PACKET OR RETURNED RECORD
-  class table_entry;
+  class table_entry extends aged_item;
     bit            waiting;
     model_packet   packet;
     bit [33:0]     key;
     realtime       t;
     realtime       live_from_max;
-    realtime       gone_min;
-    realtime       gone_max;
     bit            in_overflow;
 
     function new();
+      super.new();
       waiting = 0;
       packet = null;
       key = 0;
       t = 0;
       live_from_max = 0;
-      gone_min = NEVER;
-      gone_max = NEVER;
       in_overflow = 0;
     endfunction
   endclass
 
   // FLOW-STATE WORD
-  class flow_word;
+  class flow_word extends aged_item;
     bit [33:0]     key;
     realtime       written_min;
     realtime       written_max;
     bit            sure;
-    realtime       gone_min;
-    realtime       gone_max;
 
     function new();
+      super.new();
       key = 0;
       written_min = 0;
       written_max = 0;
       sure = 0;
-      gone_min = NEVER;
-      gone_max = NEVER;
     endfunction
   endclass
 
@@ -353,6 +425,7 @@ package rsync_model;
     realtime       l_flush;           // core reset seen at every MAC side
     realtime       l_bubble;          // idle allowed between queued frames
     realtime       resolution_ns;     // timeout and lifetime resolution
+    realtime       l_scrub;           // dead record or flow word to cleared
 
     // packets
     model_packet   packets[$];
@@ -472,6 +545,7 @@ package rsync_model;
       l_out = 60.0 * scale;
       l_flush = 40.0 * scale;
       l_bubble = 12.0 * scale;
+      l_scrub = 15200.0 * scale;
     endfunction
 
     function void clear_counters(realtime now);
@@ -647,8 +721,8 @@ package rsync_model;
             word.written_min = record.t;
             word.written_max = packet.release_max;
             word.sure = 0;
-            word.gone_min = record.t;
-            word.gone_max = packet.release_max + ret_life_ns + resolution_ns;
+            word.start_life(record.t, packet.release_max, ret_life_ns, resolution_ns);
+            word.end_from(record.t);
             flow_history[packet.flow].push_back(word);
             note($sformatf("release in a race with its return %s", packet.describe()));
           end
@@ -812,17 +886,15 @@ package rsync_model;
         if (index != victim && !entry.waiting) begin
           if (entry.t < sets[set_index].items[victim].t + d_return + d_intake || entry.gone_min <= now + d_intake) begin
             clear_choice = 0;
-            entry.gone_min = (entry.gone_min < now) ? entry.gone_min : now;
+            entry.end_from(now);
           end
         end
       end
       begin
         table_entry entry;
         entry = sets[set_index].items[victim];
-        if (entry.gone_min > now) entry.gone_min = now;
-        if (clear_choice && entry.gone_max > now + d_intake + d_return) begin
-          entry.gone_max = now + d_intake + d_return;
-        end
+        entry.end_from(now);
+        if (clear_choice) entry.end_by(now + d_intake + d_return);
         note($sformatf("evict record %09h", entry.key));
       end
       sets[set_index].items.delete(victim);
@@ -886,16 +958,15 @@ package rsync_model;
         foreach (flow_history[packet.flow][old]) begin
           flow_word previous;
           previous = flow_history[packet.flow][old];
-          if (previous.gone_min > now) previous.gone_min = now;
-          if (sure_hit && previous.gone_max > now + d_return) previous.gone_max = now + d_return;
+          previous.end_from(now);
+          if (sure_hit) previous.end_by(now + d_return);
         end
         word = new();
         word.key = key;
         word.written_min = now;
         word.written_max = now + d_return;
         word.sure = sure_hit;
-        word.gone_max = now + d_return + ret_life_ns + resolution_ns;
-        word.gone_min = now + ret_life_ns;
+        word.start_life(now, now + d_return, ret_life_ns, resolution_ns);
         flow_history[packet.flow].push_back(word);
         while (flow_history[packet.flow].size() > 8) begin
           void'(flow_history[packet.flow].pop_front());
@@ -922,13 +993,12 @@ package rsync_model;
       record.key = key;
       record.t = now;
       record.live_from_max = now + d_return;
-      record.gone_min = now + ret_life_ns;
-      record.gone_max = now + d_return + ret_life_ns + resolution_ns;
+      record.start_life(now, now + d_return, ret_life_ns, resolution_ns);
       if (!history.exists(key)) begin
         history[key] = new();
       end
       foreach (history[key].items[index]) begin
-        if (history[key].items[index].gone_min > now) history[key].items[index].gone_min = now;
+        history[key].items[index].end_from(now);
       end
       history[key].items.push_back(record);
       while (history[key].items.size() > 4) begin
@@ -936,17 +1006,17 @@ package rsync_model;
       end
       if (waiting_left >= 4) begin
         count_ret_dropped_max++;
-        record.gone_min = now;
+        record.end_from(now);
         if (!ambiguous_drop) begin
           count_ret_dropped_min++;
-          record.gone_max = now + d_return;
+          record.end_by(now + d_return);
         end
         note($sformatf("return %09h dropped, set full of waiting entries", key));
       end else begin
         if ((ways_freed && overflow_of_set) || (ambiguous_drop && waiting_left == 3)) begin
           // an overflow entry may move into the freed way first
           count_ret_dropped_max++;
-          record.gone_min = now;
+          record.end_from(now);
         end
         if (sets[set_index].items.size() >= 4) begin
           evict_oldest_record(set_index, now);
@@ -984,8 +1054,8 @@ package rsync_model;
       record.key = key;
       record.t = now;
       record.live_from_max = now + d_return;
-      record.gone_min = now;
-      record.gone_max = now + d_return + ret_life_ns + resolution_ns;
+      record.start_life(now, now + d_return, ret_life_ns, resolution_ns);
+      record.end_from(now);
       if (!history.exists(key)) history[key] = new();
       history[key].items.push_back(record);
       count_ret_dropped_max++;
@@ -998,7 +1068,7 @@ package rsync_model;
         return_event event_record;
         event_record = recent[port][index];
         if (event_record.t <= start - d_return) continue;
-        if (event_record.record != null) event_record.record.gone_min = event_record.t;
+        if (event_record.record != null) event_record.record.end_from(event_record.t);
         count_ret_dropped_max++;
         foreach (event_record.released[item]) begin
           model_packet packet;
@@ -1172,8 +1242,23 @@ package rsync_model;
       packet.timeout_max = latest;
     endfunction
 
-    function void set_ret_life_us(int value);
+    // A new RET_LIFE reaches the records and flow-state words already
+    // written within 80 ns of its write, each timed from its own stamp.
+    function void set_ret_life_us(int value, realtime now = -1.0);
+      realtime applied;
       ret_life_ns = 1000.0 * value;
+      if (now < 0.0) return;
+      applied = now + 80.0;
+      foreach (history[key]) begin
+        foreach (history[key].items[index]) begin
+          history[key].items[index].relife(ret_life_ns, resolution_ns, now, applied, l_scrub);
+        end
+      end
+      for (int flow = 0; flow < 1024; flow++) begin
+        foreach (flow_history[flow][index]) begin
+          flow_history[flow][index].relife(ret_life_ns, resolution_ns, now, applied, l_scrub);
+        end
+      end
     endfunction
 
     function void set_pace(bit enable);
@@ -1187,16 +1272,16 @@ package rsync_model;
         foreach (history[key].items[index]) begin
           table_entry record;
           record = history[key].items[index];
-          if (record.gone_min > start) record.gone_min = start;
-          if (record.gone_max > done) record.gone_max = done;
+          record.end_from(start);
+          record.end_by(done);
         end
       end
       for (int flow = 0; flow < 1024; flow++) begin
         foreach (flow_history[flow][index]) begin
           flow_word word;
           word = flow_history[flow][index];
-          if (word.gone_min > start) word.gone_min = start;
-          if (word.gone_max > done) word.gone_max = done;
+          word.end_from(start);
+          word.end_by(done);
         end
       end
       for (int set_index = 0; set_index < 512; set_index++) begin

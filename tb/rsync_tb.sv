@@ -775,7 +775,7 @@ module rsync_tb;
 
   task automatic set_ret_life(int microseconds);
     reg_write(REG_RET_LIFE, 32'(microseconds));
-    scoreboard.set_ret_life_us(microseconds);
+    scoreboard.set_ret_life_us(microseconds, $realtime);
   endtask
 
   task automatic set_mask(int port, bit [3:0] mask);
@@ -2751,6 +2751,92 @@ module rsync_tb;
     wait_quiet();
   endtask
 
+  // RET_LIFE WRITTEN WHILE RECORDS LIVE
+  task automatic expect_rise(bit [11:0] address, bit [31:0] earlier, int rise, string what);
+    bit [31:0] after;
+    reg_read(address, after);
+    if (after - earlier != 32'(rise)) begin
+      scoreboard.fail($sformatf("%s rose by %0d, expected %0d", what, after - earlier, rise));
+    end
+  endtask
+
+  task automatic check_held(source_item item, real minimum, real maximum, string what);
+    real held;
+    if (!delivered_at.exists(item.packet.id)) return;
+    held = delivered_at[item.packet.id] - item.packet.t_intake;
+    if (held < minimum || held > maximum) begin
+      scoreboard.fail($sformatf("%s: %s left %.1f ns after its intake", what, item.packet.describe(), held));
+    end
+  endtask
+
+  // A returned record and a flow word written under 20 us die 1 us after a
+  // write of RET_LIFE = 1, so a packet naming the record waits for its
+  // timeout and the replayed response for the replayed request. A record and
+  // a flow word written under 2 us live on after a write of 20 us, so both
+  // release at once 5.5 us later. Four waiting fillers push the request's
+  // record out first, so that only the flow word can release the response.
+  task automatic life_change();
+    rx_item lone;
+    rx_item fillers [$];
+    source_item request;
+    source_item response;
+    source_item replayed;
+    source_item waiter;
+    bit [31:0] released_before;
+    bit [31:0] timeouts_before;
+    realtime written;
+
+    // shortened
+    set_ret_life(20);
+    lone = make_return(1);
+    send_rx(1, lone);
+    request = free_packet(0);
+    response = make_item(1, 60, 1, request.return_sig, 1, 850, 0);
+    send(request);
+    send(response);
+    wait_quiet();
+    set_ret_life(1);
+    #(3500.0);
+    reg_read(REG_RELEASED, released_before);
+    reg_read(REG_TIMEOUTS, timeouts_before);
+    waiter = successor(0, lone, 1, 851);
+    send(waiter);
+    replay_pair(request, response, replayed);
+    check_held(waiter, 1000.0, 3100.0, "record after RET_LIFE shortened");
+    expect_rise(REG_RELEASED, released_before, 2, "RET_LIFE shortened: RELEASED");
+    expect_rise(REG_TIMEOUTS, timeouts_before, 1, "RET_LIFE shortened: TIMEOUTS");
+
+    // lengthened
+    set_ret_life(2);
+    request = free_packet(0);
+    response = make_item(1, 60, 1, request.return_sig, 1, 852, 0);
+    send(request);
+    send(response);
+    wait_quiet();
+    lone = make_return(1);
+    send_rx(1, lone);
+    wait_rx_done(lone);
+    set_ret_life(20);
+    written = $realtime;
+    for (int index = 0; index < 4; index++) begin
+      fillers.push_back(make_return(1, request.return_sig[8:0]));
+      send(successor(0, fillers[index], 1, 853 + index));
+    end
+    wait_quiet();
+    if ($realtime < written + 5500.0) #(written + 5500.0 - $realtime);
+    reg_read(REG_RELEASED, released_before);
+    reg_read(REG_TIMEOUTS, timeouts_before);
+    waiter = successor(0, lone, 1, 857);
+    replayed = replay_item(response, 1, request.return_sig, request.return_port);
+    send(waiter);
+    send(replayed);
+    wait_quiet();
+    check_held(waiter, 0.0, 500.0, "record after RET_LIFE lengthened");
+    check_held(replayed, 0.0, 500.0, "flow word after RET_LIFE lengthened");
+    expect_rise(REG_RELEASED, released_before, 2, "RET_LIFE lengthened: RELEASED");
+    expect_rise(REG_TIMEOUTS, timeouts_before, 0, "RET_LIFE lengthened: TIMEOUTS");
+  endtask
+
   task automatic test_flows();
     source_item request;
     source_item response;
@@ -2790,6 +2876,9 @@ module rsync_tb;
     clear_tables();
     send(successor(0, lone, 1, 320));
     wait_quiet();
+
+    // RET_LIFE shortened and lengthened under live records and flow words
+    life_change();
 
     // Flow words and records that have died and been cleared by their
     // scrubbers stay gone when RET_LIFE is raised after them, in every flow bank
@@ -2965,7 +3054,7 @@ module rsync_tb;
     set_timeout(1023);
     reg_expect(REG_TIMEOUT, 1023, "TIMEOUT");
     reg_write(REG_RET_LIFE, 32'hABCDE555);
-    scoreboard.set_ret_life_us(10'h155);
+    scoreboard.set_ret_life_us(10'h155, $realtime);
     reg_expect(REG_RET_LIFE, 32'h155, "RET_LIFE field");
     for (int port = 0; port < 4; port++) begin
       reg_write(REG_HASH_MASK + 12'(4 * port), 32'hFFFFFFF0 | 32'(port + 9));
