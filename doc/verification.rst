@@ -99,13 +99,14 @@ out by a waiting insert, 16 overflow entries and the stall of intake when
 they are full, and returned records dropped for a set of four waiting
 entries. An intake held behind a stalled one goes as soon as the stall ends
 when live evidence releases it, since it then needs no entry. Records and
-flow-state words live for RET_LIFE and are gone by RET_LIFE + 2 us. A waiting
-packet may leave no earlier than TIMEOUT after its first beat and must be
-released by TIMEOUT + 2 us. When TIMEOUT is written, the model holds packets
-already waiting to either value for 80 ns and to the new one after that. A
-new RET_LIFE applies in the model only to records and flow-state words
-written after it, although the interface applies it to those already
-written as well.
+flow-state words live for RET_LIFE and are gone by RET_LIFE + 2 us, timed
+from their own return or release. A waiting packet may leave no earlier than
+TIMEOUT after its first beat and must be released by TIMEOUT + 2 us. When
+TIMEOUT is written, the model holds packets already waiting to either value
+for 80 ns and to the new one after that. RET_LIFE is handled the same way for
+the records and flow-state words already written, so a shorter value ends
+their life early and a longer one extends it. One that may have died before
+the new value applies is never again taken as surely live.
 
 On every frame at a MAC the model checks:
 
@@ -294,9 +295,17 @@ Runs
        CLEAR.TABLES and after RET_LIFE + 2 us the response waits for its
        request again, and 1 us later the word that this release wrote
        releases the next replay at once. CLEAR.TABLES forgets a record.
-       Last, a flow word in each flow bank and its record die, are cleared
-       by their scrubbers, and stay gone when RET_LIFE is raised to 1,023 us
-       20 us later.
+       Then RET_LIFE is written under live records and flow words. A record
+       and a flow word written under 20 us are cut to 1 us, and 3.5 us after
+       the write a packet naming the record waits for its timeout while the
+       replayed response waits for its request's return (RELEASED up by
+       two, TIMEOUTS by one). A record and a flow word written under 2 us,
+       the request's record pushed out by four waiting fillers, are raised
+       to 20 us, and 5.5 us after the write both release at once (RELEASED
+       up by two, TIMEOUTS unchanged, each out within 500 ns of its
+       intake). Last, a flow word in each flow bank and its record die, are
+       cleared by their scrubbers, and stay gone when RET_LIFE is raised to
+       1,023 us 20 us later.
      - S1
    * - pacing
      - ``+test=pacing``
