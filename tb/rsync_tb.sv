@@ -2816,6 +2816,8 @@ module rsync_tb;
     lone = make_return(1);
     send_rx(1, lone);
     wait_rx_done(lone);
+    // the record is stamped well before the new value reaches the core
+    #(200.0);
     set_ret_life(20);
     written = $realtime;
     for (int index = 0; index < 4; index++) begin
