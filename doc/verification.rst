@@ -987,6 +987,10 @@ the hold run (60.7 us). Its twelve runs simulate 189.7 us and take 25.6 s in
 the sign-off bench check (build/signoff/a_mut1), of which the hold run takes
 6.4 s (5.4 s before), on a machine that was less loaded than for fbe35cb.
 
+The RET_LIFE phase of the flows run adds 11.3 us (47.1 us). On our own
+Verilator build of the bench of e3ef1a1, on a loaded machine, the twelve
+runs took 30.9 s, of which the flows run took 5.0 s (3.1 s alone).
+
 .. list-table::
    :header-rows: 1
 
