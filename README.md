@@ -25,7 +25,7 @@ a test that fails on the RTL before the repair and passes after it:
 | a core reset's abort word waits until the output register takes it, so a MAC that holds `tready` low through the flush still gets it next, and the next frame stands alone | partition | 63fcdc4 | unit bench `port_flush_tb` (in CI), top run `reset_alone` |
 | `txq_ready` opens only after the 15 settle cycles that follow a core reset, so every frame taken then gets its `txq_sent` | partition | 63fcdc4 | `port_flush_tb` |
 | an intake whose flow-state word names its returned predecessor is released at once instead of stalling for an overflow entry | top | cc4b16b | top run `sets`; pipeline model (check C16) |
-| TIMEOUT and RET_LIFE reach the core whole by a four-phase handshake, within 80 ns of a write | top | c3e01f9, 8f689b7 | the crossings check without the old static entry fails on the earlier RTL and passes now (`runs/x1_cfg_crossing.rst`); unit bench `top_regs_tb` run `limits`; top run `hold` |
+| TIMEOUT and RET_LIFE reach the core whole by a four-phase handshake, within 80 ns of a write | top | c3e01f9, 8f689b7 | the crossings check without the old static entry fails on the earlier RTL and passes now (`runs/x1_cfg_crossing.rst`); unit bench `top_regs_tb` run `limits`; top runs `hold` (TIMEOUT) and `flows` (RET_LIFE) |
 
 The partition was rebuilt on the repaired RTL (run P13,
 `runs/p13_partition_reset_repairs.rst`, flow and RTL of 63fcdc4) and
@@ -169,10 +169,12 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   extraction of the final layout reads 347 ps there, as sign-off does:
   the slew rose in the last reroutes, after which the boundary stage
   checks no slew (`runs/t17_top_rebuild.rst`).
-- The bench checks a TIMEOUT change on waiting packets (run `hold`), but
-  no run changes RET_LIFE while records live, and the bench's model still
-  applies a new RET_LIFE only to records written after it. A packet taken
-  within 80 ns of a TIMEOUT write is not exercised either.
+- The bench checks a TIMEOUT change on waiting packets (run `hold`) and a
+  RET_LIFE change, shortened and lengthened, on live records and flow words
+  (run `flows`; it fails on a scratch copy of the core that keeps the old
+  life for older records). No run takes a packet or judges a record within
+  80 ns of a TIMEOUT or RET_LIFE write, changes RET_LIFE in rate50, or
+  raises it while a dead record is not yet cleared.
 - The clocks group fails on T17 as listed above. On T14
   (`build/signoff/t14_clocks2`) 18 of 27 items passed: 26 hclk fabric clock leaves were over 60 ps at TT
   (74.2 ps, leaves alone on the tree repair's max_length buffers, which the
