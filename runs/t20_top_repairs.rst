@@ -11,8 +11,11 @@ inside the core (25b1c79), the scan branch built like the ``clk_core``
 branch (a07d497), leaf repeaters in the routed ECO (e9174b1) and the fourth
 boundary session (692320b).
 
-The run is ``make final-top`` at 8 threads from a clean build folder, on
-main at ea9cab5 for the RTL, constraints and flow.
+The run is ``make final-top`` from a clean build folder, on main at
+ea9cab5 for the RTL, constraints and flow through detailed routing, and
+at 8a04337 (the same RTL and constraints) from the patch stage on. It ran
+at 8 threads through the patch stage and at 12 from the boundary stage
+on.
 
 Stages run
 ----------
@@ -81,6 +84,58 @@ The targets are 420 ps of insertion, 80 ps of skew and 700 ps into the
 partitions. The routed ECO's line and leaf steps act after this stage, so
 these figures are the tree's, not the routed top's.
 
-Still to run at landing: the routed ECO (in its hold sessions), the patch,
-boundary and final stages, the top's sign-off, and flat timing and the
-other own checks on the routed top.
+Routed ECO and patch
+--------------------
+
+The routed ECO (``make eco-top``) ran again from its first session, since
+the earlier start had been stopped in its shift session's reroute. Its
+figures, in the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+   * - rate100 at SS (hclk port buffer, measure)
+     - setup -36.2 ps, hold +21.2 ps; clk_core registers' mean arrival
+       464.6 ps
+   * - rate100 at TT (lines, leaves)
+     - phase line 16 delay cells, late line 29, scan line 3, predicted
+       within 27.9 ps of the three corners' targets; 42 clock leaf nets
+       split or repeated
+   * - rate100, both corners, hold
+     - 317 hold buffers; setup -76.8 ps, hold +1.9 ps
+   * - shift at FF, hold and full reroute
+     - 276 hold buffers; reroute in 46 min with no violation
+   * - threshold voltage swaps
+     - 2,183 cells to SLVT; setup from -311.5 to -172.3 ps (TNS -4,792.3
+       to -962.5 ps)
+
+The worst setup after the swaps, -172.3 ps, is on the four partitions'
+``mac_tx_tready`` pins. Their paths carry the tree stage's hold cells on
+the MAC inputs (three HB4 delay cells and a buffer, 250 ps), which the
+boundary stage takes out before it counts the MAC budgets again. The
+swaps and the patch stage leave such pins alone, since they are no flop's
+data pin.
+
+The patch stage (``make patch-top``) first stopped in its rate100 session:
+the shift list named ten ``ahb_hrdata`` outputs (hold down to -2.1 ps at
+FF), and the pins step looked each listed name up as a pin. From 8a04337
+an output port takes its delay cells ahead of the buffer that drives it.
+The routed ECO runs no pins step, so its stamp was set by hand to the
+inputs of 8a04337 and the stage was not run a third time. The stage then
+ran with the committed commands:
+
+- lists at FF: 29 endpoints under 4 ps of hold in rate50 (worst
+  ``u_port3/rst_core_n``, -32.5 ps) and 58 in shift (worst -12.9 ps);
+- first session: 59 listed pins met in five steps, ten of them ports;
+  setup steps on 27 endpoints; 80 hold buffers; reroute with no violation
+  (51 min);
+- second session: 19 hold buffers; setup -172.3 ps (the same pins), hold
+  +5.7 ps; reroute with no violation (46 min).
+
+repair_design reported 69 slew violations in both sessions and changed no
+cell for them.
+
+Still to run at landing: the boundary and final stages, the top's
+sign-off, and flat timing and the other own checks on the routed top.
