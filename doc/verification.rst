@@ -1033,7 +1033,9 @@ Checks that failed or were not run
 
 - The top's mutant check fails at 24 of 30 caught over all modules against
   a bar of 26, with control logic at 18 of 20 (build/signoff/a_mut1, bench
-  c8d4853, RTL 869743d). The bar is out of reach for this draw. Of its six
+  c8d4853, RTL 869743d), and again with the same six survivors on the RTL
+  and bench of 61a25ce (build/signoff/m14), whose flows run changes
+  RET_LIFE under live records. The bar is out of reach for this draw. Of its six
   survivors, 6 is proved equivalent on every reachable state by
   ``tests/proof/tx_fifo_readable.sh`` (the sign-off proof did not finish),
   8 needs test_mode high outside shift, 19 a core reset shorter than its

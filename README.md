@@ -106,7 +106,7 @@ rest on the SRAMs' typical-only views are estimates.
 | latency at 50G | 60 ns | 48.7 ns measured with 60-byte successors; 56.37 ns in the budget for successors of seven words or more | bench `+test=latency`, P13 sign-off; latency budget | met on RTL |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, adfed82 (top); P13 sign-off (18 of 18 items) | met |
 | coverage, lines and branches | 90% | top 99.6% and 99.0% (ca66055), 3 of 3 items at adfed82; partition 100% and 100% | signoff `--only coverage`; P13 sign-off | met |
-| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 24 and 18 on the bench of c8d4853 and on that of 73a7a5e | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
+| mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 24 and 18 on the benches of c8d4853, 73a7a5e and 61a25ce | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
 | partition setup, SS | -42 ps at placement, 0 at sign-off | +15.4 ps rate100, +39.8 ps rate50, +170.3 ps shift, extracted | P13 | met |
 | partition hold | 0 at sign-off | +5.9 ps rate100 and rate50 (FF); shift +16.7, +12.9 and +6.2 ps (SS, TT, FF) | P13 | met |
@@ -208,9 +208,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   their estimates; none of them reaches the bar.
 - The top's mutant check catches 24 of 30 mutants against the bar of 26
   (control 18 of 20) with the bench of c8d4853 (bench 25.6 s, coverage
-  99.6% of lines and 99.0% of branches), and again with the RTL and bench
-  of 73a7a5e, the same six surviving (`signoff run signoff/rsync.toml
-  --only lock,design,mutants -j 3`, 2,627 s). One survivor is shown equivalent,
+  99.6% of lines and 99.0% of branches), again with the RTL and bench
+  of 73a7a5e, and again with those of 61a25ce, whose flows run changes
+  RET_LIFE under live records (`signoff run signoff/rsync.toml --only
+  mutants -j 3`, 2,590 s), the same six surviving each time. One survivor is shown equivalent,
   one changes only a scrubber's wait counter, one needs a hold that would
   put the runs about 20 s past their 40 s, and three need inputs or bounds
   that the interface does not define, so 24 is the most that this draw
