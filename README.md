@@ -36,10 +36,15 @@ ps at SS in rate100, hold +5.9 ps at FF, 19,334 cells, 5.70 mW, IR drop
 insertion and skew, SLVT share 8.1%, scan flush through all eight chains.
 
 The top is being rebuilt from synthesis on the repaired RTL and on P13
-(run T20, `runs/t20_top_repairs.rst`, `make final-top` on main at
-ea9cab5). At landing it had been routed with no violation (global route:
-setup -23.1 ps, hold +6.8 ps, 124,848 cells) and was in its routed ECO
-stage; its later stages, its sign-off and flat timing on it are still to
+(run T20, `runs/t20_top_repairs.rst`, `make final-top`, RTL and
+constraints of ea9cab5, flow of 8a04337 from the patch stage on). It is
+routed with no violation through its routed ECO, patch stage and the
+first two sessions of its boundary stage. After the first boundary
+session, our own extraction reads rate100 setup +8.9 ps at SS. Shift hold
+at FF misses by up to -41.1 ps on the four partitions' `mac_tx_tready`
+pins, where rate100 setup leaves only 15 ps at SS for delay cells (see
+open items). At landing the boundary stage was in its later sessions, and
+the final stage, the top's sign-off and flat timing on it are still to
 run. Until then the top is not signed off on any RTL.
 
 `make signoff` now runs every own check after the two sign-off runs and
@@ -95,7 +100,7 @@ pins on the west edge.
 
 Partition figures come from the sign-off run of P13 (`runs/signoff.csv`),
 top bench figures from `signoff run signoff/rsync.toml --only
-lock,design,bench,coverage` on the bench of ca66055 and the RTL of 869743d.
+lock,design,bench,coverage` on the bench of 232a644 and the present RTL.
 Layout figures name their run in `runs/runs.csv`. Figures at the top that
 rest on the SRAMs' typical-only views are estimates.
 
@@ -104,8 +109,8 @@ rest on the SRAMs' typical-only views are estimates.
 | line rate, four ports of 60-byte frames | 100.0% | 98.9% | bench `+test=workload`, P13 sign-off | open |
 | latency at 100G | 30 ns | 24.4 ns measured with 60-byte successors; 28.19 ns in the specification's budget for successors of seven words or more | bench `+test=latency`, P13 sign-off; latency budget (`doc/spec.rst`) | met on RTL |
 | latency at 50G | 60 ns | 48.7 ns measured with 60-byte successors; 56.37 ns in the budget for successors of seven words or more | bench `+test=latency`, P13 sign-off; latency budget | met on RTL |
-| bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, adfed82 (top); P13 sign-off (18 of 18 items) | met |
-| coverage, lines and branches | 90% | top 99.6% and 99.0% (ca66055), 3 of 3 items at adfed82; partition 100% and 100% | signoff `--only coverage`; P13 sign-off | met |
+| bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, bench of 232a644 (top); P13 sign-off (18 of 18 items) | met |
+| coverage, lines and branches | 90% | top 99.61% and 98.98%, 3 of 3 items (bench of 232a644); partition 100% and 100% | signoff `--only coverage`; P13 sign-off | met |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 24 and 18 on the benches of c8d4853, 73a7a5e and 61a25ce | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
 | partition setup, SS | -42 ps at placement, 0 at sign-off | +15.4 ps rate100, +39.8 ps rate50, +170.3 ps shift, extracted | P13 | met |
@@ -127,8 +132,8 @@ Closed:
   (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
 - The whole RTL at full size, with the four repairs listed under Status.
   All twelve runs of the bench pass at both levels, the partition tested
-  where it stands in the top's bench (bench of adfed82: 25 of 25 items,
-  coverage 3 of 3), and the unit benches pass (`tests/unit/run_port.sh`,
+  where it stands in the top's bench (bench of 232a644: 25 of 25 items,
+  coverage 3 of 3, lines 99.61% and branches 98.98%), and the unit benches pass (`tests/unit/run_port.sh`,
   `run_top.sh`, `run_match.sh`). The overflow timeout scan marks the
   oldest waiting entry (869743d), so that overflow timeouts of one tick
   leave in age order; the hold run's sweep and its chains of up to ten
@@ -151,6 +156,16 @@ Closed:
 Open (each is listed in `signoff/pending` where sign-off judges it):
 - A routed and signed-off top on the present RTL (run T20 under way, see
   Status).
+- Shift hold at the partitions' `mac_tx_tready` pins on T20: -33 to -41
+  ps at FF after the first boundary session, with about 50 ps of rate100
+  setup at SS before its delay cells and 15 ps after them. In P13 the
+  pin's setup arc against `clk_mac100` is 343.2 ps at SS and its hold arc
+  against `scan_clk` 105.2 ps at FF, and one delay cell inside the
+  partition serves every register behind the pin, so delay at the top
+  cannot serve both modes (delay cells give about half their SS delay at
+  FF). It needs the partition's hold delay on the
+  short branches alone, or budgets that give the pin more room; neither
+  is made yet.
 - Flat timing of the routed top (`scripts/flat_timing.sh`,
   `build/checks/flat_t17`, T17 with P11 and both levels' sign-off
   parasitics; pending row `flat_timing`) fails on two paths. The configuration crossing
