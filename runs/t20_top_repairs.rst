@@ -137,5 +137,53 @@ ran with the committed commands:
 repair_design reported 69 slew violations in both sessions and changed no
 cell for them.
 
-Still to run at landing: the boundary and final stages, the top's
-sign-off, and flat timing and the other own checks on the routed top.
+Boundary stage
+--------------
+
+The boundary stage (``make final-top`` at 12 threads, flow of 8a04337):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+   * - measure at SS, TT, FF
+     - ``scan_clk`` after ``clk_core`` at the four partitions: 36.1, 37.5,
+       18.6 and 18.0 ps at SS, 21.1, 22.2, 5.2 and 4.2 ps at FF
+   * - first session
+     - 1,509 hold cells taken out between the 592 MAC inputs and the
+       partitions; 43 drivers stepped up; 565 listed hold pins, four of
+       them short (``mac_tx_tready``, 51.5 to 58.9 ps asked, 16.4 ps given
+       by a chain of two SLVT buffers); reroute with no violation (about
+       25 min)
+   * - lists at FF on its wires
+     - rate100 and rate50: 2 endpoints under 4 ps each; shift: 137, worst
+       -41.1 ps
+   * - second session
+     - 7 drivers stepped up, one repeater chain, 138 listed pins, the same
+       four short with no further cell; reroute with no violation; setup
+       +5.3 ps and hold +3.6 ps in rate100
+   * - third and fourth sessions
+     - running at landing
+
+The first session's own timing read -862.1 ps of setup after its pins
+step, on wires it had not yet extracted. Our own extraction of its routed
+database read +8.9 ps (rate100, SS, ``u_match.u_bank0.d_same_set_2`` to
+``u_match.u_overflow.age[9]``), as did the second session at its start.
+
+The four ``mac_tx_tready`` pins are short because the two modes pull them
+apart. In rate100 the pin has about 50 ps of setup at SS once the hold
+cells are out (setup arc 343.2 ps against ``clk_mac100`` in P13's slow
+view). In shift at FF it needs 37 to 45 ps more than the chain gives
+(hold arc 105.2 ps against ``scan_clk`` in the fast view), and a delay
+cell gives about half its SS delay at FF. The top counts the shift budgets
+from its own ``scan_clk`` registers' mean, while the partition counted
+them from its own registers', which sit later by the partition's
+insertion, so the partition's hold cell on ``mac_tx_tready`` (one HB4 at
+the input, ahead of every register behind it) was sized for the easier
+budget. The mend belongs in the partition, with delay on the pin's short
+branches alone; it changes the views, so the top would be built again.
+
+Still to run at landing: the last two boundary sessions, the final stage,
+the top's sign-off, and flat timing and the other own checks on the
+routed top.
