@@ -154,8 +154,7 @@ The boundary stage (``make final-top`` at 12 threads, flow of 8a04337):
      - 1,509 hold cells taken out between the 592 MAC inputs and the
        partitions; 43 drivers stepped up; 565 listed hold pins, four of
        them short (``mac_tx_tready``, 51.5 to 58.9 ps asked, 16.4 ps given
-       by a chain of two SLVT buffers); reroute with no violation (about
-       25 min)
+       by a chain of two SLVT buffers); reroute with no violation
    * - lists at FF on its wires
      - rate100 and rate50: 2 endpoints under 4 ps each; shift: 137, worst
        -41.1 ps
@@ -178,8 +177,9 @@ view). In shift at FF it needs 37 to 45 ps more than the chain gives
 (hold arc 105.2 ps against ``scan_clk`` in the fast view), and a delay
 cell gives about half its SS delay at FF. The top counts the shift budgets
 from its own ``scan_clk`` registers' mean, while the partition counted
-them from its own registers', which sit later by the partition's
-insertion, so the partition's hold cell on ``mac_tx_tready`` (one HB4 at
+them from the mean of its own registers, which by our reading of the two
+constraint files sit later by about the partition's insertion. The
+partition's hold cell on ``mac_tx_tready`` (one HB4 at
 the input, ahead of every register behind it) was sized for the easier
 budget. The mend belongs in the partition, with delay on the pin's short
 branches alone; it changes the views, so the top would be built again.
