@@ -184,6 +184,15 @@ the input, ahead of every register behind it) was sized for the easier
 budget. The mend belongs in the partition, with delay on the pin's short
 branches alone; it changes the views, so the top would be built again.
 
+We timed P13 alone in shift at FF (its sign-off database, parasitics and
+constraints, read in OpenROAD): the budget counts from 123.0 ps, the clock
+of ``u_desc_cdc.desc_data[2]``, and the hold paths from ``mac_tx_tready``
+end at the output register (``u_tx_pace.mac_tx_tkeep[0]`` at 18.8 ps, then
+``abort_held`` at 27.4 ps and the other ``tkeep``, ``tlast``, ``tuser``,
+``tvalid`` and ``sending`` bits up to 66.5 ps), all behind the one HB4 at
+the input. The rate100 setup path ends at the data clock gate's enable,
+whose shift hold slack is 142.0 ps.
+
 Still to run at landing: the last two boundary sessions, the final stage,
 the top's sign-off, and flat timing and the other own checks on the
 routed top.
