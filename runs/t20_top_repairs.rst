@@ -162,8 +162,12 @@ The boundary stage (``make final-top`` at 12 threads, flow of 8a04337):
      - 7 drivers stepped up, one repeater chain, 138 listed pins, the same
        four short with no further cell; reroute with no violation; setup
        +5.3 ps and hold +3.6 ps in rate100
-   * - third and fourth sessions
-     - running at landing
+   * - third session
+     - 18 nets of 16 loads or more split, six repeater chains; reroute
+       with no violation; setup +2.6 ps and hold -7.5 ps in rate100 (the
+       fourth session's opening figures)
+   * - fourth session
+     - 3 nets split, no repeater; reroute with no violation
 
 The first session's own timing read -862.1 ps of setup after its pins
 step, on wires it had not yet extracted. Our own extraction of its routed
@@ -193,6 +197,20 @@ end at the output register (``u_tx_pace.mac_tx_tkeep[0]`` at 18.8 ps, then
 the input. The rate100 setup path ends at the data clock gate's enable,
 whose shift hold slack is 142.0 ps.
 
-Still to run at landing: the last two boundary sessions, the final stage,
-the top's sign-off, and flat timing and the other own checks on the
-routed top.
+The third session's splits, repeaters and reroute took rate100 hold from
++3.6 to -7.5 ps, and nothing lists hold after it, so the stage ends below
+zero there. The stage needs
+a hold list and pins step after its last split, as the patch stage has.
+
+Final stage
+-----------
+
+``make final-top`` wrote the GDS with the four partitions merged and the
+layout picture (``doc/images/rsync_routed.png``). ``make check-vt-top``:
+SLVT 8.2% of 125,024 cells (LVT 23.3%, RVT 68.5%). The flow's own drop
+analysis of the final database reads 1.80% on VDD and 0.70% on VSS at SS
+(estimates: the SRAM views are typical only).
+
+Still to run: the top's sign-off, and flat timing and the other own checks
+on the routed top. Slack at sign-off is expected to fail on the shift hold
+at ``mac_tx_tready`` and on rate100 hold at FF.

@@ -35,17 +35,15 @@ ps at SS in rate100, hold +5.9 ps at FF, 19,334 cells, 5.70 mW, IR drop
 0.164%, mutants 30 of 30 (control 18 of 20). Its own checks pass: clock
 insertion and skew, SLVT share 8.1%, scan flush through all eight chains.
 
-The top is being rebuilt from synthesis on the repaired RTL and on P13
-(run T20, `runs/t20_top_repairs.rst`, `make final-top`, RTL and
-constraints of ea9cab5, flow of 8a04337 from the patch stage on). It is
-routed with no violation through its routed ECO, patch stage and the
-first two sessions of its boundary stage. After the first boundary
-session, our own extraction reads rate100 setup +8.9 ps at SS. Shift hold
-at FF misses by up to -41.1 ps on the four partitions' `mac_tx_tready`
-pins, where rate100 setup leaves only 15 ps at SS for delay cells (see
-open items). At landing the boundary stage was in its later sessions, and
-the final stage, the top's sign-off and flat timing on it are still to
-run. Until then the top is not signed off on any RTL.
+The top is rebuilt from synthesis on the repaired RTL and on P13 and
+routed to GDS (run T20, `runs/t20_top_repairs.rst`, `make final-top`, RTL
+and constraints of ea9cab5, flow of 8a04337 from the patch stage on): no
+routing violation, 125,024 cells, SLVT 8.2%. Its sign-off has not run
+yet, so the top is not signed off on any RTL. The flow's own timing after
+the boundary stage's third session reads rate100 setup +2.6 ps at SS and
+hold -7.5 ps at FF. Shift hold at FF misses by up to 41.1 ps on the four
+partitions' `mac_tx_tready` pins, where rate100 setup leaves only 15 ps
+for delay cells (see open items).
 
 `make signoff` now runs every own check after the two sign-off runs and
 fails when any of them fails; the present misses of those checks stand in
@@ -91,7 +89,7 @@ south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
 
-The routed top of run T17, 453 x 247 um: the SRAM band along the north
+The routed top of run T20, 453 x 247 um: the SRAM band along the north
 edge, the keep-out in the northeast corner with the three clock pins beside
 it, the four partitions along the south edge and the source and register
 pins on the west edge.
@@ -118,11 +116,11 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 332.5 ps, 31.8 ps; clk_core 226.4 ps, 23.4 ps (SS, extracted wires read back) | `make check-clocks-port` on P13 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,863 synthesized (2,617.5 um2), 19,334 routed, 64.0% of the core | P13 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.70 mW (workload, TT), IR 0.164%, SLVT 8.1% | P13 | met |
-| top setup and hold | -42 ps at placement, 0 at sign-off | -12.6 ps placed and -23.1 ps at global route (T20, on the present RTL); at sign-off through the views, T17 (earlier RTL): setup +12.2 ps (rate100, SS) and hold +1.5 ps (shift, FF), 60 of 60 items (`build/signoff/t17`); T16: +9.3 ps and +0.6 ps | run T17 | met through the views; open flat (see open items) |
+| top setup and hold | -42 ps at placement, 0 at sign-off | T20 (present RTL): -12.6 ps placed, -23.1 ps at global route; after the boundary stage, in the flow's own timing, rate100 setup +2.6 ps and hold -7.5 ps, shift hold -41.1 ps at FF (`mac_tx_tready`). T17 (earlier RTL) at sign-off through the views: setup +12.2 ps and hold +1.5 ps, 60 of 60 items | runs T20 and T17 | open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 460.9 to 546.9 ps (86.0 ps skew), 644.4 ps into partitions in rate100, 785.6 ps in rate50, with the partition's insertion taken as 226 ps (P13); hclk skew 101.5 ps, scan_clk skew 124.7 ps (tree stage, SS) | run T20, `scripts/clock_report_top.tcl` | open |
-| top SLVT share | 28% of cells | 7.3% of 125,350 cells | `scripts/vt_share.tcl` on T17 (`make check-vt-top`) | met |
-| top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 115,246 synthesized with word names (T17); 104,860 cells in sign-off's count, buffers and ties aside | T17 synthesis and sign-off size check | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | T17: routed with no violation, GDS with the partitions merged; equivalence, LVS, grid, DRC (its 3 items) pass; IR drop 2.22% on VSS and 1.29% on VDD (workload at TT; estimates, since the SRAM views are typical only) | T17 sign-off (`build/signoff/t17`) | met |
+| top SLVT share | 28% of cells | 8.2% of 125,024 cells | `make check-vt-top` on T20 | met |
+| top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 115,523 synthesized (T20); 104,860 cells in sign-off's count on T17, buffers and ties aside | T20 synthesis, T17 sign-off size check | open |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | T20: routed with no violation, GDS with the partitions merged, sign-off not yet run; the flow's drop analysis reads 1.80% on VDD and 0.70% on VSS at SS (estimates). T17: equivalence, LVS, grid, DRC (its 3 items) passed at sign-off; IR drop 2.22% on VSS and 1.29% on VDD (workload at TT; estimates, since the SRAM views are typical only) | runs T20 and T17 | open on T20 |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -154,10 +152,14 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- A routed and signed-off top on the present RTL (run T20 under way, see
-  Status).
+- The top's sign-off, flat timing and the other own checks on T20 (routed
+  to GDS, not yet judged).
+- Rate100 hold at FF on T20: -7.5 ps in the flow's own timing after the
+  boundary stage's third session, whose splits and reroute took it from
+  +3.6 ps; the stage lists no hold after that session.
 - Shift hold at the partitions' `mac_tx_tready` pins on T20: -33 to -41
-  ps at FF after the first boundary session, with about 50 ps of rate100
+  ps at FF after the first boundary session (no later session adds delay
+  there), with about 50 ps of rate100
   setup at SS before its delay cells and 15 ps after them. In P13 the
   pin's setup arc against `clk_mac100` is 343.2 ps at SS and its hold arc
   against `scan_clk` 105.2 ps at FF, and one delay cell inside the
