@@ -211,6 +211,30 @@ SLVT 8.2% of 125,024 cells (LVT 23.3%, RVT 68.5%). The flow's own drop
 analysis of the final database reads 1.80% on VDD and 0.70% on VSS at SS
 (estimates: the SRAM views are typical only).
 
-Still to run: the top's sign-off, and flat timing and the other own checks
-on the routed top. Slack at sign-off is expected to fail on the shift hold
-at ``mac_tx_tready`` and on rate100 hold at FF.
+Sign-off of the timing groups
+-----------------------------
+
+``signoff run signoff/rsync.toml --only parasitics,corners,slack,electrical
+-j 12 --out build/signoff/t20_slack`` on main at 2c4e79e (33 min):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 28 items passed
+           fail pending/slew/rate100/SS: nothing fails under the pending row ...: remove the row
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      14 of 14 items passed
+   FAIL  slack        57 of 60 items passed
+           fail hold/shift/SS: -0.028434 ns (at least 0), mac1_tx_tready to u_port1/mac_tx_tready; 4 of 38249 endpoints miss
+           fail hold/shift/TT: -0.036583 ns (at least 0), mac1_tx_tready to u_port1/mac_tx_tready; 4 of 38249 endpoints miss
+           fail hold/shift/FF: -0.040961 ns (at least 0), mac1_tx_tready to u_port1/mac_tx_tready; 4 of 38249 endpoints miss
+   figures: period_ns=0.83333 setup_slack_ns=0.005366 hold_slack_ns=-0.040961
+
+Electrical fails only on its nine pending rows from T17, under which
+nothing fails now, so they are removed. Setup is +5.4 ps at SS in rate100
+(``scan_out[44]``) and rate100 hold +6.2 ps at FF: sign-off, one corner a
+run, reads hold 13.7 ps better than the flow's two-corner session. The
+shift hold misses are the four ``mac_tx_tready`` pins alone; the next
+shift endpoint holds +6.1 ps at TT.
+
+Still to run: the other sign-off groups (function, equivalence, layout,
+decks, clocks, levels), flat timing and the other own checks.

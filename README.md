@@ -38,12 +38,16 @@ insertion and skew, SLVT share 8.1%, scan flush through all eight chains.
 The top is rebuilt from synthesis on the repaired RTL and on P13 and
 routed to GDS (run T20, `runs/t20_top_repairs.rst`, `make final-top`, RTL
 and constraints of ea9cab5, flow of 8a04337 from the patch stage on): no
-routing violation, 125,024 cells, SLVT 8.2%. Its sign-off has not run
-yet, so the top is not signed off on any RTL. The flow's own timing after
-the boundary stage's third session reads rate100 setup +2.6 ps at SS and
-hold -7.5 ps at FF. Shift hold at FF misses by up to 41.1 ps on the four
-partitions' `mac_tx_tready` pins, where rate100 setup leaves only 15 ps
-for delay cells (see open items).
+routing violation, 125,024 cells, SLVT 8.2%. A sign-off run of its
+timing groups (`signoff run signoff/rsync.toml --only
+parasitics,corners,slack,electrical -j 12`, main at 2c4e79e,
+`build/signoff/t20_slack`) passes parasitics, corners and electrical and
+57 of 60 slack items: setup +5.4 ps (rate100, SS), hold +6.2 ps (rate100,
+FF). The three shift hold items fail, each on the four partitions'
+`mac_tx_tready` pins alone (-28.4, -36.6 and -41.0 ps at SS, TT and FF),
+where rate100 setup leaves only 15 ps for delay cells (see open items).
+The rest of the top's sign-off has not run, so the top is not signed off
+on any RTL.
 
 `make signoff` now runs every own check after the two sign-off runs and
 fails when any of them fails; the present misses of those checks stand in
@@ -116,7 +120,7 @@ rest on the SRAMs' typical-only views are estimates.
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 332.5 ps, 31.8 ps; clk_core 226.4 ps, 23.4 ps (SS, extracted wires read back) | `make check-clocks-port` on P13 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,863 synthesized (2,617.5 um2), 19,334 routed, 64.0% of the core | P13 | within |
 | partition power, IR, SLVT | 0.7% IR | 5.70 mW (workload, TT), IR 0.164%, SLVT 8.1% | P13 | met |
-| top setup and hold | -42 ps at placement, 0 at sign-off | T20 (present RTL): -12.6 ps placed, -23.1 ps at global route; after the boundary stage, in the flow's own timing, rate100 setup +2.6 ps and hold -7.5 ps, shift hold -41.1 ps at FF (`mac_tx_tready`). T17 (earlier RTL) at sign-off through the views: setup +12.2 ps and hold +1.5 ps, 60 of 60 items | runs T20 and T17 | open |
+| top setup and hold | -42 ps at placement, 0 at sign-off | T20 (present RTL) at sign-off: setup +5.4 ps (rate100, SS), hold +6.2 ps (rate100, FF), 57 of 60 items; shift hold -41.0 ps at FF, -36.6 at TT, -28.4 at SS, on the four `mac_tx_tready` pins alone. T17 (earlier RTL): 60 of 60 | T20 timing groups (`build/signoff/t20_slack`), T17 sign-off | open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 460.9 to 546.9 ps (86.0 ps skew), 644.4 ps into partitions in rate100, 785.6 ps in rate50, with the partition's insertion taken as 226 ps (P13); hclk skew 101.5 ps, scan_clk skew 124.7 ps (tree stage, SS) | run T20, `scripts/clock_report_top.tcl` | open |
 | top SLVT share | 28% of cells | 8.2% of 125,024 cells | `make check-vt-top` on T20 | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 115,523 synthesized (T20); 104,860 cells in sign-off's count on T17, buffers and ties aside | T20 synthesis, T17 sign-off size check | open |
@@ -152,14 +156,14 @@ Closed:
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- The top's sign-off, flat timing and the other own checks on T20 (routed
-  to GDS, not yet judged).
-- Rate100 hold at FF on T20: -7.5 ps in the flow's own timing after the
-  boundary stage's third session, whose splits and reroute took it from
-  +3.6 ps; the stage lists no hold after that session.
-- Shift hold at the partitions' `mac_tx_tready` pins on T20: -33 to -41
-  ps at FF after the first boundary session (no later session adds delay
-  there), with about 50 ps of rate100
+- The top's full sign-off, flat timing and the other own checks on T20
+  (routed to GDS; only its timing groups are judged).
+- The boundary stage lists no hold after its third session, whose splits
+  and reroute took rate100 hold in the flow's own two-corner timing from
+  +3.6 to -7.5 ps on T20; sign-off reads +6.2 ps at FF there.
+- Shift hold at the partitions' `mac_tx_tready` pins on T20: -41.0 ps at
+  FF at sign-off, -28.4 ps at SS (no boundary session after the first
+  adds delay there), with about 50 ps of rate100
   setup at SS before its delay cells and 15 ps after them. In P13 the
   pin's setup arc against `clk_mac100` is 343.2 ps at SS and its hold arc
   against `scan_clk` 105.2 ps at FF, and one delay cell inside the
@@ -180,12 +184,11 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   ps on T16) are met; every path across the partitions' boundary meets
   (setup +0.8 ps, hold +16.8 ps at worst). `doc/checks.rst`, flat timing
   of the routed levels.
-- Electrical on T17: 44 pins over the 320 ps slew limit at SS (347.0
-  ps; 50 pins and 360.0 ps at FF), all on one net of 99 loads behind a
-  BUFx10 that the boundary stage read at 291 ps and left. The flow's own
-  extraction of the final layout reads 347 ps there, as sign-off does:
-  the slew rose in the last reroutes, after which the boundary stage
-  checks no slew (`runs/t17_top_rebuild.rst`).
+- Electrical on T17 failed with 44 pins over the 320 ps slew limit at SS,
+  all on one net whose slew rose in the boundary stage's last reroute. On
+  T20 the electrical group finds no violation, so its nine pending rows
+  are removed (`signoff run --only parasitics,corners,slack,electrical`,
+  `build/signoff/t20_slack`).
 - The bench checks a TIMEOUT change on waiting packets (run `hold`) and a
   RET_LIFE change, shortened and lengthened, on live records and flow words
   (run `flows`; it fails on a scratch copy of the core that keeps the old
