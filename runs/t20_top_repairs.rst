@@ -215,7 +215,7 @@ Sign-off of the timing groups
 -----------------------------
 
 ``signoff run signoff/rsync.toml --only parasitics,corners,slack,electrical
--j 12 --out build/signoff/t20_slack`` on main at 2c4e79e (33 min):
+-j 12 --out build/signoff/t20_slack`` on main at 96ad70f (33 min):
 
 .. code-block:: text
 
@@ -231,8 +231,8 @@ Sign-off of the timing groups
 
 Electrical fails only on its nine pending rows from T17, under which
 nothing fails now, so they are removed. Setup is +5.4 ps at SS in rate100
-(``scan_out[44]``) and rate100 hold +6.2 ps at FF: sign-off, one corner a
-run, reads hold 13.7 ps better than the flow's two-corner session. The
+(``scan_out[44]``) and rate100 hold +6.2 ps at FF, where the flow's
+two-corner session had read -7.5 ps before the fourth session. The
 shift hold misses are the four ``mac_tx_tready`` pins alone; the next
 shift endpoint holds +6.1 ps at TT.
 

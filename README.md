@@ -40,7 +40,7 @@ routed to GDS (run T20, `runs/t20_top_repairs.rst`, `make final-top`, RTL
 and constraints of ea9cab5, flow of 8a04337 from the patch stage on): no
 routing violation, 125,024 cells, SLVT 8.2%. A sign-off run of its
 timing groups (`signoff run signoff/rsync.toml --only
-parasitics,corners,slack,electrical -j 12`, main at 2c4e79e,
+parasitics,corners,slack,electrical -j 12`, main at 96ad70f,
 `build/signoff/t20_slack`) passes parasitics, corners and electrical and
 57 of 60 slack items: setup +5.4 ps (rate100, SS), hold +6.2 ps (rate100,
 FF). The three shift hold items fail, each on the four partitions'
