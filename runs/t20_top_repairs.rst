@@ -236,5 +236,49 @@ two-corner session had read -7.5 ps before the fourth session. The
 shift hold misses are the four ``mac_tx_tready`` pins alone; the next
 shift endpoint holds +6.1 ps at TT.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` with both final databases, the top's SPEF of
+the run above and P13's sign-off SPEF (``build/checks/flat_t20``, six
+sessions side by side, 5 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst
+     - path
+   * - rate100, SS, setup
+     - -1.2 ps
+     - ``u_release.g_port[2].u_port.fifo_read[1]`` to
+       ``u_port2/u_tx_fifo.input_data[39]``
+   * - rate100, FF, hold
+     - +6.5 ps
+     - ``u_flow.read_held_flow[2]`` to an SRAM address
+   * - rate50, SS and FF
+     - +39.8 ps setup, +6.5 ps hold
+     -
+   * - shift, FF, hold
+     - -40.8 ps
+     - ``u_port1/u_tx_fifo.g_slot[12].slot_entry[111]`` to
+       ``u_port1/u_tx_pace.mac_tx_tdata[111]``
+   * - shift, SS, hold
+     - -32.6 ps
+     - the same kind of path in u_port1
+   * - shift, FF, hold at the MAC tready
+     - -7.0 to -14.6 ps
+     - ``macN_tx_tready`` to ``u_tx_pace.mac_tx_tkeep[0]``, each partition
+
+The configuration crossing that failed flat timing on T17 (-233.4 ps)
+meets. The shift miss inside u_port1 runs from a core-side register to a
+MAC-side one: the measure sessions read the top's ``scan_clk`` at u_port1's
+``scan_clk`` pin 22.2 ps after its ``clk_core`` pin at FF (37.5 ps at SS),
+and the partition was closed with the two pins on one edge. The
+``mac_tx_tready`` misses are smaller flat than through the views (-41.0
+ps), since flat the top's constraints count the shift budgets from the
+mean over every ``scan_clk`` register, the partitions' included, but they
+are misses too.
+
 Still to run: the other sign-off groups (function, equivalence, layout,
-decks, clocks, levels), flat timing and the other own checks.
+decks, clocks, levels) and the other own checks.

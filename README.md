@@ -80,8 +80,9 @@ Flat timing of T17 (`make check-flat-timing`) failed on the configuration
 crossing (-233.4 ps at SS), which the partition's hash mask synchronizer
 (run P12) ends at the partition's input, and on shift hold inside u_port2
 (-21.7 ps at SS), since its `scan_clk` branch reached the partitions late;
-that branch is now built like the `clk_core` branch (a07d497). Neither
-mend has reached a routed top yet. Run T18 (`runs/t18_top_band_scan.rst`)
+that branch is now built like the `clk_core` branch (a07d497). On T20,
+which carries both, the crossing meets and shift hold inside the
+partitions still misses (see open items). Run T18 (`runs/t18_top_band_scan.rst`)
 routed the top with the floorplan that keeps every SRAM inside the core
 (25b1c79) and the new scan branch, with no routing violation. T16 and T14
 stay recorded in their run records.
@@ -172,18 +173,18 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   FF). It needs the partition's hold delay on the
   short branches alone, or budgets that give the pin more room; neither
   is made yet.
-- Flat timing of the routed top (`scripts/flat_timing.sh`,
-  `build/checks/flat_t17`, T17 with P11 and both levels' sign-off
-  parasitics; pending row `flat_timing`) fails on two paths. The configuration crossing
-  `u_regs.cfg_port_hash_mask` to u_port3's hash registers reads -233.4 ps
-  at SS (-169.1 on T16): each level bounds its own part by 833 ps and
-  meets it, while the whole crossing takes about 1,050 ps. In shift a
-  path inside u_port2 from a core-side to a MAC-side register misses hold
-  by 21.7 ps at SS and 19.6 ps at FF (26.1 and 14.2 on T16). The MAC
-  tready setup (-26.7 ps on T16) and the transmit FIFO's hold at FF (-4.9
-  ps on T16) are met; every path across the partitions' boundary meets
-  (setup +0.8 ps, hold +16.8 ps at worst). `doc/checks.rst`, flat timing
-  of the routed levels.
+- Flat timing of T20 (`scripts/flat_timing.sh` with P13, the top's SPEF
+  from `build/signoff/t20_slack` and the partition's from its sign-off,
+  `build/checks/flat_t20`; pending row `flat_timing`) fails in two
+  places. In shift a path inside u_port1 from a core-side to a MAC-side
+  register misses hold by 40.8 ps at FF and 32.6 ps at SS; the top's
+  `scan_clk` reaches that partition's `scan_clk` pin 22.2 ps (FF) after its
+  `clk_core` pin. The `mac_tx_tready` paths miss shift hold by 7.0 to
+  14.6 ps at FF (-41.0 ps through the views at sign-off). Rate100 setup is
+  -1.2 ps at SS from the release unit into u_port2's transmit FIFO. The
+  configuration crossing of T17 (-233.4 ps) now meets, behind the
+  partition's hash mask synchronizer. `doc/checks.rst`, flat timing of
+  the routed levels.
 - Electrical on T17 failed with 44 pins over the 320 ps slew limit at SS,
   all on one net whose slew rose in the boundary stage's last reroute. On
   T20 the electrical group finds no violation, so its nine pending rows
