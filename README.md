@@ -16,7 +16,8 @@ is hardened once and placed four times.
 
 **Status: the partition is signed off on the present RTL (run P13); the
 top is not.** Every figure below names its run and the commit it was made
-at; the latest are those of P13 and T20, on the RTL and flow of ea9cab5.
+at; the latest are those of P13 and T20, on the RTL of ea9cab5 (T20's
+stages from the patch stage on ran the flow of 8a04337).
 Four faults found after the last layouts are repaired in the RTL, each with
 a test that fails on the RTL before the repair and passes after it:
 
@@ -41,8 +42,10 @@ and constraints of ea9cab5, flow of 8a04337 from the patch stage on): no
 routing violation, 125,024 cells, SLVT 8.2%. A sign-off run of its
 timing groups (`signoff run signoff/rsync.toml --only
 parasitics,corners,slack,electrical -j 12`, main at 96ad70f,
-`build/signoff/t20_slack`) passes parasitics, corners and electrical and
-57 of 60 slack items: setup +5.4 ps (rate100, SS), hold +6.2 ps (rate100,
+`build/signoff/t20_slack`) passes parasitics and corners, finds no
+electrical violation (the group failed only on the nine slew rows of
+T17 in `signoff/pending`, which are now removed), and passes 57 of 60
+slack items: setup +5.4 ps (rate100, SS), hold +6.2 ps (rate100,
 FF). The three shift hold items fail, each on the four partitions'
 `mac_tx_tready` pins alone (-28.4, -36.6 and -41.0 ps at SS, TT and FF),
 where rate100 setup leaves only 15 ps for delay cells (see open items).
