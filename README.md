@@ -158,6 +158,11 @@ Closed:
   pass: clock insertion and skew, SLVT share, scan flush through all eight
   chains. Its hand-off views (LEF, Liberty a corner with arcs against every
   clock pin, netlist, SPEF, SDC, GDS) are made by `make views-final-port`.
+- Electrical on T17 failed with 44 pins over the 320 ps slew limit at SS,
+  all on one net whose slew rose in the boundary stage's last reroute. On
+  T20 the electrical group finds no violation, so its nine pending rows
+  are removed (`signoff run --only parasitics,corners,slack,electrical`,
+  `build/signoff/t20_slack`).
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
 - The top's full sign-off, flat timing and the other own checks on T20
@@ -188,11 +193,6 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   configuration crossing of T17 (-233.4 ps) now meets, behind the
   partition's hash mask synchronizer. `doc/checks.rst`, flat timing of
   the routed levels.
-- Electrical on T17 failed with 44 pins over the 320 ps slew limit at SS,
-  all on one net whose slew rose in the boundary stage's last reroute. On
-  T20 the electrical group finds no violation, so its nine pending rows
-  are removed (`signoff run --only parasitics,corners,slack,electrical`,
-  `build/signoff/t20_slack`).
 - The bench checks a TIMEOUT change on waiting packets (run `hold`) and a
   RET_LIFE change, shortened and lengthened, on live records and flow words
   (run `flows`; it fails on a scratch copy of the core that keeps the old
