@@ -93,7 +93,7 @@ PORT_CLOCK_TARGETS := clk_mac100@u_clkmux.u_mux.u_root/Y:350:80 clk_mac50@u_clkm
 # of rate100 setup, since rate50 repairs against its own longer period.
 cts-port: place-port
 	$(STAGE) -s $(call stamp,rsync_port,cts) -k "TIMING CORNERS,CLOCK TREE" \
-	  -i "$(call stamp,rsync_port,place) $(PORT_CONFIG) $(SCAN_SCRIPTS) flow/scripts/port_cts_pre.tcl flow/scripts/port_cts_post.tcl flow/scripts/mode_hold.tcl flow/scripts/read_corner.tcl constraints/rsync_port_shift.sdc" \
+	  -i "$(call stamp,rsync_port,place) $(PORT_CONFIG) $(SCAN_SCRIPTS) flow/scripts/port_cts_pre.tcl flow/scripts/port_cts_post.tcl flow/scripts/mode_hold.tcl flow/scripts/read_corner.tcl flow/rsync_port/shift_hold.tcl constraints/rsync_port_shift.sdc" \
 	  -o $(call results,rsync_port)/4_cts.odb \
 	  -- "$(call orfs,rsync_port) clean_cts do-cts && \
 	      $(call run_script,rsync_port,flow/scripts/mode_hold.tcl,4_2_hold_rate100) HOLD_DB=4_cts.odb HOLD_MODE=rate100 && \
@@ -125,7 +125,7 @@ PORT_FINAL := $(BUILD)/rsync_port/results/asap7/rsync_port/final
 
 eco-port: route-port
 	$(STAGE) -s $(call stamp,rsync_port,eco) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
-	  -i "$(call stamp,rsync_port,route) $(PORT_ROUTE_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/read_corner.tcl" \
+	  -i "$(call stamp,rsync_port,route) $(PORT_ROUTE_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/read_corner.tcl flow/rsync_port/shift_hold.tcl" \
 	  -o $(PORT_ECO)/5_route.odb -o $(PORT_ECO)/5_route.sdc \
 	  -- "mkdir -p $(PORT_ECO) $(BUILD)/rsync_port/logs/asap7/rsync_port/eco $(BUILD)/rsync_port/reports/asap7/rsync_port/eco $(BUILD)/rsync_port/objects/asap7/rsync_port/eco && \
 	      $(call run_script,rsync_port,flow/scripts/eco_repair.tcl,eco_rate100) FLOW_VARIANT=eco ECO_MODE=rate100 ECO_ROUTE=0 \

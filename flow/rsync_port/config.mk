@@ -35,6 +35,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/port_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/port_cts_post.tcl
 export PORT_SDC_FILE = $(PROJECT_DIR)/flow/rsync_port/flow.sdc
 export HOLD_SLACK_MARGIN = 8
+# The shift hold sessions repair against the top's clock pins and MAC
+# budgets as the routed top of run T20 gave them, with about 15 ps to spare
+# (flow/rsync_port/shift_hold.tcl): values in ps at each corner.
+export SHIFT_HOLD_TCL = $(PROJECT_DIR)/flow/rsync_port/shift_hold.tcl
+export SHIFT_SCAN_LATE = slow 60 fast 45
+export SHIFT_TREADY_EARLY = slow 50 fast 30
 # Repair aims 10% under the 320 ps slew limit, since routed wires come out
 # longer than the placement estimate (P8 had 37 to 44 pins over it).
 export SLEW_MARGIN = 10

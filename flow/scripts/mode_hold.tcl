@@ -22,6 +22,11 @@ set ::clock_tree_built 1
 set ::constraints_dir $::env(PROJECT_DIR)/constraints
 read_sdc $::constraints_dir/$::env(DESIGN_NAME)_$mode.sdc
 set_propagated_clock [all_clocks]
+# A level may add margins of its own to its shift hold sessions
+# (flow/rsync_port/shift_hold.tcl).
+if {$mode eq "shift" && [env_var_exists_and_non_empty SHIFT_HOLD_TCL]} {
+  source $::env(SHIFT_HOLD_TCL)
+}
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
