@@ -35,12 +35,14 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/port_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/port_cts_post.tcl
 export PORT_SDC_FILE = $(PROJECT_DIR)/flow/rsync_port/flow.sdc
 export HOLD_SLACK_MARGIN = 8
-# The shift hold sessions repair against the top's clock pins and MAC
-# budgets as the routed top of run T20 gave them, with about 15 ps to spare
-# (flow/rsync_port/shift_hold.tcl): values in ps at each corner.
+# The shift hold sessions repair mac_tx_tready against the top's shift
+# budget as the routed top of run T20 gave it, 59.8 ps (FF) and 98.0 ps
+# (SS) earlier than this block's own, with 15 and 12 ps to spare, on its
+# branches off the paths within the guard of its worst setup
+# (flow/rsync_port/shift_hold.tcl): values in ps.
 export SHIFT_HOLD_TCL = $(PROJECT_DIR)/flow/rsync_port/shift_hold.tcl
-export SHIFT_SCAN_LATE = slow 60 fast 45
-export SHIFT_TREADY_EARLY = slow 50 fast 30
+export SHIFT_TREADY_EARLY = slow 110 fast 75
+export SHIFT_TREADY_GUARD = 60
 # Repair aims 10% under the 320 ps slew limit, since routed wires come out
 # longer than the placement estimate (P8 had 37 to 44 pins over it).
 export SLEW_MARGIN = 10

@@ -22,10 +22,6 @@ set ::clock_tree_built 1
 set ::constraints_dir $::env(PROJECT_DIR)/constraints
 read_sdc $::constraints_dir/$::env(DESIGN_NAME)_$mode.sdc
 set_propagated_clock [all_clocks]
-# The partition's margins for its shift hold sessions (flow/rsync_port/shift_hold.tcl).
-if {$mode eq "shift" && [env_var_exists_and_non_empty SHIFT_HOLD_TCL]} {
-  source $::env(SHIFT_HOLD_TCL)
-}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
@@ -33,7 +29,15 @@ report_check_types -max_slew -violators
 # REPAIR
 remove_fillers
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+# The partition's margin for its shift hold sessions (flow/rsync_port/shift_hold.tcl).
+set margins [expr {$mode eq "shift" && [env_var_exists_and_non_empty SHIFT_HOLD_TCL]}]
+if {$margins} {
+  source $::env(SHIFT_HOLD_TCL)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$margins} {
+  shift_hold_release
+}
 detailed_placement
 check_placement -verbose
 

@@ -22,18 +22,22 @@ set ::clock_tree_built 1
 set ::constraints_dir $::env(PROJECT_DIR)/constraints
 read_sdc $::constraints_dir/$::env(DESIGN_NAME)_$mode.sdc
 set_propagated_clock [all_clocks]
-# A level may add margins of its own to its shift hold sessions
-# (flow/rsync_port/shift_hold.tcl).
-if {$mode eq "shift" && [env_var_exists_and_non_empty SHIFT_HOLD_TCL]} {
-  source $::env(SHIFT_HOLD_TCL)
-}
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # HOLD REPAIR
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# A level may add a margin of its own to its shift hold sessions
+# (flow/rsync_port/shift_hold.tcl).
+set margins [expr {$mode eq "shift" && [env_var_exists_and_non_empty SHIFT_HOLD_TCL]}]
+if {$margins} {
+  source $::env(SHIFT_HOLD_TCL)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$margins} {
+  shift_hold_release
+}
 
 # LEGALIZE
 global_connect
