@@ -100,8 +100,18 @@ export CLOCK_LINE_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_LINE_DELAY = BUFx2_ASAP7_75t_R
 export CLOCK_LINE_LEAD = 15
 # The partitions' scan_clk pins go no later than 40 ps ahead of the mean,
-# which their MAC inputs need in shift.
+# which their MAC inputs need in shift, and aim CLOCK_SCAN_OFFSET ps ahead
+# of their clk_core pins. A partition closes with both pins at one arrival;
+# timed alone in shift (P13), its core-to-MAC registers keep 6.2 ps of hold
+# at FF and 40.0 ps at SS against a late scan_clk pin, and its MAC-to-core
+# synchronizers about 40 ps at FF and 87 ps at SS against an early one, so
+# the window's centre lies 17 ps (FF) and 23 ps (SS) early. On the routed
+# top of run T20, whose line aimed at no offset, the four pins' offsets
+# spread over -8.9 to +9.4 ps (FF, latest arrivals), and the early and late
+# derates on the two branches added about 29 ps between them: flat timing
+# read -40.8 ps of shift hold inside u_port1.
 export CLOCK_SCAN_LEAD = 40
+export CLOCK_SCAN_OFFSET = 17
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 50
 export CTS_CLUSTER_DIAMETER = 60

@@ -175,10 +175,11 @@ proc add_delay {head count name x y in_fence} {
   return $head
 }
 
-# The partitions' scan_clk pins aim at the arrival at their clk_core pins,
-# which in shift carry scan_clk too, so that the partitions' own crossings
-# between the two see what their sign-off saw. They stay CLOCK_SCAN_LEAD ps
-# ahead of the mean, since the MAC inputs' hold in shift counts from it.
+# The partitions' scan_clk pins aim CLOCK_SCAN_OFFSET ps ahead of the
+# arrival at their clk_core pins, which in shift carry scan_clk too, so that
+# the partitions' own crossings between the two stay inside what their
+# sign-off saw (flow/rsync/config.mk). They stay CLOCK_SCAN_LEAD ps ahead of
+# the mean, since the MAC inputs' hold in shift counts from it.
 set partition_arrivals {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
@@ -206,7 +207,7 @@ foreach line $::clock_lines {
   set ::line_delays($name) 0
   set target [expr {$port_mean - $::env(CLOCK_LINE_LEAD)}]
   if {$name eq "scan"} {
-    set target [expr {min($partition_mean, $port_mean - $::env(CLOCK_SCAN_LEAD))}]
+    set target [expr {min($partition_mean - $::env(CLOCK_SCAN_OFFSET), $port_mean - $::env(CLOCK_SCAN_LEAD))}]
     scan_line_timing 1
   }
   set arrival [line_arrival $sinks]

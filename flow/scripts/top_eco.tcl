@@ -271,8 +271,9 @@ proc rise_arrival {name} {
 # Targets: the source phase line and the late line ECO_LINE_LEAD ps ahead
 # of the mean clk_core arrival, since the fit spreads its error on both
 # sides of the target; the scan line where the offsets of the partitions'
-# scan_clk pins from their clk_core pins in shift centre on zero, or
-# CLOCK_SCAN_LEAD ahead of the mean, whichever is earlier. Each partition is
+# scan_clk pins from their clk_core pins in shift centre on
+# -CLOCK_SCAN_OFFSET, or CLOCK_SCAN_LEAD ahead of the mean, whichever is
+# earlier. Each partition is
 # closed with both pins at one arrival, so an offset either way costs hold
 # inside it (core to MAC registers when scan_clk is late, MAC to core when
 # it is early); up to run T17 the line's latest pin aimed at the clk_core
@@ -473,7 +474,7 @@ if {"lines" in $steps} {
         scan {
           set offsets [dict get $record scan_offsets]
           set centre [expr {([tcl::mathfunc::max {*}$offsets] + [tcl::mathfunc::min {*}$offsets]) / 2.0}]
-          set target [expr {min([dict get $line arrival] - $centre, $port_mean - $scan_lead)}]
+          set target [expr {min([dict get $line arrival] - $centre - $::env(CLOCK_SCAN_OFFSET), $port_mean - $scan_lead)}]
         }
         late {set target [expr {$port_mean - $lead}]}
       }
