@@ -35,14 +35,19 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/port_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/port_cts_post.tcl
 export PORT_SDC_FILE = $(PROJECT_DIR)/flow/rsync_port/flow.sdc
 export HOLD_SLACK_MARGIN = 8
-# The shift hold sessions repair mac_tx_tready against the top's shift
-# budget as the routed top of run T20 gave it, 59.8 ps (FF) and 98.0 ps
-# (SS) earlier than this block's own, with 15 and 12 ps to spare, on its
-# branches off the paths within the guard of its worst setup
-# (flow/rsync_port/shift_hold.tcl): values in ps.
+# The shift hold sessions give mac_tx_tready's short branches delay for a
+# shift budget 60 ps (SS) and 45 ps (FF) earlier than this block's own. The
+# routed top of run T20 launched it 98.0 and 59.8 ps earlier; the rest at FF
+# is left to the top's scan line, which now brings the scan_clk pins 17 ps
+# earlier (CLOCK_SCAN_OFFSET at the top), since a delay cell on these
+# branches costs about 2.5 times at SS what it gives at FF, and the
+# branches to the output registers keep about 105 ps more rate100 setup
+# than the clock gate's enable (P13), which sets the pin's setup arc. The
+# guard holds the nets of the paths within 10 ps of the pin's worst setup
+# (flow/rsync_port/shift_hold.tcl). Values in ps.
 export SHIFT_HOLD_TCL = $(PROJECT_DIR)/flow/rsync_port/shift_hold.tcl
-export SHIFT_TREADY_EARLY = slow 110 fast 75
-export SHIFT_TREADY_GUARD = 60
+export SHIFT_TREADY_EARLY = slow 60 fast 45
+export SHIFT_TREADY_GUARD = 10
 # Repair aims 10% under the 320 ps slew limit, since routed wires come out
 # longer than the placement estimate (P8 had 37 to 44 pins over it).
 export SLEW_MARGIN = 10

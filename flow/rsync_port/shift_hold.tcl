@@ -16,7 +16,8 @@
 # the transmit data clock gate's enable is long, so its delay belongs on its
 # short branches in here (the output registers, about 190 ps of rate100
 # setup at SS). Its minimum input delay is therefore taken
-# SHIFT_TREADY_EARLY ps below the reference.
+# SHIFT_TREADY_EARLY ps below the reference (flow/rsync_port/config.mk
+# gives the values and what they leave to the top).
 #
 # A shift session times setup against the 10 ns scan period, so hold
 # repair, which buffers the first driver on a short path whose loads fail,
@@ -26,7 +27,12 @@
 # whose shift setup lies within SHIFT_TREADY_GUARD ps of the pin's worst
 # are therefore held untouched while hold is repaired: the setup of a
 # path from an input port differs between shift and rate100 by one offset
-# for all its branches, so these are the pin's rate100-critical branches.
+# for all its MAC-side branches, so these are the pin's rate100-critical
+# branches. They are chosen at SS, in the slow session, before its repair,
+# and the fast session that follows in the same stage holds the same nets:
+# at FF the branches that the slow session delayed come out ahead of the
+# clock gate's, and a guard chosen there held them too (run P15's first
+# tree stage: mac_tx_tready left at -24.7 ps against its margin at FF).
 # Each variable gives a value in ps for each corner: "slow S fast F".
 set corner $::env(TIMING_CORNER)
 if {![dict exists $::env(SHIFT_TREADY_EARLY) $corner]} {
@@ -47,32 +53,58 @@ set before [get_property $tready slack_min]
 set_input_delay -clock scan_clk -reference_pin $reference -min [expr {-$early}] $tready
 
 # Guard of the pin's setup-critical branches.
+set guard_file $::env(OBJECTS_DIR)/shift_hold_guard.txt
 set worst [get_property $tready slack_max]
 set ::shift_hold_nets {}
+set ::shift_hold_ends {}
 set ends 0
-foreach path_end [find_timing_paths -path_delay max -from $tready -group_path_count 10000 \
-                    -endpoint_path_count 1 -slack_max [expr {$worst + $guard}]] {
-  incr ends
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      set net [get_nets -quiet [get_full_name $pin]]
-    } elseif {[get_property $pin direction] eq "output"} {
-      set net [get_nets -quiet -of_objects $pin]
-    } else {
-      continue
-    }
-    if {[llength $net] && [lsearch -exact $::shift_hold_nets [get_full_name $net]] < 0} {
-      lappend ::shift_hold_nets [get_full_name $net]
+if {$corner eq "slow"} {
+  foreach path_end [find_timing_paths -path_delay max -from $tready -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max [expr {$worst + $guard}]] {
+    incr ends
+    lappend ::shift_hold_ends [get_full_name [get_property $path_end endpoint]]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        set net [get_nets -quiet [get_full_name $pin]]
+      } elseif {[get_property $pin direction] eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        continue
+      }
+      if {[llength $net] && [lsearch -exact $::shift_hold_nets [get_full_name $net]] < 0} {
+        lappend ::shift_hold_nets [get_full_name $net]
+      }
     }
   }
-}
-if {!$ends || ![llength $::shift_hold_nets]} {
-  utl::error FLW 1104 "no setup path from mac_tx_tready to guard"
+  if {!$ends || ![llength $::shift_hold_nets]} {
+    utl::error FLW 1104 "no setup path from mac_tx_tready to guard"
+  }
+  utl::info FLW 1108 "guarded paths end at [join $::shift_hold_ends {, }]"
+  set file [open $guard_file w]
+  puts $file $::shift_hold_nets
+  close $file
+} else {
+  if {![file exists $guard_file]} {
+    utl::error FLW 1106 "$guard_file is missing: the slow session chooses the guard"
+  }
+  set file [open $guard_file]
+  set ::shift_hold_nets [string trim [read $file]]
+  close $file
+  set missing {}
+  foreach name $::shift_hold_nets {
+    if {![llength [get_nets -quiet $name]]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] || ![llength $::shift_hold_nets]} {
+    utl::error FLW 1107 "guarded nets not found: [lrange $missing 0 4]"
+  }
 }
 set_dont_touch [get_nets $::shift_hold_nets]
-utl::info FLW 1103 [format "shift hold margin at %s: mac_tx_tready %s ps early (reference %s), hold slack %.1f -> %.1f ps; %d nets of %d setup paths within %s ps of %.1f ps held" \
-  $corner $early [sta::get_full_name $reference] $before [get_property $tready slack_min] [llength $::shift_hold_nets] $ends $guard $worst]
+utl::info FLW 1103 [format "shift hold margin at %s: mac_tx_tready %s ps early (reference %s), hold slack %.1f -> %.1f ps; %d nets held (%s)" \
+  $corner $early [sta::get_full_name $reference] $before [get_property $tready slack_min] [llength $::shift_hold_nets] \
+  [expr {$corner eq "slow" ? "$ends setup paths within $guard ps of [format %.1f $worst] ps" : "the slow session's"}]]
 
 proc shift_hold_release {} {
   unset_dont_touch [get_nets $::shift_hold_nets]
