@@ -136,18 +136,24 @@ eco-port: route-port
 	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_4_eco_shift_slow.odb ECO_OUT=$(CURDIR)/$(PORT_ECO)/5_route.odb && \
 	      cp $(call results,rsync_port)/5_route.sdc $(PORT_ECO)/5_route.sdc"
 
-# The final stage first takes cells on the last short hold paths from SLVT
+# The final stage first splits the nets of buffers with many loads whose
+# slew came near the limit in the routing session (the top's split step,
+# flow/scripts/top_eco.tcl, with the touched nets routed again: on run P15
+# a BUFx10 drove 125 loads at up to 339.5 ps at SS after the ECO's
+# reroute, against 320 ps). It then takes cells on the last short hold paths from SLVT
 # or LVT to RVT, which needs no new wires, then fills, reports and streams
 # the GDS in a flow variant of its own.
 final-port: eco-port
-	$(STAGE) -s $(call stamp,rsync_port,final) -k "TIMING CORNERS,CLOCK TREE,ROUTING" \
-	  -i "$(call stamp,rsync_port,eco) $(PORT_ROUTE_CONFIG) flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl flow/scripts/port_report.tcl flow/scripts/save_layout.tcl" \
+	$(STAGE) -s $(call stamp,rsync_port,final) -k "TIMING CORNERS,CLOCK TREE,ROUTING,ECO" \
+	  -i "$(call stamp,rsync_port,eco) $(PORT_ROUTE_CONFIG) flow/scripts/top_eco.tcl flow/scripts/read_corner.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl flow/scripts/port_report.tcl flow/scripts/save_layout.tcl" \
 	  -o $(PORT_FINAL)/6_final.odb -o $(PORT_FINAL)/6_final.gds \
 	  -- "mkdir -p $(PORT_FINAL) $(BUILD)/rsync_port/logs/asap7/rsync_port/final $(BUILD)/rsync_port/reports/asap7/rsync_port/final $(BUILD)/rsync_port/objects/asap7/rsync_port/final && \
+	      $(call run_script,rsync_port,flow/scripts/top_eco.tcl,eco_split) FLOW_VARIANT=final ECO_MODE=rate100 ECO_STEPS='incremental split patch_route' \
+	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_route.odb ECO_OUT=$(CURDIR)/$(PORT_FINAL)/5_4_split.odb && \
 	      $(call run_script,rsync_port,flow/scripts/eco_vt.tcl,eco_vt_rate100) FLOW_VARIANT=final ECO_MODE=rate100 \
-	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_route.odb ECO_SWAPS=$(CURDIR)/$(PORT_FINAL)/eco_vt_swaps.tcl && \
+	        ECO_IN=$(CURDIR)/$(PORT_FINAL)/5_4_split.odb ECO_SWAPS=$(CURDIR)/$(PORT_FINAL)/eco_vt_swaps.tcl && \
 	      $(call run_script,rsync_port,flow/scripts/eco_vt_apply.tcl,eco_vt_apply) FLOW_VARIANT=final \
-	        ECO_IN=$(CURDIR)/$(PORT_ECO)/5_route.odb ECO_SWAPS=$(CURDIR)/$(PORT_FINAL)/eco_vt_swaps.tcl ECO_OUT=$(CURDIR)/$(PORT_FINAL)/5_route.odb && \
+	        ECO_IN=$(CURDIR)/$(PORT_FINAL)/5_4_split.odb ECO_SWAPS=$(CURDIR)/$(PORT_FINAL)/eco_vt_swaps.tcl ECO_OUT=$(CURDIR)/$(PORT_FINAL)/5_route.odb && \
 	      cp $(PORT_ECO)/5_route.sdc $(PORT_FINAL)/5_route.sdc && \
 	      QT_QPA_PLATFORM=offscreen $(call orfs,rsync_port) FLOW_VARIANT=final do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	      $(call run_script,rsync_port,flow/scripts/port_report.tcl,report_final_rate100) FLOW_VARIANT=final REPORT_DB=6_final.odb REPORT_MODE=rate100 && \

@@ -58,3 +58,16 @@ export SLEW_MARGIN = 10
 # is far from met.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/port_grt_post.tcl
 export GRT_SETUP_FLOOR = -30
+
+# ECO
+# The final stage's split session (flow/scripts/top_eco.tcl, steps
+# incremental split patch_route): a buffer with PATCH_SPLIT_LOADS loads or
+# more and one load's slew within PATCH_SLEW_MARGIN percent of the
+# PATCH_SLEW_LIMIT gets a twin for its far half; a split that leaves a load
+# under PATCH_SETUP_KEEP of setup, or under PATCH_HOLD_MARGIN of hold where
+# it had more, is taken back. As at the top, in ps.
+export PATCH_SLEW_LIMIT = 320
+export PATCH_SLEW_MARGIN = 20
+export PATCH_SPLIT_LOADS = 16
+export PATCH_SETUP_KEEP = 5
+export PATCH_HOLD_MARGIN = 4

@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # ONE SESSION OF THE TOP'S ROUTED ECO
-# Each session loads one mode, and one corner (TIMING_CORNER) or both,
+# The partition's final stage runs its split steps too (steps incremental
+# split patch_route). Each session loads one mode, and one corner (TIMING_CORNER) or both,
 # extracts the top's wires and reads the constraints after them, as
 # sign-off times it. Each session reads ECO_IN and writes ECO_OUT. What a
 # session does is set by ECO_STEPS:
