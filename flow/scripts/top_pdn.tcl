@@ -36,5 +36,11 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 # PARTITION GRID
 # The partitions' supply pins are their M5 straps, joined from the core's M6.
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells $::env(PARTITION_MASTER) -halo {1.0 1.0 1.0 1.0}
+# The core's straps stop at the halo (left, bottom, right, top). Below the
+# partitions a halo of 1.0 um ended the M5 straps at the rail under the
+# last one, so the VSS rail along the top of the rows below each partition
+# was fed only at the partitions' ends: on run T20 sign-off read 18 mV
+# (2.58%) of VSS drop along it under u_port2, against 2.3%, and 8.3 mV
+# anywhere else. A bottom halo of 0.5 um takes the straps across that rail.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $::env(PARTITION_MASTER) -halo {1.0 0.5 1.0 1.0}
 add_pdn_connect -grid partition -layers {M5 M6}
