@@ -52,13 +52,6 @@ export SHIFT_TREADY_GUARD = 10
 # longer than the placement estimate (P8 had 37 to 44 pins over it).
 export SLEW_MARGIN = 10
 
-# ROUTING
-# Global routing stops on any overflow, since GLOBAL_ROUTE_ARGS has no
-# -allow_congestion, and POST_GLOBAL_ROUTE_TCL stops a run whose setup slack
-# is far from met.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/port_grt_post.tcl
-export GRT_SETUP_FLOOR = -30
-
 # ECO
 # The final stage's split session (flow/scripts/top_eco.tcl, steps
 # incremental split patch_route): a buffer with PATCH_SPLIT_LOADS loads or
@@ -71,3 +64,10 @@ export PATCH_SLEW_MARGIN = 20
 export PATCH_SPLIT_LOADS = 16
 export PATCH_SETUP_KEEP = 5
 export PATCH_HOLD_MARGIN = 4
+
+# ROUTING
+# Global routing stops on any overflow, since GLOBAL_ROUTE_ARGS has no
+# -allow_congestion, and POST_GLOBAL_ROUTE_TCL stops a run whose setup slack
+# is far from met.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/port_grt_post.tcl
+export GRT_SETUP_FLOOR = -30
