@@ -280,5 +280,54 @@ ps), since flat the top's constraints count the shift budgets from the
 mean over every ``scan_clk`` register, the partitions' included, but they
 are misses too.
 
-Still to run: the other sign-off groups (function, equivalence, layout,
-decks, clocks, levels) and the other own checks.
+Sign-off of the other layout groups
+-----------------------------------
+
+``signoff run signoff/rsync.toml --only gatesim,size,equiv,rtl,structure,
+crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,clocks,
+sdc,constrained,exceptions,levels,goals -j 6 --out build/signoff/t20_rest``
+on main at efcad47 (4 h 24 min,
+beside partition runs P14 and P15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - structure, equiv, rtl (7 of 7), gatesim (24 of 24), crossings (11 of
+       11), placement, macros, grid, routing, power, LVS, DRC (3 of 3),
+       levels
+     - pass
+   * - size
+     - open on its row: 105,030 cells in sign-off's count
+   * - IR
+     - fail: VSS 2.5751% (18 mV) at ``patch_hold_351`` (274.239, 3.24)
+       against 2.3%; VDD 1.30%
+   * - sdc, constrained, exceptions, clocks
+     - not judged: the rate50 audit at SS had not finished after 60
+       minutes (patience 3) and the run stopped it
+   * - goals
+     - not judged in this run: the bench figures come from the bench group,
+       which was left out
+   * - antenna
+     - not applicable
+
+The IR miss lies along one row: at y = 3.24 um the drop rises from 0.8 mV
+at x = 224 um to 18.0 mV at 268 to 276 um and falls to 0.6 mV at 336 um,
+under u_port2 (231.6 to 333.7 um), while the rows below it read 0.1 to 0.2
+mV. That is the VSS rail along the top of the twelve rows below the
+partition, and the core's M5 straps stopped at the rail under it (2.72 um
+for VSS, 2.99 um for VDD), short of the partition grid's 1.0 um halo
+below the partition at 4.32 um, so the rail was fed through the M1 and M2
+rails from the partition's ends alone. Anywhere else VSS reads at most
+8.3 mV (1.18%). A pdngen session on T20's floorplan with a bottom halo of
+0.5 um took the VSS straps to 3.263 um and put the M2 to M5 vias on that
+rail; the grid has that halo since 1460a85. The rows hold the top's delay
+cells on the MAC inputs (``patch_hold_*``), which the patch stage put
+beside the partitions' MAC pins.
+
+The four time-outs are the first of their groups on the top; on T17 the
+same audits finished within the limit. The configuration now sets
+patience 6.
+
+Flat timing and the top's other own checks were not run again.

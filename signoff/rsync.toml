@@ -1,5 +1,8 @@
 include = "signoff/rsync.limits.toml"
 design = "design.json"
+# Every tool's time-out six times over: one timing audit of the top took
+# over an hour beside other runs (T20: rate50 at SS stopped at 60 minutes).
+patience = 6
 
 [files]
 synth = "build/flow/rsync/results/asap7/rsync/base/1_2_yosys.v"
