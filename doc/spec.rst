@@ -519,7 +519,16 @@ arcs carry no derate. With the derated views of 0281720 the hold arc of
 ``mac_tx_tready`` against ``scan_clk`` grows by 22 ps at FF; where delay
 cells cannot give that within rate100 setup, the pins step puts in a chain
 of SLVT buffers, which keeps about 60% of its SS delay at FF against a
-third for an HB4.
+third for an HB4. On run T20 even that could not serve: the pin kept 14.5
+ps of rate100 setup at SS behind its port buffer and two delay cells and missed shift hold by
+41.0 ps at FF, because the partition's branch to its data clock gate's
+enable sets the pin's setup arc while the short branches to its output
+registers set its hold arc, and a delay cell at the top delays both. From
+partition P15 on, the partition's shift hold sessions give those short
+branches alone the delay of a shift budget 60 ps (SS) and 45 ps (FF)
+earlier than the partition's own, with the nets of the pin's
+setup-critical paths held untouched (``flow/rsync_port/shift_hold.tcl``,
+``runs/p14_partition_tready_margin.rst``).
 
 Clock distribution
 ------------------
@@ -567,11 +576,14 @@ Three more clock paths leave the clock generator:
   registers, so the source port's budget counts from them too.
 - In shift the partitions' MAC registers run on their ``scan_clk`` pins and
   their core registers on their ``clk_core`` pins. The ``scan_clk`` pins are
-  reached on a branch like that of the ``clk_core`` pins, delayed to the
-  ``clk_core`` pins' arrival in shift, so that the partition's crossings
-  between its two sides see what its own sign-off saw (both pins at one
-  arrival), and no later than 40 ps ahead of the mean, which the MAC inputs
-  need in shift. In shift ``scan_clk`` reaches the core trunk through the
+  reached on a branch like that of the ``clk_core`` pins, delayed to 17 ps
+  before the ``clk_core`` pins' arrival in shift (``CLOCK_SCAN_OFFSET``),
+  and no later than 40 ps ahead of the mean, which the MAC inputs need in
+  shift. The partition is closed with both pins at one arrival; timed
+  alone in shift (P13), its core-to-MAC registers keep 6.2 ps of hold at
+  FF against a late ``scan_clk`` pin and its MAC-to-core synchronizers
+  about 40 ps against an early one, so the line aims at the middle of that
+  window rather than at its late edge. In shift ``scan_clk`` reaches the core trunk through the
   root mux's scan leg, which is faster than the ``clk_core`` port's way in:
   on the patched top of runs T13 to T16 the ``clk_core`` pins' mean is
   381.8 ps at SS in rate100 and 329.4 ps in shift (268.3 and 236.3 ps at

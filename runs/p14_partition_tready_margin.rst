@@ -14,7 +14,7 @@ pin at FF, 27.4 ps of top wires and buffers followed, and the pin's hold
 arc against ``scan_clk`` was 105.25 ps. The partition's MAC-side
 registers see their clock 180 ps after the pin at FF, against the
 reference register's 123 ps. The same reading gave the pin 14.5 ps of
-rate100 setup at SS behind the top's three delay cells; the other MAC
+rate100 setup at SS behind its port buffer and the top's two delay cells; the other MAC
 inputs kept over 260 ps of rate100 setup and at least +4.0 ps of shift hold
 at FF.
 
@@ -119,7 +119,7 @@ SS in the slow session and held by the fast one.
 On T20's reading, +37.0 ps more hold at FF would leave the top at about
 -4 ps on these pins before the scan line's 17 ps, and +74.1 ps at SS about
 +46 ps. The pin's rate100 setup arc grows by 26.4 ps, against the 14.5 ps
-that T20 kept behind three delay cells that the top no longer needs there.
+that T20 kept behind two delay cells that the top no longer needs there.
 These are estimates from T20's clock tree; the next top run measures
 them.
 

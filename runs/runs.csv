@@ -86,5 +86,6 @@ T16,rsync,869743d,boundary stage with the scan line at the shift arrival and a s
 T17,rsync,869743d,final layout of the top rebuilt from synthesis with word names (sign-off slack; global route -2.6 ps),rate100,12.2,0.0,1.5,0,0,,125350,t17_top_rebuild.rst,,
 T18,rsync,869743d,detailed route of the top rebuilt with the SRAM band inside the core and the scan branch matched to clk_core (timing at global route),rate100,-14.5,-541.7,8.0,0,0,,125107,t18_top_band_scan.rst,,
 P12,rsync_port,ca352b3,routed with ECO and extracted (sign-off),rate100,7.0,0.0,5.2,0,0,3177.4,19389,p12_partition_cfg_sync.rst,,
-T20,rsync,ea9cab5,final layout of the top on the repaired RTL and partition P13 (flow timing after the boundary stage's third session; global route -23.1 ps; sign-off not run),rate100,2.6,0.0,-7.5,0,0,,125024,t20_top_repairs.rst,,
+T20,rsync,ea9cab5,final layout of the top on the repaired RTL and partition P13 (flow timing after the boundary stage's third session; global route -23.1 ps; sign-off in two partial runs: slack 57 of 60 with shift hold -41.0 ps at the mac_tx_tready pins and IR 2.58% on VSS),rate100,2.6,0.0,-7.5,0,0,,125024,t20_top_repairs.rst,,
 P13,rsync_port,63fcdc4,routed with ECO and extracted (sign-off),rate100,15.4,0.0,5.9,0,0,3175.1,19334,p13_partition_reset_repairs.rst,226.4,23.4
+P14,rsync_port,63fcdc4,routed with ECO and the first shift hold margins (final stage's two-corner extraction; stopped before views),rate100,-169.1,,7.3,0,0,,,p14_partition_tready_margin.rst,,

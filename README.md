@@ -16,8 +16,9 @@ is hardened once and placed four times.
 
 **Status: the partition is signed off on the present RTL (run P13); the
 top is not.** Every figure below names its run and the commit it was made
-at; the latest are those of P13 and T20, on the RTL of ea9cab5 (T20's
-stages from the patch stage on ran the flow of 8a04337).
+at; the latest are those of P15, P13 and T20, on the RTL of ea9cab5, which
+has not changed since (T20's stages from the patch stage on ran the flow
+of 8a04337).
 Four faults found after the last layouts are repaired in the RTL, each with
 a test that fails on the RTL before the repair and passes after it:
 
@@ -49,8 +50,42 @@ slack items: setup +5.4 ps (rate100, SS), hold +6.2 ps (rate100,
 FF). The three shift hold items fail, each on the four partitions'
 `mac_tx_tready` pins alone (-28.4, -36.6 and -41.0 ps at SS, TT and FF),
 where rate100 setup leaves only 15 ps for delay cells (see open items).
-The rest of the top's sign-off has not run, so the top is not signed off
-on any RTL.
+The other layout groups (`signoff run signoff/rsync.toml --only` gatesim,
+size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+antenna, power, ir, drc, lvs, clocks, sdc, constrained, exceptions, levels
+and goals, `-j 6`, main at efcad47, `build/signoff/t20_rest`) pass
+structure, equivalence, rtl (7 of 7), gate-level simulation (24 of 24),
+crossings, placement, macros, grid, routing, power, LVS, DRC and levels.
+IR fails on VSS, 2.58% against 2.3%, along the one rail at the top of the
+rows below u_port2, which the grid fed only from the partition's ends
+(1.18% anywhere else). The sdc, constrained, exceptions and clocks groups
+were not judged: one timing audit had not finished after 60 minutes, so
+the configuration now sets patience 6. The top is not signed off on any
+RTL.
+
+The next top run carries three changes made for these misses, none of
+them run at the top yet: the partition's hold delay on the short branches
+of `mac_tx_tready` (partition P15, below), the scan line aimed 17 ps
+ahead of the partitions' `clk_core` pins (16b9651, for flat timing's shift
+hold inside the partitions), and a bottom grid halo of 0.5 um at the
+partitions, which takes the core's M5 straps across that VSS rail
+(1460a85; a floorplan session on T20 put the vias in).
+
+Partition P15 (`runs/p14_partition_tready_margin.rst`, flow of 7125102,
+final stage of 9afdf10) is the partition rebuilt from its tree stage with
+a shift hold margin on `mac_tx_tready` in its hold sessions alone
+(`flow/rsync_port/shift_hold.tcl`; sign-off and the views read the
+constraints as before). Before the final stage's split session its final
+reports read rate100 setup +12.4 ps at SS, hold +4.6 ps at FF, shift hold
++15.5 and +7.0 ps at SS and FF (P13: +15.3, +5.8, +16.7 and +6.2 ps), and
+timed alone `mac_tx_tready` gained 37.0 ps of shift hold at FF and 74.1 ps
+at SS. Its final stage with the split session was still running when
+these figures were written, and its sign-off has not passed yet:
+a first run, stopped after its first groups, failed electrical on one
+125-load net whose slew rose in the ECO's reroute (339.5 ps against 320
+ps), and the final stage now splits such nets (the top's split steps) and
+routes the touched nets again. P13 stays the signed-off partition until
+P15 passes.
 
 `make signoff` now runs every own check after the two sign-off runs and
 fails when any of them fails; the present misses of those checks stand in
@@ -128,7 +163,7 @@ rest on the SRAMs' typical-only views are estimates.
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 460.9 to 546.9 ps (86.0 ps skew), 644.4 ps into partitions in rate100, 785.6 ps in rate50, with the partition's insertion taken as 226 ps (P13); hclk skew 101.5 ps, scan_clk skew 124.7 ps (tree stage, SS) | run T20, `scripts/clock_report_top.tcl` | open |
 | top SLVT share | 28% of cells | 8.2% of 125,024 cells | `make check-vt-top` on T20 | met |
 | top cells | 18,000 planned, 54,000 allowed (1.5 x 36,000) | 115,523 synthesized (T20); 104,860 cells in sign-off's count on T17, buffers and ties aside | T20 synthesis, T17 sign-off size check | open |
-| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | T20: routed with no violation, GDS with the partitions merged, sign-off not yet run; the flow's drop analysis reads 1.80% on VDD and 0.70% on VSS at SS (estimates). T17: equivalence, LVS, grid, DRC (its 3 items) passed at sign-off; IR drop 2.22% on VSS and 1.29% on VDD (workload at TT; estimates, since the SRAM views are typical only) | runs T20 and T17 | open on T20 |
+| top routing, GDS, DRC, LVS, IR | see `doc/spec.rst` | T20 at sign-off (`build/signoff/t20_rest`): routing, grid, LVS and DRC (3 of 3) pass; IR drop 2.58% on VSS against 2.3% and 1.30% on VDD (estimates: the SRAM views are typical only); the flow's own drop analysis had read 1.80% and 0.70%. T17: equivalence, LVS, grid, DRC (its 3 items) passed at sign-off; IR drop 2.22% on VSS and 1.29% on VDD (workload at TT; estimates, since the SRAM views are typical only) | runs T20 and T17 | open (IR on T20) |
 | protocol models | pass | pass, with the pipeline model following the match RTL of 1c0337f and 9dc283c | `make model` (`doc/spec_model.rst`) | met |
 
 ## What is closed and what is open
@@ -165,22 +200,25 @@ Closed:
   `build/signoff/t20_slack`).
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
-- The top's full sign-off, flat timing and the other own checks on T20
-  (routed to GDS; only its timing groups are judged).
+- The top's sign-off: T20 is judged in two partial runs (timing groups,
+  and the other layout groups) with the misses below; the top's own
+  checks other than flat timing and clocks were not run on it. The next
+  top run (T21) is to be built from synthesis on P15's views, and was not
+  started when these figures were written.
 - The boundary stage lists no hold after its third session, whose splits
   and reroute took rate100 hold in the flow's own two-corner timing from
   +3.6 to -7.5 ps on T20; sign-off reads +6.2 ps at FF there.
 - Shift hold at the partitions' `mac_tx_tready` pins on T20: -41.0 ps at
-  FF at sign-off, -28.4 ps at SS (no boundary session after the first
-  adds delay there), with about 50 ps of rate100
-  setup at SS before its delay cells and 15 ps after them. In P13 the
-  pin's setup arc against `clk_mac100` is 343.2 ps at SS and its hold arc
-  against `scan_clk` 105.2 ps at FF, and one delay cell inside the
-  partition serves every register behind the pin, so delay at the top
-  cannot serve both modes (delay cells give about half their SS delay at
-  FF). It needs the partition's hold delay on the
-  short branches alone, or budgets that give the pin more room; neither
-  is made yet.
+  FF at sign-off, -28.4 ps at SS (pending rows `rsync:slack:hold/shift/*`).
+  The pin's branch to the partition's data clock gate's enable sets its
+  rate100 setup arc and its short branches to the output registers set
+  its hold arc, so delay at the top, which delays both, could not serve:
+  T20 kept 14.5 ps of rate100 setup at SS behind two delay cells there.
+  Partition P15 puts the hold delay on the short branches alone (about 37
+  ps more at FF and 74 ps at SS timed alone, by the flow's extraction
+  before its final split session), and its pin's rate100 setup falls from
+  84.0 to 57.6 ps; on T20's clock tree that would leave about -4 ps at FF
+  before the scan line's new 17 ps. Not yet measured at the top.
 - Flat timing of T20 (`scripts/flat_timing.sh` with P13, the top's SPEF
   from `build/signoff/t20_slack` and the partition's from its sign-off,
   `build/checks/flat_t20`; pending row `flat_timing`) fails in two
@@ -192,7 +230,19 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   -1.2 ps at SS from the release unit into u_port2's transmit FIFO. The
   configuration crossing of T17 (-233.4 ps) now meets, behind the
   partition's hash mask synchronizer. `doc/checks.rst`, flat timing of
-  the routed levels.
+  the routed levels. Timed alone (P13), the partition keeps 6.2 ps of
+  shift hold at FF against a late `scan_clk` pin and about 40 ps against
+  an early one, so the next top run aims the scan line 17 ps ahead of the
+  `clk_core` pins (16b9651); T20's four pins spread over -8.9 to +9.4 ps
+  around the aim, so the spread alone can still miss.
+- IR drop on T20 at sign-off: VSS 2.58% (18 mV) against 2.3% (pending row
+  `rsync:ir:drop/VSS`), along the rail at the top of the twelve rows below
+  u_port2, where the core's M5 straps stopped one rail short under the
+  partition grid's 1.0 um halo; 1.18% anywhere else. The halo below the
+  partitions is 0.5 um since 1460a85, for the next top run.
+- The sdc, constrained, exceptions and clocks groups were not judged on
+  T20 (a timing audit timed out at 60 minutes beside other runs); patience
+  is now 6. The clocks rows in `signoff/pending` are still T14's.
 - The bench checks a TIMEOUT change on waiting packets (run `hold`) and a
   RET_LIFE change, shortened and lengthened, on live records and flow words
   (run `flows`; it fails on a scratch copy of the core that keeps the old
