@@ -132,3 +132,34 @@ last reroute. The final stage now splits such nets first (the top's split
 steps, 9afdf10). Lock, placement, size, structure, design, equiv, grid,
 LVS, crossings, routing, parasitics, slack (51 of 51) and corners had
 passed.
+
+Final stage with the split session
+----------------------------------
+
+``make final-port views-final-port NUM_CORES=8`` and ``make
+port-mac-latency`` (final stage of 9afdf10; the tree, routing and ECO
+stages stayed current, their inputs unchanged since 7125102, 22:07 to
+23:53). The split session found three buffers with 16 loads or more and a
+load over 256 ps and split each (``FLW-1009``): ``place918`` (BUFx5, 74
+loads, 301.1 to 219.8 ps before the new wires were extracted),
+``place901`` (BUFx10, 125 loads, 357.9 to 164.7 ps) and ``place1133``
+(BUFx10, 112 loads, 297.5 to 114.1 ps), and the block was routed again
+with no violation.
+
+.. list-table:: Final reports
+   :header-rows: 1
+
+   * - figure
+     - P13
+     - P15
+   * - setup, rate100 / rate50 / shift, SS
+     - +15.3 / +39.8 / +170.3 ps
+     - +12.0 / +37.2 / +170.3 ps
+   * - hold, rate100 FF; shift SS / FF
+     - +5.8; +16.7 / +6.2 ps
+     - +4.3; +14.6 / +7.0 ps
+
+The MAC latency file for the top's budgets was regenerated from this
+layout (e846519). The sign-off run of this layout (``signoff run
+signoff/rsync_port.toml -j 5 --record --out build/signoff/p15_port``,
+main at 0182f8b) was started at 23:30.

@@ -75,17 +75,20 @@ Partition P15 (`runs/p14_partition_tready_margin.rst`, flow of 7125102,
 final stage of 9afdf10) is the partition rebuilt from its tree stage with
 a shift hold margin on `mac_tx_tready` in its hold sessions alone
 (`flow/rsync_port/shift_hold.tcl`; sign-off and the views read the
-constraints as before). Before the final stage's split session its final
-reports read rate100 setup +12.4 ps at SS, hold +4.6 ps at FF, shift hold
-+15.5 and +7.0 ps at SS and FF (P13: +15.3, +5.8, +16.7 and +6.2 ps), and
-timed alone `mac_tx_tready` gained 37.0 ps of shift hold at FF and 74.1 ps
-at SS. Its final stage with the split session was still running when
-these figures were written, and its sign-off has not passed yet:
-a first run, stopped after its first groups, failed electrical on one
-125-load net whose slew rose in the ECO's reroute (339.5 ps against 320
-ps), and the final stage now splits such nets (the top's split steps) and
-routes the touched nets again. P13 stays the signed-off partition until
-P15 passes.
+constraints as before). Its final reports (final stage of 9afdf10, which
+split three nets of 74 to 125 loads and routed the block again with no
+violation) read rate100 setup +12.0 ps at SS, hold +4.3 ps at FF, rate50
+setup +37.2 ps, shift hold +14.6 and +7.0 ps at SS and FF (P13: +15.3,
++5.8, +39.8, +16.7 and +6.2 ps). Before the split session, timed alone,
+`mac_tx_tready` had gained 37.0 ps of shift hold at FF and 74.1 ps at SS.
+A first sign-off run of P15, stopped after its first groups, had failed
+electrical on one 125-load net whose slew rose in the ECO's reroute
+(339.5 ps against 320 ps), which the split session now mends. The
+sign-off run of the final layout (`signoff run signoff/rsync_port.toml -j
+5 --record --out build/signoff/p15_port`, main at 0182f8b) had not
+finished when these figures were written, so P13 stays the signed-off
+partition. Its views and MAC latency file (e846519) are those that the
+next top run, T21, reads; T21 was started from synthesis at e846519.
 
 `make signoff` now runs every own check after the two sign-off runs and
 fails when any of them fails; the present misses of those checks stand in
@@ -127,7 +130,7 @@ stay recorded in their run records.
 
 ![Routed partition](doc/images/rsync_port_routed.png)
 
-The routed partition of run P13, 102 x 52 um, with the MAC pins on the
+The routed partition of run P15, 102 x 52 um, with the MAC pins on the
 south edge and the core pins on the north edge.
 
 ![Routed top](doc/images/rsync_routed.png)
@@ -203,8 +206,7 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 - The top's sign-off: T20 is judged in two partial runs (timing groups,
   and the other layout groups) with the misses below; the top's own
   checks other than flat timing and clocks were not run on it. The next
-  top run (T21) is to be built from synthesis on P15's views, and was not
-  started when these figures were written.
+  top run (T21) is being built from synthesis on P15's views (e846519).
 - The boundary stage lists no hold after its third session, whose splits
   and reroute took rate100 hold in the flow's own two-corner timing from
   +3.6 to -7.5 ps on T20; sign-off reads +6.2 ps at FF there.
