@@ -206,7 +206,9 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
 - The top's sign-off: T20 is judged in two partial runs (timing groups,
   and the other layout groups) with the misses below; the top's own
   checks other than flat timing and clocks were not run on it. The next
-  top run (T21) is being built from synthesis on P15's views (e846519).
+  top run (T21, `runs/t21_top_p15.rst`) is being built from synthesis on
+  P15's views (e846519); its floorplan puts the vias on the VSS rail below
+  the partitions.
 - The boundary stage lists no hold after its third session, whose splits
   and reroute took rate100 hold in the flow's own two-corner timing from
   +3.6 to -7.5 ps on T20; sign-off reads +6.2 ps at FF there.
