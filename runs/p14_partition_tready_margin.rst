@@ -163,3 +163,41 @@ The MAC latency file for the top's budgets was regenerated from this
 layout (e846519). The sign-off run of this layout (``signoff run
 signoff/rsync_port.toml -j 5 --record --out build/signoff/p15_port``,
 main at 0182f8b) was started at 23:30.
+
+Sign-off
+--------
+
+``SIGNOFF PASS rsync_port: 26 passed; not applicable: frozen, macros,
+antenna, rebuilt, levels, goals, faults, record`` (6,400 s at 5 threads,
+beside T21's first stages; ``--record`` wrote its figures to
+``runs/signoff.csv``). The folder was renamed ``build/signoff/rsync_port``
+afterwards, where the top's levels check reads the partition's run; P13's
+run is kept beside it as ``build/signoff/p13_port``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P13 (sign-off)
+     - P15 (sign-off)
+   * - setup, rate100 / rate50 / shift, SS
+     - +15.4 / +39.8 / not recorded here
+     - +12.1 / +37.2 / +550.0 ps
+   * - hold, rate100 FF; shift SS / TT / FF
+     - +5.9; +16.7 / +12.9 / +6.2 ps
+     - +4.5; +14.6 / +13.1 / +7.0 ps
+   * - electrical
+     - pass
+     - pass, 19 of 19 (after the split session)
+   * - IR drop VDD / VSS
+     - 0.164% / not recorded here
+     - 0.164% / 0.136%
+   * - mutants, all / control
+     - 30 of 30 / 18 of 20
+     - 30 of 30 / 18 of 20
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 100% / 100%
+   * - power (workload, TT)
+     - 5.70 mW
+     - 5.70 mW

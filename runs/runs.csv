@@ -89,3 +89,4 @@ P12,rsync_port,ca352b3,routed with ECO and extracted (sign-off),rate100,7.0,0.0,
 T20,rsync,ea9cab5,final layout of the top on the repaired RTL and partition P13 (flow timing after the boundary stage's third session; global route -23.1 ps; sign-off in two partial runs: slack 57 of 60 with shift hold -41.0 ps at the mac_tx_tready pins and IR 2.58% on VSS),rate100,2.6,0.0,-7.5,0,0,,125024,t20_top_repairs.rst,,
 P13,rsync_port,63fcdc4,routed with ECO and extracted (sign-off),rate100,15.4,0.0,5.9,0,0,3175.1,19334,p13_partition_reset_repairs.rst,226.4,23.4
 P14,rsync_port,63fcdc4,routed with ECO and the first shift hold margins (final stage's two-corner extraction; stopped before views),rate100,-169.1,,7.3,0,0,,,p14_partition_tready_margin.rst,,
+P15,rsync_port,63fcdc4,routed with ECO and the tready shift hold margin; final split session (sign-off),rate100,12.1,0.0,4.5,0,0,3175.8,,p14_partition_tready_margin.rst,,

@@ -14,8 +14,8 @@ SRAMs, the registers and the clock generator. The port partition `rsync_port`
 (header parser, CRC-32C signature, descriptor and transmit crossings, pacing)
 is hardened once and placed four times.
 
-**Status: the partition is signed off on the present RTL (run P13); the
-top is not.** Every figure below names its run and the commit it was made
+**Status: the partition is signed off on the present RTL (run P15, and
+before it P13); the top is not.** Every figure below names its run and the commit it was made
 at; the latest are those of P15, P13 and T20, on the RTL of ea9cab5, which
 has not changed since (T20's stages from the patch stage on ran the flow
 of 8a04337).
@@ -85,10 +85,15 @@ A first sign-off run of P15, stopped after its first groups, had failed
 electrical on one 125-load net whose slew rose in the ECO's reroute
 (339.5 ps against 320 ps), which the split session now mends. The
 sign-off run of the final layout (`signoff run signoff/rsync_port.toml -j
-5 --record --out build/signoff/p15_port`, main at 0182f8b) had not
-finished when these figures were written, so P13 stays the signed-off
-partition. Its views and MAC latency file (e846519) are those that the
-next top run, T21, reads; T21 was started from synthesis at e846519.
+5 --record --out build/signoff/p15_port`, main at 0182f8b; the folder
+was then renamed `build/signoff/rsync_port` for the top's levels check)
+**passes the whole sign-off**: SIGNOFF PASS, 26 checks passed (6,400 s),
+setup +12.1 ps at SS in rate100, hold +4.5 ps at FF, shift hold +14.6,
++13.1 and +7.0 ps at SS, TT and FF, IR drop 0.164%, 5.70 mW, mutants 30 of
+30 (control 18 of 20), coverage 100% and 100%; `--record` wrote its
+figures to `runs/signoff.csv`. Its views and MAC latency file (e846519)
+are those that the next top run, T21, reads; T21 was started from
+synthesis at e846519.
 
 `make signoff` now runs every own check after the two sign-off runs and
 fails when any of them fails; the present misses of those checks stand in
@@ -142,7 +147,7 @@ pins on the west edge.
 
 ## Targets and results
 
-Partition figures come from the sign-off run of P13 (`runs/signoff.csv`),
+Partition figures come from the sign-off run of P15 (`runs/signoff.csv`) unless a row names P13,
 top bench figures from `signoff run signoff/rsync.toml --only
 lock,design,bench,coverage` on the bench of 232a644 and the present RTL.
 Layout figures name their run in `runs/runs.csv`. Figures at the top that
@@ -150,18 +155,18 @@ rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| line rate, four ports of 60-byte frames | 100.0% | 98.9% | bench `+test=workload`, P13 sign-off | open |
+| line rate, four ports of 60-byte frames | 100.0% | 98.9% | bench `+test=workload`, P15 sign-off | open |
 | latency at 100G | 30 ns | 24.4 ns measured with 60-byte successors; 28.19 ns in the specification's budget for successors of seven words or more | bench `+test=latency`, P13 sign-off; latency budget (`doc/spec.rst`) | met on RTL |
 | latency at 50G | 60 ns | 48.7 ns measured with 60-byte successors; 56.37 ns in the budget for successors of seven words or more | bench `+test=latency`, P13 sign-off; latency budget | met on RTL |
-| bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, bench of 232a644 (top); P13 sign-off (18 of 18 items) | met |
-| coverage, lines and branches | 90% | top 99.61% and 98.98%, 3 of 3 items (bench of 232a644); partition 100% and 100% | signoff `--only coverage`; P13 sign-off | met |
+| bench runs passing | 12 of 12 | 12 of 12 at both levels | signoff `--only bench`, bench of 232a644 (top); P15 sign-off (18 of 18 items) | met |
+| coverage, lines and branches | 90% | top 99.61% and 98.98%, 3 of 3 items (bench of 232a644); partition 100% and 100% | signoff `--only coverage`; P15 sign-off | met |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | partition 30 and 18 (CI at 4783f56, and on the bench of fbe35cb); top 24 and 18 on the benches of c8d4853, 73a7a5e and 61a25ce | signoff `--only mutants` (`doc/verification.rst`) | partition met, top open |
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
-| partition setup, SS | -42 ps at placement, 0 at sign-off | +15.4 ps rate100, +39.8 ps rate50, +170.3 ps shift, extracted | P13 | met |
-| partition hold | 0 at sign-off | +5.9 ps rate100 and rate50 (FF); shift +16.7, +12.9 and +6.2 ps (SS, TT, FF) | P13 | met |
+| partition setup, SS | -42 ps at placement, 0 at sign-off | +12.1 ps rate100, +37.2 ps rate50, +550.0 ps shift, extracted | P15 | met |
+| partition hold | 0 at sign-off | +4.5 ps rate100 and rate50 (FF); shift +14.6, +13.1 and +7.0 ps (SS, TT, FF) | P15 | met |
 | partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 332.5 ps, 31.8 ps; clk_core 226.4 ps, 23.4 ps (SS, extracted wires read back) | `make check-clocks-port` on P13 | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,863 synthesized (2,617.5 um2), 19,334 routed, 64.0% of the core | P13 | within |
-| partition power, IR, SLVT | 0.7% IR | 5.70 mW (workload, TT), IR 0.164%, SLVT 8.1% | P13 | met |
+| partition power, IR, SLVT | 0.7% IR | 5.70 mW (workload, TT), IR 0.164% (P15); SLVT 8.1% (P13) | P15, P13 | met |
 | top setup and hold | -42 ps at placement, 0 at sign-off | T20 (present RTL) at sign-off: setup +5.4 ps (rate100, SS), hold +6.2 ps (rate100, FF), 57 of 60 items; shift hold -41.0 ps at FF, -36.6 at TT, -28.4 at SS, on the four `mac_tx_tready` pins alone. T17 (earlier RTL): 60 of 60 | T20 timing groups (`build/signoff/t20_slack`), T17 sign-off | open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 460.9 to 546.9 ps (86.0 ps skew), 644.4 ps into partitions in rate100, 785.6 ps in rate50, with the partition's insertion taken as 226 ps (P13); hclk skew 101.5 ps, scan_clk skew 124.7 ps (tree stage, SS) | run T20, `scripts/clock_report_top.tcl` | open |
 | top SLVT share | 28% of cells | 8.2% of 125,024 cells | `make check-vt-top` on T20 | met |
@@ -189,7 +194,8 @@ Closed:
   flow checks, the floorplan check and early sign-off.
 - The partition: routed to GDS through a scripted ECO stage on the routed
   database and a threshold-voltage step, and signed off on the RTL of its
-  time (P11), and again on the present RTL (P13, SIGNOFF PASS). The flow's
+  time (P11), and again on the present RTL (P13, and P15 with the shift
+  hold margin on `mac_tx_tready`, each SIGNOFF PASS). The flow's
   timing sessions read flop libraries whose clock gates pass the clock in
   every mode, as sign-off does, and repair shift hold one corner a session;
   that closed the shift-mode hold miss of P10 (-66.0 ps). Its own checks
