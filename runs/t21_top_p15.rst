@@ -24,4 +24,13 @@ each carries the M2 to M5 via stack onto the VSS rail at 3.24 um (two
 straps read at x = 271.32 and 276.72 um; on T20 they ended at 2.723 um
 with no via on that rail).
 
-The later stages were still running when this record was written.
+Placement, tree and global route
+--------------------------------
+
+The placement, tree and global route stages ran to 01:15 (8 threads,
+beside P15's sign-off). The global route has no overflow on any layer
+(1,450,042 um of wire, 128,533 nets), and the flow's timing after it reads
+setup -38.6 ps at SS in rate100 (TNS -314.5 ps) and hold +8.0 ps at FF,
+within the stage's floor of -42 ps; T20 read -23.1 ps there. Detailed
+routing was running when this record was written; the ECO, patch,
+boundary and final stages and sign-off are still to run.

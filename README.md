@@ -214,7 +214,8 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   checks other than flat timing and clocks were not run on it. The next
   top run (T21, `runs/t21_top_p15.rst`) is being built from synthesis on
   P15's views (e846519); its floorplan puts the vias on the VSS rail below
-  the partitions.
+  the partitions, and its global route has no overflow, with the flow's
+  setup at -38.6 ps (SS) and hold +8.0 ps (FF) before detailed routing.
 - The boundary stage lists no hold after its third session, whose splits
   and reroute took rate100 hold in the flow's own two-corner timing from
   +3.6 to -7.5 ps on T20; sign-off reads +6.2 ps at FF there.
