@@ -31,6 +31,14 @@ The placement, tree and global route stages ran to 01:15 (8 threads,
 beside P15's sign-off). The global route has no overflow on any layer
 (1,450,042 um of wire, 128,533 nets), and the flow's timing after it reads
 setup -38.6 ps at SS in rate100 (TNS -314.5 ps) and hold +8.0 ps at FF,
-within the stage's floor of -42 ps; T20 read -23.1 ps there. Detailed
-routing was running when this record was written; the ECO, patch,
-boundary and final stages and sign-off are still to run.
+within the stage's floor of -42 ps; T20 read -23.1 ps there.
+
+Detailed routing
+----------------
+
+Detailed routing in the first session was stopped at that session's end;
+the stage was run again (``make final-top NUM_CORES=12``, main at b9803ef,
+the same inputs by content, so every stage before it was current) and
+routed with no violation in 30 min at 12 threads (2,241 violations after
+the first iteration, 71 after the third). The later stages run at 12
+threads.
