@@ -164,9 +164,9 @@ rest on the SRAMs' typical-only views are estimates.
 | no control output unknown after reset | none | none at either level | `tests/xcheck/run.sh` in CI | met on RTL (see open items) |
 | partition setup, SS | -42 ps at placement, 0 at sign-off | +12.1 ps rate100, +37.2 ps rate50, +550.0 ps shift, extracted | P15 | met |
 | partition hold | 0 at sign-off | +4.5 ps rate100 and rate50 (FF); shift +14.6, +13.1 and +7.0 ps (SS, TT, FF) | P15 | met |
-| partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 332.5 ps, 31.8 ps; clk_core 226.4 ps, 23.4 ps (SS, extracted wires read back) | `make check-clocks-port` on P13 | met |
+| partition clock insertion, skew | MAC 350 ps, 80 ps; clk_core 700 ps, 100 ps | MAC 333.1 ps, 33.8 ps; clk_core 225.5 ps, 23.4 ps (SS, extracted wires read back) | `make check-clocks-port` on P15 (main at 4fe5a06) | met |
 | partition cells | 23,000 planned, corrected to 13,000 (46,000 allowed) | 17,863 synthesized (2,617.5 um2), 19,334 routed, 64.0% of the core | P13 | within |
-| partition power, IR, SLVT | 0.7% IR | 5.70 mW (workload, TT), IR 0.164% (P15); SLVT 8.1% (P13) | P15, P13 | met |
+| partition power, IR, SLVT | 0.7% IR | 5.70 mW (workload, TT), IR 0.164%, SLVT 8.1% of 19,339 cells (`make check-vt-port`) | P15 | met |
 | top setup and hold | -42 ps at placement, 0 at sign-off | T20 (present RTL) at sign-off: setup +5.4 ps (rate100, SS), hold +6.2 ps (rate100, FF), 57 of 60 items; shift hold -41.0 ps at FF, -36.6 at TT, -28.4 at SS, on the four `mac_tx_tready` pins alone. T17 (earlier RTL): 60 of 60 | T20 timing groups (`build/signoff/t20_slack`), T17 sign-off | open |
 | top clk_core insertion and skew | 420 ps, 80 ps; 700 ps into partitions | registers 460.9 to 546.9 ps (86.0 ps skew), 644.4 ps into partitions in rate100, 785.6 ps in rate50, with the partition's insertion taken as 226 ps (P13); hclk skew 101.5 ps, scan_clk skew 124.7 ps (tree stage, SS) | run T20, `scripts/clock_report_top.tcl` | open |
 | top SLVT share | 28% of cells | 8.2% of 125,024 cells | `make check-vt-top` on T20 | met |
