@@ -42,3 +42,69 @@ the same inputs by content, so every stage before it was current) and
 routed with no violation in 30 min at 12 threads (2,241 violations after
 the first iteration, 71 after the third). The later stages run at 12
 threads.
+
+Routed ECO and patch
+--------------------
+
+Figures of the flow's own extraction, from the session logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+   * - rate100 at SS (hclk port buffer, measure)
+     - setup -45.6 ps, hold +22.4 ps; clk_core registers' mean arrival
+       469.1 ps; ``scan_clk`` after ``clk_core`` at the four partitions
+       47.9, 49.9, 34.8 and 29.4 ps (the tree's scan line, 3 RVT cells)
+   * - rate100 at FF and TT (measure; lines, leaves)
+     - phase line 16 delay cells, late line 29, scan line 1 RVT cell,
+       predicted within 2.6 ps of the scan line's targets at the three
+       corners (25.9 and 28.5 ps for the other two lines); 34 clock leaf
+       nets split or repeated
+   * - rate100, both corners, hold
+     - 214 hold buffers; setup -45.6 ps, hold -0.5 ps
+   * - shift at FF, hold and full reroute
+     - 74 hold buffers, hold +8.0 ps; reroute with no violation (26 min)
+   * - threshold voltage swaps
+     - 1,408 cells to SLVT; setup from -154.7 to -75.7 ps (the swaps'
+       session reads the rerouted wires)
+   * - patch lists at FF
+     - rate50: 11 endpoints under 4 ps of hold; shift: 44
+   * - first patch session
+     - 46 listed pins met in seven steps; setup steps on 28 endpoints
+       (worst ``u_match.u_bank0.d_stale[3]``, -74.7 to -22.0 ps); 54 hold
+       buffers; reroute with no violation (26 min)
+   * - second patch session
+     - setup steps on 15 endpoints (``d_stale[3]`` -17.5 to +24.1 ps); 19
+       hold buffers, hold +4.9 ps; reroute with no violation (26 min)
+
+After the swaps the worst setup, -57.5 to -65.5 ps, is on the four
+partitions' ``mac_tx_tready`` pins, whose paths carry the tree stage's
+hold cells on the MAC inputs; the boundary stage takes them out, as on
+T20.
+
+Boundary stage
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+   * - measure at SS, TT, FF
+     - ``scan_clk`` after ``clk_core`` at the four partitions: -14.7,
+       -12.4, -11.2 and -16.1 ps at SS, -14.0, -12.1, -13.0 and -17.5 ps at
+       FF (the aim is -17 ps; T20 read +18.0 to +37.5 ps at SS)
+   * - first session
+     - 1,466 hold cells taken out between the 592 MAC inputs and the
+       partitions; 583 listed hold pins, four of them short: the
+       ``mac_tx_tready`` pins asked 15.1 to 21.9 ps at FF and took one
+       SLVT buffer each (7.7 to 8.7 ps), which leaves 8.8 to 9.7 ps of
+       rate100 setup at SS (27.5 ps before it); setup +2.5 ps and hold
+       +1.7 ps in rate100; reroute with no violation
+   * - lists at FF on its wires
+     - rate100 and rate50: 2 endpoints under 4 ps each; shift: 53, worst
+       ``u_release.g_port[0].u_port.queue[86]`` SI at -17.8 ps, then the
+       four ``mac_tx_tready`` pins at -9.2 (u_port2), -5.7, -5.5 and -4.0
+       ps
