@@ -108,3 +108,20 @@ Boundary stage
        ``u_release.g_port[0].u_port.queue[86]`` SI at -17.8 ps, then the
        four ``mac_tx_tready`` pins at -9.2 (u_port2), -5.7, -5.5 and -4.0
        ps
+   * - second session
+     - 53 listed pins in two steps: ``queue[86]`` SI took one delay cell
+       (25.9 ps); the four ``mac_tx_tready`` pins, asked 8.0 to 13.2 ps,
+       took none, since the rate100 setup left there (7.0 to 9.2 ps at
+       SS) admits no cell; rate100 setup +1.8 ps and hold +5.9 ps; reroute
+       with no violation
+   * - third session
+     - 14 nets of 16 loads or more split, five repeater chains; reroute
+       with no violation; rate100 setup +0.6 ps and hold +6.5 ps before
+       the reroute, +0.0 and +5.9 ps on its wires (the fourth session's
+       opening figures)
+
+The ``mac_tx_tready`` pins are the one hold miss that the stage leaves:
+P15 gave them the 37 ps that it gained timed alone (T20 asked 51.5 to
+58.9 ps there), and about 13 ps at FF is still missing. The fourth
+session, the final stage and sign-off were running when this record was
+last written.

@@ -63,13 +63,26 @@ were not judged: one timing audit had not finished after 60 minutes, so
 the configuration now sets patience 6. The top is not signed off on any
 RTL.
 
-The next top run carries three changes made for these misses, none of
-them run at the top yet: the partition's hold delay on the short branches
-of `mac_tx_tready` (partition P15, below), the scan line aimed 17 ps
-ahead of the partitions' `clk_core` pins (16b9651, for flat timing's shift
-hold inside the partitions), and a bottom grid halo of 0.5 um at the
-partitions, which takes the core's M5 straps across that VSS rail
-(1460a85; a floorplan session on T20 put the vias in).
+Run T21 (`runs/t21_top_p15.rst`) rebuilds the top from synthesis, on the
+RTL and constraints of ea9cab5, with three changes made for T20's misses:
+partition P15's views and MAC latency file (below), the scan line aimed
+17 ps ahead of the partitions' `clk_core` pins (16b9651, for flat timing's
+shift hold inside the partitions), and a bottom grid halo of 0.5 um at
+the partitions (1460a85), which puts the vias on the VSS rail below each
+partition. It ran through global route at e846519 (8 threads) and from
+detailed routing at b9803ef (12 threads). Detailed routing, the routed
+ECO, the patch stage and the boundary stage's first three sessions ended
+with no routing violation. The partitions' `scan_clk` pins now arrive
+11.2 to 16.1 ps ahead of their `clk_core` pins at SS and 12.1 to 17.5 ps
+at FF (T20: 18.0 to 37.5 ps after them at SS). In the boundary stage's
+lists at FF (the flow's own extraction), the four `mac_tx_tready` pins
+miss shift hold by 4.0 to 9.2 ps after one SLVT buffer each (-41.0 ps
+at sign-off on T20), and that buffer leaves 7.0 to 9.2 ps of rate100
+setup at SS, so no further cell fits there; every other listed endpoint
+was met, and rate100 reads setup +0.6 ps and hold +6.5 ps after the third
+session. The fourth boundary session, the final stage and the sign-off
+run (`signoff run signoff/rsync.toml -j 8 --record`) were still running
+when this commit was made, so T21 has no sign-off figure here.
 
 Partition P15 (`runs/p14_partition_tready_margin.rst`, flow of 7125102,
 final stage of 9afdf10) is the partition rebuilt from its tree stage with
@@ -92,8 +105,7 @@ setup +12.1 ps at SS in rate100, hold +4.5 ps at FF, shift hold +14.6,
 +13.1 and +7.0 ps at SS, TT and FF, IR drop 0.164%, 5.70 mW, mutants 30 of
 30 (control 18 of 20), coverage 100% and 100%; `--record` wrote its
 figures to `runs/signoff.csv`. Its views and MAC latency file (e846519)
-are those that the next top run, T21, reads; T21 was started from
-synthesis at e846519.
+are those that run T21 reads.
 
 `make signoff` now runs every own check after the two sign-off runs and
 fails when any of them fails; the present misses of those checks stand in
@@ -210,26 +222,30 @@ Closed:
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
 - The top's sign-off: T20 is judged in two partial runs (timing groups,
-  and the other layout groups) with the misses below; the top's own
-  checks other than flat timing and clocks were not run on it. The next
-  top run (T21, `runs/t21_top_p15.rst`) is being built from synthesis on
-  P15's views (e846519); its floorplan puts the vias on the VSS rail below
-  the partitions, and its global route has no overflow, with the flow's
-  setup at -38.6 ps (SS) and hold +8.0 ps (FF) before detailed routing.
+  and the other layout groups) with the misses below; T21 (above) was in
+  its last boundary session at this commit, and neither its sign-off nor
+  its own checks have run.
 - The boundary stage lists no hold after its third session, whose splits
   and reroute took rate100 hold in the flow's own two-corner timing from
   +3.6 to -7.5 ps on T20; sign-off reads +6.2 ps at FF there.
-- Shift hold at the partitions' `mac_tx_tready` pins on T20: -41.0 ps at
-  FF at sign-off, -28.4 ps at SS (pending rows `rsync:slack:hold/shift/*`).
-  The pin's branch to the partition's data clock gate's enable sets its
-  rate100 setup arc and its short branches to the output registers set
-  its hold arc, so delay at the top, which delays both, could not serve:
-  T20 kept 14.5 ps of rate100 setup at SS behind two delay cells there.
-  Partition P15 puts the hold delay on the short branches alone (about 37
-  ps more at FF and 74 ps at SS timed alone, by the flow's extraction
-  before its final split session), and its pin's rate100 setup falls from
-  84.0 to 57.6 ps; on T20's clock tree that would leave about -4 ps at FF
-  before the scan line's new 17 ps. Not yet measured at the top.
+- Shift hold at the partitions' `mac_tx_tready` pins: -41.0 ps at FF
+  at sign-off on T20, -28.4 ps at SS (pending rows
+  `rsync:slack:hold/shift/*`). The pin's branch to the partition's data
+  clock gate's enable sets its rate100 setup arc and its short branches
+  to the output registers set its hold arc, so delay at the top delays
+  both. Partition P15 puts the hold delay on the short branches alone
+  (about 37 ps more at FF and 74 ps at SS, timed alone), and the pin's
+  rate100 setup arc grew by about 26 ps with it (57.6 ps of setup timed
+  alone, 84.0 on P13). On T21 the boundary stage's lists at FF read
+  -4.0 to -9.2 ps with one SLVT buffer on each pin, which leaves 7.0 to
+  9.2 ps of rate100 setup at SS: the top gained the 37 ps, and still
+  lacks about 13 ps at FF that no delay cell at the top can give within
+  rate100 setup. The shift budgets count from the top's `scan_clk`
+  registers' mean (`constraints/rsync.sdc`, MAC interfaces), so a
+  partition `scan_clk` pin that arrives earlier gives this pin more hold
+  without touching rate100; how far it can go is bounded by shift hold
+  inside the partitions from MAC-side to core-side registers, which flat
+  timing of T21 is to measure. Sign-off has not judged T21.
 - Flat timing of T20 (`scripts/flat_timing.sh` with P13, the top's SPEF
   from `build/signoff/t20_slack` and the partition's from its sign-off,
   `build/checks/flat_t20`; pending row `flat_timing`) fails in two
