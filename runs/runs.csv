@@ -90,3 +90,4 @@ T20,rsync,ea9cab5,final layout of the top on the repaired RTL and partition P13 
 P13,rsync_port,63fcdc4,routed with ECO and extracted (sign-off),rate100,15.4,0.0,5.9,0,0,3175.1,19334,p13_partition_reset_repairs.rst,226.4,23.4
 P14,rsync_port,63fcdc4,routed with ECO and the first shift hold margins (final stage's two-corner extraction; stopped before views),rate100,-169.1,,7.3,0,0,,,p14_partition_tready_margin.rst,,
 P15,rsync_port,63fcdc4,routed with ECO and the tready shift hold margin; final split session (sign-off),rate100,12.1,0.0,4.5,0,0,3175.8,,p14_partition_tready_margin.rst,,
+T21,rsync,ea9cab5,top on partition P15 through the boundary stage (flow timing after its third session; global route -38.6 ps; mac_tx_tready shift hold -4.0 to -9.2 ps at FF in the lists; final stage and sign-off not yet run),rate100,0.0,0.0,5.9,0,0,,,t21_top_p15.rst,,
