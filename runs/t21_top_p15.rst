@@ -119,6 +119,9 @@ Boundary stage
        with no violation; rate100 setup +0.6 ps and hold +6.5 ps before
        the reroute, +0.0 and +5.9 ps on its wires (the fourth session's
        opening figures)
+   * - fourth session (running)
+     - 3 nets of 78 to 88 loads split, no repeater; reroute running
+       when this record was last written
 
 The ``mac_tx_tready`` pins are the one hold miss that the stage leaves:
 P15 gave them the 37 ps that it gained timed alone (T20 asked 51.5 to
