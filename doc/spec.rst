@@ -576,14 +576,18 @@ Three more clock paths leave the clock generator:
   registers, so the source port's budget counts from them too.
 - In shift the partitions' MAC registers run on their ``scan_clk`` pins and
   their core registers on their ``clk_core`` pins. The ``scan_clk`` pins are
-  reached on a branch like that of the ``clk_core`` pins, delayed to 17 ps
+  reached on a branch like that of the ``clk_core`` pins, delayed to 32 ps
   before the ``clk_core`` pins' arrival in shift (``CLOCK_SCAN_OFFSET``),
   and no later than 40 ps ahead of the mean, which the MAC inputs need in
   shift. The partition is closed with both pins at one arrival; timed
   alone in shift (P13), its core-to-MAC registers keep 6.2 ps of hold at
-  FF against a late ``scan_clk`` pin and its MAC-to-core synchronizers
-  about 40 ps against an early one, so the line aims at the middle of that
-  window rather than at its late edge. In shift ``scan_clk`` reaches the core trunk through the
+  FF against a late ``scan_clk`` pin and its MAC-to-core Gray pointer
+  synchronizers about 40 ps against an early one. The ``mac_tx_tready``
+  inputs' shift budget counts from the top's registers' mean, so each ps
+  that the ``scan_clk`` pins come earlier gives them one ps of hold without
+  costing rate100 setup: aimed 17 ps ahead (run T21), they still missed by
+  4.0 to 9.2 ps at FF, hence 32 ps, which leaves the synchronizers less
+  than the flat derates of the two branches (about 29 ps on run T20). In shift ``scan_clk`` reaches the core trunk through the
   root mux's scan leg, which is faster than the ``clk_core`` port's way in:
   on the patched top of runs T13 to T16 the ``clk_core`` pins' mean is
   381.8 ps at SS in rate100 and 329.4 ps in shift (268.3 and 236.3 ps at
