@@ -201,3 +201,18 @@ run is kept beside it as ``build/signoff/p13_port``.
    * - power (workload, TT)
      - 5.70 mW
      - 5.70 mW
+
+P15 rebuilt from committed files
+--------------------------------
+
+The build folder did not survive a change of machine, so P15 was built
+again from synthesis (``make final-port views-final-port NUM_CORES=8``,
+main at d18cb3a, 15:04 to 17:50, 2 h 46 min). Every final report figure is P15's
+(rate100 setup +12.0 ps, rate50 +37.2 ps, shift +170.3 ps at SS; hold
++4.3 ps at FF; shift hold +14.6 and +7.0 ps at SS and FF; 19,339 cells,
+3,175.8 um2, SLVT 8.1%), the shift hold sessions print P15's figures, and
+``make port-mac-latency`` wrote ``constraints/rsync_port_mac_latency.tcl``
+unchanged. Its sign-off was run again for the top's levels check
+(``signoff run signoff/rsync_port.toml -j 3 --record --out
+build/signoff/rsync_port``, main at 1b0e3fa).
+

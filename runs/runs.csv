@@ -91,3 +91,4 @@ P13,rsync_port,63fcdc4,routed with ECO and extracted (sign-off),rate100,15.4,0.0
 P14,rsync_port,63fcdc4,routed with ECO and the first shift hold margins (final stage's two-corner extraction; stopped before views),rate100,-169.1,,7.3,0,0,,,p14_partition_tready_margin.rst,,
 P15,rsync_port,63fcdc4,routed with ECO and the tready shift hold margin; final split session (sign-off),rate100,12.1,0.0,4.5,0,0,3175.8,,p14_partition_tready_margin.rst,,
 T21,rsync,ea9cab5,top on partition P15 through the boundary stage (flow timing after its third session; global route -38.6 ps; mac_tx_tready shift hold -4.0 to -9.2 ps at FF in the lists; final stage and sign-off not yet run),rate100,0.0,0.0,5.9,0,0,,,t21_top_p15.rst,,
+P16,rsync_port,63fcdc4,final layout with the early scan_clk pin margin in the shift hold sessions (final stage reports; not signed off or used),rate100,-17.5,-17.5,5.3,0,0,,19382,p16_partition_scan_early.rst,,

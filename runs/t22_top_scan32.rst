@@ -1,0 +1,39 @@
+T22: the top on P15 with the scan line 32 ps ahead
+==================================================
+
+T21's build folder did not survive a change of machine: its last boundary
+session was rerouting when the session that ran it ended, and neither its
+final stage nor its sign-off ran (``runs/t21_top_p15.rst``). The top is
+therefore built again from synthesis, on partition P15 rebuilt from
+committed files (``runs/p14_partition_tready_margin.rst``, P15 rebuilt),
+with one change:
+
+- the scan line aims the partitions' ``scan_clk`` pins 32 ps ahead of
+  their ``clk_core`` pins (``CLOCK_SCAN_OFFSET``, 17 ps on T21), for the
+  four ``mac_tx_tready`` pins, which T21's boundary lists left 4.0 to 9.2
+  ps short of shift hold at FF with no rate100 setup left for a delay cell.
+  Their shift budget counts from the top's registers' mean, so each ps
+  that the pin comes earlier gives them one ps at FF. Timed alone at FF on
+  P15's tree stage, the partition's MAC-to-core Gray pointer synchronizers
+  keep 39.8 ps of shift hold against an early pin, so with the flat
+  derates of the two branches (about 29 ps on T20) flat timing is expected
+  to read them short; a partition whose shift hold sessions cover an
+  early pin (P16, ``runs/p16_partition_scan_early.rst``) missed rate100
+  setup and was not used.
+
+RTL and constraints are those of ea9cab5; the flow is that of 1b0e3fa.
+``make final-top NUM_CORES=12`` on main at 1b0e3fa, started at 18:56, 12
+threads in every stage; then the top's sign-off (``signoff run
+signoff/rsync.toml -j 8 --record``) and the own checks, once the build and
+the partition's sign-off end.
+
+Progress
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - running at 18:56

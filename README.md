@@ -63,7 +63,7 @@ were not judged: one timing audit had not finished after 60 minutes, so
 the configuration now sets patience 6. The top is not signed off on any
 RTL.
 
-Run T21 (`runs/t21_top_p15.rst`) rebuilds the top from synthesis, on the
+Run T21 (`runs/t21_top_p15.rst`) rebuilt the top from synthesis, on the
 RTL and constraints of ea9cab5, with three changes made for T20's misses:
 partition P15's views and MAC latency file (below), the scan line aimed
 17 ps ahead of the partitions' `clk_core` pins (16b9651, for flat timing's
@@ -80,9 +80,35 @@ miss shift hold by 4.0 to 9.2 ps after one SLVT buffer each (-41.0 ps
 at sign-off on T20), and that buffer leaves 7.0 to 9.2 ps of rate100
 setup at SS, so no further cell fits there; every other listed endpoint
 was met, and rate100 reads setup +0.6 ps and hold +6.5 ps after the third
-session. The fourth boundary session, the final stage and the sign-off
-run (`signoff run signoff/rsync.toml -j 8 --record`) were still running
-when this commit was made, so T21 has no sign-off figure here.
+session. T21 did not finish: its build folder did not survive a change
+of machine while its fourth boundary session was rerouting, so it has no
+final layout and no sign-off figure.
+
+Run T22 (`runs/t22_top_scan32.rst`) builds the top again from synthesis
+(`make final-top NUM_CORES=12`, main at 1b0e3fa, RTL and constraints of
+ea9cab5), on P15 rebuilt from committed files, with the scan line aimed
+32 ps ahead of the partitions' `clk_core` pins instead of 17 ps
+(1b0e3fa): the `mac_tx_tready` shift budget counts from the top's
+registers' mean, so each ps that the partitions' `scan_clk` pins come
+earlier gives those pins one ps of hold at FF without costing rate100
+setup. **At this commit T22 is in its first stages and the top has no
+new sign-off figure: the last finished top layout is still T20** (RTL and
+constraints of ea9cab5, flow of 8a04337 from its patch stage on), whose
+sign-off figures are above. The top's sign-off (`signoff run
+signoff/rsync.toml -j 8 --record`) and the own checks follow T22's final
+stage.
+
+P15 was rebuilt from synthesis on a new machine (`make final-port
+views-final-port NUM_CORES=8`, main at d18cb3a): every final report figure
+equals P15's, and `make port-mac-latency` wrote the committed MAC latency
+file unchanged. Its sign-off is being run again (`signoff run
+signoff/rsync_port.toml -j 3 --record --out build/signoff/rsync_port`),
+for the top's levels check. A partition whose shift hold sessions also
+take the `scan_clk` pin 60 ps (FF) early, so that its MAC-to-core
+synchronizers would keep their hold under a scan line further ahead,
+missed rate100 setup by 17.5 ps at SS in its final reports (run P16,
+`runs/p16_partition_scan_early.rst`, kept as a patch outside the build)
+and was not used.
 
 Partition P15 (`runs/p14_partition_tready_margin.rst`, flow of 7125102,
 final stage of 9afdf10) is the partition rebuilt from its tree stage with
@@ -222,9 +248,9 @@ Closed:
 
 Open (each is listed in `signoff/pending` where sign-off judges it):
 - The top's sign-off: T20 is judged in two partial runs (timing groups,
-  and the other layout groups) with the misses below; T21 (above) was in
-  its last boundary session at this commit, and neither its sign-off nor
-  its own checks have run.
+  and the other layout groups) with the misses below. T21 did not
+  finish; T22 (above) was in its first stages at this commit, and neither
+  its sign-off nor its own checks have run.
 - The boundary stage lists no hold after its third session, whose splits
   and reroute took rate100 hold in the flow's own two-corner timing from
   +3.6 to -7.5 ps on T20; sign-off reads +6.2 ps at FF there.
@@ -244,8 +270,13 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   registers' mean (`constraints/rsync.sdc`, MAC interfaces), so a
   partition `scan_clk` pin that arrives earlier gives this pin more hold
   without touching rate100; how far it can go is bounded by shift hold
-  inside the partitions from MAC-side to core-side registers, which flat
-  timing of T21 is to measure. Sign-off has not judged T21.
+  inside the partitions from MAC-side to core-side registers: timed alone
+  at FF on P15's tree stage, its MAC-to-core Gray pointer synchronizers
+  keep 39.8 ps against an early pin. T22 aims the pins 32 ps ahead, for
+  the pins that sign-off judges, and flat timing is expected to read those
+  synchronizers short once the derates of the two branches (about 29 ps
+  on T20) are added; P16 tried to cover an early pin inside the partition
+  and missed rate100 setup. Sign-off has not judged T22.
 - Flat timing of T20 (`scripts/flat_timing.sh` with P13, the top's SPEF
   from `build/signoff/t20_slack` and the partition's from its sign-off,
   `build/checks/flat_t20`; pending row `flat_timing`) fails in two
@@ -259,9 +290,10 @@ Open (each is listed in `signoff/pending` where sign-off judges it):
   partition's hash mask synchronizer. `doc/checks.rst`, flat timing of
   the routed levels. Timed alone (P13), the partition keeps 6.2 ps of
   shift hold at FF against a late `scan_clk` pin and about 40 ps against
-  an early one, so the next top run aims the scan line 17 ps ahead of the
-  `clk_core` pins (16b9651); T20's four pins spread over -8.9 to +9.4 ps
-  around the aim, so the spread alone can still miss.
+  an early one; T21 aimed the scan line 17 ps ahead of the `clk_core` pins
+  (16b9651) and T22 aims it 32 ps ahead (1b0e3fa), which moves the flat
+  miss from the core-to-MAC registers toward the MAC-to-core
+  synchronizers.
 - IR drop on T20 at sign-off: VSS 2.58% (18 mV) against 2.3% (pending row
   `rsync:ir:drop/VSS`), along the rail at the top of the twelve rows below
   u_port2, where the core's M5 straps stopped one rail short under the
