@@ -72,9 +72,20 @@ by cell.
 
 The rate100 miss is one endpoint, ``mac_tx_tready`` to
 ``u_tx_pace.mac_tx_tkeep[0]``, whose short branch carries three HB4 hold
-cells (``hold2146``, ``hold2023``, ``hold2147``; P15 has two, on
-``mac_tx_tkeep[1]``). On the final layout, timed at FF in shift with both
-margins, the worst hold path through each of the three is the pin's own,
-at +56.4 to +81.3 ps, so none of them is needed there now; which session's
-timing asked for them was not traced. P16 was not signed off, its views
+cells (``hold2146``, ``hold2023``, ``hold2147``), where P15 carries two
+(``hold2148``, ``hold2020``; +81.7 ps of rate100 setup on that endpoint).
+``hold2023`` is in the tree stage's database; ``hold2146`` and ``hold2147``
+first appear in the ECO's database after its FF shift session (looked for
+in the tree stage's, the ECO's rate100 and SS shift databases, and its
+final one). That session took ``mac_tx_tready`` from -2.9 to +8.2 ps
+against its margin (P15: +1.5 to +8.9 ps). So the extra cell is the
+``mac_tx_tready`` margin's, on a short branch that the guard (the nets of
+the pin's paths within 10 ps of its worst setup) does not hold, and a
+shift session does not see what it costs rate100 at SS; the early-pin
+margin changed the routed layout that the session met, not these paths.
+On the final layout, timed at FF in shift with both margins, the worst
+hold path through each of the three cells is the pin's own, at +56.4 to
++81.3 ps.
+
+P16 was not signed off, its views
 stage was stopped, and the top run T22 reads P15.
