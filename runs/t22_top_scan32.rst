@@ -35,5 +35,11 @@ Progress
 
    * - stage
      - result
-   * - synthesis
-     - running at 18:56
+   * - synthesis, floorplan (18:56 to 19:02)
+     - 115,523 cells synthesized, as on T20 and T21
+   * - global and detailed placement (to 19:47)
+     - rate100 setup +0.3 ps at SS and rate50 +4.5 ps (ideal clocks,
+       placement parasitics); the placement's trial global route has no
+       overflow (1,369,686 um of wire, 17.7% of the routing resources)
+   * - tree stage
+     - running at 19:47
