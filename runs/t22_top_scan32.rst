@@ -36,7 +36,7 @@ Progress
    * - stage
      - result
    * - synthesis, floorplan (18:56 to 19:02)
-     - 115,523 cells synthesized, as on T20 and T21
+     - 115,523 cells synthesized, as on T20
    * - global and detailed placement (to 19:47)
      - rate100 setup +0.3 ps at SS and rate50 +4.5 ps (ideal clocks,
        placement parasitics); the placement's trial global route has no
