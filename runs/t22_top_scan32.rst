@@ -41,5 +41,15 @@ Progress
      - rate100 setup +0.3 ps at SS and rate50 +4.5 ps (ideal clocks,
        placement parasitics); the placement's trial global route has no
        overflow (1,369,686 um of wire, 17.7% of the routing resources)
-   * - tree stage
-     - running at 19:47
+   * - tree stage (19:47 to 20:23)
+     - partitions' ``clk_core`` pins at 418.3 to 419.5 ps (SS, estimated
+       wires); the scan line from 326.5 to 387.1 ps with 2 delay cells
+       (aim 418.9 - 32 = 386.9 ps); late line 18 delay cells, phase line
+       7; port registers' mean 518.9 ps. Hold sessions: rate100 3
+       buffers (hold +1.9 ps, setup -21.6 ps at that session's end);
+       rate50 SS none, FF 9 (hold +7.7 ps); shift SS 518 (from -111.0 to
+       +6.9 ps), FF 940 (from -44.1 to +8.0 ps). The shift SS session
+       ended at -66.0 ps of setup in its own mode; its paths were not
+       read
+   * - global route
+     - running at landing (20:30)
